@@ -1,0 +1,652 @@
+.. ============================================================================
+.. specification.rst: design, clocking, memories, floorplan, grid and test
+.. ============================================================================
+
+==================================
+Sargasso-XCH design specification
+==================================
+
+1 Design
+========
+
+Sargasso-XCH is an eight-channel time-correlation histogram processor for
+IHP SG13G2, clocked at 133.3 MHz. Two four-channel TDC front-ends send 36-bit
+events over 12-bit, 100 MHz SDR buses with forwarded clocks. A receiver per port
+assembles the events and writes them into an asynchronous FIFO. A merge unit
+issues both streams in timestamp order onto one event bus, which feeds four pair
+engines. Each engine keeps its recent stops in a ring SRAM. On each start it
+scans the ring from the newest entry, turns each start-to-stop delay into a
+9-bit bin, and increments that bin in one of two histogram SRAMs (even and odd
+bins). A daisy-chained SPI slave on its own clock loads the configuration and
+reads and clears the histograms between acquisitions.
+
+What is observable at the pins (ports, event and frame formats, registers,
+access outcomes and resets) is defined in the Sargasso-XCH interface
+specification and is not repeated here. The chip is one flat level,
+``sargasso_xch``, with the 64-pad ring, about 31,000 cells (estimate) and 12
+SRAMs. A flat layout is the simplest to close at that size, and there is no
+hardened partition.
+
+1.1 Units
+---------
+
+The RTL units are listed in the following table, one module per file. The
+number of pairs is the parameter ``NUM_PAIRS``, planned at 4. Three pairs are
+allowed if trial synthesis shows that four do not fit, and the floorplan of
+section 5 is then derived again.
+
+==================================  =============  ==========================================
+Module                              Clock          Function
+==================================  =============  ==========================================
+``sargasso_xch``                    all            pads, test clock selects, ``xch_core``
+``xch_core``                        all            units below, event bus, readout pipeline
+``xch_rx``                          port           capture, deframing, framing check
+``xch_async_fifo``                  port, core     16 x 36-bit FIFO with Gray pointers
+``xch_merge``                       core           timestamp-order merge, event bus driver
+``xch_engine``                      core           channel filter, input FIFO, ring, scan,
+                                                   binning, bin queues
+``xch_hist_bank``                   core           read-modify-write pipeline of one bank
+``xch_readout``                     core           bank read data to the SPI logic
+``xch_spi``                         ``spi_sclk``   48-bit frame register, daisy-chain output
+``xch_regs``                        core           registers, command execution, counters
+``xch_sync``, ``xch_reset_sync``    any            synchronizer wrappers
+``xch_clock_gate``                  any            wrapper of ``sg13g2_slgcp_1``
+``xch_clock_mux``                   any            wrapper of the test clock select
+``xch_sram_ring``, ``_bank``        core           wrappers of the two SRAM macros
+==================================  =============  ==========================================
+
+1.2 Pipelines
+-------------
+
+Each unit is pipelined for its clock as given in the following table. A stage
+ends at a register.
+
+===============  ===========================================================
+Unit             Stages
+===============  ===========================================================
+Receiver         capture flops at the pads (12 data, 1 frame), deframer,
+                 FIFO write with Gray pointer update
+FIFO             each pointer through two synchronizer stages
+Merge            head select by timestamp and wait count, event bus register
+Engine           bus register at the engine input, channel filter and input
+                 FIFO, ring access issue, ring read data register, two-lane
+                 subtract and bin, bin queue push
+Histogram bank   S1 queue pop and read address, S2 read data at the SRAM
+                 pins, S3 select and saturating increment, S4 write,
+                 H1 and H2 write history
+Readout          bank read data, even or odd select near the stack, pair
+                 select beside the SPI logic (no multicycle path)
+===============  ===========================================================
+
+The merge compares the two FIFO heads as a signed 32-bit difference, which
+lets the timestamps wrap. A head that is alone waits ``MERGE_WAIT`` cycles from
+its own arrival at the read side, and a backlog behind a silent port drains at
+one event per cycle.
+
+An engine handles the events of its start and stop channels in order. A stop is
+written into one 32-bit half of a 64-bit ring word (by bit mask) in one cycle. A
+register mirrors the newest ring word. A start is scanned from that register
+first and then from the SRAM toward the tail, one word (two entries) per cycle,
+through two 32-bit subtractors. Delays are classified and the scan ends as in
+the interface specification, section 3.1. The tail then moves one entry past the
+end. A scan also ends when its reads reach the tail, and needs no returned data
+to stop. The read data is registered before the subtractors, and the end is
+known three cycles after its read was issued. Reads issued past the end are
+squashed, and the next event takes the SRAM port in the cycle after the last
+read. When the head laps the tail, the tail advances with it. Each lane sends
+its bin to the even or odd bin queue (8 entries each) by the bin's lowest bit,
+and a queue that is nearly full stalls the scan.
+
+1.3 Histogram banks
+-------------------
+
+Each bank is one 256x32 two-port SRAM with its pipeline. Port A reads and port B
+writes. A read sees a write only if the write completed at least one edge
+earlier, and a read and a write of one address at the same edge give undefined
+data, because the macro resolves no conflict. The pipeline therefore keeps the
+write in S4 and the two writes after it (H1, H2), compares the S3 address with
+all three, and takes the newest match instead of the SRAM data. The H1 and H2
+compares are made a cycle early against the S2 address. The one-cycle loop then
+holds only the S4 match, a 9-bit compare, a 32-bit saturating increment and a
+select. Readout, clear and bin writes use the same ports, and only while the
+acquisition is stopped and drained. The clear writes all banks in parallel in
+256 cycles (1.92 us).
+
+1.4 Event bus and flow control
+------------------------------
+
+The event bus is registered at the merge and again at each engine input, and
+its fan-out to the four engines takes a full cycle on each leg. An engine stalls
+the merge while fewer than three entries of its 8-entry input FIFO are free (two
+bus registers in flight plus one). No event is then pushed into a full FIFO.
+The merge can issue one event per cycle, twice the full input rate, to recover
+from engine stalls and from a frequency offset between the front-end and core
+oscillators.
+
+1.5 SPI
+-------
+
+The ``spi_sclk`` domain holds only the 48-bit frame register, its bit counter
+and load control, and the response-valid synchronizer. The core synchronizes
+``spi_cs_n``, and on its rising edge takes the frame register, which is stable
+because ``spi_sclk`` has stopped. It then holds the 40-bit response and a
+response-valid level until the next rising edge of ``spi_cs_n``. The level is
+synchronized in the ``spi_sclk`` domain during the first eight bits of the next
+frame. After the eighth rising edge the response, or ``NO_RESPONSE`` if the
+level is low, is loaded into bits 47:8 of the frame register. Bits 7:0 keep the
+command bits just received.
+
+1.6 Throughput
+--------------
+
+A port delivers one event per three beats, and the merged stream is at most
+66.7 M events/s, one event every two core cycles. The worst case for one engine
+is a start channel on one port and a stop channel on the other, both at full
+rate, which gives one start and one stop every four cycles. The mirror register
+holds the two newest entries. With four stops between a start and the far end
+of its window (stops below the offset included), the start needs two SRAM reads
+and the stop one write, three of four ring port cycles. The start's four bins
+reach the banks at no more than one per cycle per bank. The goal is 500 merged
+events per 1000 core cycles with no loss.
+
+2 Clocks and modes
+==================
+
+2.1 Clocks
+----------
+
+The clocks are defined in the following table. The four functional clocks are
+asynchronous to each other.
+
+=============  ==============  =======  ===========  ==========  ================
+Clock (SDC)    Source port     Period   Setup unc.   Hold unc.   Modes
+=============  ==============  =======  ===========  ==========  ================
+``clk_core``   ``clk_core``    7.5 ns   225 ps       50 ps       func
+``porta_clk``  ``porta_clk``   10 ns    300 ps       50 ps       func
+``portb_clk``  ``portb_clk``   10 ns    300 ps       50 ps       func
+``spi_sclk``   ``spi_sclk``    100 ns   300 ps       50 ps       func
+``clk_scan``   ``clk_core``    40 ns    225 ps       50 ps       shift, capture
+=============  ==============  =======  ===========  ==========  ================
+
+Timing holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at
+the fast corner.
+
+2.2 Modes
+---------
+
+Each sign-off mode is set by case analysis on the two test pins, as listed in
+the following table. In test mode a clock select at the root of each port
+domain and of the SPI domain takes ``clk_core``, and all flops run from the
+core clock pad.
+
+=========  =============  ===========  ==============================  ===============================
+Mode       ``test_mode``  ``scan_en``  Clocks                          Constraints
+=========  =============  ===========  ==============================  ===============================
+func       0              0            four functional clocks          ``constraints/func.sdc``
+shift      1              1            ``clk_scan`` in all domains     ``constraints/shift.sdc``
+capture    1              0            ``clk_scan`` in all domains     ``constraints/capture.sdc``
+=========  =============  ===========  ==============================  ===============================
+
+Functional and shift modes are closed at each sign-off run. Capture mode joins
+them at the first full sign-off run. In capture the port and SPI domains take
+the scan clock through their short local trees, while the core tree is up to
+3.5 ns long. Paths between domains, asynchronous in func, are then timed as
+synchronous paths at 40 ns. Setup has ample room, and hold across the unequal
+trees is repaired like any other hold path. A repair on a crossing must stay
+within the crossing's maximum delay of section 3.2.
+
+2.3 Clock gating and idle
+-------------------------
+
+Idle (armed, no events) must draw at most 15% of the standard-cell power at
+full load, both taken from testbench activity. Flop-level gating alone does not
+reach that. A clock gate sits at the root of each engine (its scan logic and
+both bank pipelines), of the merge datapath and of the register file in the
+core, and of each receiver's deframer in the port domains. Each gate
+drives one buffer and a balanced subtree. A gate takes its enable from the stage
+before the logic that it clocks (the FIFO not-empty flag for the merge, the
+merge output register for the engines, the captured frame bit for a deframer),
+and opens one cycle before its first event.
+
+In idle only the capture flops, the FIFO pointer synchronizers, the activity
+detectors and the clock trunk up to the gates still toggle. Each SRAM holds
+``MEN`` low when not accessed, and its clock then draws no internal power.
+
+3 Resets and crossings
+======================
+
+3.1 Resets
+----------
+
+The resets and their minimum lengths are defined in the interface
+specification, section 6. ``rst_n`` asserts asynchronously in the core and both
+port domains and is released in each through a two-stage reset synchronizer.
+The SPI logic has no free-running clock. Its bit counter and load control are
+held clear while ``spi_cs_n`` is high, and its frame register is cleared by
+``rst_n`` only while ``spi_cs_n`` is high. A release then always falls while
+``spi_sclk`` is stopped.
+
+The soft resets are register bits in the core. A port reset is stretched to 32
+core cycles (240 ns, 24 port cycles) and then held until the port's reset
+synchronizer has released, which covers the two stages of that synchronizer and
+the two of each FIFO pointer. In test mode each asynchronous reset is taken from
+the ``rst_n`` pad directly, past the synchronizers, and the test patterns
+control the resets.
+
+3.2 Crossings
+-------------
+
+The clock-domain crossings are listed in the following table. Each crossing
+path is constrained as a data-path-only maximum delay of one core period
+(7.5 ns). That bounds the skew between Gray-code bits and keeps the qualified
+buses well inside their stable window.
+
+==============================  ==============  ============================================
+Signal                          From, to        Method
+==============================  ==============  ============================================
+FIFO write pointer              port, core      Gray code, two-stage synchronizer
+FIFO read pointer               core, port      Gray code, two-stage synchronizer
+FIFO entries                    port, core      read only behind the synchronized pointer
+Framing, drop and flag pulses   port, core      toggle and two-stage synchronizer
+Port soft reset                 core, port      reset synchronizer, release sent back
+Port in reset                   port, core      two-stage synchronizer
+``spi_cs_n``                    pad, core       two-stage synchronizer and edge detect
+Frame register (48 bits)        SPI, core       qualified by the ``spi_cs_n`` rise
+Response valid                  core, SPI       level, two-stage synchronizer
+Response (40 bits)              core, SPI       qualified by response valid
+==============================  ==============  ============================================
+
+3.3 Timing exceptions
+---------------------
+
+Besides the crossings, three exceptions are written, each with its reason. The
+assertion of ``rst_n`` at the reset pins is a false path, because it is
+asynchronous by design, and the release is timed from the synchronizers. The
+outputs ``status[1:0]`` are level outputs that the host polls with no clock.
+They are bounded by a 15 ns maximum delay from their registers instead of an
+output delay, and have no hold check. ``test_mode`` and ``scan_en`` are fixed by
+case analysis in each mode, and ``rst_n`` is held inactive in shift. No other
+exception is allowed.
+
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The twelve SRAMs of four pairs are listed in the following table. Sizes are
+from each macro's LEF in the IHP SG13G2 PDK.
+
+=======================================  =====================================  ================  ==========
+Instance                                 Macro                                  Size (um)         Area (um2)
+=======================================  =====================================  ================  ==========
+``u_engine[p].u_ring``                   ``RM_IHPSG13_1P_64x64_c2_bm_bist``     784.48 x 64.36    50,489
+``u_engine[p].u_bank_even``, ``_odd``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    702.83 x 136.97   96,267
+=======================================  =====================================  ================  ==========
+
+The macro area is 4 x 50,489 + 8 x 96,267 = 972,090 um2. Both macros use only
+Metal1 to Metal4. All signal pins are on the bottom edge in Metal2, spread over
+the full width. Supply pins are vertical Metal4 stripes across the full width,
+about 17.7 um apart. On the ring, VDD lies in the band from y = 0 to 38.8 um and
+VDDARRAY from 45.5 to 64.4 um. On a bank, VDD lies from 0 to 47.0 um and
+VDDARRAY from 53.4 to 137.0 um. VSS stripes run the full height, and the bands
+swap in an MX copy. The BIST pins are tied off, and ``A_DLY`` and ``B_DLY`` are
+tied to 1 as the macro datasheets recommend.
+
+4.2 Timing
+----------
+
+The timing figures in the following table are read from the Liberty libraries
+``RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C`` of the IHP SG13G2 PDK. They
+are taken at 0.107 ns clock and input transition and 5.1 fF output load, as the
+worse of rise and fall. The last column is the largest constraint in either
+macro's table, at 0.595 ns clock transition.
+
+===========================  ============  ============  ==============
+Figure (ns)                  64x64 ring    256x32 bank   Table maximum
+===========================  ============  ============  ==============
+Clock to ``DOUT``            5.21          5.31          n/a
+``ADDR`` setup               -0.60         -0.60         -0.07
+``ADDR`` hold                0.85          0.85          1.38
+``DIN``, ``BM`` setup        -0.77         -0.80         -0.31
+``DIN``, ``BM`` hold         0.99          0.98          1.22
+Control setup                0.45          0.45          0.97
+Control hold                 0.41          0.41          0.94
+Minimum clock pulse width    0.40          0.40          0.40
+===========================  ============  ============  ==============
+
+Control means ``MEN``, ``WEN`` and ``REN``. The clock-to-output figures agree
+with the Timing Characteristics section of each macro's datasheet (5.22 ns and
+5.32 ns at the worst-case corner). Two rules follow from the table.
+
+- The access leaves about 2 ns of the 7.5 ns period, and each SRAM output is
+  registered by flops placed at its pins, with no logic in between. With 5%
+  derate the access is 5.57 ns. After 0.2 ns of flop setup, the 225 ps
+  uncertainty and about 0.2 ns of OCV on the clock branches, about 1.3 ns is
+  left for the wire.
+- The hold times need delay cells on the driven input pins. The ring has 137
+  driven pins and a bank 52, about 960 in all, and each takes about two
+  ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at this corner). That is
+  about 1,900 cells and 31,500 um2, which the area estimate of section 5.1
+  includes. Address and data setup times are negative, and the delay cells cost
+  no setup margin.
+
+The fast-corner SRAM libraries are characterized at 1.32 V and -55 C and stand
+in for the fast corner at -40 C. There the access is 1.90 to 1.93 ns and the
+address and data hold times are 0.28 to 0.37 ns.
+
+5 Floorplan
+===========
+
+The outline below is a trial, to be fixed at RTL freeze. Its figures rest on
+the standard-cell area estimate, and the floorplan script derives them again
+from the synthesized netlist by the same rules.
+
+5.1 Core
+--------
+
+The core is square and sized for 53% utilization, standard cells and macros
+over the core area. The inputs are listed in the following table.
+
+=================================  ==================================================
+Item                               Area
+=================================  ==================================================
+Standard cells, estimate           0.68 mm2 (about 31,000 cells, hold cells included)
+Standard cells, measured           measured at trial synthesis, see the run records
+Cell count, measured               measured at trial synthesis, see the run records
+Macros                             972,090 um2
+=================================  ==================================================
+
+The core area is (680,000 + 972,090) / 0.53 = 3,117,151 um2, a side of
+1,765.5 um. The side and the core corner are whole multiples of 30.24 um, the
+smallest length that holds whole sites (0.48 um) and whole rows (3.78 um). The
+side is therefore rounded up to 59 x 30.24 = 1,784.16 um, and the utilization
+on the estimate is 51.9%. From the netlist, the script takes the cell area with
+scan flops, adds 15% for the clock tree and timing repair and 31,500 um2 of
+hold cells, and applies the same rule. The side never goes below two ring
+widths and the 60 um minimum gap, 1,628.96 um.
+
+5.2 Die and pad ring
+--------------------
+
+Each side holds 16 pads (80 um wide, 180 um deep) between 180 um corner cells.
+The 70 um bond pads lie outside the pad cells, and the seal ring with its
+spacing takes another 70 um at the die edge. The core ring and the pad wiring
+need at least 60 um between the pad cells and the core. The core corner is
+therefore at least 140 + 180 + 60 = 380 um from the die edge, rounded up to
+13 x 30.24 = 393.12 um. The die side is 2 x 393.12 + 1,784.16 = 2,570.40 um,
+rounded up to 2,571 um, which leaves about 73 um between the pad cells and the
+core. Between the corners a side offers 1,931 um for 1,280 um of pads. The
+chip is core-limited, and a pad-limited ring would need only a 1,920 um die.
+
+The pads of each side are given in the following table, west and east from
+south to north, north and south from west to east.
+
+=======  ==========================================================================
+Side     Pads in order
+=======  ==========================================================================
+West     ``porta_data[0]`` to ``[5]``, ``porta_frame``, VSS, ``porta_clk``, VDD,
+         ``porta_data[6]`` to ``[11]``
+East     ``portb_data[0]`` to ``[5]``, ``portb_frame``, VSS, ``portb_clk``, VDD,
+         ``portb_data[6]`` to ``[11]``
+North    IOVDD, IOVSS, VDD, VSS, ``rst_n``, ``spi_cs_n``, ``spi_sclk``, IOVSS,
+         ``clk_core``, IOVDD, ``spi_mosi``, ``spi_miso``, VDD, VSS, IOVSS, IOVDD
+South    IOVDD, IOVSS, ``scan_out[0]``, VDD, VSS, ``scan_out[1]``, ``status[0]``,
+         ``scan_en``, ``test_mode``, ``status[1]``, ``scan_out[2]``, VSS, VDD,
+         ``scan_out[3]``, IOVSS, IOVDD
+=======  ==========================================================================
+
+The twelve VDD and VSS pads are the only supply entry of the core grid, and a
+supply pair flanks each clock pad. The scan outputs stand on the south side in
+chain order from west to east. Routes from pads that do not face their target
+run in the margin between the pad cells and the core, inside the core ring, and
+enter the core at a gap or at the central band.
+
+5.3 Stacks
+----------
+
+The SRAMs stand in four stacks, one per pair, flush with the core edges in the
+four corners (pairs 0 and 1 north-west and north-east, 2 and 3 south-west and
+south-east). The rows of a north stack, from the core edge inward, are given in
+the following table. Macro positions are snapped to the row grid, and the
+heights are those of the trial outline. South stacks are the mirror image, with
+R0 and MX swapped.
+
+=============  ===========  ============  ===============================================
+Row            Height (um)  Orientation   Contents
+=============  ===========  ============  ===============================================
+even bank      136.97       R0            pins facing south, into the channel
+bank channel   89.83        rows          both bank pipelines and their hold cells
+odd bank       136.97       MX            pins facing north, into the channel
+spacing        11.24        blocked       at least 7.56 um before snapping
+ring           64.36        R0            pins facing the core centre
+=============  ===========  ============  ===============================================
+
+A north stack reaches 442.26 um from the core edge and a south stack 438.58 um.
+A stack is 784.48 um wide, the width of the ring, and its banks are flush with
+the same core edge as the ring. The channel opens toward the gap between the
+stacks.
+
+The channel width is set by the cells that must sit at the bank pins, both bank
+pipelines and the hold cells of both banks, estimated at 44,000 um2. At 65%
+density they need 68,000 um2, or 86.3 um over the 784.48 um stack width, and the
+channel is 23 rows (86.94 um) before snapping. Between the banks it is only
+702.83 um long, and the cells that do not fit there spill into the gap beside
+its mouth. Each engine's scan logic lies just inside its ring's pin edge, in the
+central band.
+
+5.4 Gaps and central band
+-------------------------
+
+The gap between the two north stacks, and between the two south ones, is
+1,784.16 - 2 x 784.48 = 215.20 um at the rings and 378.50 um at the banks. The
+macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal can cross
+a stack from north to south. Each pair's bins, bank control and readout data
+enter and leave its channel through the gap. A gap carries those of two pairs,
+about 150 signals (estimate), on the vertical Metal2 and Metal4 tracks (0.48 um
+pitch, about four tracks per um over both layers). At 60% track use that needs
+60 um, the minimum gap. The wider gap also holds the SPI logic under the SPI
+pads and the core clock route in the north, and the test signals from the south
+pads. Partial placement blockages (50% density, 30 um deep) keep the placer from
+crowding the mouths of the gaps and channels.
+
+The central band between the north and south stacks is 1,784.16 - 442.26 -
+438.58 = 903.32 um high. It holds the receivers and port FIFOs at the west and
+east edges next to their pads, the merge in the middle, the engine logic next to
+each ring, the register file and the readout pipeline. Outside the channels the
+remaining 0.50 mm2 of cells (estimate) fill about 25% of the area, which leaves
+room for the event bus fan-out and the long readout paths. The floorplan is
+arranged so that no signal route crosses a stack.
+
+6 Power grid
+============
+
+6.1 Structure
+-------------
+
+A core ring on TopMetal1 and TopMetal2 surrounds the core, 6 um outside it,
+with VDD and VSS each 10 um wide and 5 um apart. It connects to the twelve core
+supply pads alone, each by a 30 um link, and not to the supply bus that runs
+through every pad cell. TopMetal1 straps run north-south and TopMetal2 straps
+east-west over the whole core, 4 um wide at a 75.6 um pitch, and the
+standard-cell rails on Metal1 connect to the TopMetal1 straps through via
+stacks. Over each SRAM, Metal5 straps 2 um wide at a 10 um
+pitch run east-west across the whole macro. They cross the Metal4 supply pins of
+both bands in either orientation and connect up to TopMetal1.
+
+6.2 IR drop
+-----------
+
+The static drop must stay within 2% per rail at 1.25 times the peak power. A
+static drop is linear in the current, and the limit at the peak power itself is
+2% / 1.25 = 1.6% per rail, 19.2 mV at the nominal 1.2 V (17.3 mV at the slow
+corner's 1.08 V). The VDD drop and the VSS rise are checked separately. Peak is
+the bright-source burst of the workload run, with both ports at full rate and
+each bank taking an increment in each cycle.
+
+The peak current is known only from that activity. The SRAM share, from the
+Liberty access energies at the slow corner, is about 75 mW. Eight banks with a
+read of 22 pJ and a write of 28 pJ in each cycle take 53 mW, and four rings with
+at most one access of 33 to 42 pJ in each cycle take 22 mW. The grid is sized
+for 200 mA per rail at 1.25 times the peak, a peak of 160 mA (estimate), which
+leaves about 115 mW for the standard cells.
+
+A first-order estimate of the top straps takes half of the 160 mA on each layer,
+spread evenly and fed from the ring at both ends of each strap. The drop at the
+middle is then Rs x I x pitch / (8 x width), 0.021 x 0.08 x 75.6 / 32 = 4.0 mV
+on TopMetal1 and 2.7 mV on TopMetal2. That leaves about 15 mV for the ring, the
+pad links, the via stacks and the rails, which the grid report checks.
+
+6.3 Current density
+-------------------
+
+The DC current in each supply wire, via and pad connection must stay under 70%
+of the LEF's ``DCCURRENTDENSITY`` at 1.25 times the peak power, which is 56% at
+the peak power itself. The limits of the IHP SG13G2 technology LEF are given in
+the following table, in mA per um of width for wires and mA per cut for vias.
+
+=================  ===========  =================  =============
+Layer              LEF limit    70% at 1.25 peak   56% at peak
+=================  ===========  =================  =============
+Metal1             1.0          0.70               0.56
+Metal2 to Metal5   2.0          1.40               1.12
+Via1 to Via4       0.4          0.28               0.224
+TopVia1            1.4          0.98               0.784
+TopMetal1          15           10.5               8.4
+TopVia2            10           7.0                5.6
+TopMetal2          16           11.2               8.96
+=================  ===========  =================  =============
+
+A 10 um ring wire carries 105 mA on TopMetal1 at 70%, about half the budget,
+and a 30 um pad link 315 mA. The tightest place is the SRAM supply vias. A bank
+draws about 7.7 mA per net at 1.25 times the peak, which needs 28 Via4 cuts,
+while its Metal5 straps cross its Metal4 supply pins about 500 times.
+
+7 Clock tree
+============
+
+7.1 Structure
+-------------
+
+The ``clk_core`` pad on the north side feeds a route through the north gap to a
+root buffer at the core centre, about 1,000 um from the pad. One further buffer
+level follows, within the fanout limit of 8. The six core root gates (four
+engines, merge, register file) sit next to it, each driving a buffer and a
+balanced subtree. The ungated branches (FIFO read sides, ``spi_cs_n``
+synchronizer and activity detectors) hang from the same level. The insertion
+delay is reported per gate from the first placement on.
+
+Each port clock has a small local tree beside its pads, behind its test clock
+select. The 13 capture flops of a port sit next to the pads and must see the
+clock within 0.9 ns of the clock pad's output at the slow corner. That is the
+hold limit against the 1.0 ns minimum input delay, since the data and clock
+pads are the same cell and their rising delays cancel. Setup then keeps more
+than 4 ns of slack. The SPI clock has a small tree beside the SPI logic in the
+north gap.
+
+7.2 Insertion budget
+--------------------
+
+The insertion delay from the ``clk_core`` pin to each register and SRAM clock
+pin must stay within 3.5 ns at the slow corner. The budget for the farthest bank
+channel is given in the following table. The cell figures come from the Liberty
+libraries ``sg13g2_io_slow_1p08V_3p0V_125C`` and
+``sg13g2_stdcell_slow_1p08V_125C``, and the wire shares are estimates.
+
+=============================================  ============
+Segment                                        Delay (ns)
+=============================================  ============
+input pad (falling edge, 0.6 ns board edge)    0.90
+route from the pad to the core centre          0.45
+root buffer and second level                   0.45
+root gate (``sg13g2_slgcp_1``) and its buffer  0.50
+subtree to the farthest bank channel           0.90
+Total                                          3.20
+Total with 5% derate                           3.36
+Margin to 3.5 ns                               0.14
+=============================================  ============
+
+The pad delays the rising edge by only 0.13 to 0.16 ns (24 to 48 fF). The
+budget takes the falling edge, and the limit then holds for both. Note that the
+difference stretches the high phase of the core clock by about 0.7 ns, which
+the clock gate latches and the 0.4 ns SRAM pulse width easily allow.
+
+8 Test
+======
+
+Plain flops are replaced by scan flops after the floorplan and stitched by
+location after global placement. There are four chains, balanced to within one
+flop, as given in the following table. The chain length is a quarter of the
+scan flop count measured at trial synthesis.
+
+=======  ======================  ===============  ==================================
+Chain    Scan input              Scan output      Flops
+=======  ======================  ===============  ==================================
+0        ``porta_data[0]``       ``scan_out[0]``  westmost quarter of the core
+1        ``porta_data[1]``       ``scan_out[1]``  second quarter from the west
+2        ``portb_data[0]``       ``scan_out[2]``  second quarter from the east
+3        ``portb_data[1]``       ``scan_out[3]``  eastmost quarter of the core
+=======  ======================  ===============  ==================================
+
+The quarters are vertical strips of equal flop count. Within a chain the flops
+are grouped by clock domain, other domains first, nearest to the scan input
+first, and the core domain last, each group in a serpentine through horizontal
+bands. A lockup latch (``sg13g2_dllrq_1``, open while the clock is low) is
+placed wherever a chain changes domain, because the domains reach the scan
+clock through trees of different length. No chain ends on the first stage of a
+synchronizer. Clock gates are held open by ``scan_en``, which has its own buffer
+tree from the south pad, and the resets come from ``rst_n`` in test mode.
+
+The shift clock is 25 MHz through the core clock pad. Scan outputs must be
+valid 12 ns after the clock at the pads. The path is the 3.5 ns insertion, about
+0.4 ns of clock to output, about 0.6 ns of route to the south pads and 3.4 ns in
+the ``sg13g2_IOPadOut16mA`` pad at the 5 pF board load, 7.9 ns in all (8.3 ns
+with derate, estimate). Scan inputs are held only 2 ns after the clock at the
+pads, while the flops see the clock up to 3.68 ns later with derate. Each
+scan-in branch carries about 1.5 ns of hold delay at the slow corner. The delay
+is placed after the split from the functional capture path, and the port timing
+does not change.
+
+9 Budgets
+=========
+
+The main budgets are collected in the following table, at the corners and
+derate of section 2.1.
+
+=====================  ================================================  ==============================
+Item                   Budget                                            Estimate or margin
+=====================  ================================================  ==============================
+Core period            7.5 ns, 225 ps setup uncertainty                  closed at sign-off
+SRAM read to register  5.57 ns access with derate                        1.3 ns left for wire
+Port inputs            1.0 to 4.5 ns after the forwarded clock at the    capture clock within 0.9 ns
+                       pin, 300 ps uncertainty                           of the clock pad
+Control pins           40 ns input and output delay on ``spi_sclk``      ``spi_miso`` about 4 ns slack
+Scan shift             40 ns, outputs valid 12 ns after the clock,       8.3 ns (estimate)
+                       inputs held 2 ns
+Insertion delay        3.5 ns from the ``clk_core`` pin                  3.36 ns (estimate)
+Utilization            53%, square core                                  51.9% (estimate)
+Static IR drop         1.6% per rail at peak power                       top straps 4 mV (estimate)
+Current density        70% of the LEF limit at 1.25 times peak power     SRAM supply vias tightest
+Idle power             15% of full-load standard-cell power              from the workload run
+Throughput             500 merged events per 1000 core cycles, no        3 of 4 ring port cycles
+                       loss, up to four stops per window
+=====================  ================================================  ==============================
+
+The ``spi_miso`` margin follows from its launch on the falling edge of
+``spi_sclk``, 50 ns before the host samples it. The 40 ns output delay leaves
+10 ns, of which the SPI clock insertion takes about 1.7 ns, the flop 0.4 ns and
+the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
+
+10 Verification
+===============
+
+The self-checking testbench drives only the chip's ports and checks each
+histogram against the reference model, on the RTL and on both netlists. Its
+runs are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
+``test=ring``, ``test=backpressure``, ``test=samebin``, ``test=resets`` and
+``test=random``. The workload run holds an idle window, a sustained window at
+full rate with four stops per window, and the bright-source burst, and prints
+the figures ``events_per_kcycle`` and ``lost_events`` from the sustained
+window. The findings of the design review, with the run that covers each, are
+kept in the Sargasso-XCH design review.
