@@ -1,0 +1,180 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Layout settings of sargasso_xch, by stage
+# ----------------------------------------------------------------------------
+
+set design                  sargasso_xch
+
+# ----------------------------------------------------------------------------
+# Floorplan: sizing
+# ----------------------------------------------------------------------------
+
+# The core is sized from the synthesized netlist. Scan flops replace the
+# plain ones, two delay cells go on each driven SRAM input pin, and the
+# clock tree and timing repair add a share of the cell area on top.
+set target_utilization      0.53
+set hold_cell_area          31500.0
+set tree_repair_share       0.15
+
+# Core sides and the core corner are whole multiples of both the site
+# width and the row height.
+set site_width              0.48
+set row_height              3.78
+set core_step               30.24
+
+# The pad ring stands 140 um inside the die edge: 70 um of bond pads and
+# 70 um of seal ring offset. The core ring and the pad wiring use the
+# space between the pad ring and the core.
+set io_offset               140.0
+set pad_depth               180.0
+set pad_to_core             60.0
+
+# ----------------------------------------------------------------------------
+# Floorplan: tracks and layers
+# ----------------------------------------------------------------------------
+
+set track_x_pitch           0.48
+set track_y_pitch           0.42
+set signal_layers           {Metal1 Metal2 Metal3 Metal4 Metal5}
+set min_signal_layer        Metal1
+set max_signal_layer        Metal5
+
+# ----------------------------------------------------------------------------
+# Floorplan: pad ring
+# ----------------------------------------------------------------------------
+
+# Pad names in order: west and east from south to north, north and south
+# from west to east.
+set pad_order(west) {
+    u_pad_porta_data_0  u_pad_porta_data_1  u_pad_porta_data_2
+    u_pad_porta_data_3  u_pad_porta_data_4  u_pad_porta_data_5
+    u_pad_porta_frame   u_pad_vss_w0        u_pad_porta_clk
+    u_pad_vdd_w0        u_pad_porta_data_6  u_pad_porta_data_7
+    u_pad_porta_data_8  u_pad_porta_data_9  u_pad_porta_data_10
+    u_pad_porta_data_11
+}
+set pad_order(east) {
+    u_pad_portb_data_0  u_pad_portb_data_1  u_pad_portb_data_2
+    u_pad_portb_data_3  u_pad_portb_data_4  u_pad_portb_data_5
+    u_pad_portb_frame   u_pad_vss_e0        u_pad_portb_clk
+    u_pad_vdd_e0        u_pad_portb_data_6  u_pad_portb_data_7
+    u_pad_portb_data_8  u_pad_portb_data_9  u_pad_portb_data_10
+    u_pad_portb_data_11
+}
+set pad_order(north) {
+    u_pad_iovdd_n0      u_pad_iovss_n0      u_pad_vdd_n0
+    u_pad_vss_n0        u_pad_rst_n         u_pad_spi_cs_n
+    u_pad_spi_sclk      u_pad_iovss_n1      u_pad_clk_core
+    u_pad_iovdd_n1      u_pad_spi_mosi      u_pad_spi_miso
+    u_pad_vdd_n1        u_pad_vss_n1        u_pad_iovss_n2
+    u_pad_iovdd_n2
+}
+set pad_order(south) {
+    u_pad_iovdd_s0      u_pad_iovss_s0      u_pad_scan_out_0
+    u_pad_vdd_s0        u_pad_vss_s0        u_pad_scan_out_1
+    u_pad_status_0      u_pad_scan_en       u_pad_test_mode
+    u_pad_status_1      u_pad_scan_out_2    u_pad_vss_s1
+    u_pad_vdd_s1        u_pad_scan_out_3    u_pad_iovss_s1
+    u_pad_iovdd_s1
+}
+
+set pad_corner              sg13g2_Corner
+set pad_fillers             {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+                             sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad                bondpad_70x70
+set bond_pad_offset         {5.0 -70.0}
+
+# ----------------------------------------------------------------------------
+# Floorplan: SRAM stacks
+# ----------------------------------------------------------------------------
+
+set ring_master             RM_IHPSG13_1P_64x64_c2_bm_bist
+set bank_master             RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Engines by stack corner. Each stack holds the even bank at the core
+# edge, a channel of rows for both bank pipelines, the odd bank and the
+# ring, whose pins face the core centre.
+set stack_corner(0)         north_west
+set stack_corner(1)         north_east
+set stack_corner(2)         south_west
+set stack_corner(3)         south_east
+
+set channel_rows            23
+set bank_to_ring            7.56
+set min_stack_gap           60.0
+set macro_halo              2.0
+
+# Partial blockages keep the placer from crowding the channel mouths and
+# the mouths of the gaps between stacks.
+set mouth_depth             30.0
+set mouth_density           50
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set core_ring_width         10.0
+set core_ring_spacing       5.0
+set core_ring_offset        6.0
+
+set rail_width              0.44
+
+# Links from the core supply pads to the ring, and the length of the
+# TopMetal2 stub beyond the pad edge where a vdd link drops to TopMetal1
+set pad_link_width          30.0
+set pad_link_drop           10.0
+
+# Each net has a TopMetal1 strap every 37.8 um, which keeps the Metal1
+# rails short where they end beside an SRAM. At twice that pitch the first
+# drop estimate at such rail ends was 1.6%.
+set top1_strap_width        4.0
+set top1_strap_pitch        37.8
+set top1_strap_offset       13.6
+set top2_strap_width        4.0
+set top2_strap_pitch        75.6
+set top2_strap_offset       13.6
+
+# Metal5 straps cross the Metal4 supply pins of every SRAM in both bands.
+set macro_strap_width       2.0
+set macro_strap_pitch       10.0
+set macro_strap_offset      2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density           0.60
+set tie_separation          4.0
+set dont_use_cells          {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+                             sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
+                             sg13g2_decap_* sg13g2_fill_* sg13g2_dlh* sg13g2_dll*}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Plain flop and its scan twin, with the scan enable and scan data pins.
+set scan_twin(sg13g2_dfrbp_1)    sg13g2_sdfrbp_1
+set scan_twin(sg13g2_dfrbp_2)    sg13g2_sdfrbp_2
+set scan_twin(sg13g2_dfrbpq_1)   sg13g2_sdfrbpq_1
+set scan_twin(sg13g2_dfrbpq_2)   sg13g2_sdfrbpq_2
+set scan_enable_pin         SCE
+set scan_data_pin           SCD
+
+set scan_enable_pad         u_pad_scan_en
+set scan_in_pads            {u_pad_porta_data_0 u_pad_porta_data_1
+                             u_pad_portb_data_0 u_pad_portb_data_1}
+set scan_out_pads           {u_pad_scan_out_0 u_pad_scan_out_1
+                             u_pad_scan_out_2 u_pad_scan_out_3}
+
+set lockup_master           sg13g2_dllrq_1
+set tie_high_master         sg13g2_tiehi
+set tie_low_master          sg13g2_tielo
+
+# Flops whose clock comes from this pad alone form the core domain, which
+# ends every chain.
+set core_clock_pad          u_pad_clk_core
+
+# Height of the bands in which a chain runs east and west in turn, and
+# the most cells searched in a flop's input cone for a clock crossing
+set scan_band_height        40.0
+set cone_limit              300
