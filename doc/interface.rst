@@ -11,7 +11,7 @@ Sargasso-XCH interface specification
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor. Two
 four-channel TDC front-ends deliver timestamped events on two source-synchronous
-ports. The chip merges both streams in timestamp order, and four pair engines
+ports. The chip merges both streams in timestamp order, and three pair engines
 each histogram the delays from a start channel to a stop channel into 512 bins
 of 32 bits. A host configures the chip and reads the histograms over an SPI
 register interface that can be daisy-chained.
@@ -208,7 +208,7 @@ received, counted and discarded at the merge. The engines finish the events
 they hold, which is the drain shown in ``STATUS.DRAIN``. Histogram reads and
 writes and the histogram clear need the acquisition stopped and drained.
 
-The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 4,096 counters in
+The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 1,536 counters in
 256 core cycles (1.92 us). It also runs after every chip reset and datapath
 reset.
 
@@ -253,7 +253,7 @@ Address            Name        Access  Reset          Function
 0x2000 + 512p + b  HIST        RW      0              pair p, bin b counter
 =================  ==========  ======  =============  ============================
 
-Here p is the pair (0 to 3) and b the bin (0 to 511). Every other address
+Here p is the pair (0 to 2) and b the bin (0 to 511). Every other address
 returns ``BAD_ADDR``.
 
 4.1 Counters
@@ -277,7 +277,7 @@ Bit    Name            Meaning
 0      RUN             acquisition running (``status[0]`` pin)
 1      ERROR           any ERRORS bit set (``status[1]`` pin)
 2      BUSY            clear, drain or datapath reset in progress
-3      RESET_A         port A in reset (chip reset, soft reset, or no clock)
+3      RESET_A         port A in reset (chip or soft reset, until porta_clk releases it)
 4      RESET_B         port B in reset
 5      RESET_DP        datapath in reset
 6      DRAIN           stopped, engines still working
@@ -310,8 +310,8 @@ Bits      Set by
 ========  ================================================================
 0, 1      a framing error on port A, B
 2, 3      an event dropped on port A, B
-7:4       a ring overflow in pair 3 to 0 (bit 4 is pair 0)
-15:8      a saturated increment in bank 2p + odd (bit 8 is pair 0 even)
+6:4       a ring overflow in pair 2 to 0 (bit 4 is pair 0)
+13:8      a saturated increment in bank 2p + odd (bit 8 is pair 0 even)
 ========  ================================================================
 
 4.5 Pair configuration
