@@ -1,0 +1,20 @@
+.. ============================================================================
+.. runs.rst: table of runs
+.. ============================================================================
+
+=========
+Run table
+=========
+
+Each run that decided something is listed below, newest last, with a record
+of its own where one exists. WNS and TNS are setup slack at the slow corner in
+functional mode, hold is the worst hold slack, overflow is global-route
+overflow and DRC the router's violation count. A dash means the stage did not
+produce the figure.
+
+==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
+Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Cell area (um2)      Record
+==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
+2026-12-23  synthesis, 4 pairs  --         --          --        --        --     771,137              trial_synthesis.rst
+2026-12-23  synthesis, 3 pairs  -2.72      -2,708      --        --        --     627,675              trial_synthesis.rst
+==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
