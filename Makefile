@@ -22,8 +22,10 @@ SYNTH_NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 # Kit views
 # ----------------------------------------------------------------------------
 
-# The views are those that sign-off reads: the flow platform's where it
-# has them, and the kit's own for the two-port SRAM, which it lacks.
+# The views are those that sign-off reads: the flow platform's for the
+# standard cells and the kit's own for the pads and both SRAMs. The
+# platform's copy of the single-port SRAM view gives its outputs a load
+# limit of 6.4e-14 pF, which no cell meets, where the kit's gives 0.064.
 KIT             := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -35,18 +37,36 @@ LEF_FILES       := $(TECH_LEF) $(STDCELL_LEF) \
                    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
                    $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+RING_SRAM       := RM_IHPSG13_1P_64x64_c2_bm_bist
+BANK_SRAM       := RM_IHPSG13_2P_256x32_c2_bm_bist
+
 SLOW_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                   $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-                   $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+                   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(RING_SRAM)_slow_1p08V_125C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
+
+FAST_LIBS       := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                   $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(RING_SRAM)_fast_1p32V_m55C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib
+
+# Simulation models of the cells, pads and SRAMs
+CELL_MODELS     := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                   $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   $(KIT)/sg13g2_sram/verilog/$(RING_SRAM).v \
+                   $(KIT)/sg13g2_sram/verilog/$(BANK_SRAM).v
 
 include tools/tools.mk
 
 export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC SYNTH_NETLIST
-export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
+export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global_place place timing picture clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place timing check ci-flow equiv \
+        sim xcheck scan-sim early picture clean FORCE
 
 all: place
 
@@ -103,10 +123,10 @@ $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/2_scan.inputs flow/pdn.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/3_pdn.inputs $(SDC_FILES) flow/global_place.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/3_pdn.inputs $(SDC_FILES) flow/global_place.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_place.inputs: $(FLOW_DIR)/4_global_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
 	@mkdir -p $(LOG_DIR)
@@ -131,13 +151,104 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.inputs
 timing: $(FLOW_DIR)/reports/5_place_timing.done
 
 $(FLOW_DIR)/reports/5_place_timing.inputs: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs flow/report_timing.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/report_timing.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/reports/5_place_timing.done: $(FLOW_DIR)/reports/5_place_timing.inputs
 	MODE=func $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_func.log)
 	MODE=shift $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_shift.log)
 	@cat $(FLOW_DIR)/reports/5_place_func_summary.rpt $(FLOW_DIR)/reports/5_place_shift_summary.rpt
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# CI flow: constraints, macros and supplies of the placed design
+# ----------------------------------------------------------------------------
+
+ci-flow: check timing
+
+check: $(FLOW_DIR)/reports/5_place_check.done
+
+$(FLOW_DIR)/reports/5_place_check.inputs: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/check_constraints.tcl flow/check_layout.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/reports/5_place_check.done: $(FLOW_DIR)/reports/5_place_check.inputs
+	CHECK_STAGE=5_place MODE=func $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_func.log)
+	CHECK_STAGE=5_place MODE=shift $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_shift.log)
+	CHECK_STAGE=5_place $(call run_layout,flow/check_layout.tcl,$(LOG_DIR)/5_place_check_layout.log)
+	@grep -h "^func:\|^shift:\|^layout:" $(LOG_DIR)/5_place_check_*.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Netlists of the placed design for simulation and proof
+# ----------------------------------------------------------------------------
+
+LOGIC_NETLIST   := $(FLOW_DIR)/5_place_logic.v
+EQUIV_NETLIST   := $(FLOW_DIR)/5_place_equiv.v
+
+$(LOGIC_NETLIST) $(EQUIV_NETLIST) &: $(FLOW_DIR)/5_place.odb flow/logic_netlist.tcl
+	CHECK_STAGE=5_place $(call run_layout,flow/logic_netlist.tcl,$(LOG_DIR)/5_place_netlists.log)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+
+EQUIV_DIR       := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/equiv
+
+equiv: $(EQUIV_DIR)/equiv.done
+
+$(EQUIV_DIR)/equiv.done: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/equiv_job.sh tools/tools.mk
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call write_reference,$(EQUIV_DIR)/in/reference.v,$(EQUIV_DIR)/reference.log)
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call run_equivalence,$(EQUIV_DIR))
+	@tail -n 3 $(EQUIV_DIR)/run.log
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+SIM_DIR         := $(BUILD_DIR)/sim
+
+design_entry     = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+DESIGN_FILES    := $(call design_entry,d["files"])
+BENCH_FILES     := $(call design_entry,d["bench"]["files"])
+BENCH_TOP       := $(call design_entry,[d["bench"]["top"]])
+TEST            ?= workload
+
+# Benches of the four-state check after reset and of the scan shift
+XCHECK_BENCH    ?= tests/xcheck_tb.sv
+XCHECK_TOP      ?= $(basename $(notdir $(XCHECK_BENCH)))
+SCAN_BENCH      ?= tests/scan_shift_tb.sv
+SCAN_TOP        ?= $(basename $(notdir $(SCAN_BENCH)))
+SCAN_CHAINS     := $(FLOW_DIR)/scan_chains.txt
+
+sim:
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/rtl.f
+	$(call run_simulation,$(SIM_DIR)/rtl.f,$(BENCH_TOP),$(SIM_DIR)/rtl_$(TEST).log,+test=$(TEST))
+
+xcheck: $(XCHECK_BENCH)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(XCHECK_BENCH) > $(SIM_DIR)/xcheck.f
+	$(call run_simulation,$(SIM_DIR)/xcheck.f,$(XCHECK_TOP),$(SIM_DIR)/xcheck.log,)
+
+scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
+	@mkdir -p $(SIM_DIR)
+	printf '%s\n' $(CELL_MODELS) $(LOGIC_NETLIST) $(SCAN_BENCH) > $(SIM_DIR)/scan.f
+	$(call run_netlist_simulation,$(SIM_DIR)/scan.f,$(SCAN_TOP),$(SIM_DIR)/scan.log,+chains=$(SCAN_CHAINS))
+
+# ----------------------------------------------------------------------------
+# Early sign-off on the placed design
+# ----------------------------------------------------------------------------
+
+early: $(FLOW_DIR)/5_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(BUILD_DIR)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
 
 picture: doc/layout_placed.png
 
@@ -146,4 +257,4 @@ doc/layout_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR)

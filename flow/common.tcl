@@ -8,9 +8,15 @@ set flow_dir $::env(FLOW_DIR)
 set report_dir $flow_dir/reports
 file mkdir $report_dir
 
+# Setup is timed and repaired at the slow corner. The fast corner gives
+# the hold estimates.
 proc read_libraries {} {
+    define_corners slow fast
     foreach lib $::env(SLOW_LIBS) {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
     }
 }
 
@@ -24,10 +30,46 @@ proc set_wire_values {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# read_sdc only warns where a query matches nothing. Here each pattern of
+# every query must match, or the read stops with an error.
+proc read_constraints {file} {
+    set queries {get_cells get_clocks get_lib_cells get_nets get_pins get_ports}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {"-quiet" in $args || "-of_objects" in $args} {
+                return $found
+            }
+            if {[llength $found] == 0} {
+                error "QUERY $args matches nothing"
+            }
+            set patterns [lindex $args end]
+            set options [lrange $args 0 end-1]
+            if {[lindex $options end] ni {-filter -hsc} && ![string match -* $patterns]} {
+                foreach pattern $patterns {
+                    if {[llength [::loose_QUERY -quiet {*}$options $pattern]] == 0} {
+                        error "QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "$file: $message"
+    }
+}
+
 proc load_stage {name} {
     read_libraries
     read_db $::flow_dir/$name.odb
-    read_sdc $::env(FUNC_SDC)
+    read_constraints $::env(FUNC_SDC)
     set_wire_values
 }
 
@@ -35,6 +77,19 @@ proc save_stage {name} {
     write_db $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def
     write_verilog $::flow_dir/$name.v
+}
+
+# Engine numbers, from the ring SRAMs in the netlist
+proc engine_numbers {} {
+    global ring_master
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $ring_master
+            && [regexp {u_engine\\?\[([0-9]+)\\?\]} [$inst getName] -> engine]} {
+            lappend found $engine
+        }
+    }
+    return [lsort -integer $found]
 }
 
 proc dbu {microns} {

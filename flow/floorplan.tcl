@@ -164,7 +164,10 @@ set channel_height [expr {$channel_rows * $row_height}]
 set stack_report [open $report_dir/floorplan_stacks.rpt w]
 puts $stack_report [format "%-40s %-6s %10s %10s %10s %10s" instance orient x0 y0 x1 y1]
 
-foreach engine [lsort [array names stack_corner]] {
+foreach engine [engine_numbers] {
+    if {![info exists stack_corner($engine)]} {
+        error "engine $engine has no stack corner"
+    }
     lassign [split $stack_corner($engine) _] vertical horizontal
 
     set ring [find_macro $ring_master "u_engine\\\[$engine\\\].*u_ring"]
@@ -227,13 +230,18 @@ foreach engine [lsort [array names stack_corner]] {
     create_blockage -region [list $mouth_x0 $channel_y0 $mouth_x1 $channel_y1] -max_density $mouth_density
 
     set stack_y($vertical) $mouth_y
+    incr stacks_on($vertical)
     puts $stack_report [format "channel of engine %s: %.2f um" $engine [expr {$channel_y1 - $channel_y0}]]
 }
 
-# Mouths of the gaps between the two north and the two south stacks
+# Mouths of the gaps between the two north and the two south stacks. With
+# three pairs the south side holds one stack and has no gap.
 set gap_x0 [expr {$core_low + $ring_width}]
 set gap_x1 [expr {$core_high - $ring_width}]
 foreach vertical {north south} {
+    if {![info exists stacks_on($vertical)] || $stacks_on($vertical) < 2} {
+        continue
+    }
     create_blockage -region [list $gap_x0 $stack_y($vertical) $gap_x1 [expr {$stack_y($vertical) + $mouth_depth}]] \
         -max_density $mouth_density
 }

@@ -212,25 +212,81 @@ foreach flop $flops {
 # Chains by location
 # ----------------------------------------------------------------------------
 
-# Flops are cut into vertical strips, west to east, of equal counts. The
-# scan inputs lie on the west and east sides and the outputs on the south
-# side, in the same order.
 set chain_count [llength $scan_in_pads]
+set total [llength $flops]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size($chain) [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    set members($chain) {}
+}
+
+# The domain of a scan input is that of the capture flop on its pad
+foreach flop $flops {
+    set source [data_source [[$flop findITerm D] getNet]]
+    if {$source ne "NULL"} {
+        set chain [lsearch -exact $scan_in_pads [$source getName]]
+        if {$chain >= 0} {
+            set entry_domain($chain) $domain($flop)
+        }
+    }
+}
+
+# The rising-edge flops of a port domain are shared by height among the
+# chains that enter on that port's pads. In functional mode each scan
+# input then reaches a flop of its own port clock, not one of a clock
+# that is asynchronous to it.
+set taken [dict create]
+set entry_names {}
+foreach chain [array names entry_domain] {
+    lappend entry_names $entry_domain($chain)
+}
+foreach name [lsort -unique $entry_names] {
+    set chains {}
+    foreach chain [lsort -integer [array names entry_domain]] {
+        if {$entry_domain($chain) eq $name} {
+            lappend chains [list [lindex [centre [$block findInst [lindex $scan_in_pads $chain]]] 1] $chain]
+        }
+    }
+    if {[llength $chains] == 0} {
+        continue
+    }
+    set port_flops {}
+    foreach flop $flops {
+        if {$domain($flop) eq $name && !$falling($flop)} {
+            lappend port_flops [list [lindex [centre $flop] 1] $flop]
+        }
+    }
+    set port_flops [lsort -integer -index 0 $port_flops]
+    set chains [lsort -integer -index 0 $chains]
+    set start 0
+    foreach entry $chains {
+        set chain [lindex $entry 1]
+        set share [expr {([llength $port_flops] - $start) / ([llength $chains] - [lsearch -exact $chains $entry])}]
+        set share [expr {min($share, $size($chain))}]
+        foreach item [lrange $port_flops $start [expr {$start + $share - 1}]] {
+            lappend members($chain) [lindex $item 1]
+            dict set taken [lindex $item 1] 1
+        }
+        incr start $share
+    }
+}
+
+# All other flops fill the chains to equal lengths in vertical strips,
+# west to east. The scan inputs lie on the west and east sides and the
+# outputs on the south side, in the same order.
 set sorted {}
 foreach flop $flops {
-    lappend sorted [list [lindex [centre $flop] 0] $flop]
+    if {![dict exists $taken $flop]} {
+        lappend sorted [list [lindex [centre $flop] 0] $flop]
+    }
 }
 set sorted [lsort -integer -index 0 $sorted]
-
-set total [llength $flops]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set size [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-    set members($chain) {}
-    foreach entry [lrange $sorted $start [expr {$start + $size - 1}]] {
+    set missing [expr {$size($chain) - [llength $members($chain)]}]
+    foreach entry [lrange $sorted $start [expr {$start + $missing - 1}]] {
         lappend members($chain) [lindex $entry 1]
     }
-    incr start $size
+    incr start $missing
 }
 
 # Serpentine order in horizontal bands, from north to south or back
@@ -257,6 +313,9 @@ proc serpentine {insts downward} {
 # ----------------------------------------------------------------------------
 
 set lockup [$db findMaster $lockup_master]
+set scan_out_gate [$db findMaster $scan_out_gate_master]
+set test_mode_net [pad_output_net $test_mode_pad]
+$test_mode_net setDoNotTouch 0
 set tie_high [$db findMaster $tie_high_master]
 set chain_file [open $flow_dir/scan_chains.txt w]
 puts $chain_file "# Scan chains of $design after placement, scan input first."
@@ -275,10 +334,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set scan_out_pad [$block findInst [lindex $scan_out_pads $chain]]
     lassign [centre [$block findInst [lindex $scan_in_pads $chain]]] in_x in_y
 
-    # Flops on the falling edge lead the chain, so that each of them is a
-    # shift stage of its own. The rising-edge flops follow in domain
-    # groups: other domains first, nearest to the scan input first, and
-    # the core domain last, so that the chain ends in it.
+    # Flops on the falling edge lead the chain. A bit passes such a flop
+    # within the cycle and takes no shift cycle of its own, which the
+    # chain file shows by the kind flop_falling. The rising-edge flops
+    # follow in domain groups: other domains first, nearest to the scan
+    # input first, and the core domain last, so that the chain ends in it.
     array unset group
     set leading {}
     foreach flop $members($chain) {
@@ -342,6 +402,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # A lockup latch goes between two groups of rising-edge flops. After
     # a falling-edge flop the next flop has half a period of margin.
+    # The scan input feeds the chain directly for now. Its hold delay of
+    # about 1.5 ns goes in after the clock tree, once the insertion delay
+    # to the first flop is known.
     set previous_net $scan_in_net
     set previous_segment ""
     set chain_elements {}
@@ -383,7 +446,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous_segment $name
     }
 
-    # The last flop drives the scan output pad in place of its tie cell
+    # The chain end reaches its scan output pad through an AND gate with
+    # test_mode, so that the pin stays low in functional mode. The gate
+    # takes the place of the tie cell that held the pad low.
     set pad_input [$scan_out_pad findITerm c2p]
     set old_net [$pad_input getNet]
     $pad_input disconnect
@@ -394,7 +459,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbNet_destroy $old_net
         }
     }
-    $pad_input connect $previous_net
+
+    set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+    lassign [[lindex $chain_elements end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $test_mode_net
+    set gate_net [odb::dbNet_create $block scan_out_core_$chain]
+    [$gate findITerm X] connect $gate_net
+    $pad_input connect $gate_net
 
     set end_flop [lindex $chain_elements end]
     puts $summary [format "%-6d %-20s %-18s %6d %8d %-6s" $chain [lindex $scan_in_pads $chain] \
@@ -409,3 +483,98 @@ foreach flop $flops {
 }
 puts $summary "flops taken for synchronizer first stages: $stages"
 close $summary
+
+# ----------------------------------------------------------------------------
+# Trees of the static test nets
+# ----------------------------------------------------------------------------
+
+# Loads are cut in two across the longer side of their box, with the cut
+# at a whole number of groups, until each group is within the fanout
+# limit. Each entry is {x y iterm}.
+proc split_loads {loads limit} {
+    set count [llength $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    if {$groups <= 1} {
+        return [list $loads]
+    }
+    set xs {}
+    set ys {}
+    foreach entry $loads {
+        lappend xs [lindex $entry 0]
+        lappend ys [lindex $entry 1]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set cut [expr {round(double($count) * ($groups / 2) / $groups)}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+                   [split_loads [lrange $sorted $cut end] $limit]]
+}
+
+# Each level of buffers stands at the centres of its groups of loads, and
+# becomes the loads of the next level, until the driver is within the
+# limit. The tree keeps its place through the repairs.
+proc build_static_tree {net prefix limit} {
+    global static_tree_buffers
+    set block [ord::get_db_block]
+    $net setDoNotTouch 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list {*}[centre [$iterm getInst]] $iterm]
+        }
+    }
+
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $limit} {
+        set index [expr {min($level, [llength $static_tree_buffers] - 1)}]
+        set master [[ord::get_db] findMaster [lindex $static_tree_buffers $index]]
+        set next {}
+        foreach group [split_loads $loads $limit] {
+            set sum_x 0
+            set sum_y 0
+            foreach entry $group {
+                incr sum_x [lindex $entry 0]
+                incr sum_y [lindex $entry 1]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+
+            set buffer [odb::dbInst_create $block $master ${prefix}_buffer_${level}_$buffers]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${prefix}_tree_${level}_$buffers]
+            [$buffer findITerm X] connect $output
+            foreach entry $group {
+                set iterm [lindex $entry 2]
+                set load [$iterm getInst]
+                set held [$load isDoNotTouch]
+                $load setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect $output
+                $load setDoNotTouch $held
+            }
+            [$buffer findITerm A] connect $net
+            $buffer setDoNotTouch 1
+            $output setDoNotTouch 1
+            lappend next [list $x $y [$buffer findITerm A]]
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    $net setDoNotTouch 1
+    return [list $level $buffers]
+}
+
+set tree_report [open $report_dir/static_trees.rpt w]
+puts $tree_report [format "%-12s %8s %8s %8s" net loads levels buffers]
+foreach pad [list $scan_enable_pad $test_mode_pad] {
+    set net [pad_output_net $pad]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    set port [pad_port $pad]
+    lassign [build_static_tree $net $port $max_fanout] levels buffers
+    puts $tree_report [format "%-12s %8d %8d %8d" $port $loads $levels $buffers]
+}
+close $tree_report

@@ -50,6 +50,12 @@ foreach inst [$block getInsts] {
     incr swapped($master_name)
 }
 
+# The placer's own repair would buffer scan_en as a chain of some twenty
+# levels. Both static test nets are kept whole until the stitch builds
+# their trees.
+$enable_net setDoNotTouch 1
+[[[$block findInst $test_mode_pad] findITerm p2c] getNet] setDoNotTouch 1
+
 set report [open $report_dir/scan_swap.rpt w]
 set total 0
 foreach master_name [lsort [array names swapped]] {

@@ -143,10 +143,32 @@ set macro_strap_offset      2.0
 # ----------------------------------------------------------------------------
 
 set place_density           0.60
+set setup_margin            0.0
+set placement_hold_margin   -10.0
 set tie_separation          4.0
 set dont_use_cells          {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
                              sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
                              sg13g2_decap_* sg13g2_fill_* sg13g2_dlh* sg13g2_dll*}
+
+# ----------------------------------------------------------------------------
+# Placement: units
+# ----------------------------------------------------------------------------
+
+# Registers of each unit by instance name. ENGINE stands for the number
+# of the engine. The FIFO write side is its storage, its write pointer
+# and the synchronizer of the read pointer.
+set unit_pattern(receiver_a) {^u_core\.(u_rx_a\.|u_fifo_a\.(storage|wr_ptr|wr_gray|g_rd_gray_sync))}
+set unit_pattern(receiver_b) {^u_core\.(u_rx_b\.|u_fifo_b\.(storage|wr_ptr|wr_gray|g_rd_gray_sync))}
+set unit_pattern(spi)        {^u_core\.u_spi\.}
+set unit_pattern(scan)       {^u_core\.u_engine\[ENGINE\]\.u_scan\.}
+set unit_pattern(banks)      {^u_core\.u_engine\[ENGINE\]\.u_bank_(even|odd)\.}
+
+# Depth of the receiver strips from the west and east core edges, of the
+# band of scan logic from the ring's pin edge, and of the SPI box from the
+# north core edge
+set receiver_depth          250.0
+set scan_depth              250.0
+set spi_depth               150.0
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -166,6 +188,9 @@ set scan_in_pads            {u_pad_porta_data_0 u_pad_porta_data_1
 set scan_out_pads           {u_pad_scan_out_0 u_pad_scan_out_1
                              u_pad_scan_out_2 u_pad_scan_out_3}
 
+set test_mode_pad           u_pad_test_mode
+set scan_out_gate_master    sg13g2_and2_2
+
 set lockup_master           sg13g2_dllrq_1
 set tie_high_master         sg13g2_tiehi
 set tie_low_master          sg13g2_tielo
@@ -178,3 +203,10 @@ set core_clock_pad          u_pad_clk_core
 # the most cells searched in a flop's input cone for a clock crossing
 set scan_band_height        40.0
 set cone_limit              300
+
+# scan_en and test_mode are held by case analysis in both modes, so the
+# repair leaves their loads alone. Their trees are built with the stitch,
+# with these buffers from the loads upward and the fanout limit of the
+# cell library.
+set static_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set max_fanout              8
