@@ -40,7 +40,7 @@ module xch_engine (
 
   typedef struct packed {
     logic       first;
-    logic [7:0] entry;
+    logic [7:0] span;
     logic       use_high;
     logic       use_low;
     logic       oldest_high;
@@ -51,11 +51,23 @@ module xch_engine (
   // Range constants
   // ==========================================================================
 
-  logic [31:0] range_span;
+  logic [31:0] span_mask;
+  logic [31:0] offset_filled;
+  logic        lower_carry;
+  logic [31:0] offset_raised;
   logic [31:0] range_end;
   logic        flush_enable;
 
-  assign range_span = 32'd512 << cfg_width;
+  // Offset plus 512 << width, built as an increment of the offset bits at and
+  // above the span bit, which is far shorter than a full sum. The increment
+  // is split at bit 21 and the upper part chosen by the carry out of the
+  // lower, which halves the carry chain.
+  assign span_mask     = 32'hFFFF_FE00 << cfg_width;
+  assign offset_filled = cfg_offset | ~span_mask;
+  assign lower_carry   = &offset_filled[20:0];
+
+  assign offset_raised[20:0]  = offset_filled[20:0] + 21'd1;
+  assign offset_raised[31:21] = lower_carry ? offset_filled[31:21] + 11'd1 : offset_filled[31:21];
 
   // The configuration is written while stopped, when the gate may be closed.
   // The sum then loads on the edge that takes the first event, a cycle
@@ -64,7 +76,7 @@ module xch_engine (
     if (!rst_n) begin
       range_end <= '0;
     end else begin
-      range_end <= cfg_offset + range_span;
+      range_end <= offset_raised | (cfg_offset & ~span_mask);
     end
   end
 
@@ -76,14 +88,21 @@ module xch_engine (
   // ==========================================================================
 
   logic [7:0]  ring_head;
-  logic [7:0]  ring_tail;
   logic [7:0]  ring_count;
+  logic        mask_high;
+  logic        mask_low;
   logic        ring_empty;
   logic        ring_full;
+  logic        count_two;
+  logic        count_three;
 
-  assign ring_count = ring_head - ring_tail;
-  assign ring_empty = ring_count == 8'd0;
-  assign ring_full  = ring_count == 8'd128;
+  // The ring holds the entries from head - count to head - 1. A count in
+  // place of a tail pointer spares the event control a subtraction. It never
+  // exceeds 128.
+  assign ring_empty  = ring_count == 8'd0;
+  assign ring_full   = ring_count[7];
+  assign count_two   = ring_count > 8'd1;
+  assign count_three = ring_count > 8'd2;
 
   // ==========================================================================
   // Input register
@@ -125,6 +144,7 @@ module xch_engine (
   logic [2:0]  fifo_write_ptr;
   logic [2:0]  fifo_read_ptr;
   logic [3:0]  fifo_count;
+  logic [3:0]  fifo_count_next;
   logic        fifo_empty;
   logic        fifo_full;
   logic        fifo_push;
@@ -158,7 +178,6 @@ module xch_engine (
   assign side_push  = engine_idle & ~in_match & (flush_pending | (in_other & ~ring_empty));
   assign event_push = in_match | side_push;
 
-  assign fifo_empty   = fifo_count == 4'd0;
   assign fifo_full    = fifo_count == 4'd8;
   assign front_free   = ~front_valid | front_take;
   assign bypass       = front_free & fifo_empty & event_push;
@@ -166,6 +185,8 @@ module xch_engine (
   assign fifo_pop     = front_free & ~fifo_empty;
   assign front_load   = bypass | fifo_pop;
   assign front_source = fifo_empty ? incoming : fifo_entry[fifo_read_ptr];
+
+  assign fifo_count_next = fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
 
   // Front stamp less range_end + 1, which is the stamp plus ~range_end. A
   // missing carry is a borrow.
@@ -182,6 +203,7 @@ module xch_engine (
       fifo_write_ptr <= '0;
       fifo_read_ptr  <= '0;
       fifo_count     <= '0;
+      fifo_empty     <= 1'b1;
     end else begin
       if (fifo_push) begin
         assert (!fifo_full);
@@ -191,7 +213,8 @@ module xch_engine (
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 3'd1;
       end
-      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
+      fifo_count <= fifo_count_next;
+      fifo_empty <= fifo_count_next == 4'd0;
     end
   end
 
@@ -219,7 +242,9 @@ module xch_engine (
 
   // The ring empties when the front stamp t passes the newest stop n by more
   // than the range: n lies in (t - 2^31, t - range_end - 1], a span that wraps
-  // through zero when t is below 2^31 and the bound did not borrow.
+  // through zero when t is below 2^31 and the bound did not borrow. The
+  // newest stop includes the write still owed by the current event, so its
+  // register loads when a stop is taken.
   logic [31:0] newest_stamp;
   logic [31:0] newest_effective;
   logic        after_low;
@@ -229,11 +254,10 @@ module xch_engine (
   logic        current_write;
   logic [31:0] current_stamp;
 
-  assign newest_effective = current_write ? current_stamp : newest_stamp;
-  assign after_low        = newest_effective > {~front.stamp[31], front.stamp[30:0]};
-  assign before_high      = newest_effective <= front_bound;
-  assign flush_wrap       = ~front.stamp[31] & ~front_borrow;
-  assign front_flush      = front.tag | (flush_enable & (flush_wrap ? (after_low | before_high) : (after_low & before_high)));
+  assign after_low   = newest_effective > {~front.stamp[31], front.stamp[30:0]};
+  assign before_high = newest_effective <= front_bound;
+  assign flush_wrap  = ~front.stamp[31] & ~front_borrow;
+  assign front_flush = front.tag | (flush_enable & (flush_wrap ? (after_low | before_high) : (after_low & before_high)));
 
   // ==========================================================================
   // Event control
@@ -244,7 +268,8 @@ module xch_engine (
   logic        current_read;
   logic        current_busy;
   logic [7:0]  read_distance;
-  logic [7:0]  read_entry;
+  logic [7:0]  read_reach;
+  logic [5:0]  read_word;
 
   logic        lanes_empty;
   logic        queue_room;
@@ -269,13 +294,17 @@ module xch_engine (
   logic        write_only;
   logic        shortcut_ok;
   logic [7:0]  head_after;
-  logic [7:0]  count_after;
+  logic        head_odd_after;
   logic        front_first;
   logic        front_mirror;
   logic        front_skip;
   logic        mirror_issue;
   logic [7:0]  mirror_distance;
   logic        mirror_reads;
+  logic [5:0]  word_below;
+  logic [5:0]  word_below_two;
+  logic        newest_in_head;
+  logic [5:0]  first_read_word;
   logic [31:0] mirror_stamp;
   logic        start_now;
 
@@ -296,7 +325,7 @@ module xch_engine (
   assign scan_done  = flush_done & (~current_scan | scan_skip);
   assign read_ok    = read_distance <= ring_count;
   assign read_now   = scan_done & current_read & read_ok & queue_room;
-  assign read_last  = (read_distance + 8'd2) > ring_count;
+  assign read_last  = read_reach > ring_count;
   assign read_end   = scan_done & current_read & ~read_ok;
   assign read_done  = scan_done & (~current_read | read_end);
   assign write_now  = read_done & current_write & (~ring_full | lanes_empty);
@@ -309,35 +338,47 @@ module xch_engine (
 
   // The front start may issue its mirror word in the cycle of the write that
   // ends the current event, since a write takes the port and not the lanes.
-  assign write_only   = current_write & ~current_flush & ~current_scan & ~current_read;
-  assign shortcut_ok  = ~current_busy | (write_only & write_now);
-  assign head_after   = ring_head + {7'd0, write_now};
-  assign count_after  = ring_count + {7'd0, write_now & ~ring_full};
-  assign front_take   = front_valid & current_done;
-  assign front_first  = front_valid & shortcut_ok & ~front_flush & front.start;
-  assign front_mirror = front_first & (count_after != 8'd0) & queue_room;
-  assign front_skip   = front_first & (count_after == 8'd0);
+  assign write_only     = current_write & ~current_flush & ~current_scan & ~current_read;
+  assign shortcut_ok    = ~current_busy | (write_only & write_now);
+  assign head_after     = ring_head + {7'd0, write_now};
+  assign head_odd_after = ring_head[0] ^ write_now;
+  assign front_take     = front_valid & current_done;
+  assign front_first    = front_valid & shortcut_ok & ~front_flush & front.start;
+  assign front_mirror   = front_first & (write_now | ~ring_empty) & queue_room;
+  assign front_skip     = front_first & ~write_now & ring_empty;
 
-  // Mirror word slot
+  // The write of this cycle only chooses among words and counts taken from
+  // the registers, which keeps it out of the pointer arithmetic.
+  assign word_below      = ring_head[6:1] - 6'd1;
+  assign word_below_two  = ring_head[6:1] - 6'd2;
+  assign newest_in_head  = ring_head[0] | write_now;
+  assign first_read_word = newest_in_head ? word_below : word_below_two;
+
+  // Mirror word slot. A mirror issued in the scan phase serves the current
+  // event and any other serves the front, so the phase picks the stamp.
   assign mirror_issue    = mirror_now | front_mirror;
-  assign mirror_distance = head_after[0] ? 8'd2 : 8'd3;
-  assign mirror_reads    = mirror_distance <= count_after;
-  assign mirror_stamp    = mirror_now ? current_stamp : front.stamp;
+  assign mirror_distance = head_odd_after ? 8'd2 : 8'd3;
+  assign mirror_reads    = ring_head[0] ? count_two : (write_now ? ~ring_empty : count_three);
+  assign mirror_stamp    = current_scan ? current_stamp : front.stamp;
   assign start_now       = mirror_now | scan_skip | front_mirror | front_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_flush <= 1'b0;
-      current_scan  <= 1'b0;
-      current_read  <= 1'b0;
-      current_write <= 1'b0;
-      current_stamp <= '0;
+      current_flush    <= 1'b0;
+      current_scan     <= 1'b0;
+      current_read     <= 1'b0;
+      current_write    <= 1'b0;
+      current_stamp    <= '0;
+      newest_effective <= '0;
     end else if (front_take) begin
       current_flush <= front_flush;
       current_scan  <= front.start & ~front_mirror & ~front_skip;
       current_read  <= front_mirror & mirror_reads;
       current_write <= front.stop;
       current_stamp <= front.stamp;
+      if (front.stop) begin
+        newest_effective <= front.stamp;
+      end
     end else begin
       current_flush <= flush_next;
       current_scan  <= scan_next;
@@ -346,17 +387,22 @@ module xch_engine (
     end
   end
 
-  // Read pointer, as the distance of the high entry from the head
+  // Read pointer, as the distance of the high entry from the head. Outside a
+  // read phase it follows the values that a mirror issue would load, so that
+  // the late mirror decision drives none of these registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_distance <= '0;
-      read_entry    <= '0;
-    end else if (mirror_issue) begin
+      read_reach    <= '0;
+      read_word     <= '0;
+    end else if (~current_read) begin
       read_distance <= mirror_distance;
-      read_entry    <= head_after - mirror_distance;
+      read_reach    <= mirror_distance + 8'd2;
+      read_word     <= first_read_word;
     end else if (read_now) begin
       read_distance <= read_distance + 8'd2;
-      read_entry    <= read_entry - 8'd2;
+      read_reach    <= read_reach + 8'd2;
+      read_word     <= read_word - 6'd1;
     end
   end
 
@@ -367,9 +413,9 @@ module xch_engine (
   assign ring_men  = read_now | write_now;
   assign ring_ren  = read_now;
   assign ring_wen  = write_now;
-  assign ring_addr = write_now ? ring_head[6:1] : read_entry[6:1];
+  assign ring_addr = write_now ? ring_head[6:1] : read_word;
   assign ring_din  = {current_stamp, current_stamp};
-  assign ring_bm   = ring_head[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+  assign ring_bm   = {{32{mask_high}}, {32{mask_low}}};
 
   // ==========================================================================
   // Ring pointers, newest stop and mirror word
@@ -383,20 +429,26 @@ module xch_engine (
   logic [31:0] mirror_high;
   logic [31:0] mirror_low;
 
+  // The mask flops drive the 64 mask pins, which would otherwise load the
+  // head pointer. A write to a full ring laps it and leaves the count at 128.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_head <= '0;
-      ring_tail <= '0;
+      ring_head  <= '0;
+      ring_count <= '0;
+      mask_high  <= 1'b0;
+      mask_low   <= 1'b1;
     end else begin
       ring_head <= head_after;
+      mask_high <= head_odd_after;
+      mask_low  <= ~head_odd_after;
       if (flush_now) begin
-        ring_tail <= ring_head;
-      end else if (write_now & ring_full) begin
-        ring_tail <= ring_tail + 8'd1;
+        ring_count <= '0;
       end else if (end_high) begin
-        ring_tail <= slot_c.entry + 8'd1;
+        ring_count <= write_now ? slot_c.span : slot_c.span - 8'd1;
       end else if (end_low) begin
-        ring_tail <= slot_c.entry;
+        ring_count <= write_now ? slot_c.span + 8'd1 : slot_c.span;
+      end else if (~ring_full) begin
+        ring_count <= ring_count + {7'd0, write_now};
       end
     end
   end
@@ -439,13 +491,18 @@ module xch_engine (
 
   assign slot_issue = mirror_issue | read_now;
 
+  // A mirror issue never falls in a read phase, so the phase tells the two
+  // kinds of slot apart. Slot fields load in every cycle and count only under
+  // slot_a_valid. The span is the distance of the high entry below the head
+  // and grows with each write while the slot is in flight. An unwritten high
+  // half of the mirror word lies at the head itself.
   always_comb begin
-    slot_next.first       = mirror_issue;
-    slot_next.entry       = mirror_issue ? ((head_after - 8'd1) | 8'd1) : read_entry;
-    slot_next.use_high    = ~mirror_issue | ~head_after[0];
-    slot_next.use_low     = mirror_issue | (read_distance != 8'd128);
-    slot_next.oldest_high = ~mirror_issue & (read_distance == 8'd128);
-    slot_next.oldest_low  = ~mirror_issue & (read_distance == 8'd127);
+    slot_next.first       = ~current_read;
+    slot_next.span        = current_read ? read_distance : {7'd0, ~head_odd_after};
+    slot_next.use_high    = current_read | ~head_odd_after;
+    slot_next.use_low     = ~current_read | (read_distance != 8'd128);
+    slot_next.oldest_high = current_read & (read_distance == 8'd128);
+    slot_next.oldest_low  = current_read & (read_distance == 8'd127);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -459,15 +516,12 @@ module xch_engine (
       ring_data    <= '0;
     end else begin
       slot_a_valid <= slot_issue;
-      if (slot_issue) begin
-        slot_a <= slot_next;
-      end
-      if (mirror_issue) begin
-        slot_a_stamp <= mirror_stamp;
-      end
+      slot_a       <= slot_next;
+      slot_a_stamp <= mirror_stamp;
       slot_b_valid <= slot_a_valid;
       if (slot_a_valid) begin
-        slot_b <= slot_a;
+        slot_b      <= slot_a;
+        slot_b.span <= slot_a.span + {7'd0, write_now};
       end
       if (slot_a_valid & slot_a.first) begin
         slot_b_stamp <= slot_a_stamp;
@@ -498,9 +552,10 @@ module xch_engine (
     end else begin
       slot_c_valid <= slot_b_valid;
       if (slot_b_valid) begin
-        slot_c     <= slot_b;
-        delay_high <= slot_b_stamp - stop_high;
-        delay_low  <= slot_b_stamp - stop_low;
+        slot_c      <= slot_b;
+        slot_c.span <= slot_b.span + {7'd0, write_now};
+        delay_high  <= slot_b_stamp - stop_high;
+        delay_low   <= slot_b_stamp - stop_low;
       end
     end
   end
@@ -543,7 +598,7 @@ module xch_engine (
   assign {below_low, relative_low_next}   = {1'b0, delay_low} - {1'b0, cfg_offset};
 
   // Entries older than the tail are gone, judged with the tail of this start
-  assign age_high  = slot_c.entry - ring_tail;
+  assign age_high  = ring_count - slot_c.span;
   assign age_low   = age_high - 8'd1;
   assign live_high = slot_c_valid & slot_c.use_high & (age_high < 8'd128);
   assign live_low  = slot_c_valid & slot_c.use_low & (age_low < 8'd128);
@@ -656,7 +711,11 @@ module xch_engine (
         if (pop) begin
           read_ptr <= read_ptr + 3'd1;
         end
-        assert (count_next <= 4'd8);
+        // Checked from legal counts only, so that a random state before
+        // reset cannot fire it
+        if (count <= 4'd8) begin
+          assert (count_next <= 4'd8);
+        end
         count <= count_next;
       end
     end
@@ -688,14 +747,14 @@ module xch_engine (
   // Flow control and status
   // ==========================================================================
 
-  logic [3:0] fifo_count_next;
   logic [4:0] committed;
   logic       activity;
 
-  // Stored entries next cycle, the event in the input register next cycle,
-  // the event the merge may issue now, and one more to be allowed.
-  assign fifo_count_next = fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
-  assign committed       = {1'b0, fifo_count_next} + {4'd0, bus_match} + {4'd0, bus_ready};
+  // Stored entries, the push of this cycle, the event in the input register
+  // next cycle, the event the merge may issue now, and one more to be
+  // allowed. A pop of this cycle is left out to keep the event control off
+  // this path, so ready may fall one entry early.
+  assign committed = {1'b0, fifo_count} + {4'd0, event_push} + {4'd0, bus_match} + {4'd0, bus_ready};
 
   assign engine_idle = fifo_empty & ~front_valid & ~current_busy & lanes_empty;
 
