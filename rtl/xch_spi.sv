@@ -23,6 +23,7 @@ module xch_spi (
   logic        load;
   logic        resp_valid_sync;
   logic [39:0] resp_word;
+  logic        miso_q;
 
   // ==========================================================================
   // Frame resets
@@ -84,10 +85,15 @@ module xch_spi (
 
   always_ff @(negedge clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
-      miso <= 1'b0;
+      miso_q <= 1'b0;
     end else begin
-      miso <= frame[47];
+      miso_q <= frame[47];
     end
   end
+
+  // The falling-edge flop cannot meet the tester's output strobe in scan
+  // shift, so the pin is held low in test mode and the flop is observed
+  // through its scan chain instead.
+  assign miso = miso_q & ~test_mode;
 
 endmodule
