@@ -21,6 +21,9 @@ run_synthesis    = $(SYNTHESIS) --run-record $(SYNTH_DIR)/synth.run.json \
 run_layout       = $(LAYOUT) -threads $(THREADS) -no_splash -exit \
                    -log $(2) $(1) > /dev/null || { tail -n 20 $(2); exit 1; }
 
+# $(call run_layout_check,SCRIPT,LOG): a check script whose exit status counts
+run_layout_check = $(LAYOUT) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
@@ -49,11 +52,16 @@ run_equivalence  = tools/equiv_job.sh $(1)/job.yaml $(DESIGN) $(EQUIV_BUDGET_S) 
 SEED            ?= 1
 
 # The SRAM models take their functional view, and every run is four-state.
-# $(call run_simulation,FILE_LIST,TOP,LOG,PLUSARGS)
-run_simulation   = $(SIMULATOR) sim -DFUNCTIONAL -f $(1) --top $(2) --seed $(SEED) \
-                   --threads $(THREADS) $(4) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+# simulate and simulate_netlist return the simulator's status, for checks
+# that must see a run fail; run_simulation and run_netlist_simulation stop
+# the recipe on a failure and show the end of the log.
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
+simulate         = $(SIMULATOR) sim -DFUNCTIONAL -f $(1) --top $(2) --seed $(SEED) \
+                   --threads $(THREADS) $(4) > $(3) 2>&1
+run_simulation   = $(call simulate,$(1),$(2),$(3),$(4)) || { tail -n 20 $(3); exit 1; }
 
 # A netlist runs with the cell models' functions alone.
-# $(call run_netlist_simulation,FILE_LIST,TOP,LOG,PLUSARGS)
-run_netlist_simulation = $(SIMULATOR) sim -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(SEED) \
-                   --threads $(THREADS) $(4) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+# $(call simulate_netlist,FILE_LIST,TOP,LOG,PLUSARGS)
+simulate_netlist = $(SIMULATOR) sim -DFUNCTIONAL -nospecify -f $(1) --top $(2) --seed $(SEED) \
+                   --threads $(THREADS) $(4) > $(3) 2>&1
+run_netlist_simulation = $(call simulate_netlist,$(1),$(2),$(3),$(4)) || { tail -n 20 $(3); exit 1; }
