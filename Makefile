@@ -66,7 +66,7 @@ export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_S
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global_place place timing check ci-flow equiv \
-        sim xcheck scan-sim early picture clean FORCE
+        sim xcheck scan-sim early picture clean check_floorplan check_faults ci FORCE
 
 all: place
 
@@ -238,6 +238,49 @@ scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
 	@mkdir -p $(SIM_DIR)
 	printf '%s\n' $(CELL_MODELS) $(LOGIC_NETLIST) $(SCAN_BENCH) > $(SIM_DIR)/scan.f
 	$(call run_netlist_simulation,$(SIM_DIR)/scan.f,$(SCAN_TOP),$(SIM_DIR)/scan.log,+chains=$(SCAN_CHAINS))
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets of the placed design
+# ----------------------------------------------------------------------------
+
+CHECK_DIR       := $(BUILD_DIR)/checks
+CHECK_LAYOUT    ?= $(FLOW_DIR)/5_place.odb
+
+check_floorplan: $(FLOW_DIR)/5_place.odb
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LAYOUT=$(CHECK_LAYOUT) $(call run_layout_check,tests/check_floorplan.tcl,$(CHECK_DIR)/floorplan.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/floorplan.log; exit $$status
+
+# Each project check must fail on its bad input.
+check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
+	@mkdir -p $(CHECK_DIR)/faults
+	@for fault in rotated_macro moved_pad cut_chain; do \
+	    tclsh tests/faults/corrupt_def.tcl $$fault $(FLOW_DIR)/5_place.def \
+	        $(CHECK_DIR)/faults/$$fault.def $(SCAN_CHAINS) || exit 1; \
+	    if CHECK_LAYOUT=$(CHECK_DIR)/faults/$$fault.def \
+	            $(call run_layout_check,tests/check_floorplan.tcl,$(CHECK_DIR)/faults/$$fault.log); then \
+	        echo "$$fault: not caught"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $(CHECK_DIR)/faults/$$fault.log; \
+	done
+	@tclsh tests/faults/undriven_output.tcl $(CHECK_DIR)/faults/undriven
+	@if $(call simulate,$(CHECK_DIR)/faults/undriven/xcheck.f,xcheck_tb,$(CHECK_DIR)/faults/undriven.log,); then \
+	    echo "undriven output: not caught"; exit 1; \
+	fi; \
+	grep '^XCHECK' $(CHECK_DIR)/faults/undriven.log
+	@tclsh tests/faults/break_scan_link.tcl $(LOGIC_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/faults/broken_link.v
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_DIR)/faults/broken_link.v $(SCAN_BENCH) > $(CHECK_DIR)/faults/broken_link.f
+	@if $(call simulate_netlist,$(CHECK_DIR)/faults/broken_link.f,$(SCAN_TOP),$(CHECK_DIR)/faults/broken_link.log,+chains=$(SCAN_CHAINS)); then \
+	    echo "broken scan link: not caught"; exit 1; \
+	fi; \
+	grep '^SCAN' $(CHECK_DIR)/faults/broken_link.log
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+ci:
+	bash tests/ci.sh
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed design

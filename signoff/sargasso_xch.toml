@@ -58,3 +58,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement and drive scan_out then"
+
+# ----------------------------------------------------------------------------
+# Output pads
+# ----------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_status_*/pad"]
+reason = "the 5 pF board load lies above the output pad's own capacitance and slew limits but inside its delay tables, which reach 10 to 30 pF"
