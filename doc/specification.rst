@@ -13,9 +13,9 @@ Sargasso-XCH is an eight-channel time-correlation histogram processor for
 IHP SG13G2, clocked at 133.3 MHz. Two four-channel TDC front-ends send 36-bit
 events over 12-bit, 100 MHz SDR buses with forwarded clocks. A receiver per port
 assembles the events and writes them into an asynchronous FIFO. A merge unit
-issues both streams in timestamp order onto one event bus, which feeds four pair
-engines. Each engine keeps its recent stops in a ring SRAM. On each start it
-scans the ring from the newest entry, turns each start-to-stop delay into a
+issues both streams in timestamp order onto one event bus, which feeds three
+pair engines. Each engine keeps its recent stops in a ring SRAM. On each start
+it scans the ring from the newest entry, turns each start-to-stop delay into a
 9-bit bin, and increments that bin in one of two histogram SRAMs (even and odd
 bins). A daisy-chained SPI slave on its own clock loads the configuration and
 reads and clears the histograms between acquisitions.
@@ -23,17 +23,19 @@ reads and clears the histograms between acquisitions.
 What is observable at the pins (ports, event and frame formats, registers,
 access outcomes and resets) is defined in the Sargasso-XCH interface
 specification and is not repeated here. The chip is one flat level,
-``sargasso_xch``, with the 64-pad ring, about 31,000 cells (estimate) and 12
-SRAMs. A flat layout is the simplest to close at that size, and there is no
-hardened partition.
+``sargasso_xch``, with the 64-pad ring, nine SRAMs and 36,184 cells at trial
+synthesis (registers and logic, without buffers, ties and pads). A flat layout
+is the simplest to close at that size, and there is no hardened partition.
 
 1.1 Units
 ---------
 
 The RTL units are listed in the following table, one module per file. The
-number of pairs is the parameter ``NUM_PAIRS``, planned at 4. Three pairs are
-allowed if trial synthesis shows that four do not fit, and the floorplan of
-section 5 is then derived again.
+number of pairs is the parameter ``NUM_PAIRS`` of ``xch_core``, which is 3.
+Four pairs were planned, but trial synthesis counted 44,626 cells with four and
+36,184 with three against the planned 31,000, and the requirements allow three
+after trial synthesis. The floorplan of section 5 is derived for three pairs,
+and the register map (interface specification, section 4) has pairs 0 to 2.
 
 ==================================  =============  ==========================================
 Module                              Clock          Function
@@ -68,9 +70,10 @@ Receiver         capture flops at the pads (12 data, 1 frame), deframer,
                  FIFO write with Gray pointer update
 FIFO             each pointer through two synchronizer stages
 Merge            head select by timestamp and wait count, event bus register
-Engine           bus register at the engine input, channel filter and input
-                 FIFO, ring access issue, ring read data register, two-lane
-                 subtract and bin, bin queue push
+Engine           bus register at the engine input, input FIFO and front
+                 register, ring access issue, SRAM read, read data
+                 register, two-lane subtract, range decision and bin,
+                 bin queue push
 Histogram bank   S1 queue pop and read address, S2 read data at the SRAM
                  pins, S3 select and saturating increment, S4 write,
                  H1 and H2 write history
@@ -83,19 +86,36 @@ lets the timestamps wrap. A head that is alone waits ``MERGE_WAIT`` cycles from
 its own arrival at the read side, and a backlog behind a silent port drains at
 one event per cycle.
 
-An engine handles the events of its start and stop channels in order. A stop is
-written into one 32-bit half of a 64-bit ring word (by bit mask) in one cycle. A
-register mirrors the newest ring word. A start is scanned from that register
-first and then from the SRAM toward the tail, one word (two entries) per cycle,
-through two 32-bit subtractors. Delays are classified and the scan ends as in
-the interface specification, section 3.1. The tail then moves one entry past the
-end. A scan also ends when its reads reach the tail, and needs no returned data
-to stop. The read data is registered before the subtractors, and the end is
-known three cycles after its read was issued. Reads issued past the end are
-squashed, and the next event takes the SRAM port in the cycle after the last
-read. When the head laps the tail, the tail advances with it. Each lane sends
-its bin to the even or odd bin queue (8 entries each) by the bin's lowest bit,
-and a queue that is nearly full stalls the scan.
+An engine handles the events of its start and stop channels in order. They
+pass from the bus register into an 8-entry input FIFO and a front register.
+The engine's ``bus_ready`` is a register, and the merge issues only while it is
+asserted in every engine. It stays asserted while the entries stored, the push
+of this cycle, the event now on the bus, the event that the merge may issue now
+and one more fit in the 8 entries. A pop in the same cycle is not counted,
+which keeps the event control out of the ready path. Ready can therefore fall
+one entry earlier than needed, and no event is ever pushed into a full FIFO.
+
+A stop is written into one 32-bit half of a 64-bit ring word (by bit mask) in
+one cycle. The ring is kept as a head pointer and a count of live entries (0 to
+128), and the tail is the head minus the count. A register mirrors the newest
+ring word. A start is scanned from that register first and then from the SRAM
+toward the tail, one word (two entries) per cycle, through two 32-bit
+subtractors. Delays are classified and the scan ends as in the interface
+specification, section 3.1.
+
+Each scan slot carries the distance of its word's upper entry below the head,
+and the distance grows by one with each write while the slot is in flight. At
+the end of a scan the count is set from that distance, which removes the ending
+entry and every older one without a pointer subtraction. Slots issued past the
+end then lie beyond the new count and are ignored. A scan also ends when its
+read distance passes the count, so it needs no returned data to stop. The read
+data is registered before the subtractors, and the end is known three cycles
+after its read was issued. The next event takes the SRAM port in the cycle after
+the last read. A flush sets the count to 0, and a write into a full ring
+overwrites the oldest entry and leaves the count at 128. Both wait until no
+slot is in flight, because a slot is judged against the tail of its own start.
+Each lane sends its bin to the even or odd bin queue (8 entries each) by the
+bin's lowest bit, and a queue that is nearly full stalls the scan.
 
 1.3 Histogram banks
 -------------------
@@ -116,12 +136,11 @@ acquisition is stopped and drained. The clear writes all banks in parallel in
 ------------------------------
 
 The event bus is registered at the merge and again at each engine input, and
-its fan-out to the four engines takes a full cycle on each leg. An engine stalls
-the merge while fewer than three entries of its 8-entry input FIFO are free (two
-bus registers in flight plus one). No event is then pushed into a full FIFO.
-The merge can issue one event per cycle, twice the full input rate, to recover
-from engine stalls and from a frequency offset between the front-end and core
-oscillators.
+its fan-out to the three engines takes a full cycle on each leg. An engine
+stalls the merge through its ``bus_ready`` (section 1.2) before its input FIFO
+can overflow. The merge can issue one event per cycle, twice the full input
+rate, to recover from engine stalls and from a frequency offset between the
+front-end and core oscillators.
 
 1.5 SPI
 -------
@@ -274,8 +293,9 @@ exception is allowed.
 4.1 Macros
 ----------
 
-The twelve SRAMs of four pairs are listed in the following table. Sizes are
-from each macro's LEF in the IHP SG13G2 PDK.
+The nine SRAMs of three pairs (three rings and six banks) are listed in the
+following table, with p from 0 to 2. Sizes are from each macro's LEF in the IHP
+SG13G2 PDK.
 
 =======================================  =====================================  ================  ==========
 Instance                                 Macro                                  Size (um)         Area (um2)
@@ -284,7 +304,7 @@ Instance                                 Macro                                  
 ``u_engine[p].u_bank_even``, ``_odd``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    702.83 x 136.97   96,267
 =======================================  =====================================  ================  ==========
 
-The macro area is 4 x 50,489 + 8 x 96,267 = 972,090 um2. Both macros use only
+The macro area is 3 x 50,489 + 6 x 96,267 = 729,067 um2. Both macros use only
 Metal1 to Metal4. All signal pins are on the bottom edge in Metal2, spread over
 the full width. Supply pins are vertical Metal4 stripes across the full width,
 about 17.7 um apart. On the ring, VDD lies in the band from y = 0 to 38.8 um and
@@ -326,11 +346,11 @@ with the Timing Characteristics section of each macro's datasheet (5.22 ns and
   uncertainty and about 0.2 ns of OCV on the clock branches, about 1.3 ns is
   left for the wire.
 - The hold times need delay cells on the driven input pins. The ring has 137
-  driven pins and a bank 52, about 960 in all, and each takes about two
-  ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at this corner). That is
-  about 1,900 cells and 31,500 um2, which the area estimate of section 5.1
-  includes. Address and data setup times are negative, and the delay cells cost
-  no setup margin.
+  driven pins and a bank 52, 3 x 137 + 6 x 52 = 723 in all, and each takes
+  about two ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at this corner).
+  That is about 1,450 cells and 23,600 um2. The core size of section 5.1 still
+  reserves the 31,500 um2 estimated for four pairs. Address and data setup
+  times are negative, and the delay cells cost no setup margin.
 
 The fast-corner SRAM libraries are characterized at 1.32 V and -55 C and stand
 in for the fast corner at -40 C. There the access is 1.90 to 1.93 ns and the
@@ -339,33 +359,38 @@ address and data hold times are 0.28 to 0.37 ns.
 5 Floorplan
 ===========
 
-The outline below is a trial, to be fixed at RTL freeze. Its figures rest on
-the standard-cell area estimate, and the floorplan script derives them again
-from the synthesized netlist by the same rules.
+The outline below is a trial, to be fixed at RTL freeze. The floorplan script
+derives it from the synthesized netlist, and the figures of this section are
+those of its report for the three-pair trial netlist.
 
 5.1 Core
 --------
 
 The core is square and sized for 53% utilization, standard cells and macros
-over the core area. The inputs are listed in the following table.
+over the core area. The standard-cell area is taken from the netlist and grown
+as given in the following table. Only the first two rows and the macros are
+measured, and the rest are estimates.
 
-=================================  ==================================================
-Item                               Area
-=================================  ==================================================
-Standard cells, estimate           0.68 mm2 (about 31,000 cells, hold cells included)
-Standard cells, measured           measured at trial synthesis, see the run records
-Cell count, measured               measured at trial synthesis, see the run records
-Macros                             972,090 um2
-=================================  ==================================================
+====================================================  ============
+Item                                                  Area (um2)
+====================================================  ============
+Standard cells of the netlist                         656,448
+Scan flops in place of plain flops                    111,651
+Clock tree and timing repair, 15% of the first two    115,215
+Hold cells at the SRAM inputs                         31,500
+Standard cells, estimate                              914,814
+Macros                                                729,067
+Total, estimate                                       1,643,881
+====================================================  ============
 
-The core area is (680,000 + 972,090) / 0.53 = 3,117,151 um2, a side of
-1,765.5 um. The side and the core corner are whole multiples of 30.24 um, the
+The core area for 53% is 1,643,881 / 0.53 = 3,101,662 um2, a side of
+1,761.15 um. The side and the core corner are whole multiples of 30.24 um, the
 smallest length that holds whole sites (0.48 um) and whole rows (3.78 um). The
 side is therefore rounded up to 59 x 30.24 = 1,784.16 um, and the utilization
-on the estimate is 51.9%. From the netlist, the script takes the cell area with
-scan flops, adds 15% for the clock tree and timing repair and 31,500 um2 of
-hold cells, and applies the same rule. The side never goes below two ring
-widths and the 60 um minimum gap, 1,628.96 um.
+of the estimate is 51.6%. The side never goes below two ring widths and the
+60 um minimum gap, 1,628.96 um. In the placed run of section 9.2, before the
+clock tree and hold repair, cells and macros take 1,548,486 um2, 48.6% of the
+core.
 
 5.2 Die and pad ring
 --------------------
@@ -406,12 +431,12 @@ enter the core at a gap or at the central band.
 5.3 Stacks
 ----------
 
-The SRAMs stand in four stacks, one per pair, flush with the core edges in the
-four corners (pairs 0 and 1 north-west and north-east, 2 and 3 south-west and
-south-east). The rows of a north stack, from the core edge inward, are given in
-the following table. Macro positions are snapped to the row grid, and the
-heights are those of the trial outline. South stacks are the mirror image, with
-R0 and MX swapped.
+The SRAMs stand in three stacks, one per pair, flush with the core edges in
+three corners: pair 0 north-west, pair 1 north-east and pair 2 south-west. The
+south-east corner has no stack. The rows of a north stack, from the core edge
+inward, are given in the following table. Macro positions are snapped to the
+row grid, and the heights are those of the trial outline. The south stack is
+the mirror image, with R0 and MX swapped.
 
 =============  ===========  ============  ===============================================
 Row            Height (um)  Orientation   Contents
@@ -423,41 +448,46 @@ spacing        11.24        blocked       at least 7.56 um before snapping
 ring           64.36        R0            pins facing the core centre
 =============  ===========  ============  ===============================================
 
-A north stack reaches 442.26 um from the core edge and a south stack 438.58 um.
-A stack is 784.48 um wide, the width of the ring, and its banks are flush with
-the same core edge as the ring. The channel opens toward the gap between the
-stacks.
+A north stack reaches 442.26 um from the core edge and the south stack
+438.58 um. A stack is 784.48 um wide, the width of the ring, and its banks are
+flush with the same core edge as the ring. The channel opens toward the middle
+of the core, into the gap between the north stacks or, for pair 2, into the
+south-east quarter.
 
 The channel width is set by the cells that must sit at the bank pins, both bank
 pipelines and the hold cells of both banks, estimated at 44,000 um2. At 65%
 density they need 68,000 um2, or 86.3 um over the 784.48 um stack width, and the
 channel is 23 rows (86.94 um) before snapping. Between the banks it is only
-702.83 um long, and the cells that do not fit there spill into the gap beside
-its mouth. Each engine's scan logic lies just inside its ring's pin edge, in the
+702.83 um long, and the cells that do not fit there spill out beside its
+mouth. Each engine's scan logic lies just inside its ring's pin edge, in the
 central band.
 
-5.4 Gaps and central band
--------------------------
+5.4 North gap, central band and south-east quarter
+--------------------------------------------------
 
-The gap between the two north stacks, and between the two south ones, is
-1,784.16 - 2 x 784.48 = 215.20 um at the rings and 378.50 um at the banks. The
-macros block Metal1 to Metal4 and Metal5 runs east-west, so no signal can cross
-a stack from north to south. Each pair's bins, bank control and readout data
-enter and leave its channel through the gap. A gap carries those of two pairs,
-about 150 signals (estimate), on the vertical Metal2 and Metal4 tracks (0.48 um
-pitch, about four tracks per um over both layers). At 60% track use that needs
-60 um, the minimum gap. The wider gap also holds the SPI logic under the SPI
-pads and the core clock route in the north, and the test signals from the south
-pads. Partial placement blockages (50% density, 30 um deep) keep the placer from
-crowding the mouths of the gaps and channels.
+The gap between the two north stacks is 1,784.16 - 2 x 784.48 = 215.20 um at
+the rings and 378.50 um at the banks. The macros block Metal1 to Metal4 and
+Metal5 runs east-west, so no signal can cross a stack from north to south. The
+bins, bank control and readout data of pairs 0 and 1 enter and leave their
+channels through this gap, about 150 signals (estimate), on the vertical Metal2
+and Metal4 tracks (0.48 um pitch, about four tracks per um over both layers). At
+60% track use that needs 60 um, the minimum gap. The rest of the gap holds the
+SPI logic under the SPI pads and the core clock route from the north pad.
 
-The central band between the north and south stacks is 1,784.16 - 442.26 -
-438.58 = 903.32 um high. It holds the receivers and port FIFOs at the west and
-east edges next to their pads, the merge in the middle, the engine logic next to
-each ring, the register file and the readout pipeline. Outside the channels the
-remaining 0.50 mm2 of cells (estimate) fill about 25% of the area, which leaves
-room for the event bus fan-out and the long readout paths. The floorplan is
-arranged so that no signal route crosses a stack.
+On the west side the central band between the north-west and south-west stacks
+is 1,784.16 - 442.26 - 438.58 = 903.32 um high. On the east side it reaches from
+the north-east stack down to the south core edge, 1,784.16 - 442.26 =
+1,341.90 um. The receivers and port FIFO write sides lie in strips 250 um deep
+along the west and east core edges, next to their pads, and port B's strip
+runs down into the south-east quarter. The rest of that quarter is open to the
+core logic. Pair 2's channel and the test signals from the middle of the south
+side enter the core there, east of the south-west stack. The merge lies in the
+middle, each engine's scan logic next to its ring, and the register file and
+readout pipeline between them. Outside the channels the remaining 0.78 mm2 of
+cells (estimate) fill about 36% of the area outside the stacks, which leaves
+room for the event bus fan-out and the long readout paths. No signal route
+crosses a stack. Partial placement blockages (50% density, 30 um deep) keep the
+placer from crowding the mouths of the three channels and of the north gap.
 
 6 Power grid
 ============
@@ -468,12 +498,14 @@ arranged so that no signal route crosses a stack.
 A core ring on TopMetal1 and TopMetal2 surrounds the core, 6 um outside it,
 with VDD and VSS each 10 um wide and 5 um apart. It connects to the twelve core
 supply pads alone, each by a 30 um link, and not to the supply bus that runs
-through every pad cell. TopMetal1 straps run north-south and TopMetal2 straps
-east-west over the whole core, 4 um wide at a 75.6 um pitch, and the
-standard-cell rails on Metal1 connect to the TopMetal1 straps through via
-stacks. Over each SRAM, Metal5 straps 2 um wide at a 10 um
-pitch run east-west across the whole macro. They cross the Metal4 supply pins of
-both bands in either orientation and connect up to TopMetal1.
+through every pad cell. TopMetal1 straps run north-south at a 37.8 um pitch
+and TopMetal2 straps east-west at a 75.6 um pitch over the whole core, all
+4 um wide, and the standard-cell rails on Metal1 connect to the TopMetal1
+straps through via stacks. TopMetal1 has the finer pitch to keep the Metal1
+rails short where they end beside an SRAM. Over each SRAM, Metal5 straps 2 um
+wide at a 10 um pitch run east-west across the whole macro. They cross the
+Metal4 supply pins of both bands in either orientation and connect up to
+TopMetal1.
 
 6.2 IR drop
 -----------
@@ -486,16 +518,16 @@ the bright-source burst of the workload run, with both ports at full rate and
 each bank taking an increment in each cycle.
 
 The peak current is known only from that activity. The SRAM share, from the
-Liberty access energies at the slow corner, is about 75 mW. Eight banks with a
-read of 22 pJ and a write of 28 pJ in each cycle take 53 mW, and four rings with
-at most one access of 33 to 42 pJ in each cycle take 22 mW. The grid is sized
-for 200 mA per rail at 1.25 times the peak, a peak of 160 mA (estimate), which
-leaves about 115 mW for the standard cells.
+Liberty access energies at the slow corner, is about 57 mW. Six banks with a
+read of 22 pJ and a write of 28 pJ in each cycle take 40 mW, and three rings
+with at most one access of 33 to 42 pJ in each cycle take 17 mW. The grid is
+sized for 200 mA per rail at 1.25 times the peak, a peak of 160 mA (estimate),
+which leaves about 135 mW for the standard cells.
 
 A first-order estimate of the top straps takes half of the 160 mA on each layer,
 spread evenly and fed from the ring at both ends of each strap. The drop at the
-middle is then Rs x I x pitch / (8 x width), 0.021 x 0.08 x 75.6 / 32 = 4.0 mV
-on TopMetal1 and 2.7 mV on TopMetal2. That leaves about 15 mV for the ring, the
+middle is then Rs x I x pitch / (8 x width), 0.021 x 0.08 x 37.8 / 32 = 2.0 mV
+on TopMetal1 and 2.7 mV on TopMetal2. That leaves about 16 mV for the ring, the
 pad links, the via stacks and the rails, which the grid report checks.
 
 6.3 Current density
@@ -531,7 +563,7 @@ while its Metal5 straps cross its Metal4 supply pins about 500 times.
 
 The ``clk_core`` pad on the north side feeds a route through the north gap to a
 root buffer at the core centre, about 1,000 um from the pad. One further buffer
-level follows, within the fanout limit of 8. The six core root gates (four
+level follows, within the fanout limit of 8. The five core root gates (three
 engines, merge, register file) sit next to it, each driving a buffer and a
 balanced subtree. The ungated branches (FIFO read sides, ``spi_cs_n``
 synchronizer and activity detectors) hang from the same level. The insertion
@@ -575,28 +607,48 @@ the clock gate latches and the 0.4 ns SRAM pulse width easily allow.
 8 Test
 ======
 
+8.1 Chains
+----------
+
 Plain flops are replaced by scan flops after the floorplan and stitched by
 location after global placement. There are four chains, balanced to within one
-flop, as given in the following table. The chain length is a quarter of the
-scan flop count measured at trial synthesis.
+flop. Each chain starts in the port domain of its scan input, so that in
+functional use a scan input pad feeds only flops of its own port clock. The
+rising-edge flops of a port domain are divided by height between the two chains
+that enter on that port. The other flops fill the chains to equal length in
+vertical strips from west to east. Within a chain they follow in groups by
+clock domain, other domains nearest to the scan input first and the core domain
+last, each group in a serpentine through horizontal bands.
 
-=======  ======================  ===============  ==================================
-Chain    Scan input              Scan output      Flops
-=======  ======================  ===============  ==================================
-0        ``porta_data[0]``       ``scan_out[0]``  westmost quarter of the core
-1        ``porta_data[1]``       ``scan_out[1]``  second quarter from the west
-2        ``portb_data[0]``       ``scan_out[2]``  second quarter from the east
-3        ``portb_data[1]``       ``scan_out[3]``  eastmost quarter of the core
-=======  ======================  ===============  ==================================
+A falling-edge flop leads its chain and takes no shift cycle of its own. A
+lockup latch (``sg13g2_dllrq_1``, open while the clock is low) is placed
+wherever a chain changes domain between rising-edge flops, because the domains
+reach the scan clock through trees of different length. No chain ends on the
+first stage of a synchronizer. Clock gates are held open by ``scan_en``, which
+has its own buffer tree from the south pad, and the resets come from ``rst_n``
+in test mode. Each chain end reaches its scan output pad through an AND gate
+with ``test_mode``, so the scan outputs are 0 in functional use.
 
-The quarters are vertical strips of equal flop count. Within a chain the flops
-are grouped by clock domain, other domains first, nearest to the scan input
-first, and the core domain last, each group in a serpentine through horizontal
-bands. A lockup latch (``sg13g2_dllrq_1``, open while the clock is low) is
-placed wherever a chain changes domain, because the domains reach the scan
-clock through trees of different length. No chain ends on the first stage of a
-synchronizer. Clock gates are held open by ``scan_en``, which has its own buffer
-tree from the south pad, and the resets come from ``rst_n`` in test mode.
+The chains of the placed trial netlist are given in the following table. Its
+7,692 scan flops give four chains of 1,923.
+
+=======  =================  ===============  =====  =======  ==============================================
+Chain    Scan input         Scan output      Flops  Lockups  Clock domains in chain order
+=======  =================  ===============  =====  =======  ==============================================
+0        ``porta_data[0]``  ``scan_out[0]``  1,923  1        ``porta_clk``, ``clk_core``
+1        ``porta_data[1]``  ``scan_out[1]``  1,923  1        ``porta_clk``, ``clk_core``
+2        ``portb_data[0]``  ``scan_out[2]``  1,923  2        ``spi_miso`` flop (falling edge),
+                                                             ``portb_clk``, ``spi_sclk``, ``clk_core``
+3        ``portb_data[1]``  ``scan_out[3]``  1,923  1        ``portb_clk``, ``clk_core``
+=======  =================  ===============  =====  =======  ==============================================
+
+``spi_miso`` is held low in test mode. Its flop changes on the falling edge of
+the SPI clock, which in test mode is the scan clock, 20 ns into the 40 ns shift
+period, and it cannot meet the tester's 12 ns output strobe. The flop is
+observed through chain 2 instead.
+
+8.2 Shift timing
+----------------
 
 The shift clock is 25 MHz through the core clock pad. Scan outputs must be
 valid 12 ns after the clock at the pads. The path is the 3.5 ns insertion, about
@@ -605,11 +657,15 @@ the ``sg13g2_IOPadOut16mA`` pad at the 5 pF board load, 7.9 ns in all (8.3 ns
 with derate, estimate). Scan inputs are held only 2 ns after the clock at the
 pads, while the flops see the clock up to 3.68 ns later with derate. Each
 scan-in branch carries about 1.5 ns of hold delay at the slow corner. The delay
-is placed after the split from the functional capture path, and the port timing
-does not change.
+is inserted after the clock tree is built, once the insertion delay to the
+first flop is known. It is placed after the split from the functional capture
+path, and the port timing does not change.
 
 9 Budgets
 =========
+
+9.1 Targets
+-----------
 
 The main budgets are collected in the following table, at the corners and
 derate of section 2.1.
@@ -625,8 +681,8 @@ Control pins           40 ns input and output delay on ``spi_sclk``      ``spi_m
 Scan shift             40 ns, outputs valid 12 ns after the clock,       8.3 ns (estimate)
                        inputs held 2 ns
 Insertion delay        3.5 ns from the ``clk_core`` pin                  3.36 ns (estimate)
-Utilization            53%, square core                                  51.9% (estimate)
-Static IR drop         1.6% per rail at peak power                       top straps 4 mV (estimate)
+Utilization            53%, square core                                  51.6% (estimate)
+Static IR drop         1.6% per rail at peak power                       top straps 2.7 mV (estimate)
 Current density        70% of the LEF limit at 1.25 times peak power     SRAM supply vias tightest
 Idle power             15% of full-load standard-cell power              from the workload run
 Throughput             500 merged events per 1000 core cycles, no        3 of 4 ring port cycles
@@ -637,6 +693,30 @@ The ``spi_miso`` margin follows from its launch on the falling edge of
 ``spi_sclk``, 50 ns before the host samples it. The 40 ns output delay leaves
 10 ns, of which the SPI clock insertion takes about 1.7 ns, the flop 0.4 ns and
 the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
+
+9.2 Timing at placement
+-----------------------
+
+Timing at this stage was measured on the placed run of the three-pair trial
+netlist, which the run table lists. Clocks are ideal, parasitics are estimated
+from placement, and the derates and uncertainties of the constraints apply.
+The results are given in the following table.
+
+=======  ======  ======  ================  ==========
+Mode     Check   Corner  Worst slack (ns)  Total (ns)
+=======  ======  ======  ================  ==========
+func     setup   slow    +0.68             0
+shift    setup   slow    +5.54             0
+func     hold    slow    -0.68             -164.8
+func     hold    fast    -0.28             -65.3
+shift    hold    slow    -0.68             -164.9
+shift    hold    fast    -0.28             -65.3
+=======  ======  ======  ================  ==========
+
+Every failing hold end is an SRAM input pin, 470 of the 723 at the slow corner
+and 457 at the fast corner. Hold repair comes with the clock tree, and these
+figures are from before it. Skew, insertion delay and capture mode are not
+timed at this stage.
 
 10 Verification
 ===============
