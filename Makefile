@@ -16,6 +16,7 @@ LOG_DIR         := $(FLOW_DIR)/logs
 RTL_LIST        ?= rtl/files.f
 FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
+CAPTURE_SDC     ?= constraints/capture.sdc
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 
 # ----------------------------------------------------------------------------
@@ -61,7 +62,7 @@ CELL_MODELS     := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 
-export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC SYNTH_NETLIST
+export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC CAPTURE_SDC SYNTH_NETLIST
 export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
 
 .DELETE_ON_ERROR:
@@ -156,7 +157,8 @@ $(FLOW_DIR)/reports/5_place_timing.inputs: $(FLOW_DIR)/5_place.odb FORCE
 $(FLOW_DIR)/reports/5_place_timing.done: $(FLOW_DIR)/reports/5_place_timing.inputs
 	MODE=func $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_func.log)
 	MODE=shift $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_shift.log)
-	@cat $(FLOW_DIR)/reports/5_place_func_summary.rpt $(FLOW_DIR)/reports/5_place_shift_summary.rpt
+	MODE=capture $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_capture.log)
+	@cat $(FLOW_DIR)/reports/5_place_func_summary.rpt $(FLOW_DIR)/reports/5_place_shift_summary.rpt $(FLOW_DIR)/reports/5_place_capture_summary.rpt
 	@touch $@
 
 # ----------------------------------------------------------------------------
@@ -173,8 +175,9 @@ $(FLOW_DIR)/reports/5_place_check.inputs: $(FLOW_DIR)/5_place.odb FORCE
 $(FLOW_DIR)/reports/5_place_check.done: $(FLOW_DIR)/reports/5_place_check.inputs
 	CHECK_STAGE=5_place MODE=func $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_func.log)
 	CHECK_STAGE=5_place MODE=shift $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_shift.log)
+	CHECK_STAGE=5_place MODE=capture $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_capture.log)
 	CHECK_STAGE=5_place $(call run_layout,flow/check_layout.tcl,$(LOG_DIR)/5_place_check_layout.log)
-	@grep -h "^func:\|^shift:\|^layout:" $(LOG_DIR)/5_place_check_*.log
+	@grep -h "^func:\|^shift:\|^capture:\|^layout:" $(LOG_DIR)/5_place_check_*.log
 	@touch $@
 
 # ----------------------------------------------------------------------------

@@ -151,8 +151,10 @@ run has been made and passed, and covered after that. The findings are given in 
      - The capture cycle (``test_mode`` 1, ``scan_en`` 0, all domains on the
        scan clock through unequal trees) is timed in no sign-off mode.
      - serious
-     - A capture mode with its own constraints joins sign-off.
-     - first full sign-off run
+     - A capture mode with its own constraints joins sign-off and the
+       placed-run timing reports. The paths between domains are timed there
+       on one clock.
+     - placed run (constraints), first full sign-off run (closure with trees)
      - planned
    * - S4
      - A 32-bit response leaves no room for a status, and a refused read cannot

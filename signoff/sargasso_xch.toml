@@ -23,6 +23,10 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Pad views at each corner
 # ----------------------------------------------------------------------------
