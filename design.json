@@ -20,25 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "porta_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "portb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "porta_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "portb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sargasso_xch_tb",
-    "files": ["model/xch_model_pkg.sv", "tb/sargasso_xch_tb.sv"],
+    "files": [
+      "model/xch_model_pkg.sv",
+      "tb/sargasso_xch_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=regs",
+      "+test=access",
+      "+test=binning",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=samebin",
+      "+test=resets",
+      "+test=random +seed=1"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/xch_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

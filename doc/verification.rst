@@ -1,0 +1,238 @@
+.. ============================================================================
+.. verification.rst: test plan of the top-level testbench
+.. ============================================================================
+
+==============================
+Sargasso-XCH verification plan
+==============================
+
+1 Testbench
+===========
+
+The testbench ``sargasso_xch_tb`` drives only the pins of ``sargasso_xch`` and
+checks every response against a reference model written from the interface
+specification. The model (``model/xch_model_pkg.sv``) is a package of classes:
+the event and its beats, the SPI frame codec and the frame register of one
+chip, the merge order, the pair engine with its 128-entry ring and the scan
+rules of the specification's section 3.1, the histogram banks with saturation, and the register
+file with its counters, status codes and access outcome table.
+
+Events are queued per port together with the forwarded-clock edge at which
+their first beat is driven. Each event starts no earlier than the one before it
+in issue order, and timestamps rise along that order, so the merge issues the
+events in the order in which the testbench gives them to the model. Only
+directed cases depart from it (a late start, skewed ports, equal timestamps sent
+port B first), and these give the model the order that section 3.1 defines.
+
+Every SPI frame shifts out the response to the previous command, and all 48
+bits are compared with the model. The data field is masked only for values that
+move while traffic runs, such as counters read during traffic and the BUSY and
+DRAIN bits while a drain is polled. Where the chip's own timing decides an
+outcome, the testbench reads the chip's count, checks it against the bounds that
+the specification allows, and gives the model the same count. This covers drops
+beyond the stated limit (every start of such a run gives the same bins), starts
+that a stop leaves to the drain, and events sent while a port reset runs.
+
+The signals are driven as given in the following table.
+
+=============  ===============  ==================================================
+Signal         Period           Timing
+=============  ===============  ==================================================
+``clk_core``   ``+period_ns``   7.5 ns unless the plusarg sets it
+``porta_clk``  10.0 ns          first rising edge at 1.3 ns
+``portb_clk``  10.0 ns          first rising edge at 6.1 ns
+port data      beat             change 2.5 ns after each rising edge
+``spi_sclk``   100 ns           50 ns from ``spi_cs_n`` to the first edge and
+                                from the last edge to ``spi_cs_n``, 1 us between
+                                frames
+``rst_n``      once per run     200 ns low at the start, 100 ns in the reset run
+=============  ===============  ==================================================
+
+``rst_n`` and ``spi_cs_n`` start inactive and change 1 ns into the run, so that
+every start state, random or all ones, sees an edge on each asynchronous clear.
+No output is judged before that reset has ended.
+
+2 Runs
+======
+
+Each run is one plusargs entry, and ``+period_ns`` is added last. Every run ends
+with ``BENCH PASS``, or prints ``BENCH FAIL`` and calls ``$error``. A watchdog
+ends a run that is still going after 30 ms of simulated time. The runs are
+listed in the following table, with the simulated time and the Verilator 5.046
+time on one core of the build machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 11 11
+
+   * - Plusargs
+     - Covers
+     - Simulated
+     - Time
+   * - ``+test=workload``
+     - idle window, sustained window, bright-source burst, every histogram
+       read out in full
+     - 9.78 ms
+     - 4.6 s
+   * - ``+test=regs``
+     - NO_RESPONSE in the first frame after reset, reset values, write and
+       read-back of every writable register with unused bits set, back-to-back
+       reads, every status code, a fourth pair's addresses unmapped, two-chip
+       daisy chains with the second chip after and before the chip
+     - 1.78 ms
+     - 1.3 s
+   * - ``+test=access``
+     - every row of the access outcome table while stopped, running and
+       draining, refused writes changing nothing, ``BAD_VALUE`` for WIDTH
+       above 22 and for OFFSET plus range above 2^31, a frame that ends in
+       reset
+     - 4.25 ms
+     - 2.8 s
+   * - ``+test=binning``
+     - delays at OFFSET - 1, OFFSET, bin edges, last bin and range end with
+       WIDTH 0, 1 and 22, several stops per start, equal timestamps on both
+       ports, saturation through bin writes and its ERRORS bit
+     - 1.13 ms
+     - 0.8 s
+   * - ``+test=ring``
+     - ring overflow at 128 entries, laps without overflow, a late start, a
+       start behind a long scan with a passing event, FLUSH_CYCLES with quiet
+       gaps, flagged and other events, FLUSH 0, one channel as start and stop,
+       a passing event on an idle ring, the timestamp wrap, the wrap rule at
+       WIDTH 22, a dark stop channel
+     - 4.11 ms
+     - 2.8 s
+   * - ``+test=backpressure``
+     - long scans stalling the merge on two engines, drops beyond the stated
+       limit, skewed ports with MERGE_WAIT 32 and 4, one port at full rate
+       with the other silent, port B held in reset without a clock at
+       MERGE_WAIT 255
+     - 5.90 ms
+     - 4.0 s
+   * - ``+test=samebin``
+     - same-bin increments from back-to-back starts in both banks, the
+       one-start-one-stop pattern at four stops per window
+     - 1.29 ms
+     - 0.9 s
+   * - ``+test=resets``
+     - framing errors and flagged events, ``rst_n`` at 100 ns in mid-traffic
+       with a frame and an event in the first cycle after it, each soft reset
+       alone and all three in mid-traffic, ``rst_n`` within the soft resets,
+       ``rst_n`` swept over an SPI frame end and over a port event, port
+       resets swept over an event's transfer and the cycles after they end,
+       datapath resets swept over an event's transfer
+     - 3.65 ms
+     - 2.4 s
+   * - ``+test=random +seed=1``
+     - two epochs of random configuration and traffic, each built as one
+       stream per port and issued in the order of the model's merge, equal
+       timestamps across the ports included, the second epoch through the
+       timestamp wrap, framing errors and flagged events, frames read during
+       traffic, engine load held below the point of drops
+     - 5.49 ms
+     - 3.7 s
+
+The nine runs take 23 s together in Verilator. The two cases that section 3.1
+gives for late events are in ``test=ring``: a start stamped 990 that arrives
+after port B's stops at 900, 950 and 1000 counts 40 and 90, and the next start
+at 1010 counts 10, 60 and 110; a start at 1500 queued behind a long scan counts
+500 although an event stamped 1600 passes on the bus meanwhile.
+
+3 Figures
+=========
+
+The workload run prints the figures given in the following table. The values
+are those of the RTL at this revision.
+
+=========================  ========  =====================================================
+Figure                     Value     Measurement
+=========================  ========  =====================================================
+``events_per_kcycle``      499.98    events taken in the sustained window, less those lost,
+                                     per 1000 core cycles
+``lost_events``            0         drops and histogram differences of that window
+``burst_bank_duty_pct``    100.0     share of bank cycles with an increment in the burst
+``idle_start_ns``          58801     start of 10 us armed with no events and no frames
+``idle_end_ns``            68801
+``sustained_start_ns``     91226     first beat of the sustained window
+``sustained_end_ns``       211231    last beat of the sustained window
+``burst_start_ns``         565261    first beat of the burst
+``burst_end_ns``           595266    last beat of the burst
+=========================  ========  =====================================================
+
+In the sustained window each port sends one event every three beats, 4,000
+events each, with every pair configured. Port B sends a stop and port A a start
+stamped 60 later in each 4-cycle slot. The first quarter drives pair 0 alone at
+four stops per window with all four delays in one bank, the second quarter does
+the same with alternating banks, and the second half spreads the slots over all
+pairs. EVENTS_A and EVENTS_B are read before and after the window. The figure
+is the difference, less the lost events, divided by the window length in core
+cycles at ``+period_ns``. The window runs from the first beat to the end of the
+last beat, 120 us or 16,000 cycles, and its ends are placed to within one port
+cycle, so edge effects stay under 0.01%. ``lost_events`` adds DROPPED_A,
+DROPPED_B and the absolute difference from the model in every bin that the
+window hits and its neighbours, read before the burst.
+
+The burst loads 16 stops per pair, one bin apart at WIDTH 12, and then sends
+only starts at full rate on both ports: pairs 0 and 1 on port A and pair 2 on
+port B, between events of an unused channel. Every start therefore reads eight
+ring words, each feeding both banks of its pair. The duty is 16 times the starts
+processed (STARTS, read back and checked through the histograms) over six banks
+times the burst length in core cycles. Starts still queued when the last beat
+ends count too, which can lift the figure above the share inside the window by
+the engines' backlog at that moment.
+
+4 Known misses
+==============
+
+The cases in the following table are not covered, with the reason for each.
+
+=============================================  =================================================
+Case                                           Reason
+=============================================  =================================================
+BUSY during a histogram clear, after a reset   The clear takes 1.92 us and the datapath reset
+or during a datapath reset                     2.04 us, while the next command ends at least
+                                               5.85 us later at 10 MHz with 1 us between
+                                               frames. BUSY is covered through a drain.
+Commands in the four core cycles after         A frame cannot end there without ``rst_n`` rising
+``rst_n`` rises                                during it.
+Saturation of the 16-bit counters and wrap     Needs at least 65,535 errors, drops or overflows,
+of EVENTS and STARTS                           or 2^32 events, far beyond a run.
+Framing errors closer than two port cycles     The specification allows them to be undercounted.
+A counter read in the cycle of an increment,   The order is free, and the cycle cannot be chosen
+an ERRORS set and clear in one cycle           from the pins.
+Same-bin spacing in cycles                     The spacings of 1 to 4 cycles come from the
+                                               construction of the starts and cannot be seen at
+                                               the pins. Every increment is checked.
+The exact end of a soft reset                  It is not visible at the pins, so events are swept
+                                               over the window in which it ends.
+MERGE_WAIT longer than a FIFO can hold at      Drops follow from the specification and are not
+full rate on a lone port                       tested.
+Rings across a stop and restart, and across    The specification does not say whether they are
+configuration writes, and FLUSH_CYCLES while   kept. Tests empty the rings with a datapath reset
+stopped                                        or move timestamps beyond the range first.
+WIDTH and OFFSET writes with bits above the    Whether such bits are unused or part of the value
+field set, reads of COMMAND                    is not stated.
+Scan and test mode                             Outside functional use, left to the scan shift
+                                               simulation.
+=============================================  =================================================
+
+The model takes three choices where the specification leaves room. An entry
+that both meets the wrap rule and lies below OFFSET ends the scan, and tests
+keep clear of that case. A start that meets 128 stored entries without ending
+counts an overflow whatever their delays, and tests fill the ring only with
+stops in range. An event of other channels empties a ring only when the
+testbench knows the engine to be idle, which it does in the directed cases. In
+other traffic no start is late and timestamps advance by less than 2^30 between
+datapath resets, so either choice gives the same histograms.
+
+5 Runs made
+===========
+
+At this revision all nine runs pass on the RTL in Verilator 5.046, from the
+start states of all zeros, all ones and two random seeds, and in the four-state
+simulator from unknown states with the kit's cell, pad and SRAM models (all
+runs) and from a random two-state start (``test=regs`` and ``test=resets``).
+The testbench was also seen to fail on a bad input, against a model with
+saturation removed. Gate-level runs, coverage and mutants are left to the
+sign-off command and were not run here. The simulator commands are kept in
+``tools/``.
