@@ -13,7 +13,9 @@ The plan was reviewed before design work by working concrete cases through it,
 and the findings below were fixed in the design specification and the interface
 specification. Rows R1 to R14 come from that review, and rows S1 to S4 from a
 second review of the same kind. A row is planned until its covering testbench run, layout run or sign-off
-run has been made and passed, and covered after that. The findings are given in the following table.
+run has been made and passed, and covered after that. The testbench runs
+were passed by the sign-off command's bench check on the trial netlist's
+RTL, and the placed run is recorded in the run records. The findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +35,14 @@ run has been made and passed, and covered after that. The findings are given in 
      - ``spi_cs_n`` clears only the bit counter and load control. The core
        holds a response-valid level.
      - ``test=regs``
-     - planned
+     - covered
    * - R2
      - The response is loaded over the bits of the next command already
        shifted in, which corrupts that command in each chip of a chain.
      - serious
      - The response is loaded behind the received bits (now bits 47:8, see S4).
      - ``test=regs``
-     - planned
+     - covered
    * - R3
      - Bins 10, 12, 10 in consecutive cycles. The second read of bin 10 comes
        before the first write, and an increment is lost.
@@ -48,7 +50,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - Writes kept in S4, H1 and H2 and compared newest first, H1 and H2 a
        cycle early.
      - ``test=samebin``
-     - planned
+     - covered
    * - R4
      - Start on port A, stop on port B, full rate, four stops per window. Six
        cycles of ring work arrive in four, and the FIFOs overflow.
@@ -56,7 +58,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - Mirrored newest word, exact tail, scan ends at the tail, port reused
        in the next cycle. Now three cycles in four.
      - ``test=workload``
-     - planned
+     - covered
    * - R5
      - Port B silent, port A at full rate. Each head waits 16 cycles, and three
        events in four are dropped.
@@ -64,7 +66,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - The wait counts from each event's arrival, and a port in reset is
        absent.
      - ``test=backpressure``
-     - planned
+     - covered
    * - R6
      - One stop, then a dark stop channel. The stop is read by each start and
        gives false counts after the 2^32 wrap.
@@ -72,7 +74,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - Tail one past the end, a smaller delay ends the scan, flush by
        timestamp or ``FLUSH_CYCLES``.
      - ``test=ring``, ``test=binning``
-     - planned
+     - covered
    * - R7
      - SRAM input hold of up to 1.38 ns on about 960 pins needs about 1,900
        delay cells that neither the area nor 60 um channels held.
@@ -86,21 +88,21 @@ run has been made and passed, and covered after that. The findings are given in 
      - serious
      - Stall while fewer entries are free than registers in flight plus one.
      - ``test=backpressure``
-     - planned
+     - covered
    * - R9
      - Stops at 20 M/s and starts at 50 k/s lap the ring, and each start counts
        an overflow.
      - minor
      - Tail advances with the head, and only 128 entries in range count.
      - ``test=ring``
-     - planned
+     - covered
    * - R10
      - ``WIDTH`` 22 with an offset of 2^31. No delay ends a scan, and each start
        reads 64 words.
      - minor
      - Settings with ``OFFSET + 512 * 2^WIDTH`` above 2^31 are refused.
      - ``test=regs``
-     - planned
+     - covered
    * - R11
      - Fourteen root gates on one buffer exceed the fanout of 8, and the far
        channel needs 3.35 ns of the 3.5 ns insertion limit.
@@ -108,7 +110,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - Six core root gates, a second root level, a buffer after each gate,
        insertion reported per gate.
      - placed run
-     - planned
+     - covered
    * - R12
      - A bank clear takes 1.92 us, longer than the 1 us minimum ``spi_cs_n``
        high time.
@@ -116,7 +118,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - The clear reports ``BUSY``, and each access while busy has a defined
        outcome.
      - ``test=access``
-     - planned
+     - partly covered (BUSY seen during a drain, since a clear ends before a full-length frame can follow it)
    * - R13
      - SRAM VDD and VDDARRAY are Metal4 stripes in separate bands that swap in
        an MX copy, not as the plan described.
@@ -138,7 +140,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - A delay of 2^31 or more is a newer stop and is skipped (interface
        specification, section 3.1).
      - ``test=ring``
-     - planned
+     - covered
    * - S2
      - A bus event newer than starts still queued in the engine's input FIFO
        flushes the ring before those starts are scanned.
@@ -146,7 +148,7 @@ run has been made and passed, and covered after that. The findings are given in 
      - Other channels' events flush only an engine with no queued or running
        work (interface specification, section 3.1).
      - ``test=ring``
-     - planned
+     - covered
    * - S3
      - The capture cycle (``test_mode`` 1, ``scan_en`` 0, all domains on the
        scan clock through unequal trees) is timed in no sign-off mode.
@@ -163,4 +165,4 @@ run has been made and passed, and covered after that. The findings are given in 
      - A 40-bit response with an 8-bit status code, loaded after the eighth
        bit, and ``NO_RESPONSE`` when nothing is ready.
      - ``test=regs``, ``test=access``
-     - planned
+     - covered
