@@ -64,7 +64,9 @@
       "+test=backpressure",
       "+test=samebin",
       "+test=resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=flush",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -83,7 +83,8 @@ The receiver checks the framing as follows.
 - An event with either flag bit set is received, counted in ``FLAGGED_*`` and
   discarded at the merge. It takes no part in ordering or histogramming.
 - An event that arrives while the port's 16-entry FIFO is full is dropped and
-  counted in ``DROPPED_*``.
+  counted in ``DROPPED_*``. While the merge is stalled, a port holds 17 events:
+  16 in its FIFO and one waiting at the merge.
 
 The framing, drop and flag counters count exactly when such events are at
 least two port clock cycles apart. Denser framing errors may be undercounted,

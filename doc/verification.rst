@@ -73,27 +73,27 @@ time on one core of the build machine.
      - idle window, sustained window, bright-source burst, every histogram
        read out in full
      - 9.78 ms
-     - 4.6 s
+     - 4.8 s
    * - ``+test=regs``
      - NO_RESPONSE in the first frame after reset, reset values, write and
        read-back of every writable register with unused bits set, back-to-back
        reads, every status code, a fourth pair's addresses unmapped, two-chip
        daisy chains with the second chip after and before the chip
      - 1.78 ms
-     - 1.3 s
+     - 1.1 s
    * - ``+test=access``
      - every row of the access outcome table while stopped, running and
        draining, refused writes changing nothing, ``BAD_VALUE`` for WIDTH
        above 22 and for OFFSET plus range above 2^31, a frame that ends in
        reset
      - 4.25 ms
-     - 2.8 s
+     - 3.1 s
    * - ``+test=binning``
      - delays at OFFSET - 1, OFFSET, bin edges, last bin and range end with
        WIDTH 0, 1 and 22, several stops per start, equal timestamps on both
        ports, saturation through bin writes and its ERRORS bit
      - 1.13 ms
-     - 0.8 s
+     - 0.7 s
    * - ``+test=ring``
      - ring overflow at 128 entries, laps without overflow, a late start, a
        start behind a long scan with a passing event, FLUSH_CYCLES with quiet
@@ -101,14 +101,14 @@ time on one core of the build machine.
        a passing event on an idle ring, the timestamp wrap, the wrap rule at
        WIDTH 22, a dark stop channel
      - 4.11 ms
-     - 2.8 s
+     - 2.5 s
    * - ``+test=backpressure``
      - long scans stalling the merge on two engines, drops beyond the stated
        limit, skewed ports with MERGE_WAIT 32 and 4, one port at full rate
        with the other silent, port B held in reset without a clock at
        MERGE_WAIT 255
      - 5.90 ms
-     - 4.0 s
+     - 3.6 s
    * - ``+test=samebin``
      - same-bin increments from back-to-back starts in both banks, the
        one-start-one-stop pattern at four stops per window
@@ -116,13 +116,15 @@ time on one core of the build machine.
      - 0.9 s
    * - ``+test=resets``
      - framing errors and flagged events, ``rst_n`` at 100 ns in mid-traffic
-       with a frame and an event in the first cycle after it, each soft reset
-       alone and all three in mid-traffic, ``rst_n`` within the soft resets,
-       ``rst_n`` swept over an SPI frame end and over a port event, port
-       resets swept over an event's transfer and the cycles after they end,
-       datapath resets swept over an event's transfer
-     - 3.65 ms
-     - 2.4 s
+       with a frame and an event in the first cycle after it and the status
+       pins checked 1 ns after it falls, each soft reset alone and all three
+       in mid-traffic, ``rst_n`` within the soft resets, ``rst_n`` swept over
+       an SPI frame end and over a port event, port resets swept over an
+       event's transfer and the cycles after they end, datapath resets swept
+       over an event's transfer, port resets released under beat 0 of an
+       event
+     - 4.33 ms
+     - 3.1 s
    * - ``+test=random +seed=1``
      - two epochs of random configuration and traffic, each built as one
        stream per port and issued in the order of the model's merge, equal
@@ -130,13 +132,58 @@ time on one core of the build machine.
        timestamp wrap, framing errors and flagged events, frames read during
        traffic, engine load held below the point of drops
      - 5.49 ms
-     - 3.7 s
+     - 3.2 s
+   * - ``+test=flush``
+     - each way a stop leaves the ring, in all three engines at once: a scan
+       ended at exactly the range end by a lone stop and inside the ring, in
+       both entries of a ring word, a processed stop and a passing event on
+       an idle engine at the range end and one beyond, in both halves of the
+       timestamp range, and FLUSH_CYCLES
+     - 1.03 ms
+     - 0.7 s
+   * - ``+test=limits``
+     - the exact number of events that a held port takes in a burst, at four
+       FIFO pointer positions, and MERGE_WAIT 255 counted from each event's
+       own arrival for a lone port, over every FIFO entry
+     - 2.09 ms
+     - 1.3 s
 
-The nine runs take 23 s together in Verilator. The two cases that section 3.1
+The eleven runs take 25 s together in Verilator. The two cases that section 3.1
 gives for late events are in ``test=ring``: a start stamped 990 that arrives
 after port B's stops at 900, 950 and 1000 counts 40 and 90, and the next start
 at 1010 counts 10, 60 and 110; a start at 1500 queued behind a long scan counts
 500 although an event stamped 1600 passes on the bus meanwhile.
+
+A stop that should have left a ring shows in the histograms only when a later
+start reaches it, so ``test=flush`` looks for every such stop with a start
+whose timestamp, modulo 2^32, puts it back in range. With OFFSET 0 and WIDTH 0,
+a lone stop at b meets a start at b + 512, exactly the range end, which ends
+the scan without a flush. A start at b + 0x8000_0100 skips the stop as newer,
+and a start at b + 50 would count it in bin 50, where the model expects
+nothing. Inside the ring, stops at b, b + 5, b + 30 and b + 412 meet a start at
+b + 532, which counts 120 and 502 and removes the two oldest. A start at b + 60
+then counts only 30. Every pair takes the same channels in this run, so each
+case runs in all three engines. The passing cases use OFFSET 37 and WIDTH 1
+(range end 1061), and their bases end in 1, 20, 32 and 45 so that the flush
+threshold differs in its low bits, bit 5 among them.
+
+The specification gives the port FIFO depth of 16 but not how many events of
+a port the merge holds while it is stalled. The testbench counts one, the
+event that waits at the merge, so a port whose engines are all held takes
+exactly 17 events of a 24-event burst and drops 7. This is checked at four
+values of the FIFO read pointer modulo 4. In the merge wait case of
+``test=limits``, port B sends fifteen starts back to back with MERGE_WAIT 255
+(1.91 us). A port A stop stamped 5 before start k that arrives 1 us after start
+k is issued ahead of it and pairs with start k and every later one. One that
+arrives 2.9 us after start k comes after every start, because each start waits
+from its own arrival, and pairs with none.
+
+In the release sweep of ``test=resets``, beat 0 of an event of channel 3 or 7
+lands in each port cycle from 180 ns to 530 ns after the frame that starts the
+port reset, so the sweep must take some of these events and lose others. An
+event is taken whole or not at all, so no channel 0 or 4 stop with a zero top
+byte can appear, and the start that follows on the other port, stamped 0x100
+after the event's lower 24 bits, must count nothing.
 
 3 Figures
 =========
@@ -225,14 +272,75 @@ testbench knows the engine to be idle, which it does in the directed cases. In
 other traffic no start is late and timestamps advance by less than 2^30 between
 datapath resets, so either choice gives the same histograms.
 
-5 Runs made
+5 Mutants
+=========
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and needs 26 and 14 of them caught. The draw does not move when the
+testbench changes. The result is given in the following table, before and
+after ``test=flush``, ``test=limits`` and the new reset cases were added.
+
+==================  ==========  ===========  ===========
+Draw                Nine runs   Eleven runs  Needed
+==================  ==========  ===========  ===========
+all modules         20 of 30    26 of 30     26
+control logic       18 of 20    20 of 20     14
+==================  ==========  ===========  ===========
+
+The mutants that the new cases catch are listed in the following table.
+
+======  ==================================================  ==================
+Number  Change                                              Caught by
+======  ==================================================  ==================
+2       port B frame capture flop never reset               ``test=resets``
+8       arrival stamp of port B FIFO entry 8 written on     ``test=limits``
+        the inverted condition
+10      second stage of the core reset synchronizer never   ``test=resets``
+        reset
+11      port A read pointer synchronizer bit 0 stuck at 1   ``test=limits``
+17      pair 2 ignores passing events of other channels     ``test=flush``
+27      pair 0 flush threshold bit 5 stuck at 1             ``test=flush``
+96      pair 1 loses the passing flush for some stamps      ``test=flush``
+108     pair 2 high entry of a ring word never ends a scan  ``test=flush``
+======  ==================================================  ==================
+
+Four mutants survive. They are listed misses, with the reasons given in the
+following table.
+
+======  ==================================================  ==================================================
+Number  Change                                              Reason
+======  ==================================================  ==================================================
+4       SPI status code register never reset                The register is loaded in the decode step of every
+                                                            command before any later step or the response
+                                                            reads it, so its reset value never reaches a pin.
+15      clock of the pair 0 clock gate inverted             Pair 0 then runs on the falling edge. Every
+                                                            crossing to and from it gains or loses half a cycle
+                                                            without losing an event, and it also survives the
+                                                            held-engine cases of ``test=limits`` and
+                                                            ``test=samebin``.
+18      histogram write data loaded on the inverted         The register takes the command data in the decode
+        condition                                           and check cycles before the write starts, and that
+                                                            data holds until the next frame, so the write
+                                                            carries the same value.
+23      pair 1 odd bank saturation pulse never reset        The pulse lasts one core cycle after a saturated
+                                                            increment. Only a reset that lands in that cycle
+                                                            differs, and no reset can be placed on one core
+                                                            cycle from the pins.
+======  ==================================================  ==================================================
+
+6 Runs made
 ===========
 
-At this revision all nine runs pass on the RTL in Verilator 5.046, from the
-start states of all zeros, all ones and two random seeds, and in the four-state
-simulator from unknown states with the kit's cell, pad and SRAM models (all
-runs) and from a random two-state start (``test=regs`` and ``test=resets``).
-The testbench was also seen to fail on a bad input, against a model with
-saturation removed. Gate-level runs, coverage and mutants are left to the
-sign-off command and were not run here. The simulator commands are kept in
-``tools/``.
+At this revision all eleven runs pass on the RTL in Verilator 5.046 as the
+sign-off command builds it, from the start states of all zeros, all ones and a
+random seed, and in the four-state simulator from unknown states with the
+kit's cell, pad and SRAM models (``make sim``, every run). The mutant figures
+are those of the sign-off command's bench and mutants checks on the eleven
+runs. The new cases were seen to fail on the mutants that they catch, and the
+testbench was earlier seen to fail against a model with saturation removed. The
+random run used to stop in Verilator with a null handle in the model's merge
+order, because that simulator evaluated both operands of a condition on a
+queue element past its end. The merge order now compares copies of the
+timestamps and flags. The random two-state start in the four-state simulator,
+gate-level runs and coverage were not run at this revision. The simulator
+commands are kept in ``tools/``.

@@ -176,34 +176,44 @@ package xch_model_pkg;
   // as soon as it is a head, so it takes no part in the order.
   class xch_merge_order;
     static function void merge(xch_event port_a [$], xch_event port_b [$], ref xch_event issued [$]);
-      int index_a;
-      int index_b;
-      bit take_a;
+      bit [31:0] stamp_a [$];
+      bit [31:0] stamp_b [$];
+      bit        flag_a [$];
+      bit        flag_b [$];
+      bit        have_a;
+      bit        have_b;
+      bit        take_a;
+      int        index_a;
+      int        index_b;
+
+      // Keys are copied out first. Verilator 5.046 may evaluate both arms of
+      // a condition, so no handle past the end of a queue is ever read.
+      foreach (port_a[index]) begin
+        stamp_a.push_back(port_a[index].timestamp);
+        flag_a.push_back(port_a[index].flagged());
+      end
+      foreach (port_b[index]) begin
+        stamp_b.push_back(port_b[index].timestamp);
+        flag_b.push_back(port_b[index].flagged());
+      end
+
       index_a = 0;
       index_b = 0;
       forever begin
-        // Nested tests, because not every simulator skips the second operand
-        // of && when the index is past the end
-        if (index_a < port_a.size())
-          if (port_a[index_a].flagged()) begin
-            issued.push_back(port_a[index_a]);
-            index_a++;
-            continue;
-          end
-        if (index_b < port_b.size())
-          if (port_b[index_b].flagged()) begin
-            issued.push_back(port_b[index_b]);
-            index_b++;
-            continue;
-          end
-        if (index_a >= port_a.size() && index_b >= port_b.size())
+        have_a = index_a < stamp_a.size();
+        have_b = index_b < stamp_b.size();
+        if (!have_a && !have_b)
           break;
-        if (index_b >= port_b.size())
+        if (have_a && flag_a[index_a])
           take_a = 1;
-        else if (index_a >= port_a.size())
+        else if (have_b && flag_b[index_b])
+          take_a = 0;
+        else if (!have_b)
+          take_a = 1;
+        else if (!have_a)
           take_a = 0;
         else
-          take_a = !older(port_b[index_b].timestamp, port_a[index_a].timestamp);
+          take_a = !older(stamp_b[index_b], stamp_a[index_a]);
         if (take_a) begin
           issued.push_back(port_a[index_a]);
           index_a++;

@@ -1762,12 +1762,16 @@ module sargasso_xch_tb;
       launch = send(make_event(0, base + 120 * slot + 60), 0.0, 0);
     end
     #(launch - 20.0 - $realtime);
+    @(posedge clk_core);
+    #(1.0);
     rst_n = 0;
     model.chip_reset();
-    rise = $realtime + RESET_LOW;
+    #(1.0);
+    check_pins("1 ns into the chip reset, before the next core edge");
+    rise = $realtime - 1.0 + RESET_LOW;
     void'(send_at(make_event(3, base + 32'h1_0000), next_edge(0, rise + 0.001) - PORT_PERIOD));
     void'(send_at(make_event(7, base + 32'h1_0001), next_edge(1, rise + 0.001) - PORT_PERIOD));
-    #(RESET_LOW);
+    #(rise - $realtime);
     rst_n = 1;
     model.spi_reset();
     last_frame_end = $realtime - CS_GAP;
@@ -1916,6 +1920,266 @@ module sargasso_xch_tb;
     stop_run();
     check_counters("end of resets");
     check_all_hist(4);
+
+    // port resets released under beat 0 of an event, which is then taken
+    // whole or not at all. A receiver that kept the frame bit through its
+    // reset would make a channel 0 or 4 stop with a zero top byte, which the
+    // start on the other port would pair with.
+    datapath_reset();
+    configure_pair(0, 5, 0, 1, 0, 0);
+    configure_pair(1, 1, 4, 1, 0, 0);
+    configure_pair(2, 2, 6, 0, 0, 0);
+    start_run();
+    uncertain[0] = 0;
+    uncertain[1] = 0;
+    for (int step = 0; step < 72; step++) begin
+      int        port;
+      bit [31:0] stamp;
+      port      = step % 2;
+      stamp     = 32'h5500_0000 + 32'h1000 * step;
+      frame_end = next_frame_end();
+      void'(send_at(make_event(port ? 7 : 3, stamp), frame_end + 180.0 + 10.0 * (step / 2)));
+      uncertain[port]++;
+      spi(xch_spi_codec::command(OP_WRITE, ADDR_COMMAND, port ? COMMAND_RESET_B : COMMAND_RESET_A));
+      traffic.cursor = frame_end + 800.0;
+      void'(send(make_event(port ? 1 : 5, {8'h00, stamp[23:0]} + 32'h100)));
+    end
+    settle(1000.0);
+    for (int port = 0; port < 2; port++) begin
+      bit [31:0] value;
+      read_register(port ? ADDR_EVENTS_B : ADDR_EVENTS_A, value, 0);
+      unfed[port] = value - model.events[port];
+      expect_range($sformatf("events of port %0d taken over the release sweep", port), unfed[port], 1,
+                   uncertain[port] - 1);
+      model.events[port] = value;
+    end
+    stop_run();
+    check_counters("release sweep");
+    check_bins('{0, 256});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: ring removal
+  // --------------------------------------------------------------------------
+
+  // Every pair takes the same channels, so that each case runs in all three
+  // engines at once
+  task automatic configure_all(int start, int stop, bit [31:0] offset, int width);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      configure_pair(pair, start, stop, 1, offset, width);
+  endtask
+
+  task automatic check_bins(int bin_list [$]);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      foreach (bin_list[index])
+        spi(xch_spi_codec::command(OP_READ, hist_address(pair, bin_list[index])), '1,
+            $sformatf("HIST pair %0d bin %0d", pair, bin_list[index]));
+    nop();
+  endtask
+
+  // Starts are channel 0 and stops channel 4. Events of channels 3 and 7
+  // only pass on the bus. A stop that should have been removed is looked for
+  // with a later start whose timestamp, modulo 2^32, puts it back in range.
+  localparam real QUIET = 1000.0;
+
+  task automatic test_flush();
+    bit [31:0] base;
+    bit [31:0] range_end;
+    int        low_bits [4] = '{1, 20, 32, 45};
+
+    // scan ended by a lone stop at exactly the range end, which is no flush.
+    // One stop per round moves the ring head, so the stop sits in the low
+    // and the high entry of a word in turn.
+    datapath_reset();
+    configure_all(0, 4, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h2000_0000;
+    for (int round = 0; round < 4; round++) begin
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(0, base + 512), QUIET));
+      void'(send(make_event(0, base + 32'h8000_0100), QUIET));
+      void'(send(make_event(0, base + 50), QUIET));
+      base += 32'h1000;
+    end
+
+    // scan ended inside the ring: the entry beyond the range and every older
+    // one go, newer ones stay. An extra stop in odd rounds swaps the lanes.
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2)
+        void'(send(make_event(4, base - 40), QUIET));
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(4, base + 5), QUIET));
+      void'(send(make_event(4, base + 30), QUIET));
+      void'(send(make_event(4, base + 412), QUIET));
+      void'(send(make_event(0, base + 532), QUIET));
+      void'(send(make_event(0, base + 412 + 32'h8000_0001), QUIET));
+      void'(send(make_event(0, base + 60), QUIET));
+      base += 32'h1000;
+    end
+    settle(1000.0);
+    stop_run();
+    check_counters("scan ends");
+    check_bins('{30, 50, 55, 60, 100, 120, 502, 511});
+
+    // passing flush by a processed stop and by a passing event on an idle
+    // engine, at exactly the range end (kept) and one beyond (emptied). The
+    // bases cover both halves of the timestamp range and vary the low bits.
+    datapath_reset();
+    configure_all(0, 4, 37, 1);
+    range_end = 37 + 1024;
+    start_run();
+    restart_cursor();
+    for (int round = 0; round < 8; round++) begin
+      base = 32'h1000_0000 + round * 32'h2400_0000 + low_bits[round % 4];
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(4, base + range_end), QUIET));
+      void'(send(make_event(0, base + 100), QUIET));
+      base += 32'h10_0000;
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(4, base + range_end + 1), QUIET));
+      void'(send(make_event(0, base + 100), QUIET));
+      base += 32'h10_0000;
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(3, base + range_end), QUIET, 1, 1));
+      void'(send(make_event(0, base + 120), QUIET));
+      base += 32'h10_0000;
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(7, base + range_end + 1), QUIET, 1, 1));
+      void'(send(make_event(0, base + 120), QUIET));
+    end
+    settle(1000.0);
+    stop_run();
+    check_counters("passing flush");
+    check_bins('{0, 31, 41, 42, 511});
+
+    // FLUSH_CYCLES of 200: 400 quiet cycles empty the rings, 80 do not
+    datapath_reset();
+    write_register(ADDR_FLUSH, 200);
+    configure_all(0, 4, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'hC000_0000;
+    for (int round = 0; round < 2; round++) begin
+      void'(send(make_event(4, base), QUIET));
+      model.flush_rings();
+      void'(send(make_event(0, base + 70), 3000.0));
+      base += 32'h1000;
+      void'(send(make_event(4, base), QUIET));
+      void'(send(make_event(0, base + 90), 600.0));
+      base += 32'h1000;
+    end
+    settle(1000.0);
+    stop_run();
+    write_register(ADDR_FLUSH, FLUSH_INIT);
+    check_counters("flush cycles");
+    check_bins('{70, 90});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: FIFO limit and merge wait
+  // --------------------------------------------------------------------------
+
+  // While every engine is held, a port takes exactly PORT_HOLD events beyond
+  // those issued: its 16 FIFO entries and the one event that waits at the
+  // merge.
+  localparam int PORT_HOLD = 17;
+
+  task automatic test_limits();
+    bit [31:0] base;
+    bit [31:0] value;
+    bit [31:0] stamp;
+    xch_event  burst [$];
+    int        dropped;
+    int        accepted;
+
+    // Pair 0 holds 127 stops of port A in range, and each start of port B
+    // scans all of them. Sixteen starts stall the merge with port B's head
+    // older than anything of port A, so port A is not read during its burst.
+    configure_pair(0, 4, 1, 1, 0, 4);
+    start_run();
+    restart_cursor();
+    base = 32'h2000_0000;
+    for (int stop = 0; stop < 127; stop++)
+      void'(send(make_event(1, base + 16 * stop)));
+    settle(1000.0);
+    stamp = base + 16 * 127;
+    for (int trial = 0; trial < 4; trial++) begin
+      // the FIFO read pointer takes a new value modulo 4 in each trial
+      while (model.events[0] % 4 != trial) begin
+        void'(send(make_event(3, stamp), QUIET, 1, 1));
+        stamp += 1;
+      end
+      settle(500.0);
+      for (int start = 0; start < 16; start++) begin
+        void'(send(make_event(4, stamp)));
+        stamp += 2;
+      end
+      burst.delete();
+      for (int index = 0; index < 24; index++) begin
+        burst.push_back(make_event(3, stamp));
+        void'(send(burst[index], index == 0 ? 100.0 : 0.0, 0));
+        stamp += 1;
+      end
+      settle(12000.0);
+      read_register(ADDR_DROPPED_A, value, 0);
+      dropped  = value - model.dropped[0];
+      accepted = burst.size() - dropped;
+      expect_value($sformatf("events of a 24-event burst taken by a held port, trial %0d", trial),
+                   accepted, PORT_HOLD);
+      foreach (burst[index])
+        if (index < accepted)
+          model.take(burst[index]);
+      model.drop(0, dropped);
+      check_counters($sformatf("FIFO limit trial %0d", trial));
+      write_register(ADDR_ERRORS, 32'hFFFF);
+    end
+    stop_run();
+    check_hist(0, 4);
+
+    // MERGE_WAIT 255 with port B alone: fifteen starts arrive back to back
+    // and each is issued 255 cycles after its own arrival, not after it
+    // reaches the head. A stop of port A stamped just before start k arrives
+    // 1 us after start k, while every start still waits, or 2.9 us after it,
+    // when every start has gone. Bursts of fifteen move the starts through
+    // every FIFO entry.
+    datapath_reset();
+    write_register(ADDR_MERGE_WAIT, 255);
+    configure_pair(0, 4, 1, 0, 0, 4);
+    configure_pair(1, 5, 2, 1, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h4000_0000;
+    for (int probe = 0; probe < 32; probe++) begin
+      xch_event starts [$];
+      xch_event stop;
+      realtime  launch [$];
+      bit       late;
+      int       position;
+      late     = probe % 2;
+      position = (probe / 2) % 15;
+      restart_cursor(500.0);
+      for (int index = 0; index < 15; index++) begin
+        starts.push_back(make_event(5, base + 10 * index));
+        launch.push_back(send(starts[index], 0.0, 0));
+      end
+      stop = make_event(2, base + 10 * position - 5);
+      void'(send_at(stop, launch[position] + (late ? 2900.0 : 1000.0)));
+      foreach (starts[index]) begin
+        if (!late && index == position)
+          model.take(stop);
+        model.take(starts[index]);
+      end
+      if (late)
+        model.take(stop);
+      settle(3000.0);
+      base += 32'h1_0000;
+    end
+    settle(1000.0);
+    stop_run();
+    write_register(ADDR_MERGE_WAIT, MERGE_WAIT_INIT);
+    check_counters("merge wait");
+    check_hist(1, 4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2092,6 +2356,8 @@ module sargasso_xch_tb;
       "samebin":      test_samebin();
       "resets":       test_resets();
       "random":       test_random();
+      "flush":        test_flush();
+      "limits":       test_limits();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
