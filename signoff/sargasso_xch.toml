@@ -90,6 +90,15 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Power: the bright-source burst of the workload run, the peak of the grid
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "burst_start_ns"
+to_ns    = "burst_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -148,10 +157,10 @@ to     = ["u_core.u_fifo_a.rd_data", "u_core.u_fifo_b.rd_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
 
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from   = ["u_core.u_spi.frame"]
 to     = ["u_core.u_regs.cmd_op", "u_core.u_regs.cmd_addr", "u_core.u_regs.cmd_data"]
-reason = "the frame register, taken after the synchronized spi_cs_n rises while spi_sclk is stopped"
+reason = "the frame register is taken after the synchronized spi_cs_n rises, which comes from a pin and not from the SPI clock domain, while spi_sclk is stopped; the testbench's register and reset runs check every frame"
 
 [[crossing]]
 scheme = "qualified"
