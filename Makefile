@@ -18,6 +18,8 @@ FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
 CAPTURE_SDC     ?= constraints/capture.sdc
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+FINAL_DEF       := $(FLOW_DIR)/final.def
+FINAL_GDS       := $(FLOW_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Kit views
@@ -66,10 +68,10 @@ export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC CAPTURE_SDC SYNTH_N
 export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global_place place timing check ci-flow equiv \
+.PHONY: all synth floorplan scan pdn global_place place cts route finish layout signoff timing check ci-flow equiv \
         sim xcheck scan-sim early picture clean check_floorplan check_faults ci FORCE
 
-all: place
+all: layout
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -113,6 +115,10 @@ scan:         $(FLOW_DIR)/2_scan.odb
 pdn:          $(FLOW_DIR)/3_pdn.odb
 global_place: $(FLOW_DIR)/4_global_place.odb
 place:        $(FLOW_DIR)/5_place.odb
+cts:          $(FLOW_DIR)/6_cts.odb
+route:        $(FLOW_DIR)/7_route.odb
+finish:       $(FINAL_DEF)
+layout:       $(FINAL_GDS)
 
 $(FLOW_DIR)/1_floorplan.inputs: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$@,$(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(LEF_FILES))
@@ -129,6 +135,15 @@ $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb FORCE
 $(FLOW_DIR)/5_place.inputs: $(FLOW_DIR)/4_global_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/units.tcl $(FLOW_COMMON))
 
+$(FLOW_DIR)/6_cts.inputs: $(FLOW_DIR)/5_place.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/cts.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_cts.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/6_cts.inputs flow/route.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/8_finish.inputs: $(FLOW_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/7_route.inputs flow/finish.tcl $(FLOW_COMMON))
+
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
 	@mkdir -p $(LOG_DIR)
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/1_floorplan.log)
@@ -144,6 +159,77 @@ $(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/4_global_place.inputs
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.inputs
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/5_place.log)
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.inputs
+	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/6_cts.log)
+	@cat $(FLOW_DIR)/reports/6_cts_scenes.rpt
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.inputs
+	$(call run_layout,flow/route.tcl,$(LOG_DIR)/7_route.log)
+	@cat $(FLOW_DIR)/reports/7_route_scenes.rpt
+
+$(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_finish.inputs
+	$(call run_layout,flow/finish.tcl,$(LOG_DIR)/8_finish.log)
+
+# ----------------------------------------------------------------------------
+# GDS: kit layouts, seal ring and fill
+# ----------------------------------------------------------------------------
+
+KLAYOUT_TECH    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS     := $(KLAYOUT_TECH)/tech/scripts
+LAYER_MAP       := $(PLATFORM_DIR)/sg13g2.map
+GDS_FILES       := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+                   $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+                   $(KIT)/sg13g2_sram/gds/$(RING_SRAM).gds \
+                   $(KIT)/sg13g2_sram/gds/$(BANK_SRAM).gds \
+                   $(PLATFORM_DIR)/gds/bondpad_70x70.gds
+
+# The kit's seal ring and fill scripts run in KLayout with the kit's
+# technology and PCell library.
+KIT_KLAYOUT     := PDK_ROOT=$(PDK_ROOT) PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz
+
+$(FLOW_DIR)/merged.gds: $(FINAL_DEF) flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py \
+	    -rd def_file=$(FINAL_DEF) -rd lef_files="$(abspath $(LEF_FILES))" \
+	    -rd gds_files="$(GDS_FILES)" -rd map_file=$(LAYER_MAP) \
+	    -rd top=$(DESIGN) -rd out_file=$@ > $(LOG_DIR)/8_merge_gds.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_merge_gds.log; exit 1; }
+
+# The seal ring fills the outer 70 um of the die, outside the bond pads.
+$(FLOW_DIR)/sealed.gds: $(FLOW_DIR)/merged.gds
+	die=$$(awk '/^UNITS DISTANCE/ {unit = $$4} /^DIEAREA/ {print $$7 / unit}' $(FINAL_DEF)); \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	    -rd input=$< -rd output=$@ > $(LOG_DIR)/8_seal_ring.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_seal_ring.log; exit 1; }
+
+# Activ and GatPoly are filled in tiles outside the cell outlines, which
+# needs none of the cells' device shapes. The kit's script then fills the
+# metal layers alone. It leaves the core's 800 um windows under 25% on
+# Metal1 to Metal5, so squares go into the gaps between the routes after.
+$(FLOW_DIR)/feol_fill.gds: $(FLOW_DIR)/sealed.gds flow/fill_gds.py
+	klayout -zz -r flow/fill_gds.py -rd in_file=$< -rd out_file=$@ -rd top=$(DESIGN) \
+	    > $(LOG_DIR)/8_feol_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_feol_fill.log; exit 1; }
+	@tail -n 1 $(LOG_DIR)/8_feol_fill.log
+
+$(FLOW_DIR)/kit_fill.gds: $(FLOW_DIR)/feol_fill.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< \
+	    > $(LOG_DIR)/8_kit_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_kit_fill.log; exit 1; }
+
+# Each metal layer is filled by a process of its own, all five at once.
+METAL_FILLS     := $(foreach layer,Metal1 Metal2 Metal3 Metal4 Metal5,$(FLOW_DIR)/fill_$(layer).gds)
+
+$(METAL_FILLS) &: $(FLOW_DIR)/kit_fill.gds flow/metal_fill.py
+	pids=""; \
+	for layer in Metal1 Metal2 Metal3 Metal4 Metal5; do \
+	    klayout -zz -r flow/metal_fill.py -rd in_file=$< -rd layer_name=$$layer \
+	        -rd out_file=$(FLOW_DIR)/fill_$$layer.gds -rd top=$(DESIGN) \
+	        > $(LOG_DIR)/8_fill_$$layer.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -q -n 1 $(LOG_DIR)/8_fill_Metal*.log; exit $$status
+
+$(FINAL_GDS): $(FLOW_DIR)/kit_fill.gds $(METAL_FILLS) flow/add_fill.py
+	klayout -zz -r flow/add_fill.py -rd in_file=$< -rd fill_files="$(METAL_FILLS)" \
+	    -rd top=$(DESIGN) -rd out_file=$@ > $(LOG_DIR)/8_add_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_add_fill.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Reports and picture
@@ -293,13 +379,20 @@ early: $(FLOW_DIR)/5_place.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(FLOW_DIR)/5_place.def --out $(BUILD_DIR)/signoff/early
 
 # ----------------------------------------------------------------------------
+# Sign-off of the final layout
+# ----------------------------------------------------------------------------
+
+signoff: layout
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
-picture: doc/layout_placed.png
+picture: doc/layout_routed.png
 
-doc/layout_placed.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE=$@ \
+doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 clean:

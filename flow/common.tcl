@@ -73,6 +73,39 @@ proc load_stage {name} {
     set_wire_values
 }
 
+# Every sign-off mode at both corners. The functional mode keeps the
+# scenes slow and fast of read_libraries. Behind the clock tree each mode
+# reads its constraints with ::clock_tree_built set and times the tree.
+set clock_tree_built 0
+
+proc read_modes {} {
+    set_mode func
+    read_constraints $::env(FUNC_SDC)
+    if {$::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    foreach mode {shift capture} {
+        set_mode $mode
+        read_constraints $::env([string toupper $mode]_SDC)
+        if {[llength [get_scenes -modes $mode]] == 0} {
+            define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+            define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+        }
+        if {$::clock_tree_built} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode func
+}
+
+proc load_clocked_stage {name} {
+    read_libraries
+    read_db $::flow_dir/$name.odb
+    set ::clock_tree_built 1
+    read_modes
+    set_wire_values
+}
+
 proc save_stage {name} {
     write_db $::flow_dir/$name.odb
     write_def $::flow_dir/$name.def

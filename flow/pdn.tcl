@@ -23,6 +23,16 @@ add_global_connection -net IOVDD -pin_pattern {^iovdd$}     -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$}     -ground
 global_connect
 
+# The bond pad of a supply pad abuts that pad's supply pins, so it joins
+# the supply net. Its pin is a signal pin, which global_connect passes by.
+foreach inst [$block getInsts] {
+    if {[regexp {^IO_BOND_u_pad_(vdd|vss|iovdd|iovss)_} [$inst getName] -> supply]} {
+        set iterm [$inst findITerm pad]
+        $iterm connect [$block findNet [string toupper $supply]]
+        $iterm setSpecial
+    }
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
@@ -70,11 +80,10 @@ pdngen
 # of the pad ring runs through every pad, so the ring's own pad option
 # would tie it to the bus at each signal pad as well.
 #
-# A link leaves the pad on the layer of the pad's own pin and crosses the
-# ring on the layer that the ring does not use on that side. Within a
-# pad, the vss bus lies between the vdd bus and the core on TopMetal1, so
-# a vdd link on the north and south sides starts on TopMetal2 and drops to
-# TopMetal1 beyond the pad edge.
+# A link leaves the pad on the layer of the pad's own pin. The vdd ring is
+# the outer one, so a vss link crosses it on the layer that the ring does
+# not use on that side. Within a pad, the vss bus lies between the vdd bus
+# and the core on TopMetal1, so a vdd link starts on TopMetal2.
 
 set tech [ord::get_db_tech]
 
@@ -137,23 +146,106 @@ proc add_metal {swire layer box} {
     odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 STRIPE
 }
 
-# TopVia2 cuts over a box, at the pitch of cut and spacing
+# TopVia2 cuts over a box, at the pitch of cut and spacing. A cut is left
+# out near the net's own TopVia2 arrays, which pdngen puts where a strap
+# inside the link meets the ring.
 proc add_top2_vias {swire box} {
     lassign $box x0 y0 x1 y1
     set via [[ord::get_db_tech] findVia TopVia2EWNS]
     set margin [dbu 0.95]
     set pitch [dbu 1.96]
+    set clearance [dbu 1.6]
+    set taken {}
+    foreach other [[$swire getNet] getSWires] {
+        foreach sbox [$other getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set definition [$sbox getTechVia]
+            if {$definition eq "NULL"} {
+                set definition [$sbox getBlockVia]
+            }
+            if {[[$definition getTopLayer] getName] eq "TopMetal2"} {
+                lappend taken [list [expr {[$sbox xMin] - $clearance}] [expr {[$sbox yMin] - $clearance}] \
+                                    [expr {[$sbox xMax] + $clearance}] [expr {[$sbox yMax] + $clearance}]]
+            }
+        }
+    }
     for {set x [expr {$x0 + $margin}]} {$x <= $x1 - $margin} {incr x $pitch} {
         for {set y [expr {$y0 + $margin}]} {$y <= $y1 - $margin} {incr y $pitch} {
-            odb::dbSBox_create $swire $via $x $y STRIPE
+            set free 1
+            foreach area $taken {
+                lassign $area ax0 ay0 ax1 ay1
+                if {$x >= $ax0 && $x <= $ax1 && $y >= $ay0 && $y <= $ay1} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                odb::dbSBox_create $swire $via $x $y STRIPE
+            }
         }
     }
 }
 
-set half [expr {$pad_link_width / 2.0}]
+# Widest span along the pad row, as offsets from the pad centre, that is
+# clear of the other supply net's wires on one layer between two depths.
+# The straps of both nets run through the ring to its outer edge, so a
+# link of full width can land on a strap of the other net there.
+proc link_span {inst side other layer depth0 depth1} {
+    global pad_link_width
+    set clearance [dbu 2.0]
+    set half_pad [dbu 38.0]
+    lassign [pad_box $inst $side $depth0 $depth1 -40.0 40.0] bx0 by0 bx1 by1
+    set box [$inst getBBox]
+    set along_x [expr {$side in {north south}}]
+    set centre [expr {$along_x ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+    set blocked {}
+    foreach swire [$other getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set definition [$sbox getTechVia]
+                if {$definition eq "NULL"} {
+                    set definition [$sbox getBlockVia]
+                }
+                set layers [list [[$definition getBottomLayer] getName] [[$definition getTopLayer] getName]]
+            } else {
+                set layers [list [[$sbox getTechLayer] getName]]
+            }
+            if {$layer ni $layers || [$sbox xMax] < $bx0 || [$sbox xMin] > $bx1
+                || [$sbox yMax] < $by0 || [$sbox yMin] > $by1} {
+                continue
+            }
+            if {$along_x} {
+                lappend blocked [list [expr {[$sbox xMin] - $centre - $clearance}] [expr {[$sbox xMax] - $centre + $clearance}]]
+            } else {
+                lappend blocked [list [expr {[$sbox yMin] - $centre - $clearance}] [expr {[$sbox yMax] - $centre + $clearance}]]
+            }
+        }
+    }
+    set best {0 0}
+    set start [expr {-$half_pad}]
+    foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $half_pad $half_pad]]] {
+        lassign $interval low high
+        set low [expr {min($low, $half_pad)}]
+        if {$low - $start > [lindex $best 1] - [lindex $best 0]} {
+            set best [list $start $low]
+        }
+        set start [expr {max($start, $high)}]
+    }
+    lassign $best low high
+    set width [expr {min($high - $low, [dbu $pad_link_width])}]
+    if {$width < [dbu 10.0]} {
+        error "no room for a supply link at [$inst getName]"
+    }
+    set middle [expr {($low + $high) / 2}]
+    return [list [microns [expr {$middle - $width / 2}]] [microns [expr {$middle + $width / 2}]]]
+}
+
 set link_report [open $report_dir/pad_links.rpt w]
-foreach {master net_name pin_depth} {sg13g2_IOPadVdd VDD 141.5 sg13g2_IOPadVss VSS 160.0} {
+foreach {master net_name other_name pin_depth} {sg13g2_IOPadVdd VDD VSS 141.5 sg13g2_IOPadVss VSS VDD 160.0} {
     set net [$block findNet $net_name]
+    set other [$block findNet $other_name]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} {
@@ -162,22 +254,24 @@ foreach {master net_name pin_depth} {sg13g2_IOPadVdd VDD 141.5 sg13g2_IOPadVss V
         set side $pad_side([$inst getName])
         lassign [ring_depths $net $inst $side] ring0 ring1
 
-        if {$side in {west east}} {
-            add_metal $swire TopMetal2 [pad_box $inst $side $pin_depth $ring1 -$half $half]
-            if {$net_name eq "VSS"} {
-                add_top2_vias $swire [pad_box $inst $side $pin_depth 178.0 -$half $half]
-            }
-        } elseif {$net_name eq "VSS"} {
-            add_metal $swire TopMetal1 [pad_box $inst $side $pin_depth $ring1 -$half $half]
+        # West and east: TopMetal2 across the TopMetal1 ring. North and
+        # south: vdd stays on TopMetal2 up to its own outer ring, and vss
+        # runs on TopMetal1 under the vdd ring to the inner one.
+        if {$side in {west east} || $net_name eq "VDD"} {
+            set layer TopMetal2
         } else {
-            set drop [expr {$pad_depth + $pad_link_drop}]
-            add_metal $swire TopMetal2 [pad_box $inst $side $pin_depth $drop -$half $half]
-            add_top2_vias $swire [pad_box $inst $side $pad_depth $drop -$half $half]
-            add_metal $swire TopMetal1 [pad_box $inst $side $pad_depth $ring1 -$half $half]
+            set layer TopMetal1
         }
-        add_top2_vias $swire [pad_box $inst $side $ring0 $ring1 -$half $half]
-        puts $link_report [format "%-16s %-4s %-6s ring at %.2f to %.2f um from the pad edge" \
-            [$inst getName] $net_name $side $ring0 $ring1]
+        lassign [link_span $inst $side $other $layer $pad_depth $ring1] along0 along1
+        add_metal $swire $layer [pad_box $inst $side $pin_depth $ring1 $along0 $along1]
+        if {$side in {west east} && $net_name eq "VSS"} {
+            add_top2_vias $swire [pad_box $inst $side $pin_depth 178.0 $along0 $along1]
+        }
+        if {$side in {west east} || $net_name eq "VSS"} {
+            add_top2_vias $swire [pad_box $inst $side $ring0 $ring1 $along0 $along1]
+        }
+        puts $link_report [format "%-16s %-4s %-6s %-9s ring at %.2f to %.2f um from the pad edge, link %.2f to %.2f um along" \
+            [$inst getName] $net_name $side $layer $ring0 $ring1 $along0 $along1]
     }
 }
 close $link_report

@@ -7,14 +7,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cell density in 30 um bins shows the placement at a size that a small
-# picture can hold, where single cells would not be drawn.
-gui::set_heatmap Placement GridX 30
-gui::set_heatmap Placement GridY 30
-
-save_image -width 700 \
+# Supply wires and filler cells would cover the signal routes at this
+# size, so only cells with logic and the signal and clock nets are drawn.
+save_image -width 600 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option [list "Instances/Physical/Fill cell" false] \
     -display_option {Misc/Instances/Names false} \
-    -display_option [list "Heat Maps/Placement Density" true] \
     $::env(PICTURE)

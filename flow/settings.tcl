@@ -118,10 +118,8 @@ set core_ring_offset        6.0
 
 set rail_width              0.44
 
-# Links from the core supply pads to the ring, and the length of the
-# TopMetal2 stub beyond the pad edge where a vdd link drops to TopMetal1
+# Links from the core supply pads to the ring, at most this wide
 set pad_link_width          30.0
-set pad_link_drop           10.0
 
 # Each net has a TopMetal1 strap every 37.8 um, which keeps the Metal1
 # rails short where they end beside an SRAM. At twice that pitch the first
@@ -210,3 +208,43 @@ set cone_limit              300
 # cell library.
 set static_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set max_fanout              8
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer       sg13g2_buf_16
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew          0.20
+
+# The SRAM inputs hold 1.03 to 1.38 ns at the slow corner, and the repair
+# aims 0.1 ns past every hold end so that the extracted wires of the
+# route do not reopen them.
+set tree_setup_margin       0.0
+set tree_hold_margin        0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. Metal1 holds the cell pins and rails. The bank channels reach
+# the SRAM pins on the vertical layers, and with 0.4 on Metal2 and 0.1 on
+# Metal4 the channel of engine 1 overflowed by 2 tracks.
+set layer_adjustment(Metal1) 0.80
+set layer_adjustment(Metal2) 0.20
+set layer_adjustment(Metal3) 0.30
+set layer_adjustment(Metal4) 0.00
+set layer_adjustment(Metal5) 0.10
+
+set antenna_diode           sg13g2_antennanp
+set antenna_ratio_margin    30
+
+set route_setup_margin      0.0
+set route_hold_margin       0.05
+
+# Rows are filled before detailed routing, so the router works around the
+# Metal1 of the decap cells, which break rule M1.b when they are added to
+# routed rows. Decap cells carry twice the Activ and GatPoly of plain
+# filler cells, which the global density rules of both layers need.
+set filler_cells            {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
