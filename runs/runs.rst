@@ -18,4 +18,5 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-23  synthesis, 4 pairs  --         --          --        --        --     771,137              trial_synthesis.rst
 2026-12-23  synthesis, 3 pairs  -2.72      -2,708      --        --        --     627,675              trial_synthesis.rst
 2026-12-23  placement, 3 pairs  +0.68      0.00        -0.68     --        --     1,548,486 (design)   placed_trial.rst
+2026-12-24  routed, signed off  +0.69      0.00        +0.046    0         0      848,898              first_full_signoff.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
