@@ -15,7 +15,9 @@ specification. Rows R1 to R14 come from that review, and rows S1 to S4 from a
 second review of the same kind. A row is planned until its covering testbench run, layout run or sign-off
 run has been made and passed, and covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
-RTL, and the placed run is recorded in the run records. The findings are given in the following table.
+RTL, and the placed run and the first whole sign-off run are recorded in the
+run records. That sign-off run passed hold in every mode at both corners,
+the grid and IR drop checks on every SRAM, and capture-mode timing. The findings are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +83,7 @@ RTL, and the placed run is recorded in the run records. The findings are given i
      - serious
      - Hold cells in the area estimate, bank channels of 23 rows (86.94 um).
      - placed run, first full sign-off run
-     - planned
+     - covered
    * - R8
      - The full flag returns across two bus registers, and two or three events
        are pushed into a full engine FIFO.
@@ -125,14 +127,14 @@ RTL, and the placed run is recorded in the run records. The findings are given i
      - minor
      - Metal5 straps over both bands, placed by each macro's orientation.
      - first full sign-off run
-     - planned
+     - covered
    * - R14
      - Scan data arrives 2.12 ns after the clock at the pads, and flops see the
        clock up to 3.68 ns later (hold slack about -1.4 ns).
      - minor
      - About 1.5 ns of delay on each scan-in branch.
      - first full sign-off run
-     - planned
+     - covered
    * - S1
      - A start arriving after newer stops of the other port sees a delay near
        2^32, takes it as out of range, and discards all stops.
@@ -157,7 +159,7 @@ RTL, and the placed run is recorded in the run records. The findings are given i
        placed-run timing reports. The paths between domains are timed there
        on one clock.
      - placed run (constraints), first full sign-off run (closure with trees)
-     - planned
+     - covered
    * - S4
      - A 32-bit response leaves no room for a status, and a refused read cannot
        be told from a count.
