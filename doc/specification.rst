@@ -227,8 +227,16 @@ before the logic that it clocks (the FIFO not-empty flag for the merge, the
 merge output register for the engines, the captured frame bit for a deframer),
 and opens one cycle before its first event.
 
-In idle only the capture flops, the FIFO pointer synchronizers, the activity
-detectors and the clock trunk up to the gates still toggle. Each SRAM holds
+Each port FIFO has two more gates. The storage gate in the port domain is open
+only in a cycle that writes an entry. The read gate in the core opens while
+the synchronized write pointer moves past entries without a stamp, or while
+the head register loads, and clocks the arrival stamps and the head. Before
+these gates, the 576 storage flops of each FIFO with their port-clock branches
+and the 192 stamp flops took 6.0 of the 8.9 mW of idle standard-cell power in
+the idle-power check of the trial layout.
+
+In idle only the capture flops, the FIFO pointers and their synchronizers, the
+activity detectors and the clock trunk up to the gates still toggle. Each SRAM holds
 ``MEN`` low when not accessed, and its clock then draws no internal power.
 
 3 Resets and crossings

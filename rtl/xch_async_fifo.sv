@@ -17,7 +17,8 @@ module xch_async_fifo #(
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   output logic [11:0]      rd_arrival,
-  input  logic [11:0]      rd_now
+  input  logic [11:0]      rd_now,
+  input  logic             test_enable
 );
 
   // DEPTH must be a power of two for the Gray pointers to wrap cleanly.
@@ -76,7 +77,19 @@ module xch_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+  // Storage clock
+  // The storage clock runs only in a cycle that writes an entry, so the
+  // idle port clock drives no storage flop.
+  logic storage_clk;
+
+  xch_clock_gate u_gate_storage (
+    .clk         (wr_clk),
+    .enable      (wr_accept),
+    .test_enable (test_enable),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       storage <= '{default: '0};
     end else if (wr_accept) begin
@@ -98,6 +111,8 @@ module xch_async_fifo #(
   logic [11:0]      stamp [DEPTH];
   logic [DEPTH-1:0] stamp_write;
   logic             load;
+  logic             read_enable;
+  logic             read_clk;
 
   for (genvar bit_index = 0; bit_index < PTR_WIDTH; bit_index++) begin : g_wr_gray_sync
     xch_sync u_sync (
@@ -129,7 +144,19 @@ module xch_async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  // Stamp and head clock
+  // Stamps and the head register take a clock only while entries arrive or
+  // the head loads.
+  assign read_enable = (wr_sync_ptr != seen_ptr) | load;
+
+  xch_clock_gate u_gate_read (
+    .clk         (rd_clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       stamp <= '{default: '0};
     end else begin
@@ -177,7 +204,7 @@ module xch_async_fifo #(
 
   // An entry made visible in this cycle has no stamp yet, so it takes the
   // cycle count directly.
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+  always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_data    <= '0;
       rd_arrival <= '0;

@@ -225,36 +225,38 @@ module xch_core #(
     .WIDTH (36),
     .DEPTH (16)
   ) u_fifo_a (
-    .wr_clk     (clk_porta),
-    .wr_rst_n   (port_rst_n[0]),
-    .wr_push    (rx_push[0]),
-    .wr_data    (rx_push_data[0]),
-    .wr_full    (fifo_full[0]),
-    .rd_clk     (clk_core),
-    .rd_rst_n   (port_read_rst_n[0]),
-    .rd_pop     (fifo_pop[0]),
-    .rd_valid   (fifo_valid[0]),
-    .rd_data    (fifo_data[0]),
-    .rd_arrival (fifo_arrival[0]),
-    .rd_now     (now)
+    .wr_clk      (clk_porta),
+    .wr_rst_n    (port_rst_n[0]),
+    .wr_push     (rx_push[0]),
+    .wr_data     (rx_push_data[0]),
+    .wr_full     (fifo_full[0]),
+    .rd_clk      (clk_core),
+    .rd_rst_n    (port_read_rst_n[0]),
+    .rd_pop      (fifo_pop[0]),
+    .rd_valid    (fifo_valid[0]),
+    .rd_data     (fifo_data[0]),
+    .rd_arrival  (fifo_arrival[0]),
+    .rd_now      (now),
+    .test_enable (scan_en)
   );
 
   xch_async_fifo #(
     .WIDTH (36),
     .DEPTH (16)
   ) u_fifo_b (
-    .wr_clk     (clk_portb),
-    .wr_rst_n   (port_rst_n[1]),
-    .wr_push    (rx_push[1]),
-    .wr_data    (rx_push_data[1]),
-    .wr_full    (fifo_full[1]),
-    .rd_clk     (clk_core),
-    .rd_rst_n   (port_read_rst_n[1]),
-    .rd_pop     (fifo_pop[1]),
-    .rd_valid   (fifo_valid[1]),
-    .rd_data    (fifo_data[1]),
-    .rd_arrival (fifo_arrival[1]),
-    .rd_now     (now)
+    .wr_clk      (clk_portb),
+    .wr_rst_n    (port_rst_n[1]),
+    .wr_push     (rx_push[1]),
+    .wr_data     (rx_push_data[1]),
+    .wr_full     (fifo_full[1]),
+    .rd_clk      (clk_core),
+    .rd_rst_n    (port_read_rst_n[1]),
+    .rd_pop      (fifo_pop[1]),
+    .rd_valid    (fifo_valid[1]),
+    .rd_data     (fifo_data[1]),
+    .rd_arrival  (fifo_arrival[1]),
+    .rd_now      (now),
+    .test_enable (scan_en)
   );
 
   // ==========================================================================
