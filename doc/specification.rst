@@ -168,6 +168,14 @@ and the stop one write, three of four ring port cycles. The start's four bins
 reach the banks at no more than one per cycle per bank. The goal is 500 merged
 events per 1000 core cycles with no loss.
 
+1.7 RTL freeze
+--------------
+
+The RTL was frozen on 2026-12-24, after the port FIFOs gained the clock gates
+of section 2.3, with 36,208 cells at synthesis. The core outline of section 5
+was fixed at the same time. After the freeze, an RTL change needs a reason from
+a report, a review or a failing test, and that reason is given with it.
+
 2 Clocks and modes
 ==================
 
@@ -367,38 +375,32 @@ address and data hold times are 0.28 to 0.37 ns.
 5 Floorplan
 ===========
 
-The outline below is a trial, to be fixed at RTL freeze. The floorplan script
-derives it from the synthesized netlist, and the figures of this section are
-those of its report for the three-pair trial netlist.
+The outline was fixed at RTL freeze (section 1.7) and is set in the floorplan
+script. It was derived from the routed layout of the first whole sign-off run
+(section 9), whose netlist is the frozen RTL's.
 
 5.1 Core
 --------
 
 The core is square and sized for 53% utilization, standard cells and macros
-over the core area. The standard-cell area is taken from the netlist and grown
-as given in the following table. Only the first two rows and the macros are
-measured, and the rest are estimates.
+over the core area. Filler cells are not counted. The areas of the derivation
+are given in the following table.
 
 ====================================================  ============
 Item                                                  Area (um2)
 ====================================================  ============
-Standard cells of the netlist                         656,448
-Scan flops in place of plain flops                    111,651
-Clock tree and timing repair, 15% of the first two    115,215
-Hold cells at the SRAM inputs                         31,500
-Standard cells, estimate                              914,814
+Standard cells of the routed layout                   848,898
 Macros                                                729,067
-Total, estimate                                       1,643,881
+Cells and macros                                      1,577,965
+Core area for 53%                                     2,977,292
 ====================================================  ============
 
-The core area for 53% is 1,643,881 / 0.53 = 3,101,662 um2, a side of
-1,761.15 um. The side and the core corner are whole multiples of 30.24 um, the
-smallest length that holds whole sites (0.48 um) and whole rows (3.78 um). The
-side is therefore rounded up to 59 x 30.24 = 1,784.16 um, and the utilization
-of the estimate is 51.6%. The side never goes below two ring widths and the
-60 um minimum gap, 1,628.96 um. In the placed run of section 9.2, before the
-clock tree and hold repair, cells and macros take 1,548,486 um2, 48.6% of the
-core.
+The core area for 53% gives a side of 1,725.48 um. The side and the core corner
+are whole multiples of 30.24 um, the smallest length that holds whole sites
+(0.48 um) and whole rows (3.78 um). The nearest such side is 57 x 30.24 =
+1,723.68 um, a core of 2,971,073 um2 and 53.1% utilization. The side never
+goes below two ring widths and the 60 um minimum gap, 1,628.96 um. In the
+routed layout on the fixed outline, cells and macros take 53.1% of the core.
 
 5.2 Die and pad ring
 --------------------
@@ -408,10 +410,11 @@ The 70 um bond pads lie outside the pad cells, and the seal ring with its
 spacing takes another 70 um at the die edge. The core ring and the pad wiring
 need at least 60 um between the pad cells and the core. The core corner is
 therefore at least 140 + 180 + 60 = 380 um from the die edge, rounded up to
-13 x 30.24 = 393.12 um. The die side is 2 x 393.12 + 1,784.16 = 2,570.40 um,
-rounded up to 2,571 um, which leaves about 73 um between the pad cells and the
-core. Between the corners a side offers 1,931 um for 1,280 um of pads. The
-chip is core-limited, and a pad-limited ring would need only a 1,920 um die.
+13 x 30.24 = 393.12 um. The die side is 2 x 393.12 + 1,723.68 = 2,509.92 um,
+rounded up to 2,510 um, and the die area is 6,300,100 um2. This leaves about
+73 um between the pad cells and the core. Between the corners a side offers
+1,870 um for 1,280 um of pads. The chip is core-limited, and a pad-limited ring
+would need only a 1,920 um die.
 
 The pads of each side are given in the following table, west and east from
 south to north, north and south from west to east.
@@ -443,7 +446,7 @@ The SRAMs stand in three stacks, one per pair, flush with the core edges in
 three corners: pair 0 north-west, pair 1 north-east and pair 2 south-west. The
 south-east corner has no stack. The rows of a north stack, from the core edge
 inward, are given in the following table. Macro positions are snapped to the
-row grid, and the heights are those of the trial outline. The south stack is
+row grid. The south stack is
 the mirror image, with R0 and MX swapped.
 
 =============  ===========  ============  ===============================================
@@ -473,8 +476,8 @@ central band.
 5.4 North gap, central band and south-east quarter
 --------------------------------------------------
 
-The gap between the two north stacks is 1,784.16 - 2 x 784.48 = 215.20 um at
-the rings and 378.50 um at the banks. The macros block Metal1 to Metal4 and
+The gap between the two north stacks is 1,723.68 - 2 x 784.48 = 154.72 um at
+the rings and 318.02 um at the banks. The macros block Metal1 to Metal4 and
 Metal5 runs east-west, so no signal can cross a stack from north to south. The
 bins, bank control and readout data of pairs 0 and 1 enter and leave their
 channels through this gap, about 150 signals (estimate), on the vertical Metal2
@@ -483,16 +486,16 @@ and Metal4 tracks (0.48 um pitch, about four tracks per um over both layers). At
 SPI logic under the SPI pads and the core clock route from the north pad.
 
 On the west side the central band between the north-west and south-west stacks
-is 1,784.16 - 442.26 - 438.58 = 903.32 um high. On the east side it reaches from
-the north-east stack down to the south core edge, 1,784.16 - 442.26 =
-1,341.90 um. The receivers and port FIFO write sides lie in strips 250 um deep
+is 1,723.68 - 442.26 - 438.58 = 842.84 um high. On the east side it reaches from
+the north-east stack down to the south core edge, 1,723.68 - 442.26 =
+1,281.42 um. The receivers and port FIFO write sides lie in strips 250 um deep
 along the west and east core edges, next to their pads, and port B's strip
 runs down into the south-east quarter. The rest of that quarter is open to the
 core logic. Pair 2's channel and the test signals from the middle of the south
 side enter the core there, east of the south-west stack. The merge lies in the
 middle, each engine's scan logic next to its ring, and the register file and
 readout pipeline between them. Outside the channels the remaining 0.78 mm2 of
-cells (estimate) fill about 36% of the area outside the stacks, which leaves
+cells (estimate) fill about 40% of the area outside the stacks, which leaves
 room for the event bus fan-out and the long readout paths. No signal route
 crosses a stack. Partial placement blockages (50% density, 30 um deep) keep the
 placer from crowding the mouths of the three channels and of the north gap.

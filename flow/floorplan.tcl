@@ -22,29 +22,23 @@ proc master_area {master} {
 
 set cell_area 0.0
 set macro_area 0.0
-set scan_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [master_area $master]}]
     } elseif {[$master isCore]} {
         set cell_area [expr {$cell_area + [master_area $master]}]
-        set name [$master getName]
-        if {[info exists scan_twin($name)]} {
-            set twin [$db findMaster $scan_twin($name)]
-            set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
-        }
     }
 }
 
-set cell_estimate [expr {($cell_area + $scan_area) * (1.0 + $tree_repair_share) + $hold_cell_area}]
-set side_for_area [expr {sqrt(($cell_estimate + $macro_area) / $target_utilization)}]
-
 set ring_width [microns [[$db findMaster $ring_master] getWidth]]
 set side_for_stacks [expr {2.0 * $ring_width + $min_stack_gap}]
-
-set core_side [expr {max($side_for_area, $side_for_stacks)}]
-set core_side [expr {ceil($core_side / $core_step) * $core_step}]
+if {$core_side < $side_for_stacks} {
+    error [format "core side %.2f um leaves no gap between the stacks (%.2f um needed)" $core_side $side_for_stacks]
+}
+if {abs($core_side / $core_step - round($core_side / $core_step)) > 1e-6} {
+    error "core side $core_side um is not a whole number of core steps"
+}
 
 # The core corner sits on a whole number of sites and rows from the die
 # origin, and the die is a whole number of microns wide, so that the pad
@@ -53,21 +47,15 @@ set core_low [expr {ceil(($io_offset + $pad_depth + $pad_to_core) / $core_step) 
 set core_high [expr {$core_low + $core_side}]
 set die_side [expr {ceil($core_high + $core_low)}]
 
-set estimate [open $report_dir/floorplan_size.rpt w]
-puts $estimate [format "%-34s %12.0f um2" "standard cells, netlist" $cell_area]
-puts $estimate [format "%-34s %12.0f um2" "scan flops over plain flops" $scan_area]
-puts $estimate [format "%-34s %12.0f um2" "hold cells" $hold_cell_area]
-puts $estimate [format "%-34s %12.2f" "tree and repair share" $tree_repair_share]
-puts $estimate [format "%-34s %12.0f um2" "standard cells, estimate" $cell_estimate]
-puts $estimate [format "%-34s %12.0f um2" "macros" $macro_area]
-puts $estimate [format "%-34s %12.2f" "target utilization" $target_utilization]
-puts $estimate [format "%-34s %12.2f um" "core side for utilization" $side_for_area]
-puts $estimate [format "%-34s %12.2f um" "core side for the stacks" $side_for_stacks]
-puts $estimate [format "%-34s %12.2f um" "core side" $core_side]
-puts $estimate [format "%-34s %12.2f um" "die side" $die_side]
-puts $estimate [format "%-34s %12.1f %%" "utilization of the estimate" \
-    [expr {100.0 * ($cell_estimate + $macro_area) / ($core_side * $core_side)}]]
-close $estimate
+set size_report [open $report_dir/floorplan_size.rpt w]
+puts $size_report [format "%-34s %12.0f um2" "standard cells, netlist" $cell_area]
+puts $size_report [format "%-34s %12.0f um2" "macros" $macro_area]
+puts $size_report [format "%-34s %12.2f um" "core side" $core_side]
+puts $size_report [format "%-34s %12.2f um" "core side for the stacks" $side_for_stacks]
+puts $size_report [format "%-34s %12.2f um" "die side" $die_side]
+puts $size_report [format "%-34s %12.1f %%" "utilization of the netlist" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
+close $size_report
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_side $die_side] \

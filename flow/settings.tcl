@@ -8,12 +8,11 @@ set design                  sargasso_xch
 # Floorplan: sizing
 # ----------------------------------------------------------------------------
 
-# The core is sized from the synthesized netlist. Scan flops replace the
-# plain ones, two delay cells go on each driven SRAM input pin, and the
-# clock tree and timing repair add a share of the cell area on top.
+# The core outline is fixed at RTL freeze. Its side gives 53% utilization
+# to the standard cells and SRAMs of the routed chip, and it is a whole
+# number of core steps.
 set target_utilization      0.53
-set hold_cell_area          31500.0
-set tree_repair_share       0.15
+set core_side               1723.68
 
 # Core sides and the core corner are whole multiples of both the site
 # width and the row height.
