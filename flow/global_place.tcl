@@ -13,6 +13,35 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # Ports sit on the pad pins that they connect
 place_io_terminals u_pad_*/pad
 
+# Each signal port keeps one pin shape, on Metal5 over the pad's pin strip.
+# The bond pad and the pad's pin strip on TopMetal2 would give every port
+# two shapes, which the router's checker refuses, and both lie above the
+# signal layers.
+set port_layer [[[ord::get_db] getTech] findLayer $max_signal_layer]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set strip {}
+    set strip_area {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set area [expr {double([$box getDX]) * [$box getDY]}]
+            if {$strip_area eq {} || $area < $strip_area} {
+                set strip_area $area
+                set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    if {$strip eq {}} {
+        error "port [$bterm getName] has no pin at its pad"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $port_layer {*}$strip
+    $bpin setPlacementStatus FIRM
+}
+
 # Each tied pin gets a tie cell of its own beside it
 repair_tie_fanout -separation $tie_separation $tie_low_master/L_LO
 repair_tie_fanout -separation $tie_separation $tie_high_master/L_HI
