@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# metal_fill.py    Fill squares of one metal layer between the routes
+# metal_fill.py    Fill shapes of one metal layer between the routes
 # ----------------------------------------------------------------------------
 
 import pya
@@ -7,18 +7,21 @@ import pya
 # KLayout ends with status 0 after sys.exit, so a fault raises an error.
 
 # ----------------------------------------------------------------------------
-# Fill squares
+# Fill shapes
 # ----------------------------------------------------------------------------
 
-# Squares of 1.0 um, the least fill width (MFil.a1), on a 1.45 um pitch,
-# so that each square keeps 0.225 um of its footprint free on every side.
-# Every drawn shape, pin and earlier fill grows by 0.2 um before the
-# footprints are placed, which keeps the squares 0.425 um from the metal
-# of their layer (MFil.c) and from other fill (MFil.b).
-SQUARE = 1.0
-PITCH = 1.45
+# Fill shapes run from 4 um squares down to 1 um, the least fill width
+# (MFil.a1), in bars along and across the layer's direction between. Each
+# shape keeps 0.225 um of its footprint free on every side, and every
+# drawn shape, pin and earlier fill grows by 0.2 um before the footprints
+# are placed. Fill is so kept 0.425 um from the metal of its layer (MFil.c)
+# and 0.45 um from other fill (MFil.b). Bars reach the narrow gaps between
+# parallel routes, where squares on a grid leave most of the length empty.
+MARGIN = 0.225
 CLEARANCE = 0.2
 MACRO_CLEARANCE = 1.0
+VERTICAL = {"Metal2", "Metal4"}
+SHAPES = [(4.0, 4.0), (1.0, 4.0), (4.0, 1.0), (1.0, 2.0), (2.0, 1.0), (1.0, 1.0)]
 
 # The die is worked in windows, each reading only the shapes near it.
 WINDOW = 100.0
@@ -44,7 +47,7 @@ def microns(value):
     return int(round(value / layout.dbu))
 
 
-reach = microns(PITCH + CLEARANCE)
+reach = microns(max(max(shape) for shape in SHAPES) + 2 * MARGIN + CLEARANCE)
 
 
 def shapes_near(cell, layer, datatype, window):
@@ -63,10 +66,15 @@ inside.size(-microns(SEAL_MARGIN))
 
 # Macros, pads, pad fillers and bond pads keep their own metal: the fill
 # stays outside every instance that is no standard cell, by its size. The
-# seal ring spans the die and is passed over.
+# seal ring spans the die and is passed over. Arrays of earlier fill are
+# passed over too, since only their shapes block, and their outlines span
+# whole rows of the core.
 die = top_cell.bbox()
 outlines = pya.Region()
 for instance in top_cell.each_inst():
+    name = instance.cell.name
+    if name.endswith("_FILL_CELL") or name.startswith(f"{top}_"):
+        continue
     outline = instance.bbox()
     cell_sized = outline.height() <= microns(10.0) and outline.width() <= microns(50.0)
     if not cell_sized and outline.width() < die.width() * 0.9:
@@ -78,14 +86,24 @@ inside -= outlines
 # Fill
 # ----------------------------------------------------------------------------
 
-square_name = f"{top}_{layer_name.lower()}_fill"
-square = layout.create_cell(square_name)
-offset = microns((PITCH - SQUARE) / 2.0)
-square_box = pya.Box(offset, offset, offset + microns(SQUARE), offset + microns(SQUARE))
-square.shapes(layout.layer(gds_layer, FILL)).insert(square_box)
-footprint = pya.Box(0, 0, microns(PITCH), microns(PITCH))
+# Bars along the layer's direction come first. Metal2 and Metal4 run
+# vertically, the others horizontally.
+def oriented(shape):
+    width, height = shape
+    return (height, width) if layer_name in VERTICAL else (width, height)
 
-# The squares go into a cell of their own, so that each window sees those
+
+fill_cells = []
+for shape in SHAPES:
+    width, height = oriented(shape)
+    cell = layout.create_cell(f"{top}_{layer_name.lower()}_fill_{width:g}x{height:g}")
+    offset = microns(MARGIN)
+    box = pya.Box(offset, offset, offset + microns(width), offset + microns(height))
+    cell.shapes(layout.layer(gds_layer, FILL)).insert(box)
+    footprint = pya.Box(0, 0, microns(width + 2 * MARGIN), microns(height + 2 * MARGIN))
+    fill_cells.append((cell, box, footprint))
+
+# The fill goes into a cell of its own, so that each window sees the fill
 # of the windows before it.
 squares = layout.create_cell(f"{top}_{layer_name.lower()}_squares")
 window_size = microns(WINDOW)
@@ -103,10 +121,16 @@ for x in range(die.left, die.right, window_size):
         blocked.merge()
         blocked.size(microns(CLEARANCE))
         free -= blocked
-        # Several passes on shifted grids reach the gaps that one grid misses.
-        if not free.is_empty():
-            squares.fill_region_multi(free, square.cell_index(), footprint,
-                                      pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()))
+        # Each shape fills what the larger ones left, in several passes on
+        # shifted grids.
+        for cell, box, footprint in fill_cells:
+            if free.is_empty():
+                break
+            left = pya.Region()
+            squares.fill_region_multi(free, cell.cell_index(), footprint,
+                                      pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                                      pya.Vector(0, 0), left)
+            free = left
 
 # ----------------------------------------------------------------------------
 # Output: the squares alone, under a top cell of the design's name
@@ -115,16 +139,23 @@ for x in range(die.left, die.right, window_size):
 output = pya.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top)
-output_square = output.create_cell(square_name)
-output_square.shapes(output.layer(gds_layer, FILL)).insert(square_box)
+# Only the shapes that were placed get a cell, so that the design's cell
+# stays the only top cell.
+output_cells = {}
+fill_boxes = {cell.cell_index(): (cell.name, box) for cell, box, footprint in fill_cells}
 count = 0
 for instance in squares.each_inst():
     array = instance.cell_inst.dup()
-    array.cell_index = output_square.cell_index()
+    if array.cell_index not in output_cells:
+        name, box = fill_boxes[array.cell_index]
+        copy = output.create_cell(name)
+        copy.shapes(output.layer(gds_layer, FILL)).insert(box)
+        output_cells[array.cell_index] = copy.cell_index()
+    array.cell_index = output_cells[array.cell_index]
     output_top.insert(array)
     count += array.size()
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
 output.write(out_file, save)
-print(f"metal_fill: {layer_name}: {count} squares", flush=True)
+print(f"metal_fill: {layer_name}: {count} fill shapes", flush=True)
