@@ -69,7 +69,7 @@ export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_S
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global_place place cts route finish layout signoff timing check ci-flow equiv \
-        sim xcheck scan-sim early picture clean check_floorplan check_faults ci FORCE
+        sim xcheck scan-sim scan-sim-final check_idle_power check_current_density check_insertion check_utilization check_faults_final early picture clean check_floorplan check_faults ci FORCE
 
 all: layout
 
@@ -203,7 +203,8 @@ $(FLOW_DIR)/sealed.gds: $(FLOW_DIR)/merged.gds
 # Activ and GatPoly are filled in tiles outside the cell outlines, which
 # needs none of the cells' device shapes. The kit's script then fills the
 # metal layers alone. It leaves the core's 800 um windows under 25% on
-# Metal1 to Metal5, so squares go into the gaps between the routes after.
+# Metal1 to Metal5, so bars and squares go into the gaps between the routes
+# after.
 $(FLOW_DIR)/feol_fill.gds: $(FLOW_DIR)/sealed.gds flow/fill_gds.py
 	klayout -zz -r flow/fill_gds.py -rd in_file=$< -rd out_file=$@ -rd top=$(DESIGN) \
 	    > $(LOG_DIR)/8_feol_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_feol_fill.log; exit 1; }
@@ -365,6 +366,141 @@ check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	grep '^SCAN' $(CHECK_DIR)/faults/broken_link.log
 
 # ----------------------------------------------------------------------------
+# Scan shift through the final netlist
+# ----------------------------------------------------------------------------
+
+FINAL_NETLIST   ?= $(FLOW_DIR)/final.v
+FINAL_CHAINS    ?= $(SCAN_CHAINS)
+SCAN_FINAL      := $(CHECK_DIR)/scan_final
+
+# The bench writes its report last, so a run that stops early leaves none.
+scan-sim-final: $(SCAN_BENCH) $(FINAL_NETLIST) $(FINAL_CHAINS)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(SCAN_FINAL).rpt
+	@printf '%s\n' $(CELL_MODELS) $(FINAL_NETLIST) $(SCAN_BENCH) > $(SCAN_FINAL).f
+	@$(call simulate_netlist,$(SCAN_FINAL).f,$(SCAN_TOP),$(SCAN_FINAL).log,+chains=$(FINAL_CHAINS) +report=$(SCAN_FINAL).rpt); \
+	    status=$$?; \
+	    if [ -s $(SCAN_FINAL).rpt ]; then \
+	        tail -n 1 $(SCAN_FINAL).rpt; \
+	    else \
+	        tail -n 5 $(SCAN_FINAL).log; echo "FAIL scan shift: no report, simulator exit $$status"; status=1; \
+	    fi; \
+	    exit $$status
+
+# ----------------------------------------------------------------------------
+# Idle against full-load standard-cell power of the final layout
+# ----------------------------------------------------------------------------
+
+SIGNOFF_OUT     ?= $(BUILD_DIR)/signoff/$(DESIGN)
+POWER_DIR       ?= $(CHECK_DIR)/idle_power
+POWER_WINDOWS   ?= $(POWER_DIR)/workload.log
+
+# Typical corner, as in the sign-off power check
+TYPICAL_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(RING_SRAM)_typ_1p20V_25C.lib \
+                   $(KIT)/sg13g2_sram/lib/$(BANK_SRAM)_typ_1p20V_25C.lib
+
+# $(call workload_figure,LOG,NAME)
+workload_figure  = $(shell awk '$$2 == "$(2)" {print $$3}' $(1))
+
+$(POWER_DIR)/netlist.f: $(FINAL_NETLIST) tests/power_dump.sv $(BENCH_FILES)
+	@mkdir -p $(POWER_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(FINAL_NETLIST) $(BENCH_FILES) tests/power_dump.sv > $@
+
+# The whole workload on the netlist gives the windows of its FIGURE lines.
+$(POWER_DIR)/workload.log: $(POWER_DIR)/netlist.f
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/workload_sim.log,+test=workload)
+	grep '^FIGURE' $(POWER_DIR)/workload_sim.log > $@
+
+$(POWER_DIR)/idle.vcd: $(POWER_DIR)/netlist.f $(POWER_WINDOWS)
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/idle_sim.log,+test=workload +power_dump=$@ \
+	    +power_from_ns=$(call workload_figure,$(POWER_WINDOWS),idle_start_ns) \
+	    +power_to_ns=$(call workload_figure,$(POWER_WINDOWS),idle_end_ns))
+
+$(POWER_DIR)/burst.vcd: $(POWER_DIR)/netlist.f $(POWER_WINDOWS)
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/burst_sim.log,+test=workload +power_dump=$@ \
+	    +power_from_ns=$(call workload_figure,$(POWER_WINDOWS),burst_start_ns) \
+	    +power_to_ns=$(call workload_figure,$(POWER_WINDOWS),burst_end_ns))
+
+check_idle_power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/burst.vcd
+	@POWER_LIBS="$(TYPICAL_LIBS)" POWER_LAYOUT=$(FINAL_DEF) \
+	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	    POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_BURST_VCD=$(POWER_DIR)/burst.vcd \
+	    POWER_REPORT=$(POWER_DIR)/idle_power.rpt \
+	    $(call run_layout_check,tests/check_idle_power.tcl,$(POWER_DIR)/idle_power.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(POWER_DIR)/idle_power.log | tail -n 1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply current density, insertion delay and utilization of the final layout
+# ----------------------------------------------------------------------------
+
+# The final DEF is no prerequisite here, so that naming another one on the
+# command line does not start the flow.
+GRID_CURRENTS   ?= $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+SLOW_SPEF       ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+check_current_density:
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/check_current_density.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(LEF_FILES) \
+	    --current $(GRID_CURRENTS) --report $(CHECK_DIR)/current_density.rpt
+
+check_insertion:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(SLOW_SPEF) CHECK_REPORT=$(CHECK_DIR)/insertion.rpt \
+	    $(call run_layout_check,tests/check_insertion.tcl,$(CHECK_DIR)/insertion.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/insertion.log; exit $$status
+
+check_utilization:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/utilization.rpt \
+	    $(call run_layout_check,tests/check_utilization.tcl,$(CHECK_DIR)/utilization.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/utilization.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the checks of the final layout
+# ----------------------------------------------------------------------------
+
+check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
+	@mkdir -p $(CHECK_DIR)/faults
+	@tclsh tests/faults/break_scan_link.tcl $(FINAL_NETLIST) $(FINAL_CHAINS) $(CHECK_DIR)/faults/broken_link_final.v
+	@printf '%s\n' $(CELL_MODELS) $(CHECK_DIR)/faults/broken_link_final.v $(SCAN_BENCH) > $(CHECK_DIR)/faults/broken_link_final.f
+	@if $(call simulate_netlist,$(CHECK_DIR)/faults/broken_link_final.f,$(SCAN_TOP),$(CHECK_DIR)/faults/broken_link_final.log,+chains=$(FINAL_CHAINS) +report=$(CHECK_DIR)/faults/broken_link_final.rpt); then \
+	    echo "broken scan link in the final netlist: not caught"; exit 1; \
+	fi; \
+	tail -n 1 $(CHECK_DIR)/faults/broken_link_final.rpt
+	@tclsh tests/faults/ungate_clock.tcl $(FINAL_NETLIST) $(CHECK_DIR)/faults/ungated_engine.v
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_idle_power \
+	        FINAL_NETLIST=$(CHECK_DIR)/faults/ungated_engine.v \
+	        POWER_DIR=$(CHECK_DIR)/faults/idle_power POWER_WINDOWS=$(POWER_WINDOWS); then \
+	    echo "ungated clock: not caught"; exit 1; \
+	fi
+	@for fault in scaled stray; do \
+	    python3 tests/faults/corrupt_current.py $$fault $(SIGNOFF_OUT)/ir/VDD.current.csv \
+	        $(CHECK_DIR)/faults/$${fault}_current || exit 1; \
+	    if python3 tests/check_current_density.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(LEF_FILES) \
+	            --current $(CHECK_DIR)/faults/$${fault}_current/VDD.current.csv \
+	            --report $(CHECK_DIR)/faults/$${fault}_current.rpt > $(CHECK_DIR)/faults/$${fault}_current.log; then \
+	        echo "$$fault current: not caught"; exit 1; \
+	    fi; \
+	    grep '^FAIL' $(CHECK_DIR)/faults/$${fault}_current.log; \
+	done
+	@python3 tests/faults/slow_clock_net.py $(SLOW_SPEF) $(CHECK_DIR)/faults/slow_clock_net.spef
+	@if CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_DIR)/faults/slow_clock_net.spef \
+	        CHECK_REPORT=$(CHECK_DIR)/faults/slow_clock_net.rpt \
+	        $(call run_layout_check,tests/check_insertion.tcl,$(CHECK_DIR)/faults/slow_clock_net.log); then \
+	    echo "slow clock net: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL' $(CHECK_DIR)/faults/slow_clock_net.log
+	@python3 tests/faults/widen_core.py $(FINAL_DEF) $(CHECK_DIR)/faults/widened_core.def
+	@if CHECK_LAYOUT=$(CHECK_DIR)/faults/widened_core.def CHECK_REPORT=$(CHECK_DIR)/faults/widened_core.rpt \
+	        $(call run_layout_check,tests/check_utilization.tcl,$(CHECK_DIR)/faults/widened_core.log); then \
+	    echo "widened core: not caught"; exit 1; \
+	fi; \
+	grep -q 'not square' $(CHECK_DIR)/faults/widened_core.log || { echo "widened core: square rule not caught"; exit 1; }; \
+	grep '^FAIL' $(CHECK_DIR)/faults/widened_core.log
+
+# ----------------------------------------------------------------------------
 # Landing checks
 # ----------------------------------------------------------------------------
 
@@ -382,8 +518,19 @@ early: $(FLOW_DIR)/5_place.odb
 # Sign-off of the final layout
 # ----------------------------------------------------------------------------
 
+# The project's own checks of the final layout follow the command, and run
+# whatever its verdict, so that every miss is seen in one run.
+OWN_CHECKS      := scan-sim-final xcheck check_utilization check_insertion \
+                   check_current_density check_idle_power
+
 signoff: layout
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -75,10 +75,11 @@ module scan_shift_tb;
   int file_errors     = 0;
 
   // Each element line of the chain file gives the chain, the position, the
-  // instance, its kind and its clock port. A chain that starts on a
-  // falling-edge flop takes the first bit in the same cycle as it is
-  // driven after the rising edge, so it shifts one cycle fewer than it has
-  // flops.
+  // instance, its kind and its clock port. A line that is neither a
+  // comment, the scan enable, a chain header nor an element is an error.
+  // A chain that starts on a falling-edge flop takes the first bit in the
+  // same cycle as it is driven after the rising edge, so it shifts one
+  // cycle fewer than it has flops.
   task automatic read_chains(string path);
     int    handle;
     string line;
@@ -130,7 +131,17 @@ module scan_shift_tb;
           $display("unknown element kind: %s", line);
           file_errors++;
         end
+        continue;
       end
+      if ($sscanf(line, "scan_enable %s", name) == 1) begin
+        if (name != "scan_en") begin
+          $display("unexpected scan enable: %s", line);
+          file_errors++;
+        end
+        continue;
+      end
+      $display("unparsed line in %s: %s", path, line);
+      file_errors++;
     end
     $fclose(handle);
 
@@ -167,6 +178,13 @@ module scan_shift_tb;
     string path;
     int    cycles;
     int    failed;
+    string rows [CHAINS];
+    string summary;
+    string report_path;
+    int    report;
+    int    total_flops;
+    int    total_bits;
+    int    total_errors;
 
     if (!$value$plusargs("chains=%s", path))
       path = "build/flow/scan_chains.txt";
@@ -210,20 +228,46 @@ module scan_shift_tb;
     // Result
     // ========================================================================
 
-    failed = file_errors;
+    failed       = file_errors;
+    total_flops  = 0;
+    total_bits   = 0;
+    total_errors = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d  %s -> %s  flops %0d  shifts %0d  bits %0d  errors %0d", chain,
-               in_port[chain], out_port[chain], flops[chain], shifts[chain], checked[chain], errors[chain]);
+      rows[chain] = $sformatf("chain %0d  %s -> %s  flops %0d  shifts %0d  bits %0d  errors %0d", chain,
+                              in_port[chain], out_port[chain], flops[chain], shifts[chain], checked[chain],
+                              errors[chain]);
+      $display("%s", rows[chain]);
       if (errors[chain] != 0 || checked[chain] != pattern_length[chain])
         failed++;
+      total_flops  += flops[chain];
+      total_bits   += checked[chain];
+      total_errors += errors[chain];
     end
 
-    if (failed == 0) begin
+    summary = $sformatf("%0d chains, %0d flops, %0d bits compared, %0d errors, %0d file errors",
+                        CHAINS, total_flops, total_bits, total_errors, file_errors);
+    if (failed == 0)
       $display("SCAN PASS");
-    end else begin
+    else
       $display("SCAN FAIL");
-      $error("scan shift failed on %0d chains or file errors", failed);
+
+    // Report file
+    if ($value$plusargs("report=%s", report_path)) begin
+      report = $fopen(report_path, "w");
+      if (report == 0) begin
+        $display("cannot write %s", report_path);
+        failed++;
+      end else begin
+        $fdisplay(report, "chains  %s", path);
+        foreach (rows[chain])
+          $fdisplay(report, "%s", rows[chain]);
+        $fdisplay(report, "%s scan shift: %s", failed == 0 ? "PASS" : "FAIL", summary);
+        $fclose(report);
+      end
     end
+
+    if (failed != 0)
+      $error("scan shift failed on %0d chains or file errors", failed);
     $finish;
   end
 

@@ -1,0 +1,304 @@
+# ----------------------------------------------------------------------------
+# check_idle_power.tcl    Idle against full-load standard-cell power
+# ----------------------------------------------------------------------------
+
+# The specification's limit on idle standard-cell power, as a share of the
+# power in the bright-source burst
+set limit_pct             15.0
+
+# A pin without activity from the dump would take a default, so only a
+# small share of the pins may lack it.
+set unannotated_limit_pct 1.0
+
+set report_lines {}
+
+proc note {line} {
+    lappend ::report_lines $line
+    puts $line
+}
+
+proc finish {verdict status} {
+    note $verdict
+    if {[info exists ::env(POWER_REPORT)] && $::env(POWER_REPORT) ne ""} {
+        file mkdir [file dirname $::env(POWER_REPORT)]
+        set handle [open $::env(POWER_REPORT) w]
+        puts $handle [join $::report_lines \n]
+        close $handle
+    }
+    exit $status
+}
+
+proc fail {reason} {
+    finish "FAIL idle_power: $reason" 1
+}
+
+# A step that stops on an error fails the check with that error. The
+# tools' own errors carry only their code, and the log has the text.
+proc step {name body} {
+    if {[catch {uplevel #0 $body} message]} {
+        set message [lindex [split $message \n] 0]
+        if {[regexp {^[A-Z]+-[0-9]+$} $message]} {
+            append message " (see the log)"
+        }
+        fail "$name: $message"
+    }
+}
+
+proc read_file {path} {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach name {POWER_LIBS POWER_LAYOUT POWER_SPEF POWER_IDLE_VCD POWER_BURST_VCD FUNC_SDC POWER_REPORT} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        fail "$name is not set"
+    }
+}
+set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(POWER_SPEF) \
+    $::env(FUNC_SDC) $::env(POWER_IDLE_VCD) $::env(POWER_BURST_VCD)]]
+foreach path $inputs {
+    if {![file readable $path] || [file size $path] == 0} {
+        fail "cannot read $path"
+    }
+}
+
+set scope sargasso_xch_tb/dut
+if {[info exists ::env(POWER_SCOPE)] && $::env(POWER_SCOPE) ne ""} {
+    set scope $::env(POWER_SCOPE)
+}
+set work_dir [file dirname $::env(POWER_REPORT)]
+file mkdir $work_dir
+
+note "Idle power of the routed chip at the typical corner (1.20 V, 25 C)"
+note [format "%-12s%s" layout $::env(POWER_LAYOUT)]
+note [format "%-12s%s" parasitics $::env(POWER_SPEF)]
+
+# ----------------------------------------------------------------------------
+# Design at the typical corner
+# ----------------------------------------------------------------------------
+
+step libraries {
+    foreach lib $::env(POWER_LIBS) {
+        read_liberty $lib
+    }
+}
+
+step layout {
+    if {[file extension $::env(POWER_LAYOUT)] eq ".odb"} {
+        read_db $::env(POWER_LAYOUT)
+    } else {
+        foreach lef $::env(LEF_FILES) {
+            read_lef $lef
+        }
+        read_def $::env(POWER_LAYOUT)
+    }
+}
+
+step parasitics {
+    read_spef $::env(POWER_SPEF)
+    report_parasitic_annotation > $work_dir/parasitics.txt
+}
+if {[regexp {Found (\d+) unannotated drivers} [read_file $work_dir/parasitics.txt] -> missing]} {
+    note [format "%-12s%s" unextracted "$missing drivers"]
+}
+
+# The layout has its clock tree, so the clocks are propagated as in the
+# flow behind the tree.
+set clock_tree_built 1
+step constraints {
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Standard cells, macros and pads
+# ----------------------------------------------------------------------------
+
+# Cells are sorted by their LEF class: CORE for standard cells (antenna
+# diodes, fillers and decaps included), BLOCK for the SRAMs and PAD for the
+# pad ring. Bond pads are COVER and have no timing view.
+set master_class [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        dict set master_class [$master getName] [$master getType]
+    }
+}
+
+set classes [dict create standard {} macro {} pad {} other {}]
+foreach cell [get_cells -hierarchical *] {
+    set master [get_property $cell ref_name]
+    set type ""
+    if {[dict exists $master_class $master]} {
+        set type [dict get $master_class $master]
+    }
+    switch -glob -- $type {
+        CORE*   {dict lappend classes standard $cell}
+        BLOCK*  {dict lappend classes macro $cell}
+        PAD*    {dict lappend classes pad $cell}
+        default {dict lappend classes other $cell}
+    }
+}
+if {[llength [dict get $classes standard]] == 0} {
+    fail "no standard cells in $::env(POWER_LAYOUT)"
+}
+note [format "%-12s%d standard, %d macros, %d pads, %d other" cells \
+    [llength [dict get $classes standard]] [llength [dict get $classes macro]] \
+    [llength [dict get $classes pad]] [llength [dict get $classes other]]]
+
+# ----------------------------------------------------------------------------
+# Power of one window
+# ----------------------------------------------------------------------------
+
+# Every instance of the list must come back with its total, or the sum
+# would hide cells.
+proc class_power {cells file} {
+    if {[llength $cells] == 0} {
+        return [list 0.0 {}]
+    }
+    report_power -instances $cells -format json -digits 6 > $file
+    set name ""
+    set sum 0.0
+    set rows {}
+    foreach line [split [read_file $file] \n] {
+        if {[regexp {"name": "(.*)",$} $line -> found]} {
+            set name [string map {\\\\ \\} $found]
+        } elseif {[regexp {"total": ([-+0-9.eE]+)} $line -> value]} {
+            set sum [expr {$sum + $value}]
+            lappend rows [list $name $value]
+        }
+    }
+    file delete $file
+    if {[llength $rows] != [llength $cells]} {
+        error "power report of [llength $cells] cells has [llength $rows] rows"
+    }
+    return [list $sum $rows]
+}
+
+proc design_total {file} {
+    report_power -format json -digits 6 > $file
+    set text [read_file $file]
+    file delete $file
+    if {![regexp {"Total": \{[^\}]*"total": ([-+0-9.eE]+)} $text -> total]} {
+        error "no design total in the power report"
+    }
+    return $total
+}
+
+proc annotation {file} {
+    report_activity_annotation > $file
+    set annotated 0
+    set unannotated ""
+    foreach line [split [read_file $file] \n] {
+        if {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+            if {$source eq "unannotated"} {
+                set unannotated $count
+            } else {
+                incr annotated $count
+            }
+        }
+    }
+    if {$unannotated eq ""} {
+        error "no unannotated count in the annotation report"
+    }
+    return [list $annotated $unannotated]
+}
+
+# Both dumps must name the same signals, because the second read only
+# replaces the activities that it names.
+proc dump_signals {path} {
+    set handle [open $path]
+    set count 0
+    while {[gets $handle line] >= 0} {
+        if {[string match {$var *} $line]} {
+            incr count
+        } elseif {[string match {$enddefinitions*} $line]} {
+            close $handle
+            return $count
+        }
+    }
+    close $handle
+    error "$path has no end of definitions"
+}
+
+step dumps {
+    set idle_signals  [dump_signals $::env(POWER_IDLE_VCD)]
+    set burst_signals [dump_signals $::env(POWER_BURST_VCD)]
+    if {$idle_signals == 0 || $idle_signals != $burst_signals} {
+        error "idle dump has $idle_signals signals, burst dump $burst_signals"
+    }
+}
+
+foreach window {idle burst} {
+    set dump $::env(POWER_[string toupper $window]_VCD)
+    note [format "%-12s%s" "$window dump" $dump]
+    step "$window activity" {
+        read_vcd -scope $scope $dump
+        lassign [annotation $work_dir/annotation.txt] annotated($window) unannotated($window)
+    }
+    if {$annotated($window) == 0} {
+        fail "no pin of $scope is named in $dump"
+    }
+    set share [expr {100.0 * $unannotated($window) / ($annotated($window) + $unannotated($window))}]
+    if {$share > $unannotated_limit_pct} {
+        fail [format "%d pins (%.1f%%) have no activity from %s" $unannotated($window) $share $dump]
+    }
+
+    step "$window power" {
+        set total($window) [design_total $work_dir/design_power.json]
+        set sum($window) 0.0
+        foreach class {standard macro pad other} {
+            lassign [class_power [dict get $classes $class] $work_dir/${class}_power.json] \
+                power($window,$class) rows
+            set sum($window) [expr {$sum($window) + $power($window,$class)}]
+            if {$class eq "standard"} {
+                set standard_rows($window) $rows
+            }
+        }
+    }
+    if {abs($sum($window) - $total($window)) > 1e-3 * $total($window)} {
+        fail [format "%s: cells sum to %.4f mW against a design total of %.4f mW" \
+            $window [expr {1e3 * $sum($window)}] [expr {1e3 * $total($window)}]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+note ""
+note "The power of each window, in mW, and the pins annotated from its dump:"
+note ""
+note [format "%-8s %12s %12s %12s %12s %10s %12s" window standard macros pads total annotated unannotated]
+foreach window {idle burst} {
+    note [format "%-8s %12.4f %12.4f %12.4f %12.4f %10d %12d" $window \
+        [expr {1e3 * $power($window,standard)}] [expr {1e3 * $power($window,macro)}] \
+        [expr {1e3 * $power($window,pad)}] [expr {1e3 * $total($window)}] \
+        $annotated($window) $unannotated($window)]
+}
+
+note ""
+note "Standard cells of highest idle power, in mW:"
+note ""
+foreach row [lrange [lsort -real -decreasing -index 1 $standard_rows(idle)] 0 9] {
+    note [format "  %10.4f  %s" [expr {1e3 * [lindex $row 1]}] [lindex $row 0]]
+}
+note ""
+
+if {$power(burst,standard) <= 0.0} {
+    fail "no standard-cell power in the burst window"
+}
+set idle_mw  [expr {1e3 * $power(idle,standard)}]
+set burst_mw [expr {1e3 * $power(burst,standard)}]
+set ratio    [expr {100.0 * $idle_mw / $burst_mw}]
+set figures  [format "idle %.3f mW, burst %.3f mW, ratio %.1f%% (limit %.0f%%)" \
+    $idle_mw $burst_mw $ratio $limit_pct]
+if {$ratio <= $limit_pct} {
+    finish "PASS idle_power: $figures" 0
+}
+finish "FAIL idle_power: $figures" 1
