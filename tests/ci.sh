@@ -38,7 +38,7 @@ signoff_only() {
 
 mkdir -p build/ci
 
-check function  signoff_only build/ci/function -j 12 --only lock,design,bench,mutants
+check function  signoff_only build/ci/function -j 12 --only lock,design,bench,coverage,mutants
 check flow      make ci-flow
 check floorplan make check_floorplan
 check equiv     make equiv
