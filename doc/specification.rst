@@ -574,10 +574,11 @@ while its Metal5 straps cross its Metal4 supply pins about 500 times.
 
 The ``clk_core`` pad on the north side feeds a route through the north gap to a
 root buffer at the core centre, about 1,000 um from the pad. One further buffer
-level follows, within the fanout limit of 8. The five core root gates (three
-engines, merge, register file) sit next to it, each driving a buffer and a
-balanced subtree. The ungated branches (FIFO read sides, ``spi_cs_n``
-synchronizer and activity detectors) hang from the same level. The insertion
+level follows, within the fanout limit of 8. The seven core root gates (three
+engines, merge, register file and the read sides of both port FIFOs) sit next
+to it, each driving a buffer and a balanced subtree. The ungated branches
+(FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
+detectors) hang from the same level. The insertion
 delay is reported per gate from the first placement on.
 
 Each port clock has a small local tree beside its pads, behind its test clock

@@ -229,12 +229,14 @@ set tree_hold_margin        0.10
 # Share of each layer's tracks that global routing leaves to the detailed
 # router. Metal1 holds the cell pins and rails. The bank channels reach
 # the SRAM pins on the vertical layers, and with 0.4 on Metal2 and 0.1 on
-# Metal4 the channel of engine 1 overflowed by 2 tracks.
+# Metal4 the channel of engine 1 overflowed by 2 tracks. On the fixed
+# outline its mouth overflowed by one track on Metal3 and on Metal5 with
+# 0.3 and 0.1 there.
 set layer_adjustment(Metal1) 0.80
 set layer_adjustment(Metal2) 0.20
-set layer_adjustment(Metal3) 0.30
+set layer_adjustment(Metal3) 0.25
 set layer_adjustment(Metal4) 0.00
-set layer_adjustment(Metal5) 0.10
+set layer_adjustment(Metal5) 0.05
 
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    30
