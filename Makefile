@@ -69,7 +69,7 @@ export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_S
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn global_place place cts route finish layout signoff timing check ci-flow equiv \
-        sim xcheck scan-sim scan-sim-final check_idle_power check_current_density check_insertion check_utilization check_faults_final early picture clean check_floorplan check_faults ci FORCE
+        sim xcheck scan-sim scan-sim-final check_idle_power check_current_density check_insertion check_utilization check_faults_final handoff early picture clean check_floorplan check_faults ci FORCE
 
 all: layout
 
@@ -533,6 +533,68 @@ signoff: layout
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views of the routed chip
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
+HANDOFF_PREFIX   = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES   := func shift capture
+
+# Libraries of each corner's timing model
+CORNER_LIBS_slow_1p08V_125C = $(SLOW_LIBS)
+CORNER_LIBS_typ_1p20V_25C   = $(TYPICAL_LIBS)
+CORNER_LIBS_fast_1p32V_m40C = $(FAST_LIBS)
+
+HANDOFF_LAYOUT   = $(HANDOFF_PREFIX).lef \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corner).spef) \
+                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PREFIX)_$(mode).sdc)
+HANDOFF_MODELS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corner).lib)
+HANDOFF_COPIES   = $(HANDOFF_PREFIX).gds $(HANDOFF_PREFIX).v $(HANDOFF_PREFIX)_pg.v \
+                   $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
+
+handoff: $(HANDOFF_DIR)/manifest.txt
+
+$(HANDOFF_PREFIX).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PREFIX).v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The finish stage writes final_pg.v beside final.v.
+$(HANDOFF_PREFIX)_pg.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final_pg.v $@
+
+$(HANDOFF_DIR)/constraints/%.sdc: $(dir $(FUNC_SDC))%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(FLOW_DIR)/final.odb $(SDC_FILES) flow/handoff.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/logs/handoff.log)
+	@grep '^abstract:' $(HANDOFF_DIR)/logs/handoff.log
+
+# Each corner's model is written in a session of its own.
+$(HANDOFF_PREFIX)_%.lib: $(HANDOFF_PREFIX)_%.spef $(FUNC_SDC) flow/handoff_model.tcl $(FLOW_COMMON)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
+	    $(call run_layout,flow/handoff_model.tcl,$(HANDOFF_DIR)/logs/model_$*.log)
+
+# Every view must exist and hold data. The manifest lists each with its
+# size in bytes and its SHA-256 sum.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_MODELS)
+	@rm -f $@
+	@for view in $^; do \
+	    [ -s $$view ] || { echo "hand-off: $$view is missing or empty"; exit 1; }; \
+	done
+	@cd $(HANDOFF_DIR) && for view in $(patsubst $(HANDOFF_DIR)/%,%,$^); do \
+	    printf '%-44s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	done > $(@F).new && mv $(@F).new $(@F)
+	@cat $@
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -543,4 +605,4 @@ doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl
 	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR) $(HANDOFF_DIR)
