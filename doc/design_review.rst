@@ -11,8 +11,9 @@ Sargasso-XCH design review
 
 The plan was reviewed before design work by working concrete cases through it,
 and the findings below were fixed in the design specification and the interface
-specification. Rows R1 to R14 come from that review, and rows S1 to S4 from a
-second review of the same kind. A row is planned until its covering testbench run, layout run or sign-off
+specification. Rows R1 to R14 come from that review, rows S1 to S4 from a
+second review of the same kind, and row S5 from the idle-power check of the
+trial layout, which changed the clocking of the port FIFOs. A row is planned until its covering testbench run, layout run or sign-off
 run has been made and passed, and covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
 RTL, and the placed run and the first whole sign-off run are recorded in the
@@ -167,4 +168,14 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
      - A 40-bit response with an 8-bit status code, loaded after the eighth
        bit, and ``NO_RESPONSE`` when nothing is ready.
      - ``test=regs``, ``test=access``
+     - covered
+   * - S5
+     - Armed and dark, the 576 storage flops of each port FIFO take the port
+       clock and its 192 arrival-stamp flops the core clock in every cycle.
+       Idle standard-cell power was 21.7% of the burst's on the trial layout.
+     - serious
+     - A storage clock gate opens only for a write, and a read clock gate
+       only while entries arrive or the head loads (design specification,
+       section 2.3).
+     - idle-power check of the fixed-outline layout (5.7%)
      - covered

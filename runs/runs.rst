@@ -19,4 +19,5 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-23  synthesis, 3 pairs  -2.72      -2,708      --        --        --     627,675              trial_synthesis.rst
 2026-12-23  placement, 3 pairs  +0.68      0.00        -0.68     --        --     1,548,486 (design)   placed_trial.rst
 2026-12-24  routed, signed off  +0.69      0.00        +0.046    0         0      848,898              first_full_signoff.rst
+2026-12-24  routed, signed off  +0.57      0.00        +0.049    2         0      849,125              fixed_outline_signoff.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================

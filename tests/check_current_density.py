@@ -422,9 +422,13 @@ def widest_sum(spans):
 # ----------------------------------------------------------------------------
 
 class Grid:
-    def __init__(self, wires, vias, pins):
+    def __init__(self, wires, vias, pins, cells, cell_layer):
         self.wires = wires
         self.vias = vias
+        self.cell_layer = cell_layer
+        self.cell_index = Buckets()
+        for owner, box in cells:
+            self.cell_index.add(cell_layer, box, (owner, box))
         self.wire_index = Buckets()
         for number, wire in enumerate(wires):
             self.wire_index.add(wire[0], wire[1:5], number)
@@ -493,11 +497,23 @@ class Grid:
         """Cell whose pin holds one end, where the other end is on a pin or a wire."""
         owners0 = self.owners(layer0, x0, y0)
         owners1 = self.owners(layer1, x1, y1)
-        if not owners0 and not owners1:
-            return None
-        if (owners0 or self.on_wire(layer0, x0, y0)) and (owners1 or self.on_wire(layer1, x1, y1)):
-            return min(owners0 | owners1)
+        if owners0 or owners1:
+            if (owners0 or self.on_wire(layer0, x0, y0)) and (owners1 or self.on_wire(layer1, x1, y1)):
+                return min(owners0 | owners1)
+
+        # The analyzer also models the supply metal inside a standard cell,
+        # from its rail to the node where its current enters. Such a segment
+        # lies on the cells' layer with both ends inside standard cells, and
+        # it is no grid wire, since a rail segment has matched its wire.
+        if layer0 == layer1 == self.cell_layer:
+            cells0 = self.cells_at(x0, y0)
+            cells1 = self.cells_at(x1, y1)
+            if cells0 and cells1:
+                return min(cells0 | cells1)
         return None
+
+    def cells_at(self, x, y):
+        return {owner for owner, box in self.cell_index.near(self.cell_layer, x, y) if inside(box, x, y, 0)}
 
 
 # ----------------------------------------------------------------------------
@@ -515,8 +531,9 @@ def judge_net(net, path, layout, tech, result):
     for via in vias:
         wires.extend((*box, via["name"]) for box in via["metal"])
 
-    # Cell pins on the net
+    # Cell pins on the net, and the outlines of the standard cells
     pins = []
+    cells = []
     pads = defaultdict(list)
     pad_prefix = CORE_PAD_PREFIX.format(net=net.lower())
     components, macros = layout["components"], layout["macros"]
@@ -528,6 +545,8 @@ def judge_net(net, path, layout, tech, result):
             macro = macros.get(master)
             if macro is None or pin not in macro["pins"]:
                 continue
+            if macro["class"].startswith("CORE"):
+                cells.append((name, place_pin(orient, macro["size"], (0, 0, *macro["size"]), x, y)))
             for layer, *box in macro["pins"][pin]:
                 placed = place_pin(orient, macro["size"], box, x, y)
                 pins.append((name, layer, placed))
@@ -539,7 +558,7 @@ def judge_net(net, path, layout, tech, result):
     for pad, shapes in pads.items():
         for layer, box in shapes:
             pad_index.add(layer, box, (pad, layer, box))
-    grid = Grid(wires, vias, pins)
+    grid = Grid(wires, vias, pins, cells, routing[0])
 
     # Segments of the grid report
     sweeps = defaultdict(list)
