@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=flush",
-      "+test=limits"
+      "+test=limits",
+      "+test=lockstep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -394,7 +394,10 @@ While a port is in reset, its receiver ignores ``*_frame``, and the merge treats
 the port as absent. A port whose forwarded clock is stopped stays in reset until
 the clock runs. A datapath reset empties every ring and queue, stops the
 acquisition and clears the histograms. Configuration, counters and port FIFOs
-are kept.
+are kept. The datapath reset starts a fixed number of core cycles after the
+synchronized rise of ``spi_cs_n`` that ends its frame. Pairs with the same configuration take every
+event in the same core cycle, so a datapath reset cuts them at the same point
+of their work.
 
 The minimum lengths cover the slowest clock that each reset must clear. 100 ns
 of ``rst_n`` is ten core cycles and ten port cycles, and the SPI logic needs

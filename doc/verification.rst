@@ -147,8 +147,14 @@ time on one core of the build machine.
        own arrival for a lone port, over every FIFO entry
      - 2.09 ms
      - 1.3 s
+   * - ``+test=lockstep``
+     - a datapath reset in each of 40 core cycles after a start that meets
+       saturated bins in all three pairs, which must cut every pair at the
+       same point of its work
+     - 3.91 ms
+     - 2.4 s
 
-The eleven runs take 25 s together in Verilator. The two cases that section 3.1
+The twelve runs take 27.5 s together in Verilator. The two cases that section 3.1
 gives for late events are in ``test=ring``: a start stamped 990 that arrives
 after port B's stops at 900, 950 and 1000 counts 40 and 90, and the next start
 at 1010 counts 10, 60 and 110; a start at 1500 queued behind a long scan counts
@@ -177,6 +183,17 @@ values of the FIFO read pointer modulo 4. In the merge wait case of
 k is issued ahead of it and pairs with start k and every later one. One that
 arrives 2.9 us after start k comes after every start, because each start waits
 from its own arrival, and pairs with none.
+
+In ``test=lockstep`` all three pairs take start channel 0 and stop channel 4
+with OFFSET 0 and WIDTH 0, and bins 20 and 21 of every bank are first written
+with 0xFFFFFFFF. Two port B stops in one ring word and a port A start then give
+each bank a saturated increment. The frame with RESET_DP ends so that
+``spi_cs_n`` rises 60 ns plus k core cycles after the start, for k from 0 to
+39. After each step, EVENTS_A must have grown by one, the STARTS counts of the
+three pairs must have moved alike, and each bank's saturation bit in ERRORS
+must be equal in all pairs. A reference step without reset comes first. The
+sweep must see the start lost, counted without flags and counted with every
+flag, or the run fails.
 
 In the release sweep of ``test=resets``, beat 0 of an event of channel 3 or 7
 lands in each port cycle from 180 ns to 530 ns after the frame that starts the
@@ -276,71 +293,112 @@ datapath resets, so either choice gives the same histograms.
 =========
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and needs 26 and 14 of them caught. The draw does not move when the
-testbench changes. The result is given in the following table, before and
-after ``test=flush``, ``test=limits`` and the new reset cases were added.
+logic, and needs 26 and 14 of them caught. The draw follows the design, so the
+port FIFO clock gates of the RTL freeze gave a new draw. The results are given
+in the following table, for the earlier draw with nine and eleven runs and for
+the draw of the frozen RTL with eleven and twelve runs.
 
-==================  ==========  ===========  ===========
-Draw                Nine runs   Eleven runs  Needed
-==================  ==========  ===========  ===========
-all modules         20 of 30    26 of 30     26
-control logic       18 of 20    20 of 20     14
-==================  ==========  ===========  ===========
+==================  ==========  ===========  ===========  ============  ======
+Draw                Nine runs   Eleven runs  Frozen, 11   Frozen, 12    Needed
+==================  ==========  ===========  ===========  ============  ======
+all modules         20 of 30    26 of 30     25 of 30     27 of 30      26
+control logic       18 of 20    20 of 20     20 of 20     20 of 20      14
+==================  ==========  ===========  ===========  ============  ======
 
-The mutants that the new cases catch are listed in the following table.
+The twelve-run figures on the frozen draw are those of the whole sign-off run
+recorded in the run table. The mutants that ``test=lockstep`` catches, and
+those that the cases added before it catch in the earlier draw, are listed in
+the following table.
 
 ======  ==================================================  ==================
 Number  Change                                              Caught by
 ======  ==================================================  ==================
 2       port B frame capture flop never reset               ``test=resets``
 8       arrival stamp of port B FIFO entry 8 written on     ``test=limits``
-        the inverted condition
+        the inverted condition (earlier draw)
 10      second stage of the core reset synchronizer never   ``test=resets``
         reset
 11      port A read pointer synchronizer bit 0 stuck at 1   ``test=limits``
+15      clock of the pair 0 clock gate inverted             ``test=lockstep``
 17      pair 2 ignores passing events of other channels     ``test=flush``
+23      pair 1 odd bank saturation pulse never reset        ``test=lockstep``
 27      pair 0 flush threshold bit 5 stuck at 1             ``test=flush``
 96      pair 1 loses the passing flush for some stamps      ``test=flush``
 108     pair 2 high entry of a ring word never ends a scan  ``test=flush``
 ======  ==================================================  ==================
 
-Four mutants survive. They are listed misses, with the reasons given in the
-following table.
+Mutant 15 makes engine 0, its SRAMs and its readout stage work on the falling
+edge. Counts and order do not change, but a datapath reset then cuts pair 0
+one cycle later than pairs 1 and 2. Mutant 23 keeps the saturation pulse
+through a datapath reset that lands in its cycle, which sets the ERRORS bit
+of one bank alone. The earlier reason for 23, that no reset can be placed on
+one core cycle from the pins, did not hold, because the datapath reset
+follows the end of its SPI frame by a fixed number of core cycles.
+
+Three mutants survive. They are listed misses, with the reasons given in the
+following table. Each was run against ``test=lockstep`` as well.
 
 ======  ==================================================  ==================================================
 Number  Change                                              Reason
 ======  ==================================================  ==================================================
-4       SPI status code register never reset                The register is loaded in the decode step of every
-                                                            command before any later step or the response
-                                                            reads it, so its reset value never reaches a pin.
-15      clock of the pair 0 clock gate inverted             Pair 0 then runs on the falling edge. Every
-                                                            crossing to and from it gains or loses half a cycle
-                                                            without losing an event, and it also survives the
-                                                            held-engine cases of ``test=limits`` and
-                                                            ``test=samebin``.
-18      histogram write data loaded on the inverted         The register takes the command data in the decode
-        condition                                           and check cycles before the write starts, and that
-                                                            data holds until the next frame, so the write
-                                                            carries the same value.
-23      pair 1 odd bank saturation pulse never reset        The pulse lasts one core cycle after a saturated
-                                                            increment. Only a reset that lands in that cycle
-                                                            differs, and no reset can be placed on one core
-                                                            cycle from the pins.
+4       SPI status code register never reset                Only the execute step reads it, and that step is
+                                                            reached only through the decode step, which always
+                                                            loads it. Its reset value never reaches a pin.
+5       arrival stamps of port A FIFO never reset           A stamp is read only for an entry that the
+                                                            synchronized write pointer passed in an earlier
+                                                            cycle, and that cycle writes the stamp with the
+                                                            read clock gate open. This holds after every chip
+                                                            or port reset, in mid-traffic too.
+18      histogram write data loaded on the inverted         The register then takes the command fields at the
+        condition                                           decode and check edges. These equal the fields
+                                                            that the start edge would load, because a new
+                                                            frame end before execute cancels the command.
+                                                            Clears take priority in both forms.
 ======  ==================================================  ==================================================
 
 6 Runs made
 ===========
 
-At this revision all eleven runs pass on the RTL in Verilator 5.046 as the
+At this revision all twelve runs pass on the RTL in Verilator 5.046 as the
 sign-off command builds it, from the start states of all zeros, all ones and a
 random seed, and in the four-state simulator from unknown states with the
 kit's cell, pad and SRAM models (``make sim``, every run). The mutant figures
-are those of the sign-off command's bench and mutants checks on the eleven
-runs. The new cases were seen to fail on the mutants that they catch, and the
+are those of the sign-off command's bench and mutants checks. The new cases
+were seen to fail on the mutants that they catch, in both simulators, and the
 testbench was earlier seen to fail against a model with saturation removed. The
 random run used to stop in Verilator with a null handle in the model's merge
 order, because that simulator evaluated both operands of a condition on a
 queue element past its end. The merge order now compares copies of the
-timestamps and flags. The random two-state start in the four-state simulator,
-gate-level runs and coverage were not run at this revision. The simulator
-commands are kept in ``tools/``.
+timestamps and flags. The gate-level runs and the coverage check are those of
+the whole sign-off run. The random two-state start in the four-state simulator
+was not run at this revision. The simulator commands are kept in ``tools/``.
+
+7 Checks of the final layout
+============================
+
+Beside the sign-off command, the project's own checks judge the targets that
+the command does not measure. ``make signoff`` runs them after the command,
+and ``make check_faults_final`` runs each on a bad input, on which each was
+seen to fail. They are given in the following table.
+
+=====================  ===============================================  ===============================
+Check                  Judges                                           Bad input
+=====================  ===============================================  ===============================
+scan-sim-final         every chain of the final netlist shifts its      a scan link tied low
+                       full length with no unknown bit
+xcheck                 no control output unknown after reset, in the    an output left undriven
+                       four-state simulator
+check_utilization      square core, cells and macros within 53% +/- 1   a core widened by one row
+check_insertion        clk_core at every register and SRAM clock pin    a clock net 1,000 times as
+                       within 3.5 ns at the slow corner, per gate       resistive
+check_current_density  every supply wire, via and pad connection of     one segment scaled, one
+                       the grid report at 1.25 times the burst power    outside the grid
+                       under 70% of the LEF limit
+check_idle_power       idle standard-cell power at most 15% of the      engine 0's clock gate held
+                       burst's, from netlist simulation and extracted   open
+                       parasitics at the typical corner
+=====================  ===============================================  ===============================
+
+The constraints do not limit the slew on clock paths, so there is no own
+clock-slew check. The chip is flat, so there is no timing across levels.
+Coverage has run in CI since the RTL freeze.

@@ -2183,6 +2183,133 @@ module sargasso_xch_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: pairs in lockstep
+  // --------------------------------------------------------------------------
+
+  // Every pair takes the same channels and settings here, so all three see
+  // each event in the same core cycle. A datapath reset swept over one start,
+  // one core cycle per step, must then leave them alike: the same STARTS and,
+  // bank by bank, the same saturation flags. The event and the frame end keep
+  // their phase to both clocks, because each start is launched on a multiple
+  // of 30 ns (three port and four core cycles).
+  localparam int  LOCKSTEP_STEPS = 40;
+  localparam real LOCKSTEP_LEAD  = 60.0;
+  localparam real COMMON_PERIOD  = 30.0;
+
+  // Bins 20 and 21 of every pair at 2^32 - 1, two stops in one ring word and
+  // the start that pairs with both, so that every bank takes a saturated
+  // increment
+  task automatic lockstep_start(inout bit [31:0] stamp, output xch_event start, output realtime launch);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      for (int bin = 20; bin < 22; bin++)
+        write_register(hist_address(pair, bin), 32'hFFFF_FFFF);
+    start_run();
+    launch = last_frame_end + CS_GAP + FRAME_LENGTH;
+    launch = PORT_PHASE_A + COMMON_PERIOD * $ceil((launch - PORT_PHASE_A) / COMMON_PERIOD);
+    for (int delay = 21; delay >= 20; delay--) begin
+      xch_event stop;
+      stop = make_event(4, stamp - delay);
+      void'(send_at(stop, launch - 30.0 * delay));
+      model.take(stop);
+    end
+    start = make_event(0, stamp);
+    void'(send_at(start, launch));
+    stamp += 32'h0001_0000;
+  endtask
+
+  task automatic test_lockstep();
+    bit [31:0] stamp;
+    bit [13:0] addresses [$];
+    bit [31:0] values [$];
+    bit [5:0]  flags;
+    xch_event  start;
+    realtime   launch;
+    real       lead;
+    longint    processed;
+    longint    moved;
+    int        lost;
+    int        counted;
+    int        saturated;
+
+    datapath_reset();
+    configure_all(0, 4, 0, 0);
+    stamp = 32'h0300_0000;
+
+    // reference without a reset: the model sets all six flags itself
+    lockstep_start(stamp, start, launch);
+    model.take(start);
+    settle(1000.0);
+    stop_run();
+    check_bins('{20, 21});
+    check_counters("lockstep reference");
+    write_register(ADDR_ERRORS, 32'hFFFF);
+
+    // datapath reset swept over the start
+    addresses = '{ADDR_EVENTS_A, pair_address(0, PAIR_STARTS), pair_address(1, PAIR_STARTS),
+                  pair_address(2, PAIR_STARTS), ADDR_ERRORS};
+    lost      = 0;
+    counted   = 0;
+    saturated = 0;
+    for (int step = 0; step < LOCKSTEP_STEPS; step++) begin
+      lockstep_start(stamp, start, launch);
+      lead = LOCKSTEP_LEAD + step * period_ns;
+      #(launch + lead - FRAME_LENGTH - $realtime);
+      spi_expect(xch_spi_codec::command(OP_WRITE, ADDR_COMMAND, COMMAND_RESET_DP), ST_OK);
+      settle(500.0);
+      values.delete();
+      foreach (addresses[index]) begin
+        spi(xch_spi_codec::command(OP_READ, addresses[index]), 0);
+        if (index > 0)
+          values.push_back(last_out[31:0]);
+      end
+      nop();
+      values.push_back(last_out[31:0]);
+
+      // every event is counted, and every pair and bank gives the same answer
+      expect_value($sformatf("EVENTS_A with the datapath reset %0.1f ns after the start", lead),
+                   values[0], model.events[0] + 1);
+      processed = values[1] - model.engine[0].starts;
+      expect_range($sformatf("starts of pair 0 with the datapath reset %0.1f ns after the start", lead),
+                   processed, 0, 1);
+      for (int pair = 1; pair < NUM_PAIRS; pair++) begin
+        moved = values[1 + pair] - model.engine[pair].starts;
+        if (moved != processed)
+          fail($sformatf("datapath reset %0.1f ns after the start: pair %0d took %0d starts, pair 0 took %0d",
+                         lead, pair, moved, processed));
+      end
+      flags = values[4][13:8];
+      for (int odd = 0; odd < 2; odd++)
+        if (flags[odd] != flags[2 + odd] || flags[odd] != flags[4 + odd])
+          fail($sformatf("datapath reset %0.1f ns after the start: %0s bank saturation flags of pairs 0 to 2 are %b%b%b",
+                         lead, odd ? "odd" : "even", flags[odd], flags[2 + odd], flags[4 + odd]));
+      if (flags != 0 && processed == 0)
+        fail($sformatf("datapath reset %0.1f ns after the start: saturation flags %b without a start", lead, flags));
+      if ((values[4][15:0] & ~16'h3F00) != (model.errors & ~16'h3F00))
+        fail($sformatf("datapath reset %0.1f ns after the start: ERRORS 0x%04h", lead, values[4][15:0]));
+      if (processed == 0)
+        lost++;
+      else if (flags == 6'h3F)
+        saturated++;
+      else
+        counted++;
+
+      // the model takes the chip's outcome
+      model.events[0] = values[0];
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        model.engine[pair].starts = values[1 + pair];
+      model.errors = values[4][15:0];
+      check_pins($sformatf("datapath reset %0.1f ns after the start", lead));
+      write_register(ADDR_ERRORS, 32'hFFFF);
+    end
+    $display("lockstep sweep: start lost in %0d steps, counted without flags in %0d, with every flag in %0d",
+             lost, counted, saturated);
+    if (lost == 0 || saturated == 0)
+      fail("the datapath reset sweep did not cover the start from before it was taken to after its increments");
+    wait_not_busy();
+    check_counters("end of lockstep");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test: random traffic
   // --------------------------------------------------------------------------
 
@@ -2358,6 +2485,7 @@ module sargasso_xch_tb;
       "random":       test_random();
       "flush":        test_flush();
       "limits":       test_limits();
+      "lockstep":     test_lockstep();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
