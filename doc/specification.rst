@@ -641,8 +641,8 @@ has its own buffer tree from the south pad, and the resets come from ``rst_n``
 in test mode. Each chain end reaches its scan output pad through an AND gate
 with ``test_mode``, so the scan outputs are 0 in functional use.
 
-The chains of the placed trial netlist are given in the following table. Its
-7,692 scan flops give four chains of 1,923.
+The chains of the frozen netlist are given in the following table. Its 7,692
+scan flops give four chains of 1,923.
 
 =======  =================  ===============  =====  =======  ==============================================
 Chain    Scan input         Scan output      Flops  Lockups  Clock domains in chain order
@@ -680,24 +680,26 @@ path, and the port timing does not change.
 -----------
 
 The main budgets are collected in the following table, at the corners and
-derate of section 2.1.
+derate of section 2.1. The last column gives the plan's estimate, or the
+figure measured on the fixed outline (recorded whole sign-off run and the own
+checks of its layout).
 
 =====================  ================================================  ==============================
-Item                   Budget                                            Estimate or margin
+Item                   Budget                                            Estimate or measured
 =====================  ================================================  ==============================
-Core period            7.5 ns, 225 ps setup uncertainty                  closed at sign-off
+Core period            7.5 ns, 225 ps setup uncertainty                  +0.58 ns slack (measured)
 SRAM read to register  5.57 ns access with derate                        1.3 ns left for wire
 Port inputs            1.0 to 4.5 ns after the forwarded clock at the    capture clock within 0.9 ns
                        pin, 300 ps uncertainty                           of the clock pad
 Control pins           40 ns input and output delay on ``spi_sclk``      ``spi_miso`` about 4 ns slack
-Scan shift             40 ns, outputs valid 12 ns after the clock,       8.3 ns (estimate)
+Scan shift             40 ns, outputs valid 12 ns after the clock,       +5.09 ns slack (measured)
                        inputs held 2 ns
-Insertion delay        3.5 ns from the ``clk_core`` pin                  3.36 ns (estimate)
-Utilization            53%, square core                                  51.6% (estimate)
-Static IR drop         1.6% per rail at peak power                       top straps 2.7 mV (estimate)
-Current density        70% of the LEF limit at 1.25 times peak power     SRAM supply vias tightest
-Idle power             15% of full-load standard-cell power              from the workload run
-Throughput             500 merged events per 1000 core cycles, no        3 of 4 ring port cycles
+Insertion delay        3.5 ns from the ``clk_core`` pin                  2.08 ns (measured)
+Utilization            53%, square core                                  53.1% (measured)
+Static IR drop         1.6% per rail at peak power                       0.33% (measured)
+Current density        70% of the LEF limit at 1.25 times peak power     32.8%, Metal1 rail (measured)
+Idle power             15% of full-load standard-cell power              5.7% (measured)
+Throughput             500 merged events per 1000 core cycles, no        499.98, none lost (measured)
                        loss, up to four stops per window
 =====================  ================================================  ==============================
 
@@ -709,25 +711,24 @@ the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
 9.2 Timing at placement
 -----------------------
 
-Timing at this stage was measured on the placed run of the three-pair trial
-netlist, which the run table lists. Clocks are ideal, parasitics are estimated
+Timing at placement was measured on the frozen netlist and the fixed outline
+by the CI flow's timing reports. Clocks are ideal, parasitics are estimated
 from placement, and the derates and uncertainties of the constraints apply.
 The results are given in the following table.
 
 =======  ======  ======  ================  ==========
 Mode     Check   Corner  Worst slack (ns)  Total (ns)
 =======  ======  ======  ================  ==========
-func     setup   slow    +0.68             0
-shift    setup   slow    +5.54             0
-func     hold    slow    -0.68             -164.8
-func     hold    fast    -0.28             -65.3
-shift    hold    slow    -0.68             -164.9
-shift    hold    fast    -0.28             -65.3
+func     setup   slow    +0.82             0
+shift    setup   slow    +5.52             0
+func     hold    slow    -0.69             -159.7
+func     hold    fast    -0.28             -63.1
+shift    hold    slow    -0.69             -159.7
+shift    hold    fast    -0.28             -63.1
 =======  ======  ======  ================  ==========
 
-Every failing hold end is an SRAM input pin, 470 of the 723 at the slow corner
-and 457 at the fast corner. Hold repair comes with the clock tree, and these
-figures are from before it. Skew, insertion delay and capture mode are not
+Every failing hold end is an SRAM input pin. Hold repair comes with the clock
+tree, and these figures are from before it. Skew and insertion delay are not
 timed at this stage.
 
 10 Verification
@@ -736,8 +737,8 @@ timed at this stage.
 The self-checking testbench drives only the chip's ports and checks each
 histogram against the reference model, on the RTL and on both netlists. Its
 runs are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
-``test=ring``, ``test=backpressure``, ``test=samebin``, ``test=resets`` and
-``test=random``. The workload run holds an idle window, a sustained window at
+``test=ring``, ``test=backpressure``, ``test=samebin``, ``test=resets``,
+``test=random``, ``test=flush``, ``test=limits`` and ``test=lockstep``. The workload run holds an idle window, a sustained window at
 full rate with four stops per window, and the bright-source burst, and prints
 the figures ``events_per_kcycle`` and ``lost_events`` from the sustained
 window. The findings of the design review, with the run that covers each, are

@@ -10,7 +10,9 @@ Each run that decided something is listed below, newest last, with a record
 of its own where one exists. WNS and TNS are setup slack at the slow corner in
 functional mode, hold is the worst hold slack, overflow is global-route
 overflow and DRC the router's violation count. A dash means the stage did not
-produce the figure.
+produce the figure. The file ``signoff.csv`` beside this table is written by
+the sign-off command (``signoff run --record``) from the recorded run, and
+later runs are compared with it.
 
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
 Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC    Cell area (um2)      Record
@@ -20,4 +22,5 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-23  placement, 3 pairs  +0.68      0.00        -0.68     --        --     1,548,486 (design)   placed_trial.rst
 2026-12-24  routed, signed off  +0.69      0.00        +0.046    0         0      848,898              first_full_signoff.rst
 2026-12-24  routed, signed off  +0.57      0.00        +0.049    2         0      849,125              fixed_outline_signoff.rst
+2026-12-24  routed, recorded    +0.58      0.00        +0.051    0         0      849,090              recorded_signoff.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================

@@ -18,31 +18,41 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
-The trial netlist is synthesized, placed, clock-tree built, routed, sealed
-and filled, and one whole sign-off run has been made on it. It is not signed
-off. Routing's port checks, four metal density rules and the run record
-remain open, as listed in `signoff/pending` and recorded in
-[runs/first_full_signoff.rst](runs/first_full_signoff.rst). The RTL is not
-frozen yet, so the outline is still the trial one.
+The RTL is frozen (design specification, section 1.7), and the core outline
+is fixed at 1,723.68 um square in a 2,510 um die (6,300,100 um2), sized for
+53% utilization. The chip is synthesized, scan-stitched, placed,
+clock-tree built, routed, sealed and filled. In the last whole sign-off run
+every check of the command passed except the record check, which failed
+only on its own pending row while that run wrote `runs/signoff.csv`. The row
+is removed and `signoff/pending` is empty. The project's own checks of the
+same layout all passed. Whether a whole run now ends in SIGNOFF PASS is
+stated in the newest record of [runs/](runs/runs.rst).
 
 The targets of the specification and what was measured are given below.
-Every figure names the run that made it. "Sign-off" is the first whole
-sign-off run on the routed trial netlist.
+"Sign-off" is the recorded whole sign-off run
+([runs/recorded_signoff.rst](runs/recorded_signoff.rst), layout of commit
+659e102), and "own" the project's own checks of the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 7.5 ns, slack >= 0 | +0.694 ns | sign-off |
-| Hold, every mode and corner | slack >= 0 | +0.046 ns worst (func, fast) | sign-off |
+| Core clock, func setup, slow corner | 7.5 ns, slack >= 0 | +0.576 ns, TNS 0 | sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.051 ns worst (fast) | sign-off |
 | Scan shift and capture, setup | 40 ns, outputs 12 ns, inputs held 2 ns | +5.09 ns | sign-off |
 | Throughput | 499 events per 1000 cycles, no loss | 499.98, 0 lost | sign-off bench, test=workload |
-| Insertion delay | 3.5 ns from the pad | 1.87 ns latest (flow report), 1.77 ns mean (sign-off) | routed run, sign-off |
-| Core outline | square, 53% | 1,784.16 um square, 49.6% | sign-off (trial outline) |
-| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.35% at the burst | sign-off, power and ir run again on the burst |
-| Current density | 70% of the LEF limit | not measured | |
-| Idle power | 15% of full load | not measured | |
-| DRC, LVS | clean | LVS clean, DRC fails Metal2 to Metal5 density | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off |
-| Cells | about 31,000 planned | 36,256 with three pairs | trial synthesis, runs/trial_synthesis.rst |
+| Insertion delay | 3.5 ns from the pad | 2.084 ns latest, per gate | own, check_insertion |
+| Core outline | square, 53% | 1,723.68 um square, 53.1% | sign-off, own check_utilization |
+| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.33% at the burst (111.9 mW) | sign-off |
+| Current density | 70% of the LEF limit at 1.25 x peak | 32.8% worst (Metal1 rail) | own, check_current_density |
+| Idle power | 15% of full-load standard-cell power | 5.7% (2.10 of 36.85 mW) | own, check_idle_power |
+| DRC, LVS | clean | clean, density included | sign-off |
+| Scan shift through the final netlist | every chain | 4 chains, 7,692 flops | own, scan-sim-final |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 100%, 98.0% | sign-off |
+| Cells | about 31,000 planned | 36,208 with three pairs | sign-off synthesis figure |
+
+The sign-off power check and the own idle check read different
+standard-cell power for the same burst window (52.9 and 36.9 mW), from the
+same pin activities. The record explains what was found.
 
 ## Test
 
@@ -50,14 +60,28 @@ sign-off run on the routed trial netlist.
 make ci
 ```
 
-runs the landing checks: the sign-off command's lock, design, bench and
-mutant checks, synthesis through placement with its constraint, macro and
-supply checks, the equivalence proof of the placed netlist, the floorplan and
-scan-target check, and the early sign-off run on the placed design. It ends
-with a line `N passed, N failed`.
+runs the landing checks: the sign-off command's lock, design, bench,
+coverage and mutant checks, synthesis through placement with its
+constraint, macro and supply checks, the equivalence proof of the placed
+netlist, the floorplan and scan-target check, and the early sign-off run on
+the placed design. It ends with a line `N passed, N failed`.
 
-`make layout` builds the sealed, filled GDS, and `make signoff` runs the
-whole sign-off on it (about 45 minutes on 8 cores). Both run outside CI.
+`make layout` builds the sealed, filled GDS. `make signoff` runs the whole
+sign-off on it (about 45 minutes on 8 cores) and then the project's own
+checks of the final layout: scan shift through every chain, four-state
+outputs after reset, utilization, insertion delay per clock gate, supply
+current density and idle power. `make check_faults_final` shows each own
+check failing on a bad input. `make handoff` writes the views for chip
+integration into `build/handoff/`: the sealed GDS, the netlists with and
+without supplies, a LEF abstract, a SPEF and a Liberty timing model for
+each of the slow, typical and fast corners, and the constraints of the
+three modes. The timing models cover the functional mode and leave out the
+exceptions that end at a pin, so `spi_cs_n` must be treated as
+asynchronous to `clk_core`. None of these run in CI.
+
+The constraints do not limit the slew on clock paths, so no own clock-slew
+check is needed, and the chip has no hierarchy, so there is no flat timing
+across levels.
 
 ## Tools
 
