@@ -21,8 +21,9 @@ and each was run on its bad input by ``make check_faults_final``.
 =========
 
 Twenty-nine checks passed. The record check failed only because the pending
-list still held its row while the run wrote the record, and the row has been
-removed since. The verdict line read as follows.
+list still held its row while the run wrote the record. The row was then
+removed, and the run of section 4 signed the layout off. The verdict line of
+this run read as follows.
 
 ::
 
@@ -45,7 +46,15 @@ capture  slow            +5.093           +0.173
 capture  fast            +7.367           +0.051
 =======  ==============  ===============  ==============
 
-No endpoint fails, so the total negative slack is 0 in every mode. The other
+No endpoint fails, so the total negative slack is 0 in every mode. The worst
+functional setup end (+0.576 ns) is the scan input of a flop of engine 0's
+even bank, fed by scan lockup latch ``scan_lockup_1_0``. Functional mode
+holds ``scan_en`` low, and the scan input stays timed inside the flop. The
+worst path of functional data runs through engine 0's subtractor, from ring
+slot ``slot_b[12]`` to ``delay_low[31]`` (+0.618 ns). The worst hold end is
+engine 2's ring SRAM input from ``current_stamp[10]`` at the fast corner
+(+0.051 ns). The layout picture of the README is that of this layout. The
+other
 main figures, beside those of the run on the fixed outline before the
 routing change, are given in the following table.
 
@@ -95,7 +104,32 @@ scan input reaches its first flop through delay cells, with 1.5 to 1.9 ns of
 hold slack in shift mode at the slow corner, and ``scan_en`` has its own
 buffer tree.
 
-4 Not run or open
+4 Sign-off of the same layout
+=============================
+
+After the pending list was emptied, ``make signoff`` ran the whole sign-off
+command and then the own checks on the same layout, at commit df10383, in 53
+minutes. Every check passed, and the figures equal those above within the
+record's 2%. The verdict line read as follows.
+
+::
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS sargasso_xch: 30 passed; not applicable: frozen, rebuilt,
+   levels, faults
+
+The own checks printed the lines below.
+
+::
+
+   PASS scan shift: 4 chains, 7692 flops, 7724 bits compared, 0 errors, 0 file errors
+   XCHECK PASS
+   PASS utilization 53.12% (cells 849090 um2, macros 729067 um2, core 1723.68 x 1723.68 um)
+   PASS insertion_delay latest 2.084 ns, limit 3.5 ns, 8 gate groups, 0 over
+   PASS current_density worst 32.78% of LEF limit on Metal1 VSS at (2116.64, 1254.96), pads 11.94%, allowed under 70%
+   PASS idle_power: idle 2.100 mW, burst 36.853 mW, ratio 5.7% (limit 15%)
+
+5 Not run or open
 =================
 
 The sign-off power check reads 52.9 mW of standard-cell power in the burst

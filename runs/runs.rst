@@ -23,4 +23,5 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-24  routed, signed off  +0.69      0.00        +0.046    0         0      848,898              first_full_signoff.rst
 2026-12-24  routed, signed off  +0.57      0.00        +0.049    2         0      849,125              fixed_outline_signoff.rst
 2026-12-24  routed, recorded    +0.58      0.00        +0.051    0         0      849,090              recorded_signoff.rst
+2026-12-24  SIGNOFF PASS        +0.58      0.00        +0.051    0         0      849,090              recorded_signoff.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================

@@ -21,12 +21,11 @@ recorded in [runs/](runs/runs.rst).
 The RTL is frozen (design specification, section 1.7), and the core outline
 is fixed at 1,723.68 um square in a 2,510 um die (6,300,100 um2), sized for
 53% utilization. The chip is synthesized, scan-stitched, placed,
-clock-tree built, routed, sealed and filled. In the last whole sign-off run
-every check of the command passed except the record check, which failed
-only on its own pending row while that run wrote `runs/signoff.csv`. The row
-is removed and `signoff/pending` is empty. The project's own checks of the
-same layout all passed. Whether a whole run now ends in SIGNOFF PASS is
-stated in the newest record of [runs/](runs/runs.rst).
+clock-tree built, routed, sealed and filled, and it is signed off: `make
+signoff` at commit df10383 ended in SIGNOFF PASS (30 checks passed, the rest
+not applicable), and every own check of the final layout passed. The run is
+recorded in [runs/recorded_signoff.rst](runs/recorded_signoff.rst), and
+`signoff/pending` is empty.
 
 The targets of the specification and what was measured are given below.
 "Sign-off" is the recorded whole sign-off run
