@@ -105,3 +105,8 @@ min    = 499.0
 [[goal]]
 figure = "bench_lost_events"
 max    = 0
+
+# Outline fixed at RTL freeze: square core for 53% utilization, 2,510 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 6300100
