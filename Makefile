@@ -345,7 +345,7 @@ check_floorplan: $(FLOW_DIR)/5_place.odb
 check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	@mkdir -p $(CHECK_DIR)/faults
 	@for fault in rotated_macro moved_pad cut_chain; do \
-	    tclsh tests/faults/corrupt_def.tcl $$fault $(FLOW_DIR)/5_place.def \
+	    tclsh tests/cases/corrupt_def.tcl $$fault $(FLOW_DIR)/5_place.def \
 	        $(CHECK_DIR)/faults/$$fault.def $(SCAN_CHAINS) || exit 1; \
 	    if CHECK_LAYOUT=$(CHECK_DIR)/faults/$$fault.def \
 	            $(call run_layout_check,tests/check_floorplan.tcl,$(CHECK_DIR)/faults/$$fault.log); then \
@@ -353,12 +353,12 @@ check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	    fi; \
 	    grep '^FAIL' $(CHECK_DIR)/faults/$$fault.log; \
 	done
-	@tclsh tests/faults/undriven_output.tcl $(CHECK_DIR)/faults/undriven
+	@tclsh tests/cases/undriven_output.tcl $(CHECK_DIR)/faults/undriven
 	@if $(call simulate,$(CHECK_DIR)/faults/undriven/xcheck.f,xcheck_tb,$(CHECK_DIR)/faults/undriven.log,); then \
 	    echo "undriven output: not caught"; exit 1; \
 	fi; \
 	grep '^XCHECK' $(CHECK_DIR)/faults/undriven.log
-	@tclsh tests/faults/break_scan_link.tcl $(LOGIC_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/faults/broken_link.v
+	@tclsh tests/cases/break_scan_link.tcl $(LOGIC_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/faults/broken_link.v
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_DIR)/faults/broken_link.v $(SCAN_BENCH) > $(CHECK_DIR)/faults/broken_link.f
 	@if $(call simulate_netlist,$(CHECK_DIR)/faults/broken_link.f,$(SCAN_TOP),$(CHECK_DIR)/faults/broken_link.log,+chains=$(SCAN_CHAINS)); then \
 	    echo "broken scan link: not caught"; exit 1; \
@@ -463,20 +463,20 @@ check_utilization:
 
 check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	@mkdir -p $(CHECK_DIR)/faults
-	@tclsh tests/faults/break_scan_link.tcl $(FINAL_NETLIST) $(FINAL_CHAINS) $(CHECK_DIR)/faults/broken_link_final.v
+	@tclsh tests/cases/break_scan_link.tcl $(FINAL_NETLIST) $(FINAL_CHAINS) $(CHECK_DIR)/faults/broken_link_final.v
 	@printf '%s\n' $(CELL_MODELS) $(CHECK_DIR)/faults/broken_link_final.v $(SCAN_BENCH) > $(CHECK_DIR)/faults/broken_link_final.f
 	@if $(call simulate_netlist,$(CHECK_DIR)/faults/broken_link_final.f,$(SCAN_TOP),$(CHECK_DIR)/faults/broken_link_final.log,+chains=$(FINAL_CHAINS) +report=$(CHECK_DIR)/faults/broken_link_final.rpt); then \
 	    echo "broken scan link in the final netlist: not caught"; exit 1; \
 	fi; \
 	tail -n 1 $(CHECK_DIR)/faults/broken_link_final.rpt
-	@tclsh tests/faults/ungate_clock.tcl $(FINAL_NETLIST) $(CHECK_DIR)/faults/ungated_engine.v
+	@tclsh tests/cases/ungate_clock.tcl $(FINAL_NETLIST) $(CHECK_DIR)/faults/ungated_engine.v
 	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_idle_power \
 	        FINAL_NETLIST=$(CHECK_DIR)/faults/ungated_engine.v \
 	        POWER_DIR=$(CHECK_DIR)/faults/idle_power POWER_WINDOWS=$(POWER_WINDOWS); then \
 	    echo "ungated clock: not caught"; exit 1; \
 	fi
 	@for fault in scaled stray; do \
-	    python3 tests/faults/corrupt_current.py $$fault $(SIGNOFF_OUT)/ir/VDD.current.csv \
+	    python3 tests/cases/corrupt_current.py $$fault $(SIGNOFF_OUT)/ir/VDD.current.csv \
 	        $(CHECK_DIR)/faults/$${fault}_current || exit 1; \
 	    if python3 tests/check_current_density.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(LEF_FILES) \
 	            --current $(CHECK_DIR)/faults/$${fault}_current/VDD.current.csv \
@@ -485,14 +485,14 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	    fi; \
 	    grep '^FAIL' $(CHECK_DIR)/faults/$${fault}_current.log; \
 	done
-	@python3 tests/faults/slow_clock_net.py $(SLOW_SPEF) $(CHECK_DIR)/faults/slow_clock_net.spef
+	@python3 tests/cases/slow_clock_net.py $(SLOW_SPEF) $(CHECK_DIR)/faults/slow_clock_net.spef
 	@if CHECK_LAYOUT=$(FINAL_DEF) CHECK_SPEF=$(CHECK_DIR)/faults/slow_clock_net.spef \
 	        CHECK_REPORT=$(CHECK_DIR)/faults/slow_clock_net.rpt \
 	        $(call run_layout_check,tests/check_insertion.tcl,$(CHECK_DIR)/faults/slow_clock_net.log); then \
 	    echo "slow clock net: not caught"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/faults/slow_clock_net.log
-	@python3 tests/faults/widen_core.py $(FINAL_DEF) $(CHECK_DIR)/faults/widened_core.def
+	@python3 tests/cases/widen_core.py $(FINAL_DEF) $(CHECK_DIR)/faults/widened_core.def
 	@if CHECK_LAYOUT=$(CHECK_DIR)/faults/widened_core.def CHECK_REPORT=$(CHECK_DIR)/faults/widened_core.rpt \
 	        $(call run_layout_check,tests/check_utilization.tcl,$(CHECK_DIR)/faults/widened_core.log); then \
 	    echo "widened core: not caught"; exit 1; \

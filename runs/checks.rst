@@ -103,7 +103,7 @@ cycle.
 ====================
 
 Each check was run once on an input broken by a script in
-``tests/faults/``. The outcomes are listed in the following table.
+``tests/cases/``. The outcomes are listed in the following table.
 
 ========================  =========================================  ============
 Script                    Fault                                      Outcome

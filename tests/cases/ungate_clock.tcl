@@ -1,24 +1,16 @@
 # ----------------------------------------------------------------------------
-# break_scan_link.tcl    Layout netlist with one scan link tied low
+# ungate_clock.tcl    Layout netlist with one clock gate held open
 # ----------------------------------------------------------------------------
 
-# Usage: tclsh tests/faults/break_scan_link.tcl IN.v CHAINS.txt OUT.v
+# Usage: tclsh tests/cases/ungate_clock.tcl IN.v OUT.v [GATE_INSTANCE]
 
-lassign $argv in_file chain_file out_file
-
-# Middle flop of chain 2
-set flops {}
-set handle [open $chain_file]
-foreach line [split [read $handle] \n] {
-    if {[regexp {^2 \d+ (\S+) flop} $line -> name]} {
-        lappend flops $name
-    }
+lassign $argv in_file out_file victim
+if {$out_file eq ""} {
+    error "usage: ungate_clock.tcl IN.v OUT.v \[GATE_INSTANCE\]"
 }
-close $handle
-if {[llength $flops] == 0} {
-    error "chain 2 has no flops in $chain_file"
+if {$victim eq ""} {
+    set victim {u_core.u_engine[0].u_gate.u_cell}
 }
-set victim [lindex $flops [expr {[llength $flops] / 2}]]
 
 set handle [open $in_file]
 set text [read $handle]
@@ -32,8 +24,8 @@ if {$start < 0} {
 }
 set end [string first ";" $text $start]
 set statement [string range $text $start $end]
-if {[regsub {\.SCD\([^()]*\)} $statement {.SCD(1'b0)} statement] != 1} {
-    error "$victim has no SCD connection"
+if {[regsub {\.GATE\([^()]*\)} $statement {.GATE(1'b1)} statement] != 1} {
+    error "$victim has no GATE connection"
 }
 set text [string replace $text $start $end $statement]
 
@@ -41,4 +33,4 @@ file mkdir [file dirname $out_file]
 set handle [open $out_file w]
 puts -nonewline $handle $text
 close $handle
-puts "chain 2: $victim SCD tied low"
+puts "$victim: enable tied high"

@@ -2,7 +2,7 @@
 # undriven_output.tcl    RTL copy with scan_out[3] left undriven
 # ----------------------------------------------------------------------------
 
-# Usage, from the top of the checkout: tclsh tests/faults/undriven_output.tcl OUT_DIR
+# Usage, from the top of the checkout: tclsh tests/cases/undriven_output.tcl OUT_DIR
 
 lassign $argv out_dir
 

@@ -2,7 +2,7 @@
 # corrupt_def.tcl    Placed DEF with one floorplan or scan fault
 # ----------------------------------------------------------------------------
 
-# Usage: tclsh tests/faults/corrupt_def.tcl KIND IN.def OUT.def [CHAINS.txt]
+# Usage: tclsh tests/cases/corrupt_def.tcl KIND IN.def OUT.def [CHAINS.txt]
 
 lassign $argv kind in_file out_file chain_file
 
