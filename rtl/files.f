@@ -1,4 +1,5 @@
 rtl/xch_sync.sv
+rtl/xch_reset_mux.sv
 rtl/xch_reset_sync.sv
 rtl/xch_clock_gate.sv
 rtl/xch_clock_mux.sv

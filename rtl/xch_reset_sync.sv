@@ -16,7 +16,12 @@ module xch_reset_sync (
 
   // Test mode takes every reset straight from the reset pin, so that scan
   // patterns control the asynchronous resets of the chain and its loads.
-  assign stage_rst_n = test_mode ? test_rst_n : rst_async_n;
+  xch_reset_mux u_select_stage (
+    .rst_func_n (rst_async_n),
+    .rst_test_n (test_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (stage_rst_n)
+  );
 
   always_ff @(posedge clk or negedge stage_rst_n) begin
     if (!stage_rst_n) begin
@@ -28,6 +33,11 @@ module xch_reset_sync (
     end
   end
 
-  assign rst_n = test_mode ? test_rst_n : stage2;
+  xch_reset_mux u_select_out (
+    .rst_func_n (stage2),
+    .rst_test_n (test_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (rst_n)
+  );
 
 endmodule

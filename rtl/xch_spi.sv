@@ -19,6 +19,7 @@ module xch_spi (
 
   logic        count_rst_n;
   logic        frame_rst_n;
+  logic        frame_clear_n;
   logic [3:0]  bit_count;
   logic        load;
   logic        resp_valid_sync;
@@ -32,8 +33,21 @@ module xch_spi (
   // The bit counter is held clear while spi_cs_n is high. The frame register
   // keeps its command after spi_cs_n rises, because the core takes it only
   // some cycles later, so the chip reset clears it only between frames.
-  assign count_rst_n = test_mode ? rst_n : ~cs_n;
-  assign frame_rst_n = test_mode ? rst_n : (rst_n | ~cs_n);
+  assign frame_clear_n = rst_n | ~cs_n;
+
+  xch_reset_mux u_select_count (
+    .rst_func_n (~cs_n),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (count_rst_n)
+  );
+
+  xch_reset_mux u_select_frame (
+    .rst_func_n (frame_clear_n),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (frame_rst_n)
+  );
 
   // ==========================================================================
   // Bit counter
