@@ -65,11 +65,11 @@ set_layout_estimate -no_port_buffers
 
 link_design
 
-# Pads and the instantiated clock gates stay, also where they look idle.
-# The clock wrappers name their cell u_cell.
+# Pads, the instantiated clock gates and the reset selects stay, also where
+# they look idle or redundant. The wrappers name their cell u_cell.
 set_dont_touch [get_cells u_pad_*]
 foreach cell [get_cells -hierarchical -quiet *.u_cell] {
-    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+    if {[get_property $cell ref_name] in {sg13g2_slgcp_1 sg13g2_mux2_1}} {
         set_dont_touch $cell
     }
 }
