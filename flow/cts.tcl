@@ -15,6 +15,89 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # ----------------------------------------------------------------------------
+# Clock root: root buffer, root gates and test clock selects
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc pin_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Core-side net of the clock pad, and the gates and selects on it
+set pad_net [output_net [$block findInst $core_clock_pad]]
+set root_gates {}
+set test_selects {}
+foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $clock_gate_cell} {
+        lappend root_gates $inst
+    } elseif {[string match $clock_select_cells $master] && [[$iterm getMTerm] getName] eq "A1"} {
+        lappend test_selects $inst
+    }
+}
+puts "clock root: [llength $root_gates] root gates and [llength $test_selects] test clock selects on [$pad_net getName]"
+
+# Each test clock select stands at the core edge next to the pad of its
+# functional clock, so that the port and SPI trees start beside their pads.
+foreach select $test_selects {
+    set pad [[[pin_net $select A0] getFirstOutput] getInst]
+    set pad_box [$pad getBBox]
+    set along_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+    set along_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    if {[$pad_box xMax] <= [$core xMin]} {
+        set x [expr {[$core xMin] + [dbu $select_inset]}]
+        set y $along_y
+    } elseif {[$pad_box xMin] >= [$core xMax]} {
+        set x [expr {[$core xMax] - [dbu $select_inset]}]
+        set y $along_y
+    } elseif {[$pad_box yMin] >= [$core yMax]} {
+        set x $along_x
+        set y [expr {[$core yMax] - [dbu $select_inset]}]
+    } else {
+        set x $along_x
+        set y [expr {[$core yMin] + [dbu $select_inset]}]
+    }
+    $select setLocation $x $y
+    puts "  [$select getName] beside [$pad getName]"
+}
+
+# The root buffer takes every load of the pad net at the core centre. The
+# root gates stand in a ring around it, so that each gated subtree starts
+# at the same point.
+set root_buffer [insert_buffer -net [$pad_net getName] -buffer_cell $clock_root_buffer \
+    -location [list [microns $centre_x] [microns $centre_y]] \
+    -buffer_name clk_core_root -net_name clk_core_root]
+set step [expr {2.0 * 3.14159265 / max(1, [llength $root_gates])}]
+set index 0
+foreach gate $root_gates {
+    set angle [expr {$index * $step}]
+    $gate setLocation [expr {round($centre_x + [dbu $root_gate_radius] * cos($angle))}] \
+                      [expr {round($centre_y + [dbu $root_gate_radius] * sin($angle))}]
+    incr index
+}
+
+detailed_placement
+set root_cells [concat [list [$block findInst [get_full_name $root_buffer]]] $root_gates $test_selects]
+foreach inst $root_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -37,7 +120,6 @@ report_insertion $report_dir/6_cts_unrepaired_insertion.rpt
 # Timing repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
 set added_cells [dict create]
 set before_repair [dict create]
 foreach inst [$block getInsts] {
@@ -84,6 +166,8 @@ close $added
 
 report_scenes $report_dir/6_cts_scenes.rpt
 report_insertion $report_dir/6_cts_insertion.rpt
+report_clock_groups $report_dir/6_cts_clock_groups.rpt "slow corner, estimated wires"
+report_hold_cells $report_dir/6_cts_hold_cells.rpt
 report_skew $report_dir/6_cts_skew.rpt
 report_port_skew $report_dir/6_cts_port_skew.rpt
 report_scan_inputs $report_dir/6_cts_scan_inputs.rpt

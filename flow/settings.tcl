@@ -212,6 +212,15 @@ set max_fanout              8
 # Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
+set clock_gate_cell         sg13g2_slgcp_1
+set clock_select_cells      sg13g2_mux2_*
+
+# The seven root gates stand on a circle of this radius around the root
+# buffer at the core centre, and each test clock select this far inside
+# the core edge next to its clock pad.
+set root_gate_radius        12.0
+set select_inset            6.0
+
 set clock_root_buffer       sg13g2_buf_16
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew          0.20

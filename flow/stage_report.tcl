@@ -161,3 +161,164 @@ proc report_scan_inputs {file} {
             -group_path_count 4 -endpoint_path_count 1 -fields {slew capacitance} -digits 3 >> $file
     }
 }
+
+# Latest arrival of the active clock edge at each register and SRAM clock
+# pin of clk_core and of the clocks behind the test clock selects, over the
+# scenes loaded, grouped by the gate above. Returns a dict of branch to a
+# list of {arrival pin}.
+proc clock_group_arrivals {} {
+    set groups [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        # The active edge: rising at a flop, falling at a lockup latch, and
+        # the pad's falling edge reaches a falling-edge flop through an
+        # inverter of the tree.
+        lassign [clock_branch $iterm] branch inversions
+        set edge [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}]
+        set arrival [get_property $pin arrival_max_$edge]
+        if {($edge eq "fall") != ($inversions % 2 == 1)} {
+            set clock [lindex [get_property $pin clocks] 0]
+            set arrival [expr {$arrival - [get_property $clock period] / 2.0}]
+        }
+        dict lappend groups $branch [list $arrival [get_full_name $pin]]
+    }
+    return $groups
+}
+
+# Latency range and skew of each gate group, the skew across groups, and
+# the sinks at both ends. With several corners loaded the latest arrival
+# is that of the slowest, so run one session for each corner.
+proc report_clock_groups {file label} {
+    set report [open $file w]
+    set groups [clock_group_arrivals]
+    set domains {}
+    dict for {branch sinks} $groups {
+        set domain [clock_group_domain $branch]
+        if {$domain ni $domains} {
+            lappend domains $domain
+        }
+    }
+    foreach domain [lsort $domains] {
+        if {$domain eq "core"} {
+            puts $report "clk_core latency by gate group, $label (ns)"
+        } else {
+            puts $report "Latency of the functional clock behind $domain by gate group, $label (ns)"
+        }
+        puts $report [format "%-44s %6s %8s %8s %8s" group pins earliest latest skew]
+        set all {}
+        dict for {branch sinks} $groups {
+            if {[clock_group_domain $branch] ne $domain} {
+                continue
+            }
+            set sorted [lsort -real -index 0 $sinks]
+            set low [lindex $sorted 0 0]
+            set high [lindex $sorted end 0]
+            puts $report [format "%-44s %6d %8.3f %8.3f %8.3f" $branch [llength $sinks] \
+                $low $high [expr {$high - $low}]]
+            lappend all {*}$sinks
+        }
+        set sorted [lsort -real -index 0 $all]
+        set low [lindex $sorted 0 0]
+        set high [lindex $sorted end 0]
+        puts $report [format "%-44s %6d %8.3f %8.3f %8.3f" "all groups" [llength $sorted] \
+            $low $high [expr {$high - $low}]]
+        puts $report "earliest sinks"
+        foreach sink [lrange $sorted 0 4] {
+            puts $report [format "  %8.3f  %s" [lindex $sink 0] [lindex $sink 1]]
+        }
+        puts $report "latest sinks"
+        foreach sink [lrange $sorted end-4 end] {
+            puts $report [format "  %8.3f  %s" [lindex $sink 0] [lindex $sink 1]]
+        }
+        puts $report ""
+    }
+    close $report
+}
+
+# The test clock select above a gate group, or core where the group hangs
+# from the core root alone, found by walking up through the gates above it
+proc clock_group_domain {branch} {
+    set inst [[ord::get_db_block] findInst $branch]
+    while {$inst ne "NULL"} {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_mux2_* $master]} {
+            return [string map {\\ {}} [$inst getName]]
+        }
+        set clock_input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock_input $iterm
+            }
+        }
+        if {$clock_input eq ""} {
+            return core
+        }
+        set parent [lindex [clock_branch $clock_input] 0]
+        set inst [[ord::get_db_block] findInst $parent]
+    }
+    return core
+}
+
+# Endpoint class of a hold cell: the first pin behind it that is not a
+# buffer input
+proc hold_cell_class {inst} {
+    set visited 0
+    while {$visited < 50} {
+        incr visited
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            }
+        }
+        if {$output eq "" || [$output getNet] eq "NULL"} {
+            return unconnected
+        }
+        set next ""
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set next $load
+                break
+            }
+        }
+        if {$next eq ""} {
+            return port
+        }
+        set load_inst [$next getInst]
+        set master [$load_inst getMaster]
+        if {[$master isBlock]} {
+            return sram
+        }
+        set name [string map {\\ {}} [$load_inst getName]]
+        if {![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_dlygate*} [$master getName]]} {
+            if {[regexp {u_rx_[ab]\.(frame_q|data_q)} $name]} {
+                return port_capture
+            }
+            return other
+        }
+        set inst $load_inst
+    }
+    return other
+}
+
+# Hold cells of the layout by endpoint class, counted by name prefix
+proc report_hold_cells {file} {
+    set counts [dict create sram 0 port_capture 0 other 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict incr counts [hold_cell_class $inst]
+        }
+    }
+    set report [open $file w]
+    puts $report [format "%-14s %6s" class cells]
+    set total 0
+    dict for {class count} $counts {
+        puts $report [format "%-14s %6d" $class $count]
+        incr total $count
+    }
+    puts $report [format "%-14s %6d" total $total]
+    close $report
+}
