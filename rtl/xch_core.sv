@@ -166,8 +166,26 @@ module xch_core #(
 
   // Soft resets of the core domain come from register outputs, which scan
   // cannot control, so test mode takes the reset pin instead.
-  assign port_read_rst_n = test_mode ? {rst_n, rst_n} : port_core_rst_n;
-  assign dp_rst_n        = test_mode ? rst_n : dp_rst_n_regs;
+  xch_reset_mux u_select_read_a (
+    .rst_func_n (port_core_rst_n[0]),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (port_read_rst_n[0])
+  );
+
+  xch_reset_mux u_select_read_b (
+    .rst_func_n (port_core_rst_n[1]),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (port_read_rst_n[1])
+  );
+
+  xch_reset_mux u_select_dp (
+    .rst_func_n (dp_rst_n_regs),
+    .rst_test_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (dp_rst_n)
+  );
 
   // ==========================================================================
   // Root clock gates

@@ -176,10 +176,11 @@ reason = "a port soft reset asserts the port's reset synchronizer at once and is
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core.u_rst_core.stage1", "u_core.u_rst_core.stage2", "u_core.u_rst_porta.stage1", "u_core.u_rst_porta.stage2", "u_core.u_rst_portb.stage1", "u_core.u_rst_portb.stage2"]
-reason = "the chip reset asserts asynchronously and is released through a two-stage synchronizer in each clock domain"
+to     = ["u_core.u_rst_core.stage1", "u_core.u_rst_core.stage2", "u_core.u_rst_porta.stage1", "u_core.u_rst_porta.stage2", "u_core.u_rst_portb.stage1", "u_core.u_rst_portb.stage2", "u_core.u_spi.u_resp_sync.stage1", "u_core.u_spi.u_resp_sync.stage2"]
+reason = "the chip reset asserts asynchronously and is released through a two-stage synchronizer in each clock domain; the SPI response synchronizer takes it directly, because the SPI clock does not run freely"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-reason = "in functional mode rst_n reaches other registers only through the test-mode reset bypass, which synthesis builds of gates that test_mode = 0 holds, and through the SPI frame logic, which is cleared only while spi_cs_n is high and spi_sclk is stopped"
+to     = ["u_core.u_spi.frame", "u_core.u_spi.miso_q"]
+reason = "the SPI frame register and its output flop are cleared by rst_n only while spi_cs_n is high, when spi_sclk is stopped; every other register sees rst_n in functional mode only through a reset synchronizer, because each test-mode bypass is a kept mux cell that test_mode = 0 holds"
