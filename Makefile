@@ -413,21 +413,17 @@ $(POWER_DIR)/workload.log: $(POWER_DIR)/netlist.f
 	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/workload_sim.log,+test=workload)
 	grep '^FIGURE' $(POWER_DIR)/workload_sim.log > $@
 
-$(POWER_DIR)/idle.vcd: $(POWER_DIR)/netlist.f $(POWER_WINDOWS)
-	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/idle_sim.log,+test=workload +power_dump=$@ \
-	    +power_from_ns=$(call workload_figure,$(POWER_WINDOWS),idle_start_ns) \
-	    +power_to_ns=$(call workload_figure,$(POWER_WINDOWS),idle_end_ns))
+# One dump for each window: idle, sustained (full load) and burst (peak)
+$(POWER_DIR)/%.vcd: $(POWER_DIR)/netlist.f $(POWER_WINDOWS)
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/$*_sim.log,+test=workload +power_dump=$@ \
+	    +power_from_ns=$(call workload_figure,$(POWER_WINDOWS),$*_start_ns) \
+	    +power_to_ns=$(call workload_figure,$(POWER_WINDOWS),$*_end_ns))
 
-$(POWER_DIR)/burst.vcd: $(POWER_DIR)/netlist.f $(POWER_WINDOWS)
-	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(POWER_DIR)/burst_sim.log,+test=workload +power_dump=$@ \
-	    +power_from_ns=$(call workload_figure,$(POWER_WINDOWS),burst_start_ns) \
-	    +power_to_ns=$(call workload_figure,$(POWER_WINDOWS),burst_end_ns))
-
-check_idle_power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/burst.vcd
+check_idle_power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/sustained.vcd $(POWER_DIR)/burst.vcd
 	@POWER_LIBS="$(TYPICAL_LIBS)" POWER_LAYOUT=$(FINAL_DEF) \
 	    POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
-	    POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_BURST_VCD=$(POWER_DIR)/burst.vcd \
-	    POWER_REPORT=$(POWER_DIR)/idle_power.rpt \
+	    POWER_IDLE_VCD=$(POWER_DIR)/idle.vcd POWER_SUSTAINED_VCD=$(POWER_DIR)/sustained.vcd \
+	    POWER_BURST_VCD=$(POWER_DIR)/burst.vcd POWER_REPORT=$(POWER_DIR)/idle_power.rpt \
 	    $(call run_layout_check,tests/check_idle_power.tcl,$(POWER_DIR)/idle_power.log); \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(POWER_DIR)/idle_power.log | tail -n 1; exit $$status
 

@@ -226,14 +226,19 @@ within the crossing's maximum delay of section 3.2.
 -------------------------
 
 Idle (armed, no events) must draw at most 15% of the standard-cell power at
-full load, both taken from testbench activity. Flop-level gating alone does not
-reach that. A clock gate sits at the root of each engine (its scan logic and
-both bank pipelines), of the merge datapath and of the register file in the
-core, and of each receiver's deframer in the port domains. Each gate
-drives one buffer and a balanced subtree. A gate takes its enable from the stage
-before the logic that it clocks (the FIFO not-empty flag for the merge, the
-merge output register for the engines, the captured frame bit for a deframer),
-and opens one cycle before its first event.
+full load, both taken from testbench activity at the typical corner. Full load
+is the sustained window of the workload run, in which both ports deliver events
+at full rate and the merged stream carries the throughput of section 1.6. The
+bright-source burst is the peak for the grid (section 6.2) and is not the
+reference for idle.
+
+Flop-level gating alone does not reach the limit. A clock gate sits at the root
+of each engine (its scan logic and both bank pipelines), of the merge datapath
+and of the register file in the core, and of each receiver's deframer in the
+port domains. Each gate drives one buffer and a balanced subtree. A gate takes
+its enable from the stage before the logic that it clocks (the FIFO not-empty
+flag for the merge, the merge output register for the engines, the captured
+frame bit for a deframer), and opens one cycle before its first event.
 
 Each port FIFO has two more gates. The storage gate in the port domain is open
 only in a cycle that writes an entry. The read gate in the core opens while
@@ -698,7 +703,7 @@ Insertion delay        3.5 ns from the ``clk_core`` pin                  2.08 ns
 Utilization            53%, square core                                  53.1% (measured)
 Static IR drop         1.6% per rail at peak power                       0.33% (measured)
 Current density        70% of the LEF limit at 1.25 times peak power     32.8%, Metal1 rail (measured)
-Idle power             15% of full-load standard-cell power              5.7% (measured)
+Idle power             15% of full-load standard-cell power              5.9% (measured)
 Throughput             500 merged events per 1000 core cycles, no        499.98, none lost (measured)
                        loss, up to four stops per window
 =====================  ================================================  ==============================

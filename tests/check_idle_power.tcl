@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The specification's limit on idle standard-cell power, as a share of the
-# power in the bright-source burst
+# power at full load, which is the sustained window of the workload run. The
+# burst is the peak for the grid and is reported beside it.
 set limit_pct             15.0
 
 # A pin without activity from the dump would take a default, so only a
@@ -55,13 +56,18 @@ proc read_file {path} {
 # Inputs
 # ----------------------------------------------------------------------------
 
-foreach name {POWER_LIBS POWER_LAYOUT POWER_SPEF POWER_IDLE_VCD POWER_BURST_VCD FUNC_SDC POWER_REPORT} {
+set windows {idle sustained burst}
+
+foreach name {POWER_LIBS POWER_LAYOUT POWER_SPEF POWER_IDLE_VCD POWER_SUSTAINED_VCD POWER_BURST_VCD
+        FUNC_SDC POWER_REPORT} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not set"
     }
 }
-set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(POWER_SPEF) \
-    $::env(FUNC_SDC) $::env(POWER_IDLE_VCD) $::env(POWER_BURST_VCD)]]
+set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(POWER_SPEF) $::env(FUNC_SDC)]]
+foreach window $windows {
+    lappend inputs $::env(POWER_[string toupper $window]_VCD)
+}
 foreach path $inputs {
     if {![file readable $path] || [file size $path] == 0} {
         fail "cannot read $path"
@@ -76,8 +82,8 @@ set work_dir [file dirname $::env(POWER_REPORT)]
 file mkdir $work_dir
 
 note "Idle power of the routed chip at the typical corner (1.20 V, 25 C)"
-note [format "%-12s%s" layout $::env(POWER_LAYOUT)]
-note [format "%-12s%s" parasitics $::env(POWER_SPEF)]
+note [format "%-16s%s" layout $::env(POWER_LAYOUT)]
+note [format "%-16s%s" parasitics $::env(POWER_SPEF)]
 
 # ----------------------------------------------------------------------------
 # Design at the typical corner
@@ -105,7 +111,7 @@ step parasitics {
     report_parasitic_annotation > $work_dir/parasitics.txt
 }
 if {[regexp {Found (\d+) unannotated drivers} [read_file $work_dir/parasitics.txt] -> missing]} {
-    note [format "%-12s%s" unextracted "$missing drivers"]
+    note [format "%-16s%s" unextracted "$missing drivers"]
 }
 
 # The layout has its clock tree, so the clocks are propagated as in the
@@ -147,7 +153,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength [dict get $classes standard]] == 0} {
     fail "no standard cells in $::env(POWER_LAYOUT)"
 }
-note [format "%-12s%d standard, %d macros, %d pads, %d other" cells \
+note [format "%-16s%d standard, %d macros, %d pads, %d other" cells \
     [llength [dict get $classes standard]] [llength [dict get $classes macro]] \
     [llength [dict get $classes pad]] [llength [dict get $classes other]]]
 
@@ -209,7 +215,7 @@ proc annotation {file} {
     return [list $annotated $unannotated]
 }
 
-# Both dumps must name the same signals, because the second read only
+# Every dump must name the same signals, because a later read only
 # replaces the activities that it names.
 proc dump_signals {path} {
     set handle [open $path]
@@ -227,16 +233,17 @@ proc dump_signals {path} {
 }
 
 step dumps {
-    set idle_signals  [dump_signals $::env(POWER_IDLE_VCD)]
-    set burst_signals [dump_signals $::env(POWER_BURST_VCD)]
-    if {$idle_signals == 0 || $idle_signals != $burst_signals} {
-        error "idle dump has $idle_signals signals, burst dump $burst_signals"
+    foreach window $windows {
+        set signals($window) [dump_signals $::env(POWER_[string toupper $window]_VCD)]
+    }
+    if {$signals(idle) == 0 || $signals(idle) != $signals(sustained) || $signals(idle) != $signals(burst)} {
+        error "dumps have $signals(idle) idle, $signals(sustained) sustained and $signals(burst) burst signals"
     }
 }
 
-foreach window {idle burst} {
+foreach window $windows {
     set dump $::env(POWER_[string toupper $window]_VCD)
-    note [format "%-12s%s" "$window dump" $dump]
+    note [format "%-16s%s" "$window dump" $dump]
     step "$window activity" {
         read_vcd -scope $scope $dump
         lassign [annotation $work_dir/annotation.txt] annotated($window) unannotated($window)
@@ -274,9 +281,9 @@ foreach window {idle burst} {
 note ""
 note "The power of each window, in mW, and the pins annotated from its dump:"
 note ""
-note [format "%-8s %12s %12s %12s %12s %10s %12s" window standard macros pads total annotated unannotated]
-foreach window {idle burst} {
-    note [format "%-8s %12.4f %12.4f %12.4f %12.4f %10d %12d" $window \
+note [format "%-10s %12s %12s %12s %12s %10s %12s" window standard macros pads total annotated unannotated]
+foreach window $windows {
+    note [format "%-10s %12.4f %12.4f %12.4f %12.4f %10d %12d" $window \
         [expr {1e3 * $power($window,standard)}] [expr {1e3 * $power($window,macro)}] \
         [expr {1e3 * $power($window,pad)}] [expr {1e3 * $total($window)}] \
         $annotated($window) $unannotated($window)]
@@ -290,14 +297,18 @@ foreach row [lrange [lsort -real -decreasing -index 1 $standard_rows(idle)] 0 9]
 }
 note ""
 
-if {$power(burst,standard) <= 0.0} {
-    fail "no standard-cell power in the burst window"
+foreach window {sustained burst} {
+    if {$power($window,standard) <= 0.0} {
+        fail "no standard-cell power in the $window window"
+    }
 }
-set idle_mw  [expr {1e3 * $power(idle,standard)}]
-set burst_mw [expr {1e3 * $power(burst,standard)}]
-set ratio    [expr {100.0 * $idle_mw / $burst_mw}]
-set figures  [format "idle %.3f mW, burst %.3f mW, ratio %.1f%% (limit %.0f%%)" \
-    $idle_mw $burst_mw $ratio $limit_pct]
+set idle_mw        [expr {1e3 * $power(idle,standard)}]
+set sustained_mw   [expr {1e3 * $power(sustained,standard)}]
+set burst_mw       [expr {1e3 * $power(burst,standard)}]
+set ratio          [expr {100.0 * $idle_mw / $sustained_mw}]
+set burst_ratio    [expr {100.0 * $idle_mw / $burst_mw}]
+set figures [format "idle %.3f mW, full load %.3f mW, ratio %.1f%% (limit %.0f%%), burst %.3f mW, ratio %.1f%%" \
+    $idle_mw $sustained_mw $ratio $limit_pct $burst_mw $burst_ratio]
 if {$ratio <= $limit_pct} {
     finish "PASS idle_power: $figures" 0
 }
