@@ -447,6 +447,23 @@ check_insertion:
 	    $(call run_layout_check,tests/check_insertion.tcl,$(CHECK_DIR)/insertion.log); \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/insertion.log; exit $$status
 
+# Clock latency by gate group and hold cells by endpoint class, read in one
+# session for each corner
+CLOCK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: clock_report
+
+clock_report:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_LIBS="$$(case $$corner in slow*) echo $(SLOW_LIBS);; *) echo $(FAST_LIBS);; esac)" \
+	    CLOCK_REPORT=$(CHECK_DIR)/clock_$$corner.rpt \
+	    $(call run_layout_check,flow/report_clock.tcl,$(CHECK_DIR)/clock_$$corner.log) || exit 1; \
+	    cat $(CHECK_DIR)/clock_$$corner.rpt; \
+	done
+	@cat $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.hold
+
 check_utilization:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/utilization.rpt \
