@@ -595,9 +595,71 @@ $(HANDOFF_PREFIX)_%.lib: $(HANDOFF_PREFIX)_%.spef $(FUNC_SDC) flow/handoff_model
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
 	    $(call run_layout,flow/handoff_model.tcl,$(HANDOFF_DIR)/logs/model_$*.log)
 
+# Grid report at peak and idle figure, read from the reports of the
+# handed-off layout alone. The sign-off run must record the SHA-256 sums of
+# the final DEF and of the GDS handed off, and the own checks' reports must
+# be newer than the final DEF. A report that is missing, stale or lacks a
+# line fails the hand-off. Both are read again at every call.
+DENSITY_REPORT  ?= $(CHECK_DIR)/current_density.rpt
+IDLE_REPORT     ?= $(POWER_DIR)/idle_power.rpt
+IR_VOLTAGES     ?= $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
+HANDOFF_REPORTS  = $(HANDOFF_PREFIX)_grid.rpt $(HANDOFF_PREFIX)_idle_power.rpt
+
+# $(call handoff_grid,SIGNOFF_REPORT,DENSITY_REPORT,OUTPUT)
+handoff_grid     = python3 flow/handoff_reports.py grid --signoff-report $(1) --voltage $(IR_VOLTAGES) \
+                   --density $(2) --def $(FINAL_DEF) \
+                   --layout $(FINAL_DEF)=$(FINAL_DEF) $(FINAL_GDS)=$(HANDOFF_PREFIX).gds --out $(3)
+# $(call handoff_idle,IDLE_REPORT,OUTPUT)
+handoff_idle     = python3 flow/handoff_reports.py idle --report $(1) --windows $(POWER_WINDOWS) \
+                   --def $(FINAL_DEF) --out $(2)
+
+$(HANDOFF_PREFIX)_grid.rpt: $(HANDOFF_PREFIX).gds $(FINAL_DEF) flow/handoff_reports.py FORCE
+	@$(call handoff_grid,$(SIGNOFF_OUT)/report.json,$(DENSITY_REPORT),$@)
+
+$(HANDOFF_PREFIX)_idle_power.rpt: $(FINAL_DEF) flow/handoff_reports.py FORCE
+	@$(call handoff_idle,$(IDLE_REPORT),$@)
+
+# Each stale or missing report must stop the hand-off for its own reason.
+HANDOFF_FAULTS  ?= $(CHECK_DIR)/faults/handoff
+
+.PHONY: check_faults_handoff
+check_faults_handoff: $(HANDOFF_PREFIX).gds
+	@mkdir -p $(HANDOFF_FAULTS)
+	@python3 tests/cases/stale_handoff.py redone_layout $(SIGNOFF_OUT)/report.json \
+	    $(HANDOFF_FAULTS)/report.json --def $(FINAL_DEF)
+	@if $(call handoff_grid,$(HANDOFF_FAULTS)/report.json,$(DENSITY_REPORT),$(HANDOFF_FAULTS)/redone_layout.rpt) \
+	        > $(HANDOFF_FAULTS)/redone_layout.log; then \
+	    echo "redone layout: not caught"; exit 1; \
+	fi; \
+	grep 'not the layout that the sign-off run judged' $(HANDOFF_FAULTS)/redone_layout.log \
+	    || { cat $(HANDOFF_FAULTS)/redone_layout.log; echo "redone layout: other reason"; exit 1; }
+	@python3 tests/cases/stale_handoff.py old_report $(DENSITY_REPORT) \
+	    $(HANDOFF_FAULTS)/current_density.rpt --def $(FINAL_DEF)
+	@if $(call handoff_grid,$(SIGNOFF_OUT)/report.json,$(HANDOFF_FAULTS)/current_density.rpt,$(HANDOFF_FAULTS)/old_density.rpt) \
+	        > $(HANDOFF_FAULTS)/old_density.log; then \
+	    echo "old current-density report: not caught"; exit 1; \
+	fi; \
+	grep 'is older than' $(HANDOFF_FAULTS)/old_density.log \
+	    || { cat $(HANDOFF_FAULTS)/old_density.log; echo "old current-density report: other reason"; exit 1; }
+	@python3 tests/cases/stale_handoff.py dropped_window $(IDLE_REPORT) \
+	    $(HANDOFF_FAULTS)/idle_power.rpt --def $(FINAL_DEF) --window idle
+	@if $(call handoff_idle,$(HANDOFF_FAULTS)/idle_power.rpt,$(HANDOFF_FAULTS)/dropped_window.rpt) \
+	        > $(HANDOFF_FAULTS)/dropped_window.log; then \
+	    echo "idle row missing: not caught"; exit 1; \
+	fi; \
+	grep 'no line for window idle' $(HANDOFF_FAULTS)/dropped_window.log \
+	    || { cat $(HANDOFF_FAULTS)/dropped_window.log; echo "idle row missing: other reason"; exit 1; }
+	@rm -f $(HANDOFF_FAULTS)/absent.rpt
+	@if $(call handoff_idle,$(HANDOFF_FAULTS)/absent.rpt,$(HANDOFF_FAULTS)/absent_report.rpt) \
+	        > $(HANDOFF_FAULTS)/absent_report.log; then \
+	    echo "missing idle-power report: not caught"; exit 1; \
+	fi; \
+	grep 'is missing' $(HANDOFF_FAULTS)/absent_report.log \
+	    || { cat $(HANDOFF_FAULTS)/absent_report.log; echo "missing idle-power report: other reason"; exit 1; }
+
 # Every view must exist and hold data. The manifest lists each with its
 # size in bytes and its SHA-256 sum.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_MODELS)
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_REPORTS)
 	@rm -f $@
 	@for view in $^; do \
 	    [ -s $$view ] || { echo "hand-off: $$view is missing or empty"; exit 1; }; \

@@ -1,0 +1,467 @@
+.. ============================================================================
+.. integration.rst: pads, supply, clocks, test and hand-off views
+.. ============================================================================
+
+==============================
+Sargasso-XCH integration notes
+==============================
+
+1 Design
+========
+
+Sargasso-XCH is an eight-channel time-correlation histogram processor on IHP
+SG13G2, clocked at 133.3 MHz. It is delivered as one flat die, sealed and
+filled, with a ring of 64 pads and 64 bond pads. Inside the ring are
+three pair engines with nine SRAMs, the two event ports, the merge and the
+SPI register interface. The die connects to its package only through its
+bond pads. Functions, registers and access outcomes are defined in the
+Sargasso-XCH interface specification, and the floorplan, grid and clocking
+in the Sargasso-XCH design specification.
+
+1.1 Runs
+--------
+
+Each measured figure in these notes names the run that it comes from. The
+runs are listed in the following table. Both judged the same final layout,
+and the sign-off run records the SHA-256 sums of its DEF and GDS.
+
+==============  ===========================================================  ====================================
+Run             Content                                                      Record
+==============  ===========================================================  ====================================
+sign-off        whole sign-off command on the final layout, SIGNOFF PASS     Recorded whole sign-off run,
+                with 30 checks passed                                        section 4
+project checks  the project's checks of the final layout, run after the      Recorded whole sign-off run,
+                sign-off run on its parasitics and grid currents             section 4
+==============  ===========================================================  ====================================
+
+A figure that includes SRAM current is marked as an estimate. The SRAMs
+enter the power and grid analyses through their Liberty power tables at the
+typical corner and through the supply pins of their LEF abstracts, so
+neither their internal supply network nor their current at other corners is
+analysed.
+
+2 Die and pad ring
+==================
+
+2.1 Die
+-------
+
+The die is square and holds, from the edge inward, the seal ring, the bond
+pads, the pad cells and the core. Its dimensions are given in the following
+table. Positions are measured from the die edge.
+
+=========================  =====================================================
+Item                       Size and position (um)
+=========================  =====================================================
+Die                        2,510 x 2,510 (6,300,100 um2)
+Seal ring with spacing     outer 70 of each edge
+Bond pads                  70 x 70, from 70 to 140, centres at 105
+Pad cells                  80 wide, 180 deep, from 140 to 320
+Corner cells               180 x 180
+Core                       1,723.68 x 1,723.68, from 393.12 at the south and west
+=========================  =====================================================
+
+2.2 Pad order
+-------------
+
+Each side holds 16 pads at a pitch of 114 um. Slot 1 is at the south end of
+the west and east sides and at the west end of the north and south sides.
+The bond pad of slot n has its centre 394 + 114 x (n - 1) um from that end's
+die edge. The pads of each slot are given in the following table.
+
+====  ===================  ===================  =============  ===============
+Slot  West                 East                 North          South
+====  ===================  ===================  =============  ===============
+1     ``porta_data[0]``    ``portb_data[0]``    IOVDD          IOVDD
+2     ``porta_data[1]``    ``portb_data[1]``    IOVSS          IOVSS
+3     ``porta_data[2]``    ``portb_data[2]``    VDD            ``scan_out[0]``
+4     ``porta_data[3]``    ``portb_data[3]``    VSS            VDD
+5     ``porta_data[4]``    ``portb_data[4]``    ``rst_n``      VSS
+6     ``porta_data[5]``    ``portb_data[5]``    ``spi_cs_n``   ``scan_out[1]``
+7     ``porta_frame``      ``portb_frame``      ``spi_sclk``   ``status[0]``
+8     VSS                  VSS                  IOVSS          ``scan_en``
+9     ``porta_clk``        ``portb_clk``        ``clk_core``   ``test_mode``
+10    VDD                  VDD                  IOVDD          ``status[1]``
+11    ``porta_data[6]``    ``portb_data[6]``    ``spi_mosi``   ``scan_out[2]``
+12    ``porta_data[7]``    ``portb_data[7]``    ``spi_miso``   VSS
+13    ``porta_data[8]``    ``portb_data[8]``    VDD            VDD
+14    ``porta_data[9]``    ``portb_data[9]``    VSS            ``scan_out[3]``
+15    ``porta_data[10]``   ``portb_data[10]``   IOVSS          IOVSS
+16    ``porta_data[11]``   ``portb_data[11]``   IOVDD          IOVDD
+====  ===================  ===================  =============  ===============
+
+The pad instance of a signal is ``u_pad_`` and the signal name with the index
+after an underscore (``u_pad_porta_data_0``). Its bond pad is ``IO_BOND_``
+and the pad name. The supply pads are ``u_pad_vdd_*``, ``u_pad_vss_*``,
+``u_pad_iovdd_*`` and ``u_pad_iovss_*``, numbered from slot 1 on each side.
+
+2.3 Pad kinds
+-------------
+
+Every pad is a cell of the IHP SG13G2 I/O library. The kinds are given in the
+following table.
+
+=============  ============================================  =====  ===================================
+Kind           Cell                                          Count  Pads
+=============  ============================================  =====  ===================================
+Core supply    ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``      12     VDD and VSS, 1.2 V
+IO supply      ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``  10     IOVDD and IOVSS, 3.3 V
+Input          ``sg13g2_IOPadIn``                            35     port, clock, reset, SPI and test
+                                                                    inputs
+Output         ``sg13g2_IOPadOut16mA``                       7      ``spi_miso``, ``scan_out[3:0]``,
+                                                                    ``status[1:0]``
+=============  ============================================  =====  ===================================
+
+The core supply pads are one pair on the west and east sides, either side of
+the port clock, and two pairs each on the north and south sides. The IO
+supply pads are three pairs on the north side and two on the south side.
+Timing assumes a 5 pF board load on each output and a 0.5 ns transition on
+each input.
+
+3 Supply
+========
+
+3.1 Grid entry
+--------------
+
+The core grid is fed only through the twelve VDD and VSS pads. Each joins the
+core ring on TopMetal1 and TopMetal2 by a separate link, and the core ring is
+not joined to the supply bus that runs through the pad cells. All twelve pads
+must be bonded and supplied, because the grid figures below
+take current from all of them. The IO supply pads feed only the pad ring.
+
+3.2 Power
+---------
+
+Power at the typical corner (1.20 V, 25 C) is taken from the testbench's
+workload run in three windows: idle (armed, no events), full load (the
+sustained window, both ports at full rate) and peak (the bright-source
+burst). The figures are given in the following table, in mW.
+
+==============  =====================  ==========  ==================  =====  ==================  ==============
+Window          Time in the run (ns)   Standard    SRAMs               Pads   Total               Run
+                                       cells
+==============  =====================  ==========  ==================  =====  ==================  ==============
+Idle            58,801 to 68,801       2.100       0.001 (estimate)    0.097  2.198 (estimate)    project checks
+Full load       91,226 to 211,231      not run     not run             --     not run             --
+Peak            565,261 to 595,266     36.853      58.908 (estimate)   0.090  95.851 (estimate)   project checks
+Peak            565,261 to 595,266     52.86       58.91 (estimate)    0.09   111.85 (estimate)   sign-off
+==============  =====================  ==========  ==================  =====  ==================  ==============
+
+The two peak rows come from two power engines that read the same pin
+activities. They differ in the clock-pin internal power of the flops, whose
+Liberty tables depend on the pin states, and which engine is closer has not
+been settled. The grid is judged at the sign-off figure, which is the higher.
+
+The idle limit is 15% of the standard-cell power at full load. The ratios
+of idle to full-load and peak standard-cell power are given in the following
+table.
+
+==========================  ===========  ==============
+Ratio                       Value (%)    Run
+==========================  ===========  ==============
+Idle against full load      not run      --
+Idle against peak           5.7          project checks
+==========================  ===========  ==============
+
+The full-load window was not measured on this layout, because the idle-power
+check reported only the idle and peak windows when it ran.
+
+3.3 Supply pad currents
+-----------------------
+
+The current of each core supply pad at 1.25 times the peak power is given in
+the following table, from the current-density check on the sign-off run's
+grid currents. The last column gives the busiest wire or via of the pad's
+connection to the ring, against its LEF limit, where 70% is allowed. All
+figures are estimates and come from the project checks.
+
+================  ======  ====  =========================  ======================
+Pad               Side    Slot  Current at 1.25 x peak     Busiest connection
+                                (mA)                       (% of LEF limit)
+================  ======  ====  =========================  ======================
+``u_pad_vdd_w0``  West    10    17.29                      3.60
+``u_pad_vdd_e0``  East    10    15.16                      3.16
+``u_pad_vdd_n0``  North   3     24.22                      5.05
+``u_pad_vdd_n1``  North   13    24.12                      5.03
+``u_pad_vdd_s0``  South   4     22.34                      4.65
+``u_pad_vdd_s1``  South   13    13.21                      2.75
+``u_pad_vss_w0``  West    8     17.55                      11.94
+``u_pad_vss_e0``  East    8     14.60                      10.00
+``u_pad_vss_n0``  North   4     24.45                      5.47
+``u_pad_vss_n1``  North   14    24.81                      5.55
+``u_pad_vss_s0``  South   5     20.61                      4.61
+``u_pad_vss_s1``  South   12    14.32                      3.20
+All VDD pads                    116.34
+All VSS pads                    116.35
+================  ======  ====  =========================  ======================
+
+Each rail sum agrees with the sign-off peak power (section 3.2) divided by
+1.2 V and scaled by 1.25, which gives 116.51 mA. The current of the pad cells
+themselves is not included.
+
+3.4 IR drop and current density
+-------------------------------
+
+The static IR drop of each rail at the peak power is given in the following
+table. The limit is 2% at 1.25 times the peak, which is 1.6% at the peak
+itself, because a static drop is linear in the current. The supplies are
+taken as ideal at the six pads of each rail.
+
+=====  =================  ==========  ======================  ========================
+Rail   Drop at peak (%)   Drop (mV)   Worst location (um)     Run
+=====  =================  ==========  ======================  ========================
+VDD    0.283              3.40        (1017.71, 850.83)       sign-off (estimate)
+VSS    0.335              4.02        (1042.19, 1655.89)      sign-off (estimate)
+=====  =================  ==========  ======================  ========================
+
+The worst current density at 1.25 times the peak is given in the following
+table. The limit is 70% of the LEF's ``DCCURRENTDENSITY``. The grid report of
+the hand-off lists every supply layer and via layer, each pad connection and
+the five worst locations of each rail.
+
+=====================  ============  ======================  ====================  ===================
+Item                   Worst (%)     Where                   Location (um)         Run
+=====================  ============  ======================  ====================  ===================
+Wire                   32.78         Metal1 rail, VSS        (2116.64, 1254.96)    project checks
+                                                                                   (estimate)
+Via                    27.79         TopVia2, VDD            (2142.67, 1419.67)    project checks
+                                                                                   (estimate)
+Pad connection         11.94         ``u_pad_vss_w0``,       at the pad            project checks
+                                     TopVia2                                       (estimate)
+=====================  ============  ======================  ====================  ===================
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The four functional clocks are asynchronous to each other. They are given in
+the following table.
+
+=============  ============  =========  ==========================================
+Clock          Pad           Frequency  Clocks
+=============  ============  =========  ==========================================
+``clk_core``   North, 9      133.3 MHz  merge, engines, banks, registers, FIFO
+                                        read sides
+``porta_clk``  West, 9       100 MHz    port A receiver and FIFO write side
+``portb_clk``  East, 9       100 MHz    port B receiver and FIFO write side
+``spi_sclk``   North, 7      10 MHz     SPI frame register, runs only in frames
+=============  ============  =========  ==========================================
+
+With ``test_mode`` high, a clock select at the root of each port domain and
+of the SPI domain takes ``clk_core`` instead, and all flops run from the
+``clk_core`` pad. ``test_mode`` must be held low in functional use.
+
+4.2 Resets
+----------
+
+``rst_n`` is asserted asynchronously in all domains and released through a
+two-stage synchronizer in each clock domain. The minimum length of each reset
+is given in the following table. The soft resets are started by a write of
+the COMMAND register, and their length is set by the chip.
+
+==============  ==============================  =================================================
+Reset           Clears                          Minimum length
+==============  ==============================  =================================================
+``rst_n``       everything                      100 ns low
+RESET_A         port A receiver and FIFO        32 core cycles, then until ``porta_clk`` has
+                                                released it
+RESET_B         port B receiver and FIFO        as RESET_A, with ``portb_clk``
+RESET_DP        merge, engines, rings, banks    16 core cycles, then the 256-cycle histogram
+                                                clear (1.92 us)
+==============  ==============================  =================================================
+
+100 ns of ``rst_n`` covers ten core cycles and ten port cycles, and the SPI
+logic needs no clock to clear. The chip is brought up in this order:
+
+1. Supplies up, ``spi_cs_n`` high, ``rst_n`` low.
+2. ``clk_core`` running and ``rst_n`` held low for at least 100 ns. The
+   forwarded clocks may start later, and each port stays in reset until its
+   clock runs.
+3. ``rst_n`` released while ``spi_cs_n`` is high. The SPI frame register is
+   cleared only between frames, so ``rst_n`` must never rise during a frame.
+4. The first frame to be executed ends at least four core cycles after the
+   release. The histograms read ``BUSY`` during the 256-cycle clear that
+   follows each chip reset.
+
+STATUS.RESET_A and RESET_B show when each port has left reset. In test mode
+the asynchronous resets are taken from the ``rst_n`` pad directly, past the
+synchronizers.
+
+5 Test
+======
+
+5.1 Test pins
+-------------
+
+Two pins set the test state. They are given in the following table.
+
+===============  ====================================================================
+Pin              Function when high
+===============  ====================================================================
+``test_mode``    clock selects take ``clk_core``, asynchronous resets come from
+                 ``rst_n``, ``scan_out`` pads are enabled (they are 0 while low),
+                 ``spi_miso`` is held low
+``scan_en``      scan flops shift and the clock gates are held open. It has a
+                 separate buffer tree from the south pad.
+===============  ====================================================================
+
+5.2 Chains
+----------
+
+There are four chains, balanced to within one flop. Their scan inputs share
+the lowest data pads of both ports. The chains of the final netlist, as the
+scan shift of the project checks ran them, are given in the following table.
+
+=====  =================  ===============  =====  ============
+Chain  Scan input         Scan output      Flops  Shift cycles
+=====  =================  ===============  =====  ============
+0      ``porta_data[0]``  ``scan_out[0]``  1,923  1,923
+1      ``porta_data[1]``  ``scan_out[1]``  1,923  1,923
+2      ``portb_data[0]``  ``scan_out[2]``  1,923  1,922
+3      ``portb_data[1]``  ``scan_out[3]``  1,923  1,923
+=====  =================  ===============  =====  ============
+
+Chain 2 starts on the falling-edge flop that drives ``spi_miso``. A bit passes
+it at the falling edge and reaches the next flop at the following rising
+edge, so the chain shifts in one cycle fewer than it holds flops. Pattern
+generation must take that cycle off. The scan shift through all four chains of
+the final netlist is listed with the other checks in section 7.1.
+
+5.3 Tester timing
+-----------------
+
+Shift and capture both run from the ``clk_core`` pad with ``test_mode`` high
+and ``rst_n`` held high. The tester timing is given in the following table.
+Times are at the pads, from the rising clock edge.
+
+=========================  ==================================================
+Item                       Shift and capture
+=========================  ==================================================
+Clock                      25 MHz (40 ns) on ``clk_core``
+``scan_en``                high in shift, low for the capture pulse
+Inputs                     applied by 12 ns, held at least 2 ns
+Outputs                    valid 12 ns after the clock, 5 pF load
+=========================  ==================================================
+
+The measured slack in both modes is given in the following table.
+
+=======  ======================  ======================  ==========
+Mode     Setup, slow (ns)        Hold, fast (ns)         Run
+=======  ======================  ======================  ==========
+shift    +5.093                  +0.051                  sign-off
+capture  +5.093                  +0.051                  sign-off
+=======  ======================  ======================  ==========
+
+6 Hand-off views
+================
+
+6.1 Files
+---------
+
+``make handoff`` writes the views of the final layout into ``build/handoff/``
+and lists each in ``manifest.txt`` with its size and SHA-256 sum. The views
+are given in the following table.
+
+=====================================  ==========================================  ====================
+File                                   Content                                     Corner or mode
+=====================================  ==========================================  ====================
+``sargasso_xch.gds``                   sealed, filled layout of the whole die      --
+``sargasso_xch.v``                     routed netlist without supplies             --
+``sargasso_xch_pg.v``                  routed netlist with VDD, VSS, IOVDD, IOVSS  --
+``sargasso_xch.lef``                   abstract of the die, 46 pins                --
+``sargasso_xch_<corner>.spef``         parasitics of the routed nets               slow, typical, fast
+``sargasso_xch_<corner>.lib``          timing model of the chip                    slow, typical, fast,
+                                                                                   func mode
+``sargasso_xch_<mode>.sdc``            constraints written from the database,      func, shift, capture
+                                       clocks propagated
+``constraints/*.sdc``                  source constraints of the three modes       func, shift, capture
+``sargasso_xch_grid.rpt``              grid report at peak power                   typical, peak
+``sargasso_xch_idle_power.rpt``        idle, full-load and peak power, ratios      typical
+=====================================  ==========================================  ====================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+6.2 What the views leave out
+----------------------------
+
+The views leave out the following.
+
+- The netlists leave out the filler and decap cells, which have no signal
+  pins. They keep the antenna diodes, the pad fillers, the corner cells and
+  the bond pads.
+- The abstract blocks all layers from Metal1 to TopMetal2 over the whole
+  die, so nothing may be routed over it. Its pins are the 70 um edges where
+  the bond pads meet the pad cells.
+- The typical parasitics are extracted with the kit's nominal rules. The slow
+  and fast files scale all capacitances by 1.12 and 0.88 and keep the
+  nominal resistance, as the sign-off timing does.
+- The timing models cover the functional mode at one corner each. They leave
+  out the path exceptions that end at a pin, so the maximum delay of
+  ``spi_cs_n`` into its synchronizer is lost and the model shows setup and
+  hold to ``clk_core`` instead. ``spi_cs_n`` must be treated as asynchronous
+  to ``clk_core``.
+- The models give ``status[1:0]`` a clock-to-output arc from ``clk_core``.
+  The status pins are level outputs, held by a 15 ns maximum delay from
+  their registers with no hold check, and must be constrained that way
+  rather than by an output delay.
+- Shift and capture timing is given by the netlist, the parasitics and the
+  SDC of each mode, not by a model.
+
+6.3 Grid report and idle figure
+-------------------------------
+
+The grid report and the idle figure are read from the reports of the
+handed-off layout alone, at each call of ``make handoff``. The sign-off run
+must record, for the final DEF and GDS, the same SHA-256 sums as the files
+handed off. The reports of the current-density and idle-power checks must
+be newer than the final DEF. A report that is missing, stale or lacks one of
+its lines stops the hand-off, and ``make check_faults_handoff`` shows each
+case failing.
+
+7 Sign-off
+==========
+
+7.1 Checks run
+--------------
+
+The sign-off run passed all checks that apply. The results that bear on
+integration are given in the following table.
+
+=======================  ============================================================  ==============
+Check                    Result                                                        Run
+=======================  ============================================================  ==============
+Setup, func              +0.576 ns at the slow corner, no failing endpoint             sign-off
+Hold, all modes          +0.051 ns worst, fast corner                                  sign-off
+DRC                      0 violations, 863 rules and density                           sign-off
+LVS                      clean, 172,018 instances, 48,416 nets, 46 ports               sign-off
+Antenna                  0 nets over                                                   sign-off
+Equivalence              netlists proved equal to the RTL with ``scan_en``             sign-off
+                         and ``test_mode`` at 0
+Insertion delay          2.084 ns latest from the ``clk_core`` pin, 3.5 ns allowed     project checks
+Scan shift               4 chains, 7,692 flops, 7,724 bits compared, 0 errors          project checks
+Four-state outputs       RTL, no control output unknown after reset                    project checks
+=======================  ============================================================  ==============
+
+7.2 Not run or open
+-------------------
+
+The following was not run or is open.
+
+- LVS and DRC take the SRAMs, the pad cells, the corner and filler cells of
+  the pad ring and the bond pads as black boxes and do not check inside
+  them. DRC also leaves out 808 markers inside those boxes where a bond pad
+  meets its pad cell.
+- The kit's strict antenna deck has not been run on this GDS. The antenna
+  check of the sign-off run could not judge the inputs of the bond pads and
+  of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area.
+- The equivalence check compares the functional mode alone and leaves out
+  ``scan_out``. Test mode is covered by the scan shift simulation, which
+  shifts without a capture cycle.
+- Full-load power was not measured, so the idle limit, which is set against
+  full load, has not been checked on this layout.
+- The grid analyses leave out the current of the pad cells themselves, and IOVDD and IOVSS,
+  which feed no core cell or SRAM, are not analysed.
