@@ -165,7 +165,7 @@ proc report_scan_inputs {file} {
 # Latest arrival of the active clock edge at each register and SRAM clock
 # pin of clk_core and of the clocks behind the test clock selects, over the
 # scenes loaded, grouped by the gate above. Returns a dict of branch to a
-# list of {arrival pin}.
+# list of {arrival pin edge}, where edge is that of the pad.
 proc clock_group_arrivals {} {
     set groups [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -183,7 +183,8 @@ proc clock_group_arrivals {} {
             set clock [lindex [get_property $pin clocks] 0]
             set arrival [expr {$arrival - [get_property $clock period] / 2.0}]
         }
-        dict lappend groups $branch [list $arrival [get_full_name $pin]]
+        set active [expr {($edge eq "fall") != ($inversions % 2 == 1) ? "fall" : "rise"}]
+        dict lappend groups $branch [list $arrival [get_full_name $pin] $active]
     }
     return $groups
 }
@@ -225,6 +226,13 @@ proc report_clock_groups {file label} {
         set high [lindex $sorted end 0]
         puts $report [format "%-44s %6d %8.3f %8.3f %8.3f" "all groups" [llength $sorted] \
             $low $high [expr {$high - $low}]]
+        set rising [lsearch -all -inline -index 2 $sorted rise]
+        if {[llength $rising] < [llength $sorted]} {
+            set low [lindex $rising 0 0]
+            set high [lindex $rising end 0]
+            puts $report [format "%-44s %6d %8.3f %8.3f %8.3f" "all groups, rising pad edge only" \
+                [llength $rising] $low $high [expr {$high - $low}]]
+        }
         puts $report "earliest sinks"
         foreach sink [lrange $sorted 0 4] {
             puts $report [format "  %8.3f  %s" [lindex $sink 0] [lindex $sink 1]]
