@@ -119,16 +119,16 @@ register after the eighth rising edge of the frame, so that the eight command
 bits already received are kept. The status codes are given in the following
 table.
 
-======  ==============  =====================================================
-Code    Name            Meaning
-======  ==============  =====================================================
-0xA0    ``OK``          executed; a read returns its data, other ops 0
-0xA1    ``BUSY``        not executed, a clear, drain or datapath reset runs
-0xA2    ``RUNNING``     not executed, the access needs the acquisition stopped
-0xA3    ``BAD_VALUE``   not executed, the value is out of range
-0xA4    ``BAD_ADDR``    not executed, unmapped address or reserved op
-0xA5    ``NO_RESPONSE`` the previous frame was not executed
-======  ==============  =====================================================
+======  ===============  =====================================================
+Code    Name             Meaning
+======  ===============  =====================================================
+0xA0    ``OK``           executed; a read returns its data, other ops 0
+0xA1    ``BUSY``         not executed, a clear, drain or datapath reset runs
+0xA2    ``RUNNING``      not executed, the access needs the acquisition stopped
+0xA3    ``BAD_VALUE``    not executed, the value is out of range
+0xA4    ``BAD_ADDR``     not executed, unmapped address or reserved op
+0xA5    ``NO_RESPONSE``  the previous frame was not executed
+======  ===============  =====================================================
 
 ``NO_RESPONSE`` is returned with data 0 when the core has no response ready at
 the eighth edge: the previous frame ended while the core was in reset, or there
@@ -155,34 +155,61 @@ Setting ``CONTROL.RUN`` starts the acquisition. Events from both ports are
 merged in timestamp order and issued on an internal event bus, where each pair
 engine takes the events of its start and stop channels. An event of the stop
 channel is stored in the engine's ring of the 128 most recent stops. An event
-of the start channel is paired with the stored stops, newest first, and each
-delay ``d = start - stop`` (modulo 2^32) is handled as follows.
+of the start channel is paired with the stored stops, newest first. Each delay
+``d = start - stop`` (modulo 2^32) takes the first of the following rules that
+applies.
 
-- ``d`` of 2^31 or more (a stop newer than the start) is skipped. The scan goes
-  on, and the entry stays in the ring.
-- ``d < OFFSET`` is skipped, and the scan goes on.
-- ``OFFSET <= d < OFFSET + 512 * 2^WIDTH`` increments bin
-  ``(d - OFFSET) >> WIDTH``.
-- ``d >= OFFSET + 512 * 2^WIDTH`` ends the scan. The entry and every older one
-  are removed from the ring.
-- ``d`` smaller than the ``d`` of the previous entry that was not skipped as
-  newer (a timestamp that wrapped) ends the scan in the same way.
+1. ``d`` of 2^31 or more (a stop newer than the start) is skipped. The scan
+   goes on, and the entry stays in the ring.
+2. ``d >= OFFSET + 512 * 2^WIDTH`` ends the scan. The entry and every older one
+   are removed from the ring.
+3. ``d`` smaller than the ``d`` of the previous entry that was not skipped as
+   newer (a timestamp that wrapped) ends the scan in the same way. This holds
+   also when ``d < OFFSET``.
+4. ``d < OFFSET`` is skipped, and the scan goes on.
+5. Any other ``d`` increments bin ``(d - OFFSET) >> WIDTH``.
 
 An event whose channel is both the start and the stop channel of an engine is
 first paired as a start and then stored as a stop, so it never pairs with
 itself. A start that meets 128 stored entries without ending its scan counts
-one ring overflow, because older stops in its window were overwritten.
+one ring overflow, because older stops in its window may have been overwritten.
+This holds whatever the delays of the 128 entries, also when every one of them
+is newer than the start or below ``OFFSET``.
 
-The ring is emptied when a processed event's timestamp passes the newest stored
-stop by more than ``OFFSET + 512 * 2^WIDTH``, and when no event has been issued
-for ``FLUSH_CYCLES`` core cycles. An event that only passes on the bus (not of
-the engine's channels) empties the ring only while the engine holds no queued or
-running work, so that it never removes stops that a queued start still needs.
+The ring is emptied when an event of the engine's channels passes the newest
+stored stop by more than ``OFFSET + 512 * 2^WIDTH``, and when no event has been
+issued for ``FLUSH_CYCLES`` core cycles (section 3.2). An event of other
+channels empties the ring in the same way, but only when the engine is idle as
+the event is issued, that is, when it has finished every event of its channels
+issued before. A busy engine ignores the event, then and later, so that it
+never removes stops that a queued start still needs.
+
+The engine works through the events of its channels in issue order. Each event
+takes the engine at its issue or when the event before it is finished,
+whichever is later, and holds it for the time given in the following table. An
+event of other channels issued between the shortest and the longest end of
+that work may be taken or ignored.
+
+================================  ===============  ==================
+Event of the engine's channels    Shortest work    Longest work
+================================  ===============  ==================
+stop                              1 core cycle     16 core cycles
+start whose scan reads k entries  k/2 core cycles  k + 16 core cycles
+================================  ===============  ==================
 
 When both port FIFOs hold an event, the older one is issued first, and port A's
 on equal timestamps. When only one holds an event, it is issued once it has
 waited ``MERGE_WAIT`` core cycles from its arrival in the FIFO, so that a lone
 port is not held up by a silent one. A port in reset is not waited for.
+
+While its events wait, a lone port holds 17 of them, as while the merge is
+stalled (section 2.1). At full rate a port delivers one event every 30 ns, four
+core cycles at 133.3 MHz, and fills those 17 places in 68 core cycles. With a
+longer ``MERGE_WAIT``, a burst whose last event arrives less than
+``MERGE_WAIT`` core cycles after its first keeps exactly its first 17 events,
+and every later event of the burst is dropped and counted in ``DROPPED_*``. In
+a longer burst the port drops events whenever its FIFO is full, and the count
+then depends on the clock crossing.
 
 The merge can order only the events that have reached it. A start that reaches
 an engine before newer stops is still paired with every older stop, because
@@ -208,6 +235,20 @@ Clearing ``CONTROL.RUN`` stops the acquisition. Events still arriving are
 received, counted and discarded at the merge. The engines finish the events
 they hold, which is the drain shown in ``STATUS.DRAIN``. Histogram reads and
 writes and the histogram clear need the acquisition stopped and drained.
+
+Stopping leaves the rings as they are. After a restart, starts are paired
+with the stops stored before the stop, and configuration written while stopped
+applies to those stops too. They are binned with the new ``OFFSET`` and
+``WIDTH``, and paired with the start channel that ``CHANNELS`` now names. Only
+a datapath reset, a chip reset or the ``FLUSH_CYCLES`` count empties the rings
+of stops that are no longer wanted.
+
+The ``FLUSH_CYCLES`` count runs in every state. It restarts from ``FLUSH`` on
+each issued event and empties every ring when it expires, while stopped too.
+Events discarded while stopped are not issued and do not restart it. A write of
+``FLUSH`` applies from the next issued event, so a count that is already
+running expires as loaded, even after a write of 0. A datapath reset stops the
+count.
 
 The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 1,536 counters in
 256 core cycles (1.92 us). It also runs after every chip reset and datapath
@@ -287,7 +328,8 @@ Bit    Name            Meaning
 4.3 COMMAND
 -----------
 
-COMMAND bits act when written as 1. Several may be set in one write. The bits
+COMMAND bits act when written as 1. Several may be set in one write. Bits 3
+and 31:6 are unused, and a read of COMMAND returns ``OK`` with data 0. The bits
 are given in the following table.
 
 =====  ==============  =========================================================
@@ -320,10 +362,13 @@ Bits      Set by
 
 CHANNELS holds the start channel in bits 2:0, the stop channel in bits 6:4 and
 the pair enable in bit 8. A disabled pair ignores every event. WIDTH holds a bin
-width exponent from 0 to 22. A write that sets WIDTH above 22, or that makes
+width exponent from 0 to 22 in bits 4:0, and bits 31:5 are unused. OFFSET uses
+all 32 bits. A write that sets WIDTH above 22, or that makes
 ``OFFSET + 512 * 2^WIDTH`` exceed 2^31, is refused with ``BAD_VALUE`` and
-changes nothing. The configuration registers, MERGE_WAIT and FLUSH can be
-written only while stopped.
+changes nothing. The check takes WIDTH from bits 4:0 alone, so a write of
+0xFFFFFFE3 sets WIDTH to 3 and one of 0x37 is refused. An OFFSET of 2^31 or
+more is always refused. The configuration registers, MERGE_WAIT and FLUSH can
+be written only while stopped.
 
 5 Access outcomes
 =================
@@ -363,6 +408,10 @@ Where two requests meet on one resource, the outcome is defined as follows.
   the bit set.
 - A stop and a start on one event are paired first and stored after.
 - Events with equal timestamps on both ports are issued port A first.
+- An event of other channels that meets queued or running work in an engine
+  is ignored by that engine (section 3.1).
+- A ``FLUSH`` write while the ``FLUSH_CYCLES`` count runs leaves the count as
+  loaded (section 3.2).
 
 6 Resets
 ========

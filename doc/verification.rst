@@ -77,10 +77,11 @@ time on one core of the build machine.
    * - ``+test=regs``
      - NO_RESPONSE in the first frame after reset, reset values, write and
        read-back of every writable register with unused bits set, back-to-back
-       reads, every status code, a fourth pair's addresses unmapped, two-chip
+       reads, every status code, a fourth pair's addresses unmapped, WIDTH and
+       COMMAND writes with bits above their fields, a read of COMMAND, two-chip
        daisy chains with the second chip after and before the chip
-     - 1.78 ms
-     - 1.1 s
+     - 1.84 ms
+     - 1.2 s
    * - ``+test=access``
      - every row of the access outcome table while stopped, running and
        draining, refused writes changing nothing, ``BAD_VALUE`` for WIDTH
@@ -99,9 +100,13 @@ time on one core of the build machine.
        start behind a long scan with a passing event, FLUSH_CYCLES with quiet
        gaps, flagged and other events, FLUSH 0, one channel as start and stop,
        a passing event on an idle ring, the timestamp wrap, the wrap rule at
-       WIDTH 22, a dark stop channel
-     - 4.11 ms
-     - 2.5 s
+       WIDTH 22, a dark stop channel, the wrap rule below OFFSET, full rings
+       with every delay newer or below OFFSET, an event of other channels
+       during a running scan, rings across a stop and restart and across
+       configuration writes, FLUSH_CYCLES while stopped and a FLUSH write
+       while its count runs
+     - 6.97 ms
+     - 4.5 s
    * - ``+test=backpressure``
      - long scans stalling the merge on two engines, drops beyond the stated
        limit, skewed ports with MERGE_WAIT 32 and 4, one port at full rate
@@ -143,10 +148,11 @@ time on one core of the build machine.
      - 0.7 s
    * - ``+test=limits``
      - the exact number of events that a held port takes in a burst, at four
-       FIFO pointer positions, and MERGE_WAIT 255 counted from each event's
-       own arrival for a lone port, over every FIFO entry
-     - 2.09 ms
-     - 1.3 s
+       FIFO pointer positions, MERGE_WAIT 255 counted from each event's own
+       arrival for a lone port, over every FIFO entry, and the exact drops of
+       a lone port at full rate with MERGE_WAIT 255 and 100
+     - 2.82 ms
+     - 2.0 s
    * - ``+test=lockstep``
      - a datapath reset in each of 40 core cycles after a start that meets
        saturated bins in all three pairs, which must cut every pair at the
@@ -154,11 +160,28 @@ time on one core of the build machine.
      - 3.91 ms
      - 2.4 s
 
-The twelve runs take 27.5 s together in Verilator. The two cases that section 3.1
+The twelve runs take 30.3 s together in Verilator. The two cases that section 3.1
 gives for late events are in ``test=ring``: a start stamped 990 that arrives
 after port B's stops at 900, 950 and 1000 counts 40 and 90, and the next start
 at 1010 counts 10, 60 and 110; a start at 1500 queued behind a long scan counts
 500 although an event stamped 1600 passes on the bus meanwhile.
+
+The cases for the rules of the specification's sections 3.1 and 3.2 close
+``test=ring``. With OFFSET 0x3FFFFE00 and WIDTH 21, stops at 0xC000054C,
+0x442, 0x40000442, 0x80000442, 0xC0000442 and 0x3E8 meet a start at 0x44C. The
+entry at 0x442 gives delay 10, below OFFSET and below the delay of the newer
+entry at 0xC0000442, so the scan ends there, and bin 0 counts one where
+skipping it would count two. Pair 1 then holds 128 stops below its OFFSET of
+10,000, and pair 2 holds 128 stops newer than a late start. Each start counts
+one overflow, and the next start of pair 2 still finds the 64 stops of its
+range. A start at 1001 behind 126 stops holds pair 2 for at least 63 cycles,
+so an event of channel 3 one port slot later is ignored although it passes
+the newest stop by 600, and a late start at 1500 then counts 500, 504 and 508.
+Stops stored before a stop and restart pair after it, and after OFFSET, WIDTH
+and CHANNELS writes they are binned with the new values. With FLUSH 8000
+(60 us) the rings empty while stopped, although events arrive meanwhile. A
+count that runs when FLUSH is set to 0 still empties them, and the next issued
+event loads 0, so that a ring stays for 70 us.
 
 A stop that should have left a ring shows in the histograms only when a later
 start reaches it, so ``test=flush`` looks for every such stop with a start
@@ -183,6 +206,12 @@ values of the FIFO read pointer modulo 4. In the merge wait case of
 k is issued ahead of it and pairs with start k and every later one. One that
 arrives 2.9 us after start k comes after every start, because each start waits
 from its own arrival, and pairs with none.
+
+In the lone-port case of ``test=limits``, port A alone sends 40 events at full
+rate with MERGE_WAIT 255 and 24 with MERGE_WAIT 100. The last event arrives
+156 and 92 core cycles after the first, before any event is issued, so
+DROPPED_A must grow by exactly 23 and 7 and the 17 events kept must give the
+model's bins.
 
 In ``test=lockstep`` all three pairs take start channel 0 and stop channel 4
 with OFFSET 0 and WIDTH 0, and bins 20 and 21 of every bank are first written
@@ -269,25 +298,19 @@ Same-bin spacing in cycles                     The spacings of 1 to 4 cycles com
                                                the pins. Every increment is checked.
 The exact end of a soft reset                  It is not visible at the pins, so events are swept
                                                over the window in which it ends.
-MERGE_WAIT longer than a FIFO can hold at      Drops follow from the specification and are not
-full rate on a lone port                       tested.
-Rings across a stop and restart, and across    The specification does not say whether they are
-configuration writes, and FLUSH_CYCLES while   kept. Tests empty the rings with a datapath reset
-stopped                                        or move timestamps beyond the range first.
-WIDTH and OFFSET writes with bits above the    Whether such bits are unused or part of the value
-field set, reads of COMMAND                    is not stated.
+Drops of a lone port in a burst that lasts     The count then depends on the clock crossing.
+longer than MERGE_WAIT
+An event of other channels issued between the  Either outcome is allowed there, and the end of
+shortest and longest work of an engine         the work is not visible at the pins.
 Scan and test mode                             Outside functional use, left to the scan shift
                                                simulation.
 =============================================  =================================================
 
-The model takes three choices where the specification leaves room. An entry
-that both meets the wrap rule and lies below OFFSET ends the scan, and tests
-keep clear of that case. A start that meets 128 stored entries without ending
-counts an overflow whatever their delays, and tests fill the ring only with
-stops in range. An event of other channels empties a ring only when the
-testbench knows the engine to be idle, which it does in the directed cases. In
-other traffic no start is late and timestamps advance by less than 2^30 between
-datapath resets, so either choice gives the same histograms.
+The testbench tells the model whether an engine is idle when an event of other
+channels is issued. The directed cases place such events outside the window
+that the specification leaves open. In other traffic the model takes every
+engine as busy. No start is late there, and timestamps advance by less than
+2^30 between datapath resets, so either outcome gives the same histograms.
 
 5 Mutants
 =========
@@ -372,6 +395,18 @@ queue element past its end. The merge order now compares copies of the
 timestamps and flags. The gate-level runs and the coverage check are those of
 the whole sign-off run. The random two-state start in the four-state simulator
 was not run at this revision. The simulator commands are kept in ``tools/``.
+
+The cases for the rules of the specification's sections 3.1, 3.2, 4.3 and 4.5
+came after that. With them, the twelve runs pass in the sign-off command's
+bench check, coverage reaches 100% of lines and 99.5% of branches, and 26 of
+30 mutants over all modules and 20 of 20 in control logic are caught. The draw
+now includes the reset selection of test mode, whose mutant 13 survives, beside
+the three survivors of the table above (18 is now numbered 19). ``test=regs``,
+``test=ring`` and ``test=limits`` pass in the four-state simulator. Each new
+case was seen to fail in Verilator against a model, or an expected drop count,
+changed to the rule that the case rules out. The other nine runs, the start
+states of all ones and random, and the gate-level runs were not rerun with
+these cases.
 
 7 Checks of the final layout
 ============================

@@ -314,6 +314,8 @@ package xch_model_pkg;
         ring.delete();
     endfunction
 
+    // Newer entries are skipped first. The wrap and range-end tests come
+    // before the OFFSET test, so an entry below OFFSET can still end the scan.
     function void scan(bit [31:0] timestamp);
       bit [31:0] delay;
       bit [31:0] previous;
@@ -348,6 +350,7 @@ package xch_model_pkg;
           increments[bin % 2]++;
         end
       end
+      // Reaching the 128th entry without an end counts, whatever the delays
       if (!ended && ring.size() == RING_DEPTH) begin
         if (overflows != 16'hFFFF)
           overflows++;
@@ -361,8 +364,9 @@ package xch_model_pkg;
         void'(ring.pop_back());
     endfunction
 
-    // One event on the bus. An event of other channels empties the ring only
-    // while the engine is idle, which the caller knows from its timing.
+    // One event on the bus. An engine with queued or running work ignores
+    // an event of other channels, so the caller states whether the engine
+    // was idle when the event was issued.
     function void take(xch_event event_in, bit engine_idle);
       bit [2:0] channel;
       bit       own;
@@ -722,7 +726,7 @@ package xch_model_pkg;
               engine[pair].offset = data;
             end
             default: begin
-              if (!range_fits(engine[pair].offset, longint'(data)))
+              if (!range_fits(engine[pair].offset, longint'(data[4:0])))
                 return xch_spi_codec::response(ST_BAD_VALUE);
               engine[pair].width = data[4:0];
             end

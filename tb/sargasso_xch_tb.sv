@@ -964,6 +964,16 @@ module sargasso_xch_tb;
     spi_expect(xch_spi_codec::command(OP_RESERVED, ADDR_CONTROL, 1), ST_BAD_ADDR);
     spi_expect(xch_spi_codec::command(OP_WRITE, pair_address(1, PAIR_WIDTH), 23), ST_BAD_VALUE);
     spi_expect(xch_spi_codec::command(OP_NOP, ADDR_CONTROL, 1), ST_OK);
+
+    // bits above the WIDTH field are ignored, and so are those of COMMAND
+    write_register(pair_address(1, PAIR_WIDTH), 32'hFFFF_FFE3, ST_OK);
+    write_register(pair_address(1, PAIR_WIDTH), 32'h0000_0037, ST_BAD_VALUE);
+    check_registers('{pair_address(1, PAIR_WIDTH)});
+    write_register(pair_address(1, PAIR_WIDTH), 32'h8000_0020, ST_OK);
+    write_register(ADDR_COMMAND, 32'hFFFF_FFC8, ST_OK);
+    spi_expect(xch_spi_codec::command(OP_READ, ADDR_COMMAND), ST_OK);
+    check_registers('{pair_address(1, PAIR_WIDTH), ADDR_STATUS, ADDR_CONTROL});
+
     start_run();
     spi_expect(xch_spi_codec::command(OP_READ, hist_address(2, 5)), ST_RUNNING);
     stop_run();
@@ -1440,6 +1450,134 @@ module sargasso_xch_tb;
     settle(1000.0);
     stop_run();
     check_counters("wrap cases");
+    check_all_hist(8);
+
+    // the wrap rule ahead of OFFSET: the entry at 0x442 gives delay 10, below
+    // both OFFSET and the newer entry's delay, and ends the scan before the
+    // oldest entry, whose delay lies in bin 0
+    datapath_reset();
+    configure_pair(0, 0, 4, 1, 32'h3FFF_FE00, 21);
+    start_run();
+    restart_cursor();
+    void'(send(make_event(4, 32'hC000_054C), 300.0, 1, 1));
+    void'(send(make_event(4, 32'h0000_0442), 300.0, 1, 1));
+    void'(send(make_event(4, 32'h4000_0442), 300.0, 1, 1));
+    void'(send(make_event(4, 32'h8000_0442), 300.0, 1, 1));
+    void'(send(make_event(4, 32'hC000_0442), 300.0, 1, 1));
+    void'(send(make_event(4, 32'h0000_03E8), 300.0, 1, 1));
+    void'(send(make_event(0, 32'h0000_044C), 300.0, 1, 1));
+    void'(send(make_event(0, 32'h0000_0450), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    check_counters("wrap rule below OFFSET");
+    check_hist(0, 4);
+
+    // a full ring met without an end counts an overflow: all 128 stops of
+    // pair 1 lie below OFFSET, and all of pair 2 are newer than a late start,
+    // which leaves its ring whole for the next start
+    datapath_reset();
+    configure_pair(0, 0, 4, 1, 0, 0);
+    configure_pair(1, 1, 5, 1, 10000, 0);
+    configure_pair(2, 2, 6, 1, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h0A00_0000;
+    for (int stop = 0; stop < 128; stop++)
+      void'(send(make_event(5, base + 8 * stop)));
+    void'(send(make_event(1, base + 8 * 127 + 100), 300.0));
+    base += 32'h1_0000;
+    for (int stop = 0; stop < 128; stop++)
+      void'(send(make_event(6, base + 8 * stop), stop == 0 ? 1500.0 : 0.0, 1, stop == 0));
+    void'(send(make_event(2, base - 50), 1000.0));
+    void'(send(make_event(2, base + 8 * 127 + 4), 1000.0));
+    settle(1000.0);
+    stop_run();
+    check_counters("overflows out of range");
+    check_hist(1, 4);
+    check_hist(2, 4, 0);
+
+    // an event of other channels that meets a running scan is ignored, so a
+    // late start still finds the stops that it would have removed
+    datapath_reset();
+    start_run();
+    restart_cursor();
+    base = 32'h0B00_0000;
+    for (int stop = 0; stop < 126; stop++)
+      void'(send(make_event(6, base + 500 + 4 * stop)));
+    void'(send(make_event(2, base + 1001), 300.0));
+    void'(send(make_event(3, base + 1600)));
+    void'(send(make_event(2, base + 1500), 1000.0));
+    settle(1000.0);
+    stop_run();
+    check_hist(2, 16, 0);
+    check_bins('{500, 504, 508});
+
+    // the rings keep their stops across a stop and restart and across
+    // configuration writes, which apply to the stored stops
+    datapath_reset();
+    start_run();
+    restart_cursor();
+    base = 32'h0C00_0000;
+    void'(send(make_event(4, base), 300.0, 1, 1));
+    void'(send(make_event(5, base + 10), 300.0, 1, 1));
+    void'(send(make_event(6, base + 20), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    start_run();
+    restart_cursor();
+    void'(send(make_event(0, base + 300), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    configure_pair(1, 1, 5, 1, 100, 2);
+    configure_pair(2, 3, 6, 1, 0, 0);
+    start_run();
+    restart_cursor();
+    void'(send(make_event(1, base + 410), 300.0, 1, 1));
+    void'(send(make_event(3, base + 420), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    check_all_hist(4);
+    check_bins('{75, 300, 400});
+
+    // FLUSH_CYCLES runs on while stopped, events discarded while stopped do
+    // not restart it, and a FLUSH write applies from the next issued event
+    datapath_reset();
+    write_register(ADDR_FLUSH, 8000);
+    configure_pair(2, 2, 6, 1, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h0D00_0000;
+    void'(send(make_event(4, base), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    restart_cursor();
+    for (int index = 0; index < 8; index++)
+      void'(send(make_event(4, base + 100 + 10 * index), 5000.0));
+    settle(40000.0);
+    model.flush_rings();
+    start_run();
+    restart_cursor();
+    void'(send(make_event(0, base + 300), 300.0, 1, 1));
+    void'(send(make_event(4, base + 1000), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    write_register(ADDR_FLUSH, 0);
+    #(70000.0);
+    model.flush_rings();
+    start_run();
+    restart_cursor();
+    void'(send(make_event(0, base + 1300), 300.0, 1, 1));
+    void'(send(make_event(4, base + 2000), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    #(70000.0);
+    start_run();
+    restart_cursor();
+    void'(send(make_event(0, base + 2300), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    write_register(ADDR_FLUSH, FLUSH_INIT);
+    check_counters("rings while stopped");
     check_all_hist(8);
   endtask
 
@@ -2180,6 +2318,42 @@ module sargasso_xch_tb;
     write_register(ADDR_MERGE_WAIT, MERGE_WAIT_INIT);
     check_counters("merge wait");
     check_hist(1, 4);
+
+    // MERGE_WAIT beyond what a lone port holds at full rate: no event of a
+    // burst shorter than the wait is issued before the burst ends, so the
+    // port keeps exactly its first PORT_HOLD events
+    for (int trial = 0; trial < 2; trial++) begin
+      int wait_cycles;
+      int burst_size;
+      wait_cycles = trial == 0 ? 255 : 100;
+      burst_size  = trial == 0 ? 40 : 24;
+      datapath_reset();
+      write_register(ADDR_MERGE_WAIT, wait_cycles);
+      configure_pair(0, 0, 1, 1, 0, 0);
+      start_run();
+      restart_cursor(500.0);
+      stamp = 32'h5000_0000 + 32'h1_0000 * trial;
+      burst.delete();
+      for (int index = 0; index < burst_size; index++) begin
+        burst.push_back(make_event(index % 2 == 0 ? 1 : 0, stamp));
+        void'(send(burst[index], 0.0, 0));
+        stamp += 5;
+      end
+      settle(4000.0);
+      read_register(ADDR_DROPPED_A, value, 0);
+      dropped = value - model.dropped[0];
+      expect_value($sformatf("events of a %0d-event burst dropped at MERGE_WAIT %0d", burst_size, wait_cycles),
+                   dropped, burst_size - PORT_HOLD);
+      foreach (burst[index])
+        if (index < PORT_HOLD)
+          model.take(burst[index]);
+      model.drop(0, dropped);
+      stop_run();
+      check_counters($sformatf("lone port at MERGE_WAIT %0d", wait_cycles));
+      check_hist(0, 4);
+      write_register(ADDR_ERRORS, 32'hFFFF);
+    end
+    write_register(ADDR_MERGE_WAIT, MERGE_WAIT_INIT);
   endtask
 
   // --------------------------------------------------------------------------
