@@ -536,9 +536,13 @@ early: $(FLOW_DIR)/5_place.odb
 OWN_CHECKS      := scan-sim-final xcheck check_utilization check_insertion \
                    check_current_density check_idle_power
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS   ?=
+
 signoff: layout
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
