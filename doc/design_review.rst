@@ -13,7 +13,9 @@ The plan was reviewed before design work by working concrete cases through it,
 and the findings below were fixed in the design specification and the interface
 specification. Rows R1 to R14 come from that review, rows S1 to S4 from a
 second review of the same kind, and row S5 from the idle-power check of the
-trial layout, which changed the clocking of the port FIFOs. A row is planned until its covering testbench run, layout run or sign-off
+trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
+come from a reading of the signed-off layout, its scripts and its run
+records. A row is planned until its covering testbench run, layout run or sign-off
 run has been made and passed, and covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
 RTL, and the placed run and the first whole sign-off run are recorded in the
@@ -178,4 +180,60 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        only while entries arrive or the head loads (design specification,
        section 2.3).
      - idle-power check of the fixed-outline layout (5.7%)
+     - covered
+   * - C1
+     - The clock tree is one stock build. No script places the root buffer,
+       the root gates or the test clock selects of design specification,
+       section 7.1, and the recorded clock skew of 0.83 ns is not explained.
+     - serious
+     - The clock tree stage finds the pad net, the seven root gates and the
+       three selects by query, puts a root buffer at the core centre with
+       the gates around it and each select beside its clock pad, and builds
+       the tree through them. The 0.83 ns is the pad's falling edge at the
+       lockup latches and the ``spi_miso`` flop, not the tree.
+     - run record Clock root and gate groups, whole sign-off run of this
+       layout
+     - covered
+   * - C2
+     - The idle check divides idle power by the bright-source burst, the
+       largest window of the workload run, and not by full load.
+     - serious
+     - Full load is the sustained window of the workload run (design
+       specification, section 2.3). The check judges idle against it and
+       prints the burst ratio beside it.
+     - idle-power check of this layout
+     - covered
+   * - C3
+     - The sign-off power check and the idle check read 52.9 and 36.9 mW of
+       standard-cell power in the burst from the same pin activities.
+     - serious
+     - A hand calculation of one scan flop from its Liberty tables agrees
+       with the idle check. The sign-off engine counts each scan flop's
+       clock-pin group without a condition on top of the group that holds.
+       That is listed as a fault of the command, and the idle ratio is taken
+       from the idle check.
+     - run record Idle against full load, and two power engines
+     - covered (sign-off power figures open as a fault of the command)
+   * - C4
+     - The interface specification leaves open the rings across a stop and
+       restart and across configuration writes, FLUSH_CYCLES while stopped,
+       field bits above WIDTH, reads of COMMAND, the wrap rule below OFFSET,
+       a start that meets 128 out-of-range entries and an event of other
+       channels during a scan, and the drops of a lone port are not tested.
+     - serious
+     - Each outcome is specified as the RTL gives it (interface
+       specification, sections 3.1, 3.2, 4.3 and 4.5), the model follows,
+       and directed cases check each. Two cases that the pins cannot show
+       stay in the verification plan's known misses.
+     - ``test=ring``, ``test=regs``, ``test=limits``
+     - covered
+   * - C5
+     - The test-mode reset bypass is built of generic gates, so the crossing
+       check takes ``rst_n`` into every register under scheme ``other``.
+     - minor
+     - Each test-mode reset select is one kept mux cell in
+       ``xch_reset_mux``. ``rst_n`` now reaches only reset synchronizers
+       (scheme ``reset``) and the 49 SPI frame and output flops, which keep
+       scheme ``other`` with their reason.
+     - crossing check, run record Test-mode reset bypass on mux cells
      - covered
