@@ -451,3 +451,10 @@ of their work.
 The minimum lengths cover the slowest clock that each reset must clear. 100 ns
 of ``rst_n`` is ten core cycles and ten port cycles, and the SPI logic needs
 no clock to clear.
+
+``test_mode`` may fall in the same instant as ``rst_n`` rises, while
+``clk_core`` is high so that no clock gains an edge as it switches back. The
+core and each port then stay in reset until their own synchronizer releases
+them on the second rising edge of their clock, so a port ignores the beats
+sampled on the first two edges of its forwarded clock and takes an event whose
+beat 0 is sampled on the third.

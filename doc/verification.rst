@@ -45,7 +45,11 @@ port data      beat             change 2.5 ns after each rising edge
 ``spi_sclk``   100 ns           50 ns from ``spi_cs_n`` to the first edge and
                                 from the last edge to ``spi_cs_n``, 1 us between
                                 frames
-``rst_n``      once per run     200 ns low at the start, 100 ns in the reset run
+``rst_n``      once per run     200 ns low at the start, 100 ns and 105 ns in the
+                                reset run
+``test_mode``  once             high for 104 ns within the 105 ns ``rst_n`` pulse
+                                of the reset run, low in every other run
+``scan_en``    static           low in every run
 =============  ===============  ==================================================
 
 ``rst_n`` and ``spi_cs_n`` start inactive and change 1 ns into the run, so that
@@ -127,9 +131,10 @@ time on one core of the build machine.
        an SPI frame end and over a port event, port resets swept over an
        event's transfer and the cycles after they end, datapath resets swept
        over an event's transfer, port resets released under beat 0 of an
-       event
-     - 4.33 ms
-     - 3.1 s
+       event, test mode left as ``rst_n`` rises with beats on the first three
+       edges of each port clock after it
+     - 4.43 ms
+     - 2.8 s
    * - ``+test=random +seed=1``
      - two epochs of random configuration and traffic, each built as one
        stream per port and issued in the order of the model's merge, equal
@@ -160,11 +165,12 @@ time on one core of the build machine.
      - 3.91 ms
      - 2.4 s
 
-The twelve runs take 30.3 s together in Verilator. The two cases that section 3.1
-gives for late events are in ``test=ring``: a start stamped 990 that arrives
-after port B's stops at 900, 950 and 1000 counts 40 and 90, and the next start
-at 1010 counts 10, 60 and 110; a start at 1500 queued behind a long scan counts
-500 although an event stamped 1600 passes on the bus meanwhile.
+The twelve runs took 27.5 s together in the sign-off command's bench check at
+this revision. The two cases that section 3.1 gives for late events are in
+``test=ring``: a start stamped 990 that arrives after port B's stops at 900,
+950 and 1000 counts 40 and 90, and the next start at 1010 counts 10, 60 and
+110; a start at 1500 queued behind a long scan counts 500 although an event
+stamped 1600 passes on the bus meanwhile.
 
 The cases for the rules of the specification's sections 3.1 and 3.2 close
 ``test=ring``. With OFFSET 0x3FFFFE00 and WIDTH 21, stops at 0xC000054C,
@@ -230,6 +236,13 @@ port reset, so the sweep must take some of these events and lose others. An
 event is taken whole or not at all, so no channel 0 or 4 stop with a zero top
 byte can appear, and the start that follows on the other port, stamped 0x100
 after the event's lower 24 bits, must count nothing.
+
+The last case of ``test=resets`` holds ``rst_n`` low for 105 ns with
+``test_mode`` high for all but its first nanosecond, and lowers ``test_mode``
+as ``rst_n`` rises, 1 ns after a rising edge of ``clk_core``. Each port then
+samples beat 0 and beat 1 of an event on the first two edges of its clock and
+a whole event from the third. Both ports must count the whole event and no
+framing error, and the status pins must stay low.
 
 3 Figures
 =========
@@ -302,8 +315,8 @@ Drops of a lone port in a burst that lasts     The count then depends on the clo
 longer than MERGE_WAIT
 An event of other channels issued between the  Either outcome is allowed there, and the end of
 shortest and longest work of an engine         the work is not visible at the pins.
-Scan and test mode                             Outside functional use, left to the scan shift
-                                               simulation.
+Scan, and test mode apart from its exit with   Outside functional use, left to the scan shift
+a reset release                                simulation.
 =============================================  =================================================
 
 The testbench tells the model whether an engine is idle when an event of other
@@ -318,20 +331,22 @@ engine as busy. No start is late there, and timestamps advance by less than
 The sign-off command draws 30 mutants over all modules and 20 more in control
 logic, and needs 26 and 14 of them caught. The draw follows the design, so the
 port FIFO clock gates of the RTL freeze gave a new draw. The results are given
-in the following table, for the earlier draw with nine and eleven runs and for
-the draw of the frozen RTL with eleven and twelve runs.
+in the following table, for the earlier draw with nine and eleven runs, for
+the draw of the frozen RTL with eleven and twelve runs, and for the current
+draw, which includes the reset selects of test mode, before and after the
+test-mode exit case.
 
-==================  ==========  ===========  ===========  ============  ======
-Draw                Nine runs   Eleven runs  Frozen, 11   Frozen, 12    Needed
-==================  ==========  ===========  ===========  ============  ======
-all modules         20 of 30    26 of 30     25 of 30     27 of 30      26
-control logic       18 of 20    20 of 20     20 of 20     20 of 20      14
-==================  ==========  ===========  ===========  ============  ======
+==================  ==========  ===========  ===========  ============  ===========  ===========  ======
+Draw                Nine runs   Eleven runs  Frozen, 11   Frozen, 12    Current      Exit case    Needed
+==================  ==========  ===========  ===========  ============  ===========  ===========  ======
+all modules         20 of 30    26 of 30     25 of 30     27 of 30      26 of 30     27 of 30     26
+control logic       18 of 20    20 of 20     20 of 20     20 of 20      20 of 20     20 of 20     14
+==================  ==========  ===========  ===========  ============  ===========  ===========  ======
 
 The twelve-run figures on the frozen draw are those of the whole sign-off run
-recorded in the run table. The mutants that ``test=lockstep`` catches, and
-those that the cases added before it catch in the earlier draw, are listed in
-the following table.
+recorded in the run table. The mutants that ``test=lockstep`` and the test-mode
+exit case catch, and those that the cases added before them catch in the
+earlier draw, are listed in the following table.
 
 ======  ==================================================  ==================
 Number  Change                                              Caught by
@@ -342,6 +357,8 @@ Number  Change                                              Caught by
 10      second stage of the core reset synchronizer never   ``test=resets``
         reset
 11      port A read pointer synchronizer bit 0 stuck at 1   ``test=limits``
+13      port A reset synchronizer stages not cleared by     ``test=resets``
+        ``rst_n`` in test mode (current draw)
 15      clock of the pair 0 clock gate inverted             ``test=lockstep``
 17      pair 2 ignores passing events of other channels     ``test=flush``
 23      pair 1 odd bank saturation pulse never reset        ``test=lockstep``
@@ -358,8 +375,15 @@ of one bank alone. The earlier reason for 23, that no reset can be placed on
 one core cycle from the pins, did not hold, because the datapath reset
 follows the end of its SPI frame by a fixed number of core cycles.
 
-Three mutants survive. They are listed misses, with the reasons given in the
-following table. Each was run against ``test=lockstep`` as well.
+Mutant 13 holds the test-mode input of port A's stage select high. The stages
+then count up on ``clk_core`` while ``rst_n`` is held low in test mode, and
+port A leaves reset as soon as test mode ends. The port takes the two beats
+that the design ignores, so the whole event that follows counts a framing
+error in FRAMING_A, ERRORS and ``status[1]``.
+
+Three mutants survive in the current draw. They are listed misses, with the
+reasons given in the following table. Each was run against ``test=lockstep``
+as well.
 
 ======  ==================================================  ==================================================
 Number  Change                                              Reason
@@ -372,7 +396,7 @@ Number  Change                                              Reason
                                                             cycle, and that cycle writes the stamp with the
                                                             read clock gate open. This holds after every chip
                                                             or port reset, in mid-traffic too.
-18      histogram write data loaded on the inverted         The register then takes the command fields at the
+19      histogram write data loaded on the inverted         The register then takes the command fields at the
         condition                                           decode and check edges. These equal the fields
                                                             that the start edge would load, because a new
                                                             frame end before execute cancels the command.
@@ -400,13 +424,24 @@ The cases for the rules of the specification's sections 3.1, 3.2, 4.3 and 4.5
 came after that. With them, the twelve runs pass in the sign-off command's
 bench check, coverage reaches 100% of lines and 99.5% of branches, and 26 of
 30 mutants over all modules and 20 of 20 in control logic are caught. The draw
-now includes the reset selection of test mode, whose mutant 13 survives, beside
-the three survivors of the table above (18 is now numbered 19). ``test=regs``,
+now includes the reset selection of test mode, whose mutant 13 survived there
+beside the three survivors of the table above. ``test=regs``,
 ``test=ring`` and ``test=limits`` pass in the four-state simulator. Each new
 case was seen to fail in Verilator against a model, or an expected drop count,
 changed to the rule that the case rules out. The other nine runs, the start
 states of all ones and random, and the gate-level runs were not rerun with
 these cases.
+
+The test-mode exit case of ``test=resets`` came last. With it, the twelve runs
+pass in the sign-off command's bench check (27.5 s together), coverage stays at
+100% of lines (814) and 99.5% of branches (377 of 379), and 27 of 30 mutants
+over all modules and 20 of 20 in control logic are caught, mutant 13 by
+``test=resets``. ``test=resets`` also passes in the four-state simulator. The
+case was seen to fail in both simulators against a copy of the RTL with the
+test-mode input of port A's stage select tied high, with FRAMING_A at 1, ERRORS
+at 0x1, STATUS at 0x2 and the status pins at 10. The other eleven runs in the
+four-state simulator, the start states of all ones and random, and the
+gate-level runs were not rerun with this case.
 
 7 Checks of the final layout
 ============================

@@ -2094,6 +2094,37 @@ module sargasso_xch_tb;
     stop_run();
     check_counters("release sweep");
     check_bins('{0, 256});
+
+    // test mode left in the step that releases rst_n. Each port gets the
+    // first two beats of an event on the first two edges of its clock, which
+    // it must ignore, and a whole event from the third edge, which it must
+    // take without a framing error.
+    @(posedge clk_core);
+    #(1.0);
+    rst_n = 0;
+    model.chip_reset();
+    rise = $realtime + $ceil(RESET_LOW / period_ns) * period_ns;
+    #(1.0);
+    test_mode = 1;
+    for (int port = 0; port < 2; port++) begin
+      bit [12:0] beats [$];
+      xch_event  whole;
+      whole = make_event(port ? 6 : 2, 32'h6600_0000 + 32'h100 * port);
+      beats.push_back({1'b1, 12'($urandom)});
+      beats.push_back({1'b0, 12'($urandom)});
+      traffic.add_beats(whole, beats);
+      void'(traffic.queue_packet(port, beats, next_edge(port, rise + 0.001) - PORT_PERIOD));
+      model.take(whole);
+    end
+
+    // The exit lies 1 ns after a core clock edge, while clk_core is high, so
+    // that no port clock gains an edge as its select switches back.
+    #(rise - $realtime);
+    test_mode = 0;
+    rst_n     = 1;
+    model.spi_reset();
+    settle(500.0);
+    check_counters("after leaving test mode");
   endtask
 
   // --------------------------------------------------------------------------
