@@ -686,24 +686,25 @@ path, and the port timing does not change.
 
 The main budgets are collected in the following table, at the corners and
 derate of section 2.1. The last column gives the plan's estimate, or the
-figure measured on the fixed outline (recorded whole sign-off run and the own
-checks of its layout).
+figure measured on the closure layout (the whole sign-off run of commit
+a2331c0, run record Whole sign-off run of the closure layout, and the own
+checks of that layout).
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
 =====================  ================================================  ==============================
-Core period            7.5 ns, 225 ps setup uncertainty                  +0.58 ns slack (measured)
+Core period            7.5 ns, 225 ps setup uncertainty                  +0.70 ns slack (measured)
 SRAM read to register  5.57 ns access with derate                        1.3 ns left for wire
 Port inputs            1.0 to 4.5 ns after the forwarded clock at the    capture clock within 0.9 ns
                        pin, 300 ps uncertainty                           of the clock pad
 Control pins           40 ns input and output delay on ``spi_sclk``      ``spi_miso`` about 4 ns slack
-Scan shift             40 ns, outputs valid 12 ns after the clock,       +5.09 ns slack (measured)
+Scan shift             40 ns, outputs valid 12 ns after the clock,       +4.89 ns slack (measured)
                        inputs held 2 ns
-Insertion delay        3.5 ns from the ``clk_core`` pin                  2.08 ns (measured)
-Utilization            53%, square core                                  53.1% (measured)
+Insertion delay        3.5 ns from the ``clk_core`` pin                  2.19 ns (measured)
+Utilization            53%, square core                                  53.2% (measured)
 Static IR drop         1.6% per rail at peak power                       0.33% (measured)
-Current density        70% of the LEF limit at 1.25 times peak power     32.8%, Metal1 rail (measured)
-Idle power             15% of full-load standard-cell power              5.9% (measured)
+Current density        70% of the LEF limit at 1.25 times peak power     44.9%, Metal1 rail (measured)
+Idle power             15% of full-load standard-cell power              5.6% (measured)
 Throughput             500 merged events per 1000 core cycles, no        499.98, none lost (measured)
                        loss, up to four stops per window
 =====================  ================================================  ==============================
@@ -716,20 +717,21 @@ the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
 9.2 Timing at placement
 -----------------------
 
-Timing at placement was measured on the frozen netlist and the fixed outline
-by the CI flow's timing reports. Clocks are ideal, parasitics are estimated
+Timing at placement was measured on the netlist of commit a2331c0 (the frozen
+RTL with the reset selects of the closure) and the fixed outline by the CI
+flow's timing reports. Clocks are ideal, parasitics are estimated
 from placement, and the derates and uncertainties of the constraints apply.
 The results are given in the following table.
 
 =======  ======  ======  ================  ==========
 Mode     Check   Corner  Worst slack (ns)  Total (ns)
 =======  ======  ======  ================  ==========
-func     setup   slow    +0.82             0
+func     setup   slow    +1.06             0
 shift    setup   slow    +5.52             0
-func     hold    slow    -0.69             -159.7
-func     hold    fast    -0.28             -63.1
-shift    hold    slow    -0.69             -159.7
-shift    hold    fast    -0.28             -63.1
+func     hold    slow    -0.68             -152.7
+func     hold    fast    -0.28             -60.9
+shift    hold    slow    -0.68             -152.7
+shift    hold    fast    -0.28             -60.8
 =======  ======  ======  ================  ==========
 
 Every failing hold end is an SRAM input pin. Hold repair comes with the clock

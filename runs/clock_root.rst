@@ -129,8 +129,9 @@ route of the same scripts on the netlist before the last reset select change
 needed 693, and one with the tree evened out once more needed 628 at the
 clock tree stage.
 
-Setup slack at the slow corner was +0.576 ns before and +0.528 ns after, and
-hold at the fast corner +0.051 and +0.054 ns.
+Setup slack at the slow corner was +0.576 ns before and +0.702 ns after, and
+hold at the fast corner +0.051 and +0.044 ns (sign-off timing of both
+layouts).
 
 4 Not done
 ==========

@@ -24,4 +24,8 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-24  routed, signed off  +0.57      0.00        +0.049    2         0      849,125              fixed_outline_signoff.rst
 2026-12-24  routed, recorded    +0.58      0.00        +0.051    0         0      849,090              recorded_signoff.rst
 2026-12-24  SIGNOFF PASS        +0.58      0.00        +0.051    0         0      849,090              recorded_signoff.rst
+2026-12-24  idle check, 3 wins  +0.58      0.00        +0.051    0         0      849,090              power_engines.rst
+2026-12-24  routed, clock root  +0.70      0.00        +0.044    0         0      850,750              clock_root.rst
+2026-12-24  routed, crossings   --         --          --        0         0      --                   reset_select.rst
+2026-12-24  SIGNOFF PASS        +0.70      0.00        +0.044    0         0      850,750              closure_signoff.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================

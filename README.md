@@ -20,38 +20,45 @@ recorded in [runs/](runs/runs.rst).
 
 The RTL is frozen (design specification, section 1.7), and the core outline
 is fixed at 1,723.68 um square in a 2,510 um die (6,300,100 um2), sized for
-53% utilization. The chip is synthesized, scan-stitched, placed,
-clock-tree built, routed, sealed and filled, and it is signed off: `make
-signoff` at commit df10383 ended in SIGNOFF PASS (30 checks passed, the rest
-not applicable), and every own check of the final layout passed. The run is
-recorded in [runs/recorded_signoff.rst](runs/recorded_signoff.rst), and
-`signoff/pending` is empty.
+53% utilization. After the freeze the test-mode reset selects were put on
+kept mux cells, because the crossing check could not see the generic-gate
+bypass. The clock root is built as the specification states, idle power is
+judged against full load, and the interface cases that were open are
+specified and tested. The chip is signed off: `make signoff
+SIGNOFF_FLAGS=--record` at commit a2331c0 ended in SIGNOFF PASS (29 checks
+passed, the rest not applicable), and every own check of the final layout
+passed. The run is recorded in
+[runs/closure_signoff.rst](runs/closure_signoff.rst).
 
 The targets of the specification and what was measured are given below.
-"Sign-off" is the recorded whole sign-off run
-([runs/recorded_signoff.rst](runs/recorded_signoff.rst), layout of commit
-659e102), and "own" the project's own checks of the same layout.
+"Sign-off" is that whole sign-off run, and "own" the project's own checks of
+the same layout, run by `make signoff` after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, func setup, slow corner | 7.5 ns, slack >= 0 | +0.576 ns, TNS 0 | sign-off |
-| Hold, every mode and corner | slack >= 0 | +0.051 ns worst (fast) | sign-off |
-| Scan shift and capture, setup | 40 ns, outputs 12 ns, inputs held 2 ns | +5.09 ns | sign-off |
+| Core clock, func setup, slow corner | 7.5 ns, slack >= 0 | +0.702 ns, TNS 0 | sign-off |
+| Hold, every mode and corner | slack >= 0 | +0.044 ns worst (fast) | sign-off |
+| Scan shift and capture, setup | 40 ns, outputs 12 ns, inputs held 2 ns | +4.89 ns | sign-off |
 | Throughput | 499 events per 1000 cycles, no loss | 499.98, 0 lost | sign-off bench, test=workload |
-| Insertion delay | 3.5 ns from the pad | 2.084 ns latest, per gate | own, check_insertion |
-| Core outline | square, 53% | 1,723.68 um square, 53.1% | sign-off, own check_utilization |
-| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.33% at the burst (111.9 mW) | sign-off |
-| Current density | 70% of the LEF limit at 1.25 x peak | 32.8% worst (Metal1 rail) | own, check_current_density |
-| Idle power | 15% of full-load standard-cell power | 5.7% (2.10 of 36.85 mW) | own, check_idle_power |
+| Insertion delay | 3.5 ns from the pad | 2.191 ns latest, per gate | own, check_insertion |
+| Core outline | square, 53% | 1,723.68 um square, 53.17% | sign-off, own check_utilization |
+| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.33% at the burst (112.0 mW, estimate) | sign-off |
+| Current density | 70% of the LEF limit at 1.25 x peak | 44.9% worst (Metal1 rail) | own, check_current_density |
+| Idle power | 15% of full-load standard-cell power | 5.6% (1.99 of 35.67 mW); 5.4% of the burst | own, check_idle_power |
 | DRC, LVS | clean | clean, density included | sign-off |
 | Scan shift through the final netlist | every chain | 4 chains, 7,692 flops | own, scan-sim-final |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 100%, 98.0% | sign-off |
-| Cells | about 31,000 planned | 36,208 with three pairs | sign-off synthesis figure |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 (27 of 30 with the later test-mode exit case) | sign-off; verification plan, section 6 |
+| Coverage | 90% of lines and branches | 100%, 99.5% | sign-off |
+| Cells | about 31,000 planned | 36,552 with three pairs | sign-off synthesis figure |
 
-The sign-off power check and the own idle check read different
-standard-cell power for the same burst window (52.9 and 36.9 mW), from the
-same pin activities. The record explains what was found.
+The IR-drop figure includes SRAM current from the SRAMs' typical Liberty
+tables and is an estimate. The sign-off command's power check counts the
+clock-pin power of every scan flop twice, so its standard-cell power
+(52.9 mW in the burst, against 36.9 mW by hand and by the own check) is
+high. That is listed as a fault of the command in `signoff/pending`, and
+the idle ratio comes from the own check
+([runs/power_engines.rst](runs/power_engines.rst)). The IR-drop and
+current-density figures taken at the command's power err on the safe side.
 
 ## Test
 
@@ -66,17 +73,25 @@ netlist, the floorplan and scan-target check, and the early sign-off run on
 the placed design. It ends with a line `N passed, N failed`.
 
 `make layout` builds the sealed, filled GDS. `make signoff` runs the whole
-sign-off on it (about 45 minutes on 8 cores) and then the project's own
+sign-off on it (about 45 minutes on 8 cores, 53 with the rebuild) and then the project's own
 checks of the final layout: scan shift through every chain, four-state
 outputs after reset, utilization, insertion delay per clock gate, supply
 current density and idle power. `make check_faults_final` shows each own
-check failing on a bad input. `make handoff` writes the views for chip
-integration into `build/handoff/`: the sealed GDS, the netlists with and
-without supplies, a LEF abstract, a SPEF and a Liberty timing model for
-each of the slow, typical and fast corners, and the constraints of the
-three modes. The timing models cover the functional mode and leave out the
+check failing on a bad input. `make clock_report` gives the clock latency
+of every gate group and the hold cells by endpoint class. `make handoff`
+writes the views for chip integration into `build/handoff/`: the sealed
+GDS, the netlists with and without supplies, a LEF abstract, a SPEF and a
+Liberty timing model for each of the slow, typical and fast corners, the
+constraints of the three modes, the grid report at peak and the idle
+figure. It stops when a report is missing or belongs to another layout,
+which `make check_faults_handoff` shows. The integration notes are in
+[doc/integration.rst](doc/integration.rst). The timing models cover the functional mode and leave out the
 exceptions that end at a pin, so `spi_cs_n` must be treated as
 asynchronous to `clk_core`. None of these run in CI.
+
+The test inputs that the project writes, the bad inputs of its own checks,
+stand in `tests/cases/`. No test file is taken from elsewhere, so there is
+no `tests/fixtures/`.
 
 The constraints do not limit the slew on clock paths, so no own clock-slew
 check is needed, and the chip has no hierarchy, so there is no flat timing
