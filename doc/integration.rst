@@ -28,10 +28,10 @@ and the sign-off run records the SHA-256 sums of its DEF and GDS.
 ==============  ===========================================================  ====================================
 Run             Content                                                      Record
 ==============  ===========================================================  ====================================
-sign-off        whole sign-off command on the final layout, SIGNOFF PASS     Recorded whole sign-off run,
-                with 30 checks passed                                        section 4
-project checks  the project's checks of the final layout, run after the      Recorded whole sign-off run,
-                sign-off run on its parasitics and grid currents             section 4
+sign-off        whole sign-off command on the final layout, SIGNOFF PASS     Whole sign-off run of the closure
+                with 29 checks passed                                        layout, section 2
+project checks  the project's checks of the final layout, run after the      Whole sign-off run of the closure
+                sign-off run on its parasitics and grid currents             layout, section 2
 ==============  ===========================================================  ====================================
 
 A figure that includes SRAM current is marked as an estimate. The SRAMs
@@ -142,16 +142,20 @@ burst). The figures are given in the following table, in mW.
 Window          Time in the run (ns)   Standard    SRAMs               Pads   Total               Run
                                        cells
 ==============  =====================  ==========  ==================  =====  ==================  ==============
-Idle            58,801 to 68,801       2.100       0.001 (estimate)    0.097  2.198 (estimate)    project checks
-Full load       91,226 to 211,231      not run     not run             --     not run             --
-Peak            565,261 to 595,266     36.853      58.908 (estimate)   0.090  95.851 (estimate)   project checks
-Peak            565,261 to 595,266     52.86       58.91 (estimate)    0.09   111.85 (estimate)   sign-off
+Idle            58,801 to 68,801       1.993       0.001 (estimate)    0.100  2.094 (estimate)    project checks
+Full load       91,226 to 211,231      35.671      3.110 (estimate)    0.095  38.875 (estimate)   project checks
+Peak            565,261 to 595,266     37.004      58.911 (estimate)   0.091  96.006 (estimate)   project checks
+Peak            565,261 to 595,266     53.01       58.91 (estimate)    0.09   112.02 (estimate)   sign-off
 ==============  =====================  ==========  ==================  =====  ==================  ==============
 
 The two peak rows come from two power engines that read the same pin
-activities. They differ in the clock-pin internal power of the flops, whose
-Liberty tables depend on the pin states, and which engine is closer has not
-been settled. The grid is judged at the sign-off figure, which is the higher.
+activities. They differ in the clock-pin internal power of the scan flops.
+The engine of the sign-off command adds the Liberty group without a ``when``
+condition on top of the conditional group that holds, and so counts every
+clock edge of a scan flop twice (run record "Idle against full load, and two
+power engines", sections 2 and 3). Its standard-cell figure is therefore
+about 16 mW high, and the idle ratio is taken from the project checks. The
+grid is judged at the sign-off figure, which errs on the safe side.
 
 The idle limit is 15% of the standard-cell power at full load. The ratios
 of idle to full-load and peak standard-cell power are given in the following
@@ -160,12 +164,9 @@ table.
 ==========================  ===========  ==============
 Ratio                       Value (%)    Run
 ==========================  ===========  ==============
-Idle against full load      not run      --
-Idle against peak           5.7          project checks
+Idle against full load      5.6          project checks
+Idle against peak           5.4          project checks
 ==========================  ===========  ==============
-
-The full-load window was not measured on this layout, because the idle-power
-check reported only the idle and peak windows when it ran.
 
 3.3 Supply pad currents
 -----------------------
@@ -180,25 +181,26 @@ figures are estimates and come from the project checks.
 Pad               Side    Slot  Current at 1.25 x peak     Busiest connection
                                 (mA)                       (% of LEF limit)
 ================  ======  ====  =========================  ======================
-``u_pad_vdd_w0``  West    10    17.29                      3.60
+``u_pad_vdd_w0``  West    10    17.36                      3.62
 ``u_pad_vdd_e0``  East    10    15.16                      3.16
-``u_pad_vdd_n0``  North   3     24.22                      5.05
-``u_pad_vdd_n1``  North   13    24.12                      5.03
-``u_pad_vdd_s0``  South   4     22.34                      4.65
-``u_pad_vdd_s1``  South   13    13.21                      2.75
-``u_pad_vss_w0``  West    8     17.55                      11.94
-``u_pad_vss_e0``  East    8     14.60                      10.00
-``u_pad_vss_n0``  North   4     24.45                      5.47
-``u_pad_vss_n1``  North   14    24.81                      5.55
-``u_pad_vss_s0``  South   5     20.61                      4.61
-``u_pad_vss_s1``  South   12    14.32                      3.20
-All VDD pads                    116.34
-All VSS pads                    116.35
+``u_pad_vdd_n0``  North   3     24.25                      5.05
+``u_pad_vdd_n1``  North   13    24.13                      5.03
+``u_pad_vdd_s0``  South   4     22.33                      4.65
+``u_pad_vdd_s1``  South   13    13.29                      2.77
+``u_pad_vss_w0``  West    8     17.64                      12.00
+``u_pad_vss_e0``  East    8     14.77                      10.12
+``u_pad_vss_n0``  North   4     24.43                      5.46
+``u_pad_vss_n1``  North   14    24.80                      5.55
+``u_pad_vss_s0``  South   5     20.51                      4.59
+``u_pad_vss_s1``  South   12    14.36                      3.21
+All VDD pads                    116.52
+All VSS pads                    116.51
 ================  ======  ====  =========================  ======================
 
 Each rail sum agrees with the sign-off peak power (section 3.2) divided by
-1.2 V and scaled by 1.25, which gives 116.51 mA. The current of the pad cells
-themselves is not included.
+1.2 V and scaled by 1.25, which gives 116.68 mA. The current of the pad cells
+themselves is not included. Because that power holds the over-count of
+section 3.2, about 14% of these currents is not drawn by the cells.
 
 3.4 IR drop and current density
 -------------------------------
@@ -211,8 +213,8 @@ taken as ideal at the six pads of each rail.
 =====  =================  ==========  ======================  ========================
 Rail   Drop at peak (%)   Drop (mV)   Worst location (um)     Run
 =====  =================  ==========  ======================  ========================
-VDD    0.283              3.40        (1017.71, 850.83)       sign-off (estimate)
-VSS    0.335              4.02        (1042.19, 1655.89)      sign-off (estimate)
+VDD    0.280              3.36        (973.44, 1039.08)       sign-off (estimate)
+VSS    0.328              3.94        (854.99, 1655.39)       sign-off (estimate)
 =====  =================  ==========  ======================  ========================
 
 The worst current density at 1.25 times the peak is given in the following
@@ -223,11 +225,11 @@ the five worst locations of each rail.
 =====================  ============  ======================  ====================  ===================
 Item                   Worst (%)     Where                   Location (um)         Run
 =====================  ============  ======================  ====================  ===================
-Wire                   32.78         Metal1 rail, VSS        (2116.64, 1254.96)    project checks
+Wire                   44.91         Metal1 rail, VSS        (1177.78, 839.16)     project checks
                                                                                    (estimate)
 Via                    27.79         TopVia2, VDD            (2142.67, 1419.67)    project checks
                                                                                    (estimate)
-Pad connection         11.94         ``u_pad_vss_w0``,       at the pad            project checks
+Pad connection         12.00         ``u_pad_vss_w0``,       at the pad            project checks
                                      TopVia2                                       (estimate)
 =====================  ============  ======================  ====================  ===================
 
@@ -351,8 +353,8 @@ The measured slack in both modes is given in the following table.
 =======  ======================  ======================  ==========
 Mode     Setup, slow (ns)        Hold, fast (ns)         Run
 =======  ======================  ======================  ==========
-shift    +5.093                  +0.051                  sign-off
-capture  +5.093                  +0.051                  sign-off
+shift    +4.886                  +0.044                  sign-off
+capture  +4.886                  +0.044                  sign-off
 =======  ======================  ======================  ==========
 
 6 Hand-off views
@@ -428,20 +430,24 @@ case failing.
 7.1 Checks run
 --------------
 
-The sign-off run passed all checks that apply. The results that bear on
-integration are given in the following table.
+The sign-off run passed all checks that apply. The pending list of the
+sign-off configuration holds one row (``idle_power_figures``), whose reason
+starts with ``tool:``. It records the over-count of section 3.2 as a fault of
+the command, and the idle-power check of the project stands in for the power
+figures of the command. The results that bear on integration are given in
+the following table.
 
 =======================  ============================================================  ==============
 Check                    Result                                                        Run
 =======================  ============================================================  ==============
-Setup, func              +0.576 ns at the slow corner, no failing endpoint             sign-off
-Hold, all modes          +0.051 ns worst, fast corner                                  sign-off
+Setup, func              +0.702 ns at the slow corner, no failing endpoint             sign-off
+Hold, all modes          +0.044 ns worst, fast corner                                  sign-off
 DRC                      0 violations, 863 rules and density                           sign-off
-LVS                      clean, 172,018 instances, 48,416 nets, 46 ports               sign-off
+LVS                      clean, 171,906 instances, 48,463 nets, 46 ports               sign-off
 Antenna                  0 nets over                                                   sign-off
 Equivalence              netlists proved equal to the RTL with ``scan_en``             sign-off
                          and ``test_mode`` at 0
-Insertion delay          2.084 ns latest from the ``clk_core`` pin, 3.5 ns allowed     project checks
+Insertion delay          2.191 ns latest from the ``clk_core`` pin, 3.5 ns allowed     project checks
 Scan shift               4 chains, 7,692 flops, 7,724 bits compared, 0 errors          project checks
 Four-state outputs       RTL, no control output unknown after reset                    project checks
 =======================  ============================================================  ==============
@@ -455,13 +461,14 @@ The following was not run or is open.
   the pad ring and the bond pads as black boxes and do not check inside
   them. DRC also leaves out 808 markers inside those boxes where a bond pad
   meets its pad cell.
-- The kit's strict antenna deck has not been run on this GDS. The antenna
-  check of the sign-off run could not judge the inputs of the bond pads and
-  of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area.
+- The antenna check of the sign-off run could not judge the inputs of the
+  bond pads and of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area. A
+  stricter copy of the kit's antenna deck, in which a diode protects a gate
+  only where it joins the net below the metal that is counted, was run once
+  by hand on the closure GDS (33 minutes). It reported no marker in any of
+  its 31 rules. It is not part of ``make signoff``.
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.
-- Full-load power was not measured, so the idle limit, which is set against
-  full load, has not been checked on this layout.
 - The grid analyses leave out the current of the pad cells themselves, and IOVDD and IOVSS,
   which feed no core cell or SRAM, are not analysed.
