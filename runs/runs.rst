@@ -28,4 +28,5 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-24  routed, clock root  +0.70      0.00        +0.044    0         0      850,750              clock_root.rst
 2026-12-24  routed, crossings   --         --          --        0         0      --                   reset_select.rst
 2026-12-24  SIGNOFF PASS        +0.70      0.00        +0.044    0         0      850,750              closure_signoff.rst
+2026-12-24  release 1.0         +0.70      0.00        +0.044    0         0      850,750              release_1_0.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================

@@ -18,6 +18,15 @@ recorded in [runs/](runs/runs.rst).
 
 ## Status
 
+Release 1.0 is commit 136496f. From a clean checkout with an empty build
+folder, `make signoff` ended in SIGNOFF PASS with every own check passing,
+`signoff run signoff/sargasso_xch.toml --release` ended in SIGNOFF PASS, and
+`make handoff` wrote every view and both reports
+([runs/release_1_0.rst](runs/release_1_0.rst)). Open: the sign-off power
+figures (a fault of the command, listed in `signoff/pending`), and SRAMs,
+pads and bond pads are black boxes in DRC and LVS.
+
+
 The RTL is frozen (design specification, section 1.7), and the core outline
 is fixed at 1,723.68 um square in a 2,510 um die (6,300,100 um2), sized for
 53% utilization. After the freeze the test-mode reset selects were put on
