@@ -17,7 +17,7 @@ the other with 8 cores. The run times are given in the following table.
 Step                                                        Time        Verdict
 ==========================================================  ==========  ===========
 ``make signoff`` (synthesis to GDS, sign-off, own checks)   64 min      SIGNOFF PASS, own checks pass
-``signoff run signoff/sargasso_xch.toml --release``         33 min      RELEASE_V
+``signoff run signoff/sargasso_xch.toml --release``         33 min      SIGNOFF PASS
 ``make handoff``                                            17 s        every view and both reports
 ==========================================================  ==========  ===========
 

@@ -82,10 +82,12 @@ netlist, the floorplan and scan-target check, and the early sign-off run on
 the placed design. It ends with a line `N passed, N failed`.
 
 `make layout` builds the sealed, filled GDS. `make signoff` runs the whole
-sign-off on it (about 45 minutes on 8 cores, 53 with the rebuild) and then the project's own
+sign-off on it and then the project's own
 checks of the final layout: scan shift through every chain, four-state
 outputs after reset, utilization, insertion delay per clock gate, supply
-current density and idle power. `make check_faults_final` shows each own
+current density and idle power. From a clean checkout it took 64 minutes
+on 8 cores for release 1.0 (synthesis to GDS, the sign-off run and the own
+checks). `make check_faults_final` shows each own
 check failing on a bad input. `make clock_report` gives the clock latency
 of every gate group and the hold cells by endpoint class. `make handoff`
 writes the views for chip integration into `build/handoff/`: the sealed
