@@ -570,7 +570,7 @@ HANDOFF_MODELS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corne
 HANDOFF_COPIES   = $(HANDOFF_PREFIX).gds $(HANDOFF_PREFIX).v $(HANDOFF_PREFIX)_pg.v \
                    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
 
-handoff: $(HANDOFF_DIR)/manifest.txt
+handoff: $(HANDOFF_DIR)/manifest.txt check_picture
 
 $(HANDOFF_PREFIX).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -660,6 +660,14 @@ check_faults_handoff: $(HANDOFF_PREFIX).gds
 	fi; \
 	grep 'is missing' $(HANDOFF_FAULTS)/absent_report.log \
 	    || { cat $(HANDOFF_FAULTS)/absent_report.log; echo "missing idle-power report: other reason"; exit 1; }
+	@cp doc/layout_routed.png $(HANDOFF_FAULTS)/old_picture.png
+	@python3 flow/picture_stamp.py stamp $(HANDOFF_FAULTS)/old_picture.png $(FLOW_DIR)/final.v > /dev/null
+	@if python3 flow/picture_stamp.py check $(HANDOFF_FAULTS)/old_picture.png $(FINAL_DEF) \
+	        > $(HANDOFF_FAULTS)/old_picture.log 2>&1; then \
+	    echo "picture of another layout: not caught"; exit 1; \
+	fi; \
+	grep 'drawn from another layout' $(HANDOFF_FAULTS)/old_picture.log \
+	    || { cat $(HANDOFF_FAULTS)/old_picture.log; echo "picture of another layout: other reason"; exit 1; }
 
 # Every view must exist and hold data. The manifest lists each with its
 # size in bytes and its SHA-256 sum.
@@ -679,9 +687,17 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_MODEL
 
 picture: doc/layout_routed.png
 
-doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl
+# The picture names its generator and the SHA-256 sum of the DEF that it
+# shows, and the hand-off stops while the committed picture shows another
+# layout, so each release commits the picture of its own layout.
+doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl flow/picture_stamp.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+	python3 flow/picture_stamp.py stamp $@ $(FINAL_DEF)
+
+.PHONY: check_picture
+check_picture: $(FINAL_DEF)
+	@python3 flow/picture_stamp.py check doc/layout_routed.png $(FINAL_DEF)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR) $(HANDOFF_DIR)
