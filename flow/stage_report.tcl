@@ -44,6 +44,28 @@ proc clock_branch {iterm} {
     }
 }
 
+# Block gate above a clock pin: register clock gates hang below the block
+# gates, so the walk goes on through every gate whose own clock comes from
+# another gate. Returns the branch and the inversions on the way.
+proc gate_group {iterm} {
+    set block [ord::get_db_block]
+    lassign [clock_branch $iterm] branch inversions
+    while {1} {
+        set inst [$block findInst $branch]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            break
+        }
+        lassign [clock_branch [$inst findITerm CLK]] above more
+        set above_inst [$block findInst $above]
+        if {$above_inst eq "NULL" || [[$above_inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            break
+        }
+        set branch $above
+        incr inversions $more
+    }
+    return [list $branch $inversions]
+}
+
 # Insertion delay of the core clock at its register and SRAM clock pins,
 # latest rising arrival over the corners, grouped by the gate above them
 proc report_insertion {file} {
@@ -53,11 +75,11 @@ proc report_insertion {file} {
     array set count {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
             continue
         }
         # A falling-edge register sees the rising pad edge as a fall.
-        lassign [clock_branch $iterm] branch inversions
+        lassign [gate_group $iterm] branch inversions
         set edge [expr {$inversions % 2 ? "fall" : "rise"}]
         set arrival [get_property $pin arrival_max_$edge]
         set early [get_property $pin arrival_min_$edge]
@@ -73,7 +95,7 @@ proc report_insertion {file} {
     puts $report "clk_core insertion delay from the pad input, rising edge, derates included,"
     puts $report "latest and earliest over every mode and corner (ns)"
     puts $report ""
-    puts $report [format "%-48s %6s %9s %9s" "branch (gate or pad above the pins)" pins earliest latest]
+    puts $report [format "%-48s %6s %9s %9s" "block gate or pad above the pins" pins earliest latest]
     set worst -1e9
     foreach branch [lsort [array names count]] {
         puts $report [format "%-48s %6d %9.3f %9.3f" $branch $count($branch) $earliest($branch) $latest($branch)]
@@ -170,13 +192,13 @@ proc clock_group_arrivals {} {
     set groups [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} {
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
             continue
         }
         # The active edge: rising at a flop, falling at a lockup latch, and
         # the pad's falling edge reaches a falling-edge flop through an
         # inverter of the tree.
-        lassign [clock_branch $iterm] branch inversions
+        lassign [gate_group $iterm] branch inversions
         set edge [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}]
         set arrival [get_property $pin arrival_max_$edge]
         if {($edge eq "fall") != ($inversions % 2 == 1)} {

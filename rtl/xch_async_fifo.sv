@@ -67,33 +67,52 @@ module xch_async_fifo #(
   assign wr_accept   = wr_push & !wr_full;
   assign wr_ptr_next = wr_ptr + 1'b1;
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
-    end else if (wr_accept) begin
-      wr_ptr  <= wr_ptr_next;
-      wr_gray <= to_gray(wr_ptr_next);
-    end
-  end
-
   // Storage clock
   // The storage clock runs only in a cycle that writes an entry, so the
-  // idle port clock drives no storage flop.
+  // idle port clock drives no storage flop. The write pointer moves on the
+  // same edges. Each gate also opens while its reset is held, so that its
+  // registers clear on a clock edge from any start state.
   logic storage_clk;
 
   xch_clock_gate u_gate_storage (
     .clk         (wr_clk),
-    .enable      (wr_accept),
+    .enable      (wr_accept | ~wr_rst_n),
     .test_enable (test_enable),
     .gated_clk   (storage_clk)
   );
 
   always_ff @(posedge storage_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      storage <= '{default: '0};
-    end else if (wr_accept) begin
-      storage[wr_ptr[ADDR_WIDTH-1:0]] <= wr_data;
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else begin
+      wr_ptr  <= wr_ptr_next;
+      wr_gray <= to_gray(wr_ptr_next);
+    end
+  end
+
+  // Storage entries
+  // The entry gates sit below the storage gate, so the write address alone
+  // selects the entry.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_write;
+    logic clk_entry;
+
+    assign entry_write = (wr_ptr[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry));
+
+    xch_clock_gate u_gate (
+      .clk         (storage_clk),
+      .enable      (entry_write | ~wr_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        storage[entry] <= '0;
+      end else begin
+        storage[entry] <= wr_data;
+      end
     end
   end
 
@@ -144,10 +163,10 @@ module xch_async_fifo #(
     end
   end
 
-  // Stamp and head clock
-  // Stamps and the head register take a clock only while entries arrive or
-  // the head loads.
-  assign read_enable = (wr_sync_ptr != seen_ptr) | load;
+  // Read clock
+  // The read side takes a clock only while entries arrive, the head loads
+  // or the head is popped, and while its reset is held.
+  assign read_enable = (wr_sync_ptr != seen_ptr) | load | rd_pop | ~rd_rst_n;
 
   xch_clock_gate u_gate_read (
     .clk         (rd_clk),
@@ -156,6 +175,9 @@ module xch_async_fifo #(
     .gated_clk   (read_clk)
   );
 
+  // The stamps keep their load multiplexers, because the write decode runs
+  // through the pointer conversion and subtractor and is too deep for a
+  // gate enable.
   always_ff @(posedge read_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       stamp <= '{default: '0};
@@ -173,8 +195,7 @@ module xch_async_fifo #(
   // exactly DEPTH entries. fetch_ptr runs one entry ahead of rd_ptr while
   // the head is valid. rd_pop is not checked against rd_valid, because the
   // merge only pops a valid head.
-  assign load        = (!rd_valid | rd_pop) & (fetch_ptr != wr_sync_ptr);
-  assign rd_ptr_next = rd_ptr + 1'b1;
+  assign load = (!rd_valid | rd_pop) & (fetch_ptr != wr_sync_ptr);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
@@ -184,33 +205,48 @@ module xch_async_fifo #(
     end
   end
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      fetch_ptr <= '0;
-    end else if (load) begin
-      fetch_ptr <= fetch_ptr + 1'b1;
-    end
-  end
+  logic clk_head;
 
-  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      rd_ptr  <= '0;
-      rd_gray <= '0;
-    end else if (rd_pop) begin
-      rd_ptr  <= rd_ptr_next;
-      rd_gray <= to_gray(rd_ptr_next);
-    end
-  end
+  xch_clock_gate u_gate_head (
+    .clk         (read_clk),
+    .enable      (load | ~rd_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_head)
+  );
 
   // An entry made visible in this cycle has no stamp yet, so it takes the
   // cycle count directly.
-  always_ff @(posedge read_clk or negedge rd_rst_n) begin
+  always_ff @(posedge clk_head or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      fetch_ptr  <= '0;
       rd_data    <= '0;
       rd_arrival <= '0;
-    end else if (load) begin
+    end else begin
+      fetch_ptr  <= fetch_ptr + 1'b1;
       rd_data    <= storage[fetch_ptr[ADDR_WIDTH-1:0]];
       rd_arrival <= (fetch_ptr == seen_ptr) ? rd_now : stamp[fetch_ptr[ADDR_WIDTH-1:0]];
+    end
+  end
+
+  // Read pointer
+  logic clk_rd_ptr;
+
+  assign rd_ptr_next = rd_ptr + 1'b1;
+
+  xch_clock_gate u_gate_rd_ptr (
+    .clk         (read_clk),
+    .enable      (rd_pop | ~rd_rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_rd_ptr)
+  );
+
+  always_ff @(posedge clk_rd_ptr or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr  <= '0;
+      rd_gray <= '0;
+    end else begin
+      rd_ptr  <= rd_ptr_next;
+      rd_gray <= to_gray(rd_ptr_next);
     end
   end
 

@@ -318,10 +318,19 @@ module xch_core #(
 
   // Only differences of this count are used, so it stops while no event
   // waits in a FIFO or in the merge.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic clk_now;
+
+  xch_clock_gate u_gate_now (
+    .clk         (clk_core),
+    .enable      (fifo_valid[0] | fifo_valid[1] | merge_busy | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_now)
+  );
+
+  always_ff @(posedge clk_now or negedge core_rst_n) begin
     if (!core_rst_n) begin
       now <= 12'd0;
-    end else if (fifo_valid[0] | fifo_valid[1] | merge_busy) begin
+    end else begin
       now <= now + 12'd1;
     end
   end
@@ -334,6 +343,7 @@ module xch_core #(
     .clk             (clk_merge),
     .clk_free        (clk_core),
     .rst_n           (dp_rst_n),
+    .test_enable     (scan_en),
     .pulse_rst_n     (core_rst_n),
     .cfg_run         (cfg_run),
     .cfg_merge_wait  (cfg_merge_wait),
@@ -368,16 +378,29 @@ module xch_core #(
 
   // One down-counter on the free clock serves every engine. It restarts on
   // each issued event and stops after it fires, and FLUSH = 0 never loads it.
-  always_ff @(posedge clk_core or negedge dp_rst_n) begin
+  logic clk_flush;
+
+  xch_clock_gate u_gate_flush (
+    .clk         (clk_core),
+    .enable      (bus_valid | (flush_count != 32'd0) | ~dp_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_flush)
+  );
+
+  always_ff @(posedge clk_flush or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       flush_count <= 32'd0;
-      flush_req   <= 1'b0;
+    end else if (bus_valid) begin
+      flush_count <= cfg_flush;
     end else begin
-      if (bus_valid) begin
-        flush_count <= cfg_flush;
-      end else if (flush_count != 32'd0) begin
-        flush_count <= flush_count - 32'd1;
-      end
+      flush_count <= flush_count - 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      flush_req <= 1'b0;
+    end else begin
       flush_req <= !bus_valid && (flush_count == 32'd1);
     end
   end
@@ -414,6 +437,7 @@ module xch_core #(
     xch_engine u_scan (
       .clk            (clk_engine[p]),
       .rst_n          (dp_rst_n),
+      .test_enable    (scan_en),
       .cfg_enable     (cfg_enable[p]),
       .cfg_start_ch   (cfg_start_ch[p]),
       .cfg_stop_ch    (cfg_stop_ch[p]),
@@ -452,31 +476,33 @@ module xch_core #(
     );
 
     xch_hist_bank u_bank_even (
-      .clk       (clk_engine[p]),
-      .rst_n     (dp_rst_n),
-      .inc_valid (even_valid),
-      .inc_addr  (even_addr),
-      .acc_read  (even_read[p]),
-      .acc_write (even_write[p]),
-      .acc_addr  (acc_addr[p]),
-      .acc_wdata (acc_wdata[p]),
-      .acc_rdata (even_rdata[p]),
-      .busy      (bank_busy[2*p]),
-      .sat_pulse (sat_pulse[2*p])
+      .clk         (clk_engine[p]),
+      .rst_n       (dp_rst_n),
+      .test_enable (scan_en),
+      .inc_valid   (even_valid),
+      .inc_addr    (even_addr),
+      .acc_read    (even_read[p]),
+      .acc_write   (even_write[p]),
+      .acc_addr    (acc_addr[p]),
+      .acc_wdata   (acc_wdata[p]),
+      .acc_rdata   (even_rdata[p]),
+      .busy        (bank_busy[2*p]),
+      .sat_pulse   (sat_pulse[2*p])
     );
 
     xch_hist_bank u_bank_odd (
-      .clk       (clk_engine[p]),
-      .rst_n     (dp_rst_n),
-      .inc_valid (odd_valid),
-      .inc_addr  (odd_addr),
-      .acc_read  (odd_read[p]),
-      .acc_write (odd_write[p]),
-      .acc_addr  (acc_addr[p]),
-      .acc_wdata (acc_wdata[p]),
-      .acc_rdata (odd_rdata[p]),
-      .busy      (bank_busy[2*p+1]),
-      .sat_pulse (sat_pulse[2*p+1])
+      .clk         (clk_engine[p]),
+      .rst_n       (dp_rst_n),
+      .test_enable (scan_en),
+      .inc_valid   (odd_valid),
+      .inc_addr    (odd_addr),
+      .acc_read    (odd_read[p]),
+      .acc_write   (odd_write[p]),
+      .acc_addr    (acc_addr[p]),
+      .acc_wdata   (acc_wdata[p]),
+      .acc_rdata   (odd_rdata[p]),
+      .busy        (bank_busy[2*p+1]),
+      .sat_pulse   (sat_pulse[2*p+1])
     );
 
   end
@@ -493,6 +519,7 @@ module xch_core #(
     .clk         (clk_regs),
     .clk_pair    (clk_engine),
     .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .req_read    (hist_read),
     .req_write   (hist_write),
     .req_all     (hist_all),
@@ -523,6 +550,7 @@ module xch_core #(
     .clk             (clk_regs),
     .clk_free        (clk_core),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .gate_enable     (regs_gate_enable),
     .spi_cs_n        (spi_cs_n),
     .spi_frame       (spi_frame),

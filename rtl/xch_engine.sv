@@ -5,6 +5,7 @@
 module xch_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        cfg_enable,
   input  logic [2:0]  cfg_start_ch,
   input  logic [2:0]  cfg_stop_ch,
@@ -123,16 +124,29 @@ module xch_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+    end else begin
+      in_valid <= bus_valid & cfg_enable;
+    end
+  end
+
+  logic clk_in_stamp;
+
+  xch_clock_gate u_gate_in_stamp (
+    .clk         (clk),
+    .enable      (bus_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_in_stamp)
+  );
+
+  always_ff @(posedge clk_in_stamp or negedge rst_n) begin
+    if (!rst_n) begin
       in_start <= 1'b0;
       in_stop  <= 1'b0;
       in_stamp <= '0;
     end else begin
-      in_valid <= bus_valid & cfg_enable;
-      if (bus_valid) begin
-        in_start <= bus_channel == cfg_start_ch;
-        in_stop  <= bus_channel == cfg_stop_ch;
-        in_stamp <= bus_time;
-      end
+      in_start <= bus_channel == cfg_start_ch;
+      in_stop  <= bus_channel == cfg_stop_ch;
+      in_stamp <= bus_time;
     end
   end
 
@@ -197,9 +211,6 @@ module xch_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < 8; index++) begin
-        fifo_entry[index] <= '0;
-      end
       fifo_write_ptr <= '0;
       fifo_read_ptr  <= '0;
       fifo_count     <= '0;
@@ -207,8 +218,7 @@ module xch_engine (
     end else begin
       if (fifo_push) begin
         assert (!fifo_full);
-        fifo_entry[fifo_write_ptr] <= incoming;
-        fifo_write_ptr             <= fifo_write_ptr + 3'd1;
+        fifo_write_ptr <= fifo_write_ptr + 3'd1;
       end
       if (fifo_pop) begin
         fifo_read_ptr <= fifo_read_ptr + 3'd1;
@@ -218,6 +228,34 @@ module xch_engine (
     end
   end
 
+  // Each matching event loads the entry at the write pointer, also when it
+  // bypasses the FIFO, to keep the late bypass decision out of the enable.
+  // That copy lies in a free entry, and side pushes always bypass.
+  for (genvar index = 0; index < 8; index++) begin : g_fifo_entry
+    logic entry_write;
+    logic clk_fifo_entry;
+
+    assign entry_write = in_match & (fifo_write_ptr == 3'(index));
+
+    xch_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (test_enable),
+      .gated_clk   (clk_fifo_entry)
+    );
+
+    always_ff @(posedge clk_fifo_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_entry[index] <= '0;
+      end else begin
+        fifo_entry[index] <= incoming;
+      end
+    end
+  end
+
+  // The front keeps its hold, since front_take comes out of the whole event
+  // control and settles too late for a gate. So do current_stamp and
+  // newest_effective.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_valid   <= 1'b0;
@@ -389,7 +427,8 @@ module xch_engine (
 
   // Read pointer, as the distance of the high entry from the head. Outside a
   // read phase it follows the values that a mirror issue would load, so that
-  // the late mirror decision drives none of these registers.
+  // the late mirror decision drives none of these registers. It loads in
+  // most cycles and read_now settles late, so it has no gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_distance <= '0;
@@ -430,7 +469,8 @@ module xch_engine (
   logic [31:0] mirror_low;
 
   // The mask flops drive the 64 mask pins, which would otherwise load the
-  // head pointer. A write to a full ring laps it and leaves the count at 128.
+  // head pointer. A write to a full ring laps it and adds nothing to the
+  // count, which stays at 128.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_head  <= '0;
@@ -447,8 +487,8 @@ module xch_engine (
         ring_count <= write_now ? slot_c.span : slot_c.span - 8'd1;
       end else if (end_low) begin
         ring_count <= write_now ? slot_c.span + 8'd1 : slot_c.span;
-      end else if (~ring_full) begin
-        ring_count <= ring_count + {7'd0, write_now};
+      end else begin
+        ring_count <= ring_count + {7'd0, write_now & ~ring_full};
       end
     end
   end
@@ -457,23 +497,64 @@ module xch_engine (
   // writes issued up to its own issue cycle when it reads the mirror.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest_stamp   <= '0;
       mirror_pending <= 1'b0;
-      mirror_half    <= 1'b0;
-      mirror_high    <= '0;
-      mirror_low     <= '0;
     end else begin
       mirror_pending <= write_now;
-      if (write_now) begin
-        newest_stamp <= current_stamp;
-        mirror_half  <= ring_head[0];
-      end
-      if (mirror_pending & mirror_half) begin
-        mirror_high <= newest_stamp;
-      end
-      if (mirror_pending & ~mirror_half) begin
-        mirror_low <= newest_stamp;
-      end
+    end
+  end
+
+  // The newest stop loads in every cycle of a write phase, since write_now
+  // settles too late for a gate. It is read only in the cycle after the
+  // write, and neither word changes while the write waits.
+  logic clk_newest_stamp;
+
+  xch_clock_gate u_gate_newest_stamp (
+    .clk         (clk),
+    .enable      (current_write),
+    .test_enable (test_enable),
+    .gated_clk   (clk_newest_stamp)
+  );
+
+  always_ff @(posedge clk_newest_stamp or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_stamp <= '0;
+      mirror_half  <= 1'b0;
+    end else begin
+      newest_stamp <= current_stamp;
+      mirror_half  <= ring_head[0];
+    end
+  end
+
+  logic clk_mirror_high;
+  logic clk_mirror_low;
+
+  xch_clock_gate u_gate_mirror_high (
+    .clk         (clk),
+    .enable      (mirror_pending & mirror_half),
+    .test_enable (test_enable),
+    .gated_clk   (clk_mirror_high)
+  );
+
+  xch_clock_gate u_gate_mirror_low (
+    .clk         (clk),
+    .enable      (mirror_pending & ~mirror_half),
+    .test_enable (test_enable),
+    .gated_clk   (clk_mirror_low)
+  );
+
+  always_ff @(posedge clk_mirror_high or negedge rst_n) begin
+    if (!rst_n) begin
+      mirror_high <= '0;
+    end else begin
+      mirror_high <= newest_stamp;
+    end
+  end
+
+  always_ff @(posedge clk_mirror_low or negedge rst_n) begin
+    if (!rst_n) begin
+      mirror_low <= '0;
+    end else begin
+      mirror_low <= newest_stamp;
     end
   end
 
@@ -511,22 +592,47 @@ module xch_engine (
       slot_a       <= '0;
       slot_a_stamp <= '0;
       slot_b_valid <= 1'b0;
-      slot_b       <= '0;
-      slot_b_stamp <= '0;
       ring_data    <= '0;
     end else begin
       slot_a_valid <= slot_issue;
       slot_a       <= slot_next;
       slot_a_stamp <= mirror_stamp;
       slot_b_valid <= slot_a_valid;
-      if (slot_a_valid) begin
-        slot_b      <= slot_a;
-        slot_b.span <= slot_a.span + {7'd0, write_now};
-      end
-      if (slot_a_valid & slot_a.first) begin
-        slot_b_stamp <= slot_a_stamp;
-      end
-      ring_data <= ring_dout;
+      ring_data    <= ring_dout;
+    end
+  end
+
+  logic clk_slot_b;
+  logic clk_slot_b_stamp;
+
+  xch_clock_gate u_gate_slot_b (
+    .clk         (clk),
+    .enable      (slot_a_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_slot_b)
+  );
+
+  xch_clock_gate u_gate_slot_b_stamp (
+    .clk         (clk),
+    .enable      (slot_a_valid & slot_a.first),
+    .test_enable (test_enable),
+    .gated_clk   (clk_slot_b_stamp)
+  );
+
+  always_ff @(posedge clk_slot_b or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_b <= '0;
+    end else begin
+      slot_b      <= slot_a;
+      slot_b.span <= slot_a.span + {7'd0, write_now};
+    end
+  end
+
+  always_ff @(posedge clk_slot_b_stamp or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_b_stamp <= '0;
+    end else begin
+      slot_b_stamp <= slot_a_stamp;
     end
   end
 
@@ -546,17 +652,30 @@ module xch_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_c_valid <= 1'b0;
-      slot_c       <= '0;
-      delay_high   <= '0;
-      delay_low    <= '0;
     end else begin
       slot_c_valid <= slot_b_valid;
-      if (slot_b_valid) begin
-        slot_c      <= slot_b;
-        slot_c.span <= slot_b.span + {7'd0, write_now};
-        delay_high  <= slot_b_stamp - stop_high;
-        delay_low   <= slot_b_stamp - stop_low;
-      end
+    end
+  end
+
+  logic clk_slot_c;
+
+  xch_clock_gate u_gate_slot_c (
+    .clk         (clk),
+    .enable      (slot_b_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_slot_c)
+  );
+
+  always_ff @(posedge clk_slot_c or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_c     <= '0;
+      delay_high <= '0;
+      delay_low  <= '0;
+    end else begin
+      slot_c      <= slot_b;
+      slot_c.span <= slot_b.span + {7'd0, write_now};
+      delay_high  <= slot_b_stamp - stop_high;
+      delay_low   <= slot_b_stamp - stop_low;
     end
   end
 
@@ -621,13 +740,31 @@ module xch_engine (
   // The 128th entry met without an end means older stops were overwritten
   assign overflow_now = in_scan & ((slot_c.oldest_high & live_high & ~end_high) | (slot_c.oldest_low & live_low & ~end_high & ~end_low));
 
+  // The scan end flag shares its clock with the relative delays
+  logic clk_relative;
+
+  xch_clock_gate u_gate_relative (
+    .clk         (clk),
+    .enable      (slot_c_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_relative)
+  );
+
+  always_ff @(posedge clk_relative or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_ended <= 1'b0;
+    end else begin
+      scan_ended <= (scan_ended & ~slot_c.first) | end_high | end_low;
+    end
+  end
+
+  // The previous delay keeps its hold, since its live tests run through the
+  // ring age subtraction and settle too late for a gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_delay <= '0;
       previous_valid <= 1'b0;
-      scan_ended     <= 1'b0;
     end else if (slot_c_valid) begin
-      scan_ended <= (scan_ended & ~slot_c.first) | end_high | end_low;
       if (counted_low) begin
         previous_delay <= delay_low;
         previous_valid <= 1'b1;
@@ -655,15 +792,19 @@ module xch_engine (
     if (!rst_n) begin
       bin_high_valid <= 1'b0;
       bin_low_valid  <= 1'b0;
-      relative_high  <= '0;
-      relative_low   <= '0;
     end else begin
       bin_high_valid <= bin_high_next;
       bin_low_valid  <= bin_low_next;
-      if (slot_c_valid) begin
-        relative_high <= relative_high_next;
-        relative_low  <= relative_low_next;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_relative or negedge rst_n) begin
+    if (!rst_n) begin
+      relative_high <= '0;
+      relative_low  <= '0;
+    end else begin
+      relative_high <= relative_high_next;
+      relative_low  <= relative_low_next;
     end
   end
 
@@ -692,6 +833,8 @@ module xch_engine (
     assign pop        = count != 4'd0;
     assign count_next = count + {3'd0, push_high} + {3'd0, push_low} - {3'd0, pop};
 
+    // The entries keep their holds, since the bin parity comes through the
+    // width shifter and settles too late for a gate.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int index = 0; index < 8; index++) begin

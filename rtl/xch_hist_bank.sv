@@ -5,6 +5,7 @@
 module xch_hist_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        inc_valid,
   input  logic [7:0]  inc_addr,
   input  logic        acc_read,
@@ -55,15 +56,28 @@ module xch_hist_bank (
     if (!rst_n) begin
       s2_inc    <= 1'b0;
       s2_read   <= 1'b0;
-      s2_addr   <= '0;
       sram_data <= '0;
     end else begin
-      s2_inc  <= inc_valid;
-      s2_read <= acc_read;
-      if (read_men) begin
-        s2_addr <= read_addr;
-      end
+      s2_inc    <= inc_valid;
+      s2_read   <= acc_read;
       sram_data <= read_data;
+    end
+  end
+
+  logic clk_s2_addr;
+
+  xch_clock_gate u_gate_s2_addr (
+    .clk         (clk),
+    .enable      (read_men),
+    .test_enable (test_enable),
+    .gated_clk   (clk_s2_addr)
+  );
+
+  always_ff @(posedge clk_s2_addr or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_addr <= '0;
+    end else begin
+      s2_addr <= read_addr;
     end
   end
 
@@ -85,19 +99,32 @@ module xch_hist_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_inc          <= 1'b0;
-      s3_read         <= 1'b0;
+      s3_inc  <= 1'b0;
+      s3_read <= 1'b0;
+    end else begin
+      s3_inc  <= s2_inc;
+      s3_read <= s2_read;
+    end
+  end
+
+  logic clk_s3;
+
+  xch_clock_gate u_gate_s3 (
+    .clk         (clk),
+    .enable      (s2_inc | s2_read),
+    .test_enable (test_enable),
+    .gated_clk   (clk_s3)
+  );
+
+  always_ff @(posedge clk_s3 or negedge rst_n) begin
+    if (!rst_n) begin
       s3_addr         <= '0;
       s3_forward      <= 1'b0;
       s3_forward_data <= '0;
     end else begin
-      s3_inc  <= s2_inc;
-      s3_read <= s2_read;
-      if (s2_inc | s2_read) begin
-        s3_addr         <= s2_addr;
-        s3_forward      <= match_s4 | match_h1;
-        s3_forward_data <= match_s4 ? s4_data : h1_data;
-      end
+      s3_addr         <= s2_addr;
+      s3_forward      <= match_s4 | match_h1;
+      s3_forward_data <= match_s4 ? s4_data : h1_data;
     end
   end
 
@@ -115,25 +142,51 @@ module xch_hist_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-      s4_addr  <= '0;
-      s4_data  <= '0;
       h1_valid <= 1'b0;
-      h1_addr  <= '0;
-      h1_data  <= '0;
     end else begin
       s4_valid <= s3_inc | acc_write;
-      if (s3_inc) begin
-        s4_addr <= s3_addr;
-        s4_data <= new_value;
-      end else if (acc_write) begin
-        s4_addr <= acc_addr;
-        s4_data <= acc_wdata;
-      end
       h1_valid <= s4_valid;
-      if (s4_valid) begin
-        h1_addr <= s4_addr;
-        h1_data <= s4_data;
-      end
+    end
+  end
+
+  logic clk_s4;
+
+  xch_clock_gate u_gate_s4 (
+    .clk         (clk),
+    .enable      (s3_inc | acc_write),
+    .test_enable (test_enable),
+    .gated_clk   (clk_s4)
+  );
+
+  always_ff @(posedge clk_s4 or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_addr <= '0;
+      s4_data <= '0;
+    end else if (s3_inc) begin
+      s4_addr <= s3_addr;
+      s4_data <= new_value;
+    end else begin
+      s4_addr <= acc_addr;
+      s4_data <= acc_wdata;
+    end
+  end
+
+  logic clk_h1;
+
+  xch_clock_gate u_gate_h1 (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_h1)
+  );
+
+  always_ff @(posedge clk_h1 or negedge rst_n) begin
+    if (!rst_n) begin
+      h1_addr <= '0;
+      h1_data <= '0;
+    end else begin
+      h1_addr <= s4_addr;
+      h1_data <= s4_data;
     end
   end
 
@@ -168,15 +221,28 @@ module xch_hist_bank (
   // the next access read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_rdata <= '0;
       sat_pulse <= 1'b0;
       busy      <= 1'b0;
     end else begin
-      if (s3_read) begin
-        acc_rdata <= old_value;
-      end
       sat_pulse <= s3_inc & saturated;
       busy      <= activity;
+    end
+  end
+
+  logic clk_acc_rdata;
+
+  xch_clock_gate u_gate_acc_rdata (
+    .clk         (clk),
+    .enable      (s3_read),
+    .test_enable (test_enable),
+    .gated_clk   (clk_acc_rdata)
+  );
+
+  always_ff @(posedge clk_acc_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_rdata <= '0;
+    end else begin
+      acc_rdata <= old_value;
     end
   end
 

@@ -6,6 +6,7 @@ module xch_merge (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pulse_rst_n,
   input  logic        cfg_run,
   input  logic [7:0]  cfg_merge_wait,
@@ -129,16 +130,10 @@ module xch_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_a_valid   <= 1'b0;
-      head_a_channel <= '0;
-      head_a_time    <= '0;
-      head_a_arrival <= '0;
       head_a_matured <= 1'b0;
     end else begin
       head_a_valid <= load_a | (head_a_valid & cfg_run & !issue_a);
       if (load_a) begin
-        head_a_channel <= a_data[35:34];
-        head_a_time    <= a_data[31:0];
-        head_a_arrival <= a_arrival;
         head_a_matured <= a_candidate_matured;
       end else if (head_a_valid) begin
         head_a_matured <= head_a_matured | waited(now, head_a_arrival, cfg_merge_wait);
@@ -146,23 +141,61 @@ module xch_merge (
     end
   end
 
+  // Each register gate also opens while rst_n is low, so that its registers
+  // clear on a clock edge from any start state.
+  logic clk_head_a;
+
+  xch_clock_gate u_gate_head_a (
+    .clk         (clk),
+    .enable      (load_a | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_head_a)
+  );
+
+  always_ff @(posedge clk_head_a or negedge rst_n) begin
+    if (!rst_n) begin
+      head_a_channel <= '0;
+      head_a_time    <= '0;
+      head_a_arrival <= '0;
+    end else begin
+      head_a_channel <= a_data[35:34];
+      head_a_time    <= a_data[31:0];
+      head_a_arrival <= a_arrival;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_b_valid   <= 1'b0;
-      head_b_channel <= '0;
-      head_b_time    <= '0;
-      head_b_arrival <= '0;
       head_b_matured <= 1'b0;
     end else begin
       head_b_valid <= load_b | (head_b_valid & cfg_run & !issue_b);
       if (load_b) begin
-        head_b_channel <= b_data[35:34];
-        head_b_time    <= b_data[31:0];
-        head_b_arrival <= b_arrival;
         head_b_matured <= b_candidate_matured;
       end else if (head_b_valid) begin
         head_b_matured <= head_b_matured | waited(now, head_b_arrival, cfg_merge_wait);
       end
+    end
+  end
+
+  logic clk_head_b;
+
+  xch_clock_gate u_gate_head_b (
+    .clk         (clk),
+    .enable      (load_b | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_head_b)
+  );
+
+  always_ff @(posedge clk_head_b or negedge rst_n) begin
+    if (!rst_n) begin
+      head_b_channel <= '0;
+      head_b_time    <= '0;
+      head_b_arrival <= '0;
+    end else begin
+      head_b_channel <= b_data[35:34];
+      head_b_time    <= b_data[31:0];
+      head_b_arrival <= b_arrival;
     end
   end
 
@@ -172,18 +205,31 @@ module xch_merge (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_valid   <= 1'b0;
-      bus_channel <= '0;
-      bus_time    <= '0;
+      bus_valid <= 1'b0;
     end else begin
       bus_valid <= issue_a | issue_b;
-      if (issue_a) begin
-        bus_channel <= {1'b0, head_a_channel};
-        bus_time    <= head_a_time;
-      end else if (issue_b) begin
-        bus_channel <= {1'b1, head_b_channel};
-        bus_time    <= head_b_time;
-      end
+    end
+  end
+
+  logic clk_bus;
+
+  xch_clock_gate u_gate_bus (
+    .clk         (clk),
+    .enable      (issue_a | issue_b | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_bus)
+  );
+
+  always_ff @(posedge clk_bus or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_channel <= '0;
+      bus_time    <= '0;
+    end else if (issue_a) begin
+      bus_channel <= {1'b0, head_a_channel};
+      bus_time    <= head_a_time;
+    end else begin
+      bus_channel <= {1'b1, head_b_channel};
+      bus_time    <= head_b_time;
     end
   end
 

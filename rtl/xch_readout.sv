@@ -8,6 +8,7 @@ module xch_readout #(
   input  logic                           clk,
   input  logic [NUM_PAIRS-1:0]           clk_pair,
   input  logic                           rst_n,
+  input  logic                           test_enable,
 
   input  logic                           req_read,
   input  logic                           req_write,
@@ -40,6 +41,8 @@ module xch_readout #(
   logic [NUM_PAIRS-1:0][31:0]        pair_data;
   logic [31:0]                       gather;
 
+  // Each register gate also opens while rst_n is low, so that its registers
+  // clear on a clock edge from any start state.
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : u_pair
 
     logic                    read_even;
@@ -75,11 +78,20 @@ module xch_readout #(
       end
     end
 
-    always_ff @(posedge clk_pair[p] or negedge rst_n) begin
+    logic clk_request;
+
+    xch_clock_gate u_gate_request (
+      .clk         (clk_pair[p]),
+      .enable      (pair_hit[p] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_request)
+    );
+
+    always_ff @(posedge clk_request or negedge rst_n) begin
       if (!rst_n) begin
         addr  <= 8'd0;
         wdata <= 32'd0;
-      end else if (pair_hit[p]) begin
+      end else begin
         addr  <= req_addr;
         wdata <= req_wdata;
       end
@@ -109,12 +121,25 @@ module xch_readout #(
     always_ff @(posedge clk_pair[p] or negedge rst_n) begin
       if (!rst_n) begin
         select_valid <= 1'b0;
-        select_data  <= 32'd0;
       end else begin
         select_valid <= read_tag[BANK_LATENCY-1];
-        if (read_tag[BANK_LATENCY-1]) begin
-          select_data <= odd_tag[BANK_LATENCY-1] ? odd_rdata[p] : even_rdata[p];
-        end
+      end
+    end
+
+    logic clk_select;
+
+    xch_clock_gate u_gate_select (
+      .clk         (clk_pair[p]),
+      .enable      (read_tag[BANK_LATENCY-1] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_select)
+    );
+
+    always_ff @(posedge clk_select or negedge rst_n) begin
+      if (!rst_n) begin
+        select_data <= 32'd0;
+      end else begin
+        select_data <= odd_tag[BANK_LATENCY-1] ? odd_rdata[p] : even_rdata[p];
       end
     end
 
@@ -140,12 +165,25 @@ module xch_readout #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rdata_valid <= 1'b0;
-      rdata       <= 32'd0;
     end else begin
       rdata_valid <= |pair_valid;
-      if (|pair_valid) begin
-        rdata <= gather;
-      end
+    end
+  end
+
+  logic clk_rdata;
+
+  xch_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      ((|pair_valid) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_rdata)
+  );
+
+  always_ff @(posedge clk_rdata or negedge rst_n) begin
+    if (!rst_n) begin
+      rdata <= 32'd0;
+    end else begin
+      rdata <= gather;
     end
   end
 

@@ -8,6 +8,7 @@ module xch_regs #(
   input  logic                          clk,
   input  logic                          clk_free,
   input  logic                          rst_n,
+  input  logic                          test_enable,
   output logic                          gate_enable,
 
   input  logic                          spi_cs_n,
@@ -157,6 +158,7 @@ module xch_regs #(
   logic [15:0]                error_clear;
   logic                       pulse_any;
   logic                       port_update;
+  logic                       response_done;
 
   // ==========================================================================
   // Synchronizers on the free clock
@@ -319,15 +321,9 @@ module xch_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step     <= STEP_IDLE;
-      cmd_op   <= OP_NOP;
-      cmd_addr <= 14'd0;
-      cmd_data <= 32'd0;
+      step <= STEP_IDLE;
     end else if (cs_rise) begin
-      step     <= STEP_DECODE;
-      cmd_op   <= spi_frame[47:46];
-      cmd_addr <= spi_frame[45:32];
-      cmd_data <= spi_frame[31:0];
+      step <= STEP_DECODE;
     end else begin
       case (step)
         STEP_DECODE:  step <= STEP_CHECK;
@@ -339,25 +335,66 @@ module xch_regs #(
     end
   end
 
+  // Each register gate also opens while rst_n is low, so that its registers
+  // clear on a clock edge from any start state.
+  logic clk_command;
+
+  xch_clock_gate u_gate_command (
+    .clk         (clk),
+    .enable      (cs_rise || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_command)
+  );
+
+  always_ff @(posedge clk_command or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_op   <= OP_NOP;
+      cmd_addr <= 14'd0;
+      cmd_data <= 32'd0;
+    end else begin
+      cmd_op   <= spi_frame[47:46];
+      cmd_addr <= spi_frame[45:32];
+      cmd_data <= spi_frame[31:0];
+    end
+  end
+
+  // Decode results
+  // status_code keeps its load multiplexer, because its second load waits
+  // for the range adder, which is too deep for a gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_code <= STATUS_OK;
+    end else if (step == STEP_DECODE) begin
+      status_code <= decode_status;
+    end else if (step == STEP_CHECK) begin
+      if (check_range && bad_value) begin
+        status_code <= STATUS_BAD_VALUE;
+      end
+    end
+  end
+
+  logic clk_decode;
+
+  xch_clock_gate u_gate_decode (
+    .clk         (clk),
+    .enable      (step == STEP_DECODE || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_decode)
+  );
+
+  always_ff @(posedge clk_decode or negedge rst_n) begin
+    if (!rst_n) begin
       read_word   <= 32'd0;
       check_range <= 1'b0;
       new_offset  <= 32'd0;
       new_width   <= 5'd0;
-    end else if (step == STEP_DECODE) begin
-      status_code <= decode_status;
+    end else begin
       read_word   <= (cmd_op == OP_READ && sel_readable) ? (sel_global ? global_word : pair_word)
                                                          : 32'd0;
       check_range <= (cmd_op == OP_WRITE) && (sel_offset || sel_width)
                      && (decode_status == STATUS_OK);
       new_offset  <= sel_offset ? cmd_data : pair_offset(reg_pair);
       new_width   <= sel_width ? cmd_data[4:0] : pair_width(reg_pair);
-    end else if (step == STEP_CHECK) begin
-      if (check_range && bad_value) begin
-        status_code <= STATUS_BAD_VALUE;
-      end
     end
   end
 
@@ -399,18 +436,34 @@ module xch_regs #(
 
   // resp_valid falls when the next frame ends and rises when its command has
   // completed, so resp_data is stable whenever the SPI side sees it high.
+  assign response_done = (execute && !hist_read_start) || (step == STEP_READ && hist_rvalid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resp_valid <= 1'b0;
-      resp_data  <= 40'd0;
     end else if (cs_rise) begin
       resp_valid <= 1'b0;
-    end else if (execute && !hist_read_start) begin
+    end else if (response_done) begin
       resp_valid <= 1'b1;
-      resp_data  <= {status_code, read_word};
-    end else if (step == STEP_READ && hist_rvalid) begin
-      resp_valid <= 1'b1;
-      resp_data  <= {STATUS_OK, hist_rdata};
+    end
+  end
+
+  logic clk_resp_data;
+
+  xch_clock_gate u_gate_resp_data (
+    .clk         (clk),
+    .enable      ((!cs_rise && response_done) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_resp_data)
+  );
+
+  always_ff @(posedge clk_resp_data or negedge rst_n) begin
+    if (!rst_n) begin
+      resp_data <= 40'd0;
+    end else if (execute) begin
+      resp_data <= {status_code, read_word};
+    end else begin
+      resp_data <= {STATUS_OK, hist_rdata};
     end
   end
 
@@ -420,46 +473,89 @@ module xch_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run            <= 1'b0;
-      cfg_merge_wait <= MERGE_WAIT_RESET;
-      cfg_flush      <= FLUSH_RESET;
-    end else begin
-      if (dp_start) begin
-        run <= 1'b0;
-      end else if (write_ok && sel_control) begin
-        run <= cmd_data[0];
-      end
-      if (write_ok && sel_merge_wait) begin
-        cfg_merge_wait <= cmd_data[7:0];
-      end
-      if (write_ok && sel_flush) begin
-        cfg_flush <= cmd_data;
-      end
+      run <= 1'b0;
+    end else if (dp_start) begin
+      run <= 1'b0;
+    end else if (write_ok && sel_control) begin
+      run <= cmd_data[0];
     end
   end
 
   assign cfg_run = run;
 
+  logic clk_merge_wait;
+
+  xch_clock_gate u_gate_merge_wait (
+    .clk         (clk),
+    .enable      ((write_ok && sel_merge_wait) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_merge_wait)
+  );
+
+  always_ff @(posedge clk_merge_wait or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_merge_wait <= MERGE_WAIT_RESET;
+    end else begin
+      cfg_merge_wait <= cmd_data[7:0];
+    end
+  end
+
+  logic clk_flush;
+
+  xch_clock_gate u_gate_flush (
+    .clk         (clk),
+    .enable      ((write_ok && sel_flush) || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_flush)
+  );
+
+  always_ff @(posedge clk_flush or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_flush <= FLUSH_RESET;
+    end else begin
+      cfg_flush <= cmd_data;
+    end
+  end
+
+  // Channels and width of a pair are under eight bits each, so they keep
+  // their load multiplexers.
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : u_pair_config
+    logic pair_write;
+
+    assign pair_write = write_ok && reg_pair == 2'(p);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cfg_enable[p]   <= 1'b0;
         cfg_start_ch[p] <= 3'd0;
         cfg_stop_ch[p]  <= 3'd0;
-        cfg_offset[p]   <= 32'd0;
         cfg_width[p]    <= 5'd0;
-      end else if (write_ok && reg_pair == 2'(p)) begin
+      end else if (pair_write) begin
         if (sel_channels) begin
           cfg_enable[p]   <= cmd_data[8];
           cfg_start_ch[p] <= cmd_data[2:0];
           cfg_stop_ch[p]  <= cmd_data[6:4];
         end
-        if (sel_offset) begin
-          cfg_offset[p] <= cmd_data;
-        end
         if (sel_width) begin
           cfg_width[p] <= cmd_data[4:0];
         end
+      end
+    end
+
+    logic clk_offset;
+
+    xch_clock_gate u_gate_offset (
+      .clk         (clk),
+      .enable      ((pair_write && sel_offset) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_offset)
+    );
+
+    always_ff @(posedge clk_offset or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_offset[p] <= 32'd0;
+      end else begin
+        cfg_offset[p] <= cmd_data;
       end
     end
   end
@@ -470,49 +566,107 @@ module xch_regs #(
 
   // A clear in the cycle of an increment wins, so the counter reads 0
   for (genvar i = 0; i < 2; i++) begin : u_port_counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_events;
+
+    xch_clock_gate u_gate_events (
+      .clk         (clk),
+      .enable      (clear_count || event_pulse[i] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_events)
+    );
+
+    always_ff @(posedge clk_events or negedge rst_n) begin
       if (!rst_n) begin
-        events[i]  <= 32'd0;
+        events[i] <= 32'd0;
+      end else begin
+        events[i] <= clear_count ? 32'd0 : events[i] + 32'd1;
+      end
+    end
+
+    logic clk_framing;
+
+    xch_clock_gate u_gate_framing (
+      .clk         (clk),
+      .enable      (clear_count || (framing_pulse[i] && framing[i] != 16'hFFFF) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_framing)
+    );
+
+    always_ff @(posedge clk_framing or negedge rst_n) begin
+      if (!rst_n) begin
         framing[i] <= 16'd0;
+      end else begin
+        framing[i] <= clear_count ? 16'd0 : framing[i] + 16'd1;
+      end
+    end
+
+    logic clk_dropped;
+
+    xch_clock_gate u_gate_dropped (
+      .clk         (clk),
+      .enable      (clear_count || (drop_pulse[i] && dropped[i] != 16'hFFFF) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_dropped)
+    );
+
+    always_ff @(posedge clk_dropped or negedge rst_n) begin
+      if (!rst_n) begin
         dropped[i] <= 16'd0;
-        flagged[i] <= 16'd0;
-      end else if (clear_count) begin
-        events[i]  <= 32'd0;
-        framing[i] <= 16'd0;
-        dropped[i] <= 16'd0;
+      end else begin
+        dropped[i] <= clear_count ? 16'd0 : dropped[i] + 16'd1;
+      end
+    end
+
+    logic clk_flagged;
+
+    xch_clock_gate u_gate_flagged (
+      .clk         (clk),
+      .enable      (clear_count || (flagged_pulse[i] && flagged[i] != 16'hFFFF) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_flagged)
+    );
+
+    always_ff @(posedge clk_flagged or negedge rst_n) begin
+      if (!rst_n) begin
         flagged[i] <= 16'd0;
       end else begin
-        if (event_pulse[i]) begin
-          events[i] <= events[i] + 32'd1;
-        end
-        if (framing_pulse[i] && framing[i] != 16'hFFFF) begin
-          framing[i] <= framing[i] + 16'd1;
-        end
-        if (drop_pulse[i] && dropped[i] != 16'hFFFF) begin
-          dropped[i] <= dropped[i] + 16'd1;
-        end
-        if (flagged_pulse[i] && flagged[i] != 16'hFFFF) begin
-          flagged[i] <= flagged[i] + 16'd1;
-        end
+        flagged[i] <= clear_count ? 16'd0 : flagged[i] + 16'd1;
       end
     end
   end
 
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : u_pair_counters
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clk_starts;
+
+    xch_clock_gate u_gate_starts (
+      .clk         (clk),
+      .enable      (clear_count || start_pulse[p] || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_starts)
+    );
+
+    always_ff @(posedge clk_starts or negedge rst_n) begin
       if (!rst_n) begin
-        starts[p]    <= 32'd0;
-        overflows[p] <= 16'd0;
-      end else if (clear_count) begin
-        starts[p]    <= 32'd0;
+        starts[p] <= 32'd0;
+      end else begin
+        starts[p] <= clear_count ? 32'd0 : starts[p] + 32'd1;
+      end
+    end
+
+    logic clk_overflows;
+
+    xch_clock_gate u_gate_overflows (
+      .clk         (clk),
+      .enable      (clear_count || (overflow_pulse[p] && overflows[p] != 16'hFFFF) || !rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_overflows)
+    );
+
+    always_ff @(posedge clk_overflows or negedge rst_n) begin
+      if (!rst_n) begin
         overflows[p] <= 16'd0;
       end else begin
-        if (start_pulse[p]) begin
-          starts[p] <= starts[p] + 32'd1;
-        end
-        if (overflow_pulse[p] && overflows[p] != 16'hFFFF) begin
-          overflows[p] <= overflows[p] + 16'd1;
-        end
+        overflows[p] <= clear_count ? 16'd0 : overflows[p] + 16'd1;
       end
     end
   end
@@ -592,17 +746,31 @@ module xch_regs #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b1;
-      clear_addr   <= 8'd0;
     end else if (dp_start) begin
       clear_active <= 1'b0;
-      clear_addr   <= 8'd0;
     end else if (clear_active) begin
-      clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hFF) begin
         clear_active <= 1'b0;
       end
     end else if (dp_count == 5'd1 || clear_hist_start) begin
       clear_active <= 1'b1;
+    end
+  end
+
+  logic clk_clear_addr;
+
+  xch_clock_gate u_gate_clear_addr (
+    .clk         (clk),
+    .enable      (dp_start || clear_active || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_clear_addr)
+  );
+
+  always_ff @(posedge clk_clear_addr or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'd0;
+    end else begin
+      clear_addr <= dp_start ? 8'd0 : clear_addr + 8'd1;
     end
   end
 
@@ -617,21 +785,36 @@ module xch_regs #(
       hist_all   <= 1'b0;
       hist_pair  <= 2'd0;
       hist_odd   <= 1'b0;
-      hist_addr  <= 8'd0;
-      hist_wdata <= 32'd0;
     end else begin
       hist_read  <= hist_read_start;
       hist_write <= hist_write_start || clear_active;
       hist_all   <= clear_active;
-      if (clear_active) begin
-        hist_addr  <= clear_addr;
-        hist_wdata <= 32'd0;
-      end else if (hist_read_start || hist_write_start) begin
-        hist_pair  <= cmd_addr[10:9];
-        hist_odd   <= cmd_addr[0];
-        hist_addr  <= cmd_addr[8:1];
-        hist_wdata <= cmd_data;
+      if (!clear_active && (hist_read_start || hist_write_start)) begin
+        hist_pair <= cmd_addr[10:9];
+        hist_odd  <= cmd_addr[0];
       end
+    end
+  end
+
+  logic clk_request;
+
+  xch_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (clear_active || hist_read_start || hist_write_start || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (clk_request)
+  );
+
+  always_ff @(posedge clk_request or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_addr  <= 8'd0;
+      hist_wdata <= 32'd0;
+    end else if (clear_active) begin
+      hist_addr  <= clear_addr;
+      hist_wdata <= 32'd0;
+    end else begin
+      hist_addr  <= cmd_addr[8:1];
+      hist_wdata <= cmd_data;
     end
   end
 

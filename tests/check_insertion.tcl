@@ -85,12 +85,14 @@ proc carries_clock {pin} {
     return [expr {$::clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]}]
 }
 
-# Walk from a clock pin up the tree, through buffers and muxes, to the first
-# clock gate or to the pad. Results are kept per net, because every pin of
-# a leaf net has the same gate.
+# Walk from a clock pin up the tree, through buffers, muxes and register
+# clock gates, to the pad. The group of a pin is its topmost gate, the block
+# gate at the root, or ungated. Results are kept per net, because every pin
+# of a leaf net has the same group.
 proc gate_above {pin} {
     set path {}
     set gate ""
+    set topmost ""
     while {$gate eq ""} {
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq ""} {
@@ -99,6 +101,9 @@ proc gate_above {pin} {
         set net_name [get_full_name $net]
         if {[info exists ::gate_of($net_name)]} {
             set gate $::gate_of($net_name)
+            if {$gate eq "ungated" && $topmost ne ""} {
+                set gate $topmost
+            }
             break
         }
         lappend path $net_name
@@ -111,10 +116,11 @@ proc gate_above {pin} {
         }
         set cell [get_property $driver instance]
         if {[get_full_name $cell] eq $::clock_pad} {
-            set gate ungated
-        } elseif {[get_property $cell ref_name] eq $::clock_gate_cell} {
-            set gate [get_full_name $cell]
+            set gate [expr {$topmost eq "" ? "ungated" : $topmost}]
         } else {
+            if {[get_property $cell ref_name] eq $::clock_gate_cell} {
+                set topmost [get_full_name $cell]
+            }
             set pin ""
             foreach input [get_pins -of_objects $cell -filter "direction==input"] {
                 if {[carries_clock $input]} {
