@@ -76,29 +76,30 @@ time on one core of the build machine.
    * - ``+test=workload``
      - idle window, sustained window, bright-source burst, every histogram
        read out in full
-     - 9.78 ms
-     - 4.8 s
+     - 12.89 ms
+     - 6.0 s
    * - ``+test=regs``
      - NO_RESPONSE in the first frame after reset, reset values, write and
        read-back of every writable register with unused bits set, back-to-back
-       reads, every status code, a fourth pair's addresses unmapped, WIDTH and
-       COMMAND writes with bits above their fields, a read of COMMAND, two-chip
-       daisy chains with the second chip after and before the chip
-     - 1.84 ms
-     - 1.2 s
+       reads, every status code, the addresses of pair 4 refused and pair 0
+       unchanged by writes to them, WIDTH and COMMAND writes with bits above
+       their fields, a read of COMMAND, two-chip daisy chains with the second
+       chip after and before the chip
+     - 2.21 ms
+     - 1.4 s
    * - ``+test=access``
      - every row of the access outcome table while stopped, running and
        draining, refused writes changing nothing, ``BAD_VALUE`` for WIDTH
        above 22 and for OFFSET plus range above 2^31, a frame that ends in
        reset
-     - 4.25 ms
-     - 3.1 s
+     - 4.31 ms
+     - 2.8 s
    * - ``+test=binning``
      - delays at OFFSET - 1, OFFSET, bin edges, last bin and range end with
        WIDTH 0, 1 and 22, several stops per start, equal timestamps on both
        ports, saturation through bin writes and its ERRORS bit
-     - 1.13 ms
-     - 0.7 s
+     - 1.29 ms
+     - 0.8 s
    * - ``+test=ring``
      - ring overflow at 128 entries, laps without overflow, a late start, a
        start behind a long scan with a passing event, FLUSH_CYCLES with quiet
@@ -109,20 +110,20 @@ time on one core of the build machine.
        during a running scan, rings across a stop and restart and across
        configuration writes, FLUSH_CYCLES while stopped and a FLUSH write
        while its count runs
-     - 6.97 ms
+     - 7.34 ms
      - 4.5 s
    * - ``+test=backpressure``
      - long scans stalling the merge on two engines, drops beyond the stated
        limit, skewed ports with MERGE_WAIT 32 and 4, one port at full rate
        with the other silent, port B held in reset without a clock at
        MERGE_WAIT 255
-     - 5.90 ms
+     - 5.96 ms
      - 3.6 s
    * - ``+test=samebin``
      - same-bin increments from back-to-back starts in both banks, the
        one-start-one-stop pattern at four stops per window
      - 1.29 ms
-     - 0.9 s
+     - 0.8 s
    * - ``+test=resets``
      - framing errors and flagged events, ``rst_n`` at 100 ns in mid-traffic
        with a frame and an event in the first cycle after it and the status
@@ -133,40 +134,75 @@ time on one core of the build machine.
        over an event's transfer, port resets released under beat 0 of an
        event, test mode left as ``rst_n`` rises with beats on the first three
        edges of each port clock after it
-     - 4.43 ms
-     - 2.8 s
+     - 4.68 ms
+     - 2.9 s
    * - ``+test=random +seed=1``
      - two epochs of random configuration and traffic, each built as one
        stream per port and issued in the order of the model's merge, equal
        timestamps across the ports included, the second epoch through the
        timestamp wrap, framing errors and flagged events, frames read during
        traffic, engine load held below the point of drops
-     - 5.49 ms
-     - 3.2 s
+     - 5.74 ms
+     - 3.6 s
    * - ``+test=flush``
-     - each way a stop leaves the ring, in all three engines at once: a scan
+     - each way a stop leaves the ring, in all four engines at once: a scan
        ended at exactly the range end by a lone stop and inside the ring, in
        both entries of a ring word, a processed stop and a passing event on
        an idle engine at the range end and one beyond, in both halves of the
        timestamp range, and FLUSH_CYCLES
-     - 1.03 ms
-     - 0.7 s
+     - 1.20 ms
+     - 0.8 s
    * - ``+test=limits``
      - the exact number of events that a held port takes in a burst, at four
        FIFO pointer positions, MERGE_WAIT 255 counted from each event's own
        arrival for a lone port, over every FIFO entry, and the exact drops of
        a lone port at full rate with MERGE_WAIT 255 and 100
-     - 2.82 ms
-     - 2.0 s
+     - 2.90 ms
+     - 1.8 s
    * - ``+test=lockstep``
      - a datapath reset in each of 40 core cycles after a start that meets
-       saturated bins in all three pairs, which must cut every pair at the
+       saturated bins in all four pairs, which must cut every pair at the
        same point of its work
-     - 3.91 ms
-     - 2.4 s
+     - 4.68 ms
+     - 3.0 s
 
-The twelve runs took 27.5 s together in the sign-off command's bench check at
-this revision. The two cases that section 3.1 gives for late events are in
+The times are processor seconds, the least of three or four rounds, in a
+Verilator build made with the options of the sign-off command's bench check,
+on the RTL of release 1.0 with four pairs. The twelve runs took 31.9 s
+together, where the three-pair bench took 28.1 s measured in the same way.
+``test=workload`` grew most, from 4.4 s to 6.0 s, because it reads a fourth
+histogram in full. A single round on the loaded build machine took up to
+52.5 s.
+
+The bench moved from three pair engines to four with the changes given in the
+following table. No check was removed or widened. The register map of the
+Sargasso-XCH interface specification, section 4, now holds pairs 0 to 3, so
+the sweeps over pairs run to pair 3, and pair 4 is the first that must return
+``BAD_ADDR``. These boundaries, the sustained window, the histogram checks and
+the random run follow ``NUM_PAIRS`` and needed no change.
+
+=================  ===============================================  ===============================================
+Place              Change                                           Reason
+=================  ===============================================  ===============================================
+model, sizes       ``NUM_PAIRS`` from 3 to 4                        the chip's pair count, which sets the model's
+                                                                    engines, its register map and its ERRORS bits
+workload, burst    pair 3 takes start channel 5 and stop channel    the burst must drive every bank of every pair
+                   3, gets its 16 stops on channel 3, and takes     in each cycle
+                   the port B starts that went to an unused
+                   channel before
+workload, burst    port B drops must equal the unprocessed starts   port B carries no event outside the pairs now,
+                   of pairs 2 and 3, as port A's do for pairs 0     so the margin for the unused channel's events
+                   and 1, in place of a range                       is gone
+lockstep           STARTS read and compared for every pair, the     pair 3 has its own STARTS and the saturation
+                   saturation flags of each bank compared over      bits 14 and 15 of ERRORS
+                   all pairs, and ERRORS compared to the model
+                   outside bits 15:8 rather than 13:8
+regs               pair 0's OFFSET and bin 511 read back after the  pair 4's addresses equal pair 0's in the low
+                   refused writes to pair 4                         bits that select one of four pairs, so a write
+                                                                    that is wrongly taken lands in pair 0
+=================  ===============================================  ===============================================
+
+The two cases that section 3.1 gives for late events are in
 ``test=ring``: a start stamped 990 that arrives after port B's stops at 900,
 950 and 1000 counts 40 and 90, and the next start at 1010 counts 10, 60 and
 110; a start at 1500 queued behind a long scan counts 500 although an event
@@ -198,7 +234,7 @@ and a start at b + 50 would count it in bin 50, where the model expects
 nothing. Inside the ring, stops at b, b + 5, b + 30 and b + 412 meet a start at
 b + 532, which counts 120 and 502 and removes the two oldest. A start at b + 60
 then counts only 30. Every pair takes the same channels in this run, so each
-case runs in all three engines. The passing cases use OFFSET 37 and WIDTH 1
+case runs in all four engines. The passing cases use OFFSET 37 and WIDTH 1
 (range end 1061), and their bases end in 1, 20, 32 and 45 so that the flush
 threshold differs in its low bits, bit 5 among them.
 
@@ -219,13 +255,13 @@ rate with MERGE_WAIT 255 and 24 with MERGE_WAIT 100. The last event arrives
 DROPPED_A must grow by exactly 23 and 7 and the 17 events kept must give the
 model's bins.
 
-In ``test=lockstep`` all three pairs take start channel 0 and stop channel 4
+In ``test=lockstep`` all four pairs take start channel 0 and stop channel 4
 with OFFSET 0 and WIDTH 0, and bins 20 and 21 of every bank are first written
 with 0xFFFFFFFF. Two port B stops in one ring word and a port A start then give
 each bank a saturated increment. The frame with RESET_DP ends so that
 ``spi_cs_n`` rises 60 ns plus k core cycles after the start, for k from 0 to
 39. After each step, EVENTS_A must have grown by one, the STARTS counts of the
-three pairs must have moved alike, and each bank's saturation bit in ERRORS
+four pairs must have moved alike, and each bank's saturation bit in ERRORS
 must be equal in all pairs. A reference step without reset comes first. The
 sweep must see the start lost, counted without flags and counted with every
 flag, or the run fails.
@@ -247,23 +283,25 @@ framing error, and the status pins must stay low.
 3 Figures
 =========
 
-The workload run prints the figures given in the following table. The values
-are those of the RTL at this revision.
+The workload run prints the figures given in the following table, for the RTL
+at this revision with four pairs and for the three-pair bench and RTL before it.
+The windows start later with four pairs because the fourth pair's
+configuration and histogram reads take more frames.
 
-=========================  ========  =====================================================
-Figure                     Value     Measurement
-=========================  ========  =====================================================
-``events_per_kcycle``      499.98    events taken in the sustained window, less those lost,
-                                     per 1000 core cycles
-``lost_events``            0         drops and histogram differences of that window
-``burst_bank_duty_pct``    100.0     share of bank cycles with an increment in the burst
-``idle_start_ns``          58801     start of 10 us armed with no events and no frames
-``idle_end_ns``            68801
-``sustained_start_ns``     91226     first beat of the sustained window
-``sustained_end_ns``       211231    last beat of the sustained window
-``burst_start_ns``         565261    first beat of the burst
-``burst_end_ns``           595266    last beat of the burst
-=========================  ========  =====================================================
+=========================  ==========  ===========  =====================================================
+Figure                     Four pairs  Three pairs  Measurement
+=========================  ==========  ===========  =====================================================
+``events_per_kcycle``      499.98      499.98       events taken in the sustained window, less those lost,
+                                                    per 1000 core cycles
+``lost_events``            0           0            drops and histogram differences of that window
+``burst_bank_duty_pct``    100.0       100.0        share of bank cycles with an increment in the burst
+``idle_start_ns``          76351       58801        start of 10 us armed with no events and no frames
+``idle_end_ns``            86351       68801
+``sustained_start_ns``     108776      91226        first beat of the sustained window
+``sustained_end_ns``       228781      211231       last beat of the sustained window
+``burst_start_ns``         653191      565261       first beat of the burst
+``burst_end_ns``           683196      595266       last beat of the burst
+=========================  ==========  ===========  =====================================================
 
 In the sustained window each port sends one event every three beats, 4,000
 events each, with every pair configured. Port B sends a stop and port A a start
@@ -279,13 +317,14 @@ DROPPED_B and the absolute difference from the model in every bin that the
 window hits and its neighbours, read before the burst.
 
 The burst loads 16 stops per pair, one bin apart at WIDTH 12, and then sends
-only starts at full rate on both ports: pairs 0 and 1 on port A and pair 2 on
-port B, between events of an unused channel. Every start therefore reads eight
-ring words, each feeding both banks of its pair. The duty is 16 times the starts
-processed (STARTS, read back and checked through the histograms) over six banks
-times the burst length in core cycles. Starts still queued when the last beat
-ends count too, which can lift the figure above the share inside the window by
-the engines' backlog at that moment.
+only starts at full rate on both ports, those of pairs 0 and 1 on port A and
+those of pairs 2 and 3 on port B. Each engine thus gets a start every eight
+cycles, and every start reads eight ring words, each feeding both banks of its
+pair. The duty is 16 times the starts processed (STARTS, read back and checked
+through the histograms) over eight banks times the burst length in core
+cycles. Starts still queued when the last beat ends count too, which can lift
+the figure above the share inside the window by the engines' backlog at that
+moment.
 
 4 Known misses
 ==============
@@ -406,7 +445,7 @@ Number  Change                                              Reason
 6 Runs made
 ===========
 
-At this revision all twelve runs pass on the RTL in Verilator 5.046 as the
+With three pairs, all twelve runs passed on the RTL in Verilator 5.046 as the
 sign-off command builds it, from the start states of all zeros, all ones and a
 random seed, and in the four-state simulator from unknown states with the
 kit's cell, pad and SRAM models (``make sim``, every run). The mutant figures
@@ -418,7 +457,7 @@ order, because that simulator evaluated both operands of a condition on a
 queue element past its end. The merge order now compares copies of the
 timestamps and flags. The gate-level runs and the coverage check are those of
 the whole sign-off run. The random two-state start in the four-state simulator
-was not run at this revision. The simulator commands are kept in ``tools/``.
+was not run then. The simulator commands are kept in ``tools/``.
 
 The cases for the rules of the specification's sections 3.1, 3.2, 4.3 and 4.5
 came after that. With them, the twelve runs pass in the sign-off command's
@@ -432,7 +471,7 @@ changed to the rule that the case rules out. The other nine runs, the start
 states of all ones and random, and the gate-level runs were not rerun with
 these cases.
 
-The test-mode exit case of ``test=resets`` came last. With it, the twelve runs
+The test-mode exit case of ``test=resets`` came after them. With it, the twelve runs
 pass in the sign-off command's bench check (27.5 s together), coverage stays at
 100% of lines (814) and 99.5% of branches (377 of 379), and 27 of 30 mutants
 over all modules and 20 of 20 in control logic are caught, mutant 13 by
@@ -442,6 +481,16 @@ test-mode input of port A's stage select tied high, with FRAMING_A at 1, ERRORS
 at 0x1, STATUS at 0x2 and the status pins at 10. The other eleven runs in the
 four-state simulator, the start states of all ones and random, and the
 gate-level runs were not rerun with this case.
+
+The move to four pairs came last. All twelve runs pass with it in the
+four-state simulator from unknown states, with the kit's cell, pad and SRAM
+models, and in the Verilator build of the sign-off command's bench check from
+the start state of all zeros. Both were run on the RTL of release 1.0 with
+``NUM_PAIRS`` set to 4. ``test=lockstep`` was seen to fail in the four-state
+simulator against a copy of that RTL whose pair 3 clock gate takes the
+inverted core clock, with pair 3 taking a start that pair 0 lost and with its
+saturation flags alone set. The start states of all ones and random, the
+gate-level runs, coverage and mutants were not rerun with four pairs.
 
 7 Checks of the final layout
 ============================

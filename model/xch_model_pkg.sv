@@ -8,7 +8,7 @@ package xch_model_pkg;
   // Sizes and codes
   // --------------------------------------------------------------------------
 
-  localparam int NUM_PAIRS  = 3;
+  localparam int NUM_PAIRS  = 4;
   localparam int NUM_BINS   = 512;
   localparam int BANK_ROWS  = 256;
   localparam int RING_DEPTH = 128;

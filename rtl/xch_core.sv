@@ -3,7 +3,7 @@
 // ============================================================================
 
 module xch_core #(
-  parameter int NUM_PAIRS = 3
+  parameter int NUM_PAIRS = 4
 ) (
   input  logic        clk_core,
   input  logic        clk_porta,

@@ -715,7 +715,6 @@ module sargasso_xch_tb;
     bit [31:0] starts_before [NUM_PAIRS];
     bit [31:0] dropped_before [2];
     xch_event  burst [$];
-    xch_event  fillers [$];
     int        sent_starts;
     int        fed;
     int        unprocessed [NUM_PAIRS];
@@ -784,10 +783,11 @@ module sargasso_xch_tb;
 
     // bright-source burst: 16 stops per pair, then starts only, so that every
     // ring read feeds both banks of its pair. Port A carries the starts of
-    // pairs 0 and 1, port B those of pair 2 between events of an unused channel.
+    // pairs 0 and 1, port B those of pairs 2 and 3.
     configure_pair(0, 0, 6, 1, 0, 12);
     configure_pair(1, 1, 7, 1, 0, 12);
     configure_pair(2, 4, 2, 1, 0, 12);
+    configure_pair(3, 5, 3, 1, 0, 12);
     for (int pair = 0; pair < NUM_PAIRS; pair++)
       starts_before[pair] = model.engine[pair].starts;
     dropped_before[0] = model.dropped[0];
@@ -797,6 +797,7 @@ module sargasso_xch_tb;
     timestamp = 32'h2000_0000;
     for (int stop = 0; stop < BURST_STOPS; stop++) begin
       void'(send(make_event(2, timestamp + 4096 * stop)));
+      void'(send(make_event(3, timestamp + 4096 * stop + 1)));
       void'(send(make_event(6, timestamp + 4096 * stop + 2)));
       void'(send(make_event(7, timestamp + 4096 * stop + 3)));
     end
@@ -813,10 +814,7 @@ module sargasso_xch_tb;
         burst_start = launch;
       start  = make_event(slot % 2 ? 5 : 4, first_start + 2 * slot + 1);
       launch = send(start, 0.0, 0);
-      if (slot % 2)
-        fillers.push_back(start);
-      else
-        burst.push_back(start);
+      burst.push_back(start);
     end
     burst_end = launch + 3 * PORT_PERIOD;
     settle(5000.0);
@@ -848,10 +846,8 @@ module sargasso_xch_tb;
     read_register(ADDR_DROPPED_B, dropped_after[1], 0);
     expect_value("burst starts of port A not processed against its drops", unprocessed[0] + unprocessed[1],
                  dropped_after[0] - dropped_before[0]);
-    expect_range("burst drops of port B", dropped_after[1] - dropped_before[1], unprocessed[2],
-                 unprocessed[2] + fillers.size());
-    for (int index = 0; index < fillers.size() - (dropped_after[1] - dropped_before[1] - unprocessed[2]); index++)
-      model.take(fillers[index]);
+    expect_value("burst starts of port B not processed against its drops", unprocessed[2] + unprocessed[3],
+                 dropped_after[1] - dropped_before[1]);
     model.drop(0, dropped_after[0] - dropped_before[0]);
     model.drop(1, dropped_after[1] - dropped_before[1]);
     duty = 100.0 * increments / (2.0 * NUM_PAIRS * ((burst_end - burst_start) / period_ns));
@@ -953,7 +949,7 @@ module sargasso_xch_tb;
     write_register(ADDR_COMMAND, COMMAND_CLEAR_HIST);
     check_registers(addresses);
 
-    // status codes; the addresses of a fourth pair are unmapped
+    // status codes; the addresses of the pair after the last are unmapped
     spi_expect(xch_spi_codec::command(OP_READ, 14'h0007), ST_BAD_ADDR);
     spi_expect(xch_spi_codec::command(OP_READ, pair_address(NUM_PAIRS, PAIR_CHANNELS)), ST_BAD_ADDR);
     spi_expect(xch_spi_codec::command(OP_WRITE, pair_address(NUM_PAIRS, PAIR_OFFSET), 1), ST_BAD_ADDR);
@@ -964,6 +960,10 @@ module sargasso_xch_tb;
     spi_expect(xch_spi_codec::command(OP_RESERVED, ADDR_CONTROL, 1), ST_BAD_ADDR);
     spi_expect(xch_spi_codec::command(OP_WRITE, pair_address(1, PAIR_WIDTH), 23), ST_BAD_VALUE);
     spi_expect(xch_spi_codec::command(OP_NOP, ADDR_CONTROL, 1), ST_OK);
+
+    // Pair 4's addresses share their low bits with pair 0's, so pair 0 is read
+    // back to show that the refused writes landed nowhere.
+    check_registers('{pair_address(0, PAIR_OFFSET), hist_address(0, 511)});
 
     // bits above the WIDTH field are ignored, and so are those of COMMAND
     write_register(pair_address(1, PAIR_WIDTH), 32'hFFFF_FFE3, ST_OK);
@@ -2131,8 +2131,8 @@ module sargasso_xch_tb;
   // Test: ring removal
   // --------------------------------------------------------------------------
 
-  // Every pair takes the same channels, so that each case runs in all three
-  // engines at once
+  // Every pair takes the same channels, so that each case runs in every
+  // engine at once
   task automatic configure_all(int start, int stop, bit [31:0] offset, int width);
     for (int pair = 0; pair < NUM_PAIRS; pair++)
       configure_pair(pair, start, stop, 1, offset, width);
@@ -2391,7 +2391,7 @@ module sargasso_xch_tb;
   // Test: pairs in lockstep
   // --------------------------------------------------------------------------
 
-  // Every pair takes the same channels and settings here, so all three see
+  // Every pair takes the same channels and settings here, so all of them see
   // each event in the same core cycle. A datapath reset swept over one start,
   // one core cycle per step, must then leave them alike: the same STARTS and,
   // bank by bank, the same saturation flags. The event and the frame end keep
@@ -2423,24 +2423,26 @@ module sargasso_xch_tb;
   endtask
 
   task automatic test_lockstep();
-    bit [31:0] stamp;
-    bit [13:0] addresses [$];
-    bit [31:0] values [$];
-    bit [5:0]  flags;
-    xch_event  start;
-    realtime   launch;
-    real       lead;
-    longint    processed;
-    longint    moved;
-    int        lost;
-    int        counted;
-    int        saturated;
+    bit [31:0]                stamp;
+    bit [13:0]                addresses [$];
+    bit [31:0]                values [$];
+    bit [2 * NUM_PAIRS - 1:0] flags;
+    bit [NUM_PAIRS - 1:0]     bank_flags;
+    bit [15:0]                saturation_bits;
+    xch_event                 start;
+    realtime                  launch;
+    real                      lead;
+    longint                   processed;
+    longint                   moved;
+    int                       lost;
+    int                       counted;
+    int                       saturated;
 
     datapath_reset();
     configure_all(0, 4, 0, 0);
     stamp = 32'h0300_0000;
 
-    // reference without a reset: the model sets all six flags itself
+    // reference without a reset: the model sets every flag itself
     lockstep_start(stamp, start, launch);
     model.take(start);
     settle(1000.0);
@@ -2450,8 +2452,11 @@ module sargasso_xch_tb;
     write_register(ADDR_ERRORS, 32'hFFFF);
 
     // datapath reset swept over the start
-    addresses = '{ADDR_EVENTS_A, pair_address(0, PAIR_STARTS), pair_address(1, PAIR_STARTS),
-                  pair_address(2, PAIR_STARTS), ADDR_ERRORS};
+    addresses = '{ADDR_EVENTS_A};
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      addresses.push_back(pair_address(pair, PAIR_STARTS));
+    addresses.push_back(ADDR_ERRORS);
+    saturation_bits = 16'((1 << (2 * NUM_PAIRS)) - 1) << ERROR_SATURATED;
     lost      = 0;
     counted   = 0;
     saturated = 0;
@@ -2482,18 +2487,21 @@ module sargasso_xch_tb;
           fail($sformatf("datapath reset %0.1f ns after the start: pair %0d took %0d starts, pair 0 took %0d",
                          lead, pair, moved, processed));
       end
-      flags = values[4][13:8];
-      for (int odd = 0; odd < 2; odd++)
-        if (flags[odd] != flags[2 + odd] || flags[odd] != flags[4 + odd])
-          fail($sformatf("datapath reset %0.1f ns after the start: %0s bank saturation flags of pairs 0 to 2 are %b%b%b",
-                         lead, odd ? "odd" : "even", flags[odd], flags[2 + odd], flags[4 + odd]));
+      flags = values[NUM_PAIRS + 1][ERROR_SATURATED +: 2 * NUM_PAIRS];
+      for (int odd = 0; odd < 2; odd++) begin
+        for (int pair = 0; pair < NUM_PAIRS; pair++)
+          bank_flags[pair] = flags[2 * pair + odd];
+        if (bank_flags != 0 && !(&bank_flags))
+          fail($sformatf("datapath reset %0.1f ns after the start: %0s bank saturation flags of pairs %0d to 0 are %b",
+                         lead, odd ? "odd" : "even", NUM_PAIRS - 1, bank_flags));
+      end
       if (flags != 0 && processed == 0)
         fail($sformatf("datapath reset %0.1f ns after the start: saturation flags %b without a start", lead, flags));
-      if ((values[4][15:0] & ~16'h3F00) != (model.errors & ~16'h3F00))
-        fail($sformatf("datapath reset %0.1f ns after the start: ERRORS 0x%04h", lead, values[4][15:0]));
+      if ((values[NUM_PAIRS + 1][15:0] & ~saturation_bits) != (model.errors & ~saturation_bits))
+        fail($sformatf("datapath reset %0.1f ns after the start: ERRORS 0x%04h", lead, values[NUM_PAIRS + 1][15:0]));
       if (processed == 0)
         lost++;
-      else if (flags == 6'h3F)
+      else if (&flags)
         saturated++;
       else
         counted++;
@@ -2502,7 +2510,7 @@ module sargasso_xch_tb;
       model.events[0] = values[0];
       for (int pair = 0; pair < NUM_PAIRS; pair++)
         model.engine[pair].starts = values[1 + pair];
-      model.errors = values[4][15:0];
+      model.errors = values[NUM_PAIRS + 1][15:0];
       check_pins($sformatf("datapath reset %0.1f ns after the start", lead));
       write_register(ADDR_ERRORS, 32'hFFFF);
     end
