@@ -39,17 +39,29 @@ proc pin_net {inst pin} {
 # Core-side net of the clock pad, and the gates and selects on it
 set pad_net [output_net [$block findInst $core_clock_pad]]
 set root_gates {}
+set register_gates {}
 set test_selects {}
 foreach iterm [$pad_net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {$master eq $clock_gate_cell} {
-        lappend root_gates $inst
+        if {[regexp $root_gate_pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend root_gates $inst
+        } else {
+            lappend register_gates $inst
+        }
     } elseif {[string match $clock_select_cells $master] && [[$iterm getMTerm] getName] eq "A1"} {
         lappend test_selects $inst
     }
 }
-puts "clock root: [llength $root_gates] root gates and [llength $test_selects] test clock selects on [$pad_net getName]"
+puts "clock root: [llength $root_gates] root gates, [llength $register_gates] register gates and\
+      [llength $test_selects] test clock selects on [$pad_net getName]"
+
+# One block gate for each engine and four more
+set planned_gates [expr {[llength [engine_numbers]] + 4}]
+if {[llength $root_gates] != $planned_gates} {
+    error "found [llength $root_gates] root gates on [$pad_net getName], planned $planned_gates"
+}
 
 # Each test clock select stands at the core edge next to the pad of its
 # functional clock, so that the port and SPI trees start beside their pads.

@@ -222,13 +222,12 @@ foreach engine [engine_numbers] {
     puts $stack_report [format "channel of engine %s: %.2f um" $engine [expr {$channel_y1 - $channel_y0}]]
 }
 
-# Mouths of the gaps between the two north and the two south stacks. With
-# three pairs the south side holds one stack and has no gap.
+# Mouths of the north and south gaps, each between two stacks
 set gap_x0 [expr {$core_low + $ring_width}]
 set gap_x1 [expr {$core_high - $ring_width}]
 foreach vertical {north south} {
-    if {![info exists stacks_on($vertical)] || $stacks_on($vertical) < 2} {
-        continue
+    if {![info exists stacks_on($vertical)] || $stacks_on($vertical) != 2} {
+        error "the $vertical side holds no gap between two stacks"
     }
     create_blockage -region [list $gap_x0 $stack_y($vertical) $gap_x1 [expr {$stack_y($vertical) + $mouth_depth}]] \
         -max_density $mouth_density

@@ -10,9 +10,9 @@ set design                  sargasso_xch
 
 # The core outline is fixed at RTL freeze. Its side gives 53% utilization
 # to the standard cells and SRAMs of the routed chip, and it is a whole
-# number of core steps.
+# number of core steps (63 at the freeze of release 2.0).
 set target_utilization      0.53
-set core_side               1723.68
+set core_side               1905.12
 
 # Core sides and the core corner are whole multiples of both the site
 # width and the row height.
@@ -151,11 +151,12 @@ set dont_use_cells          {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_d
 # Placement: units
 # ----------------------------------------------------------------------------
 
-# Registers of each unit by instance name. ENGINE stands for the number
-# of the engine. The FIFO write side is its storage, its write pointer
-# and the synchronizer of the read pointer.
-set unit_pattern(receiver_a) {^u_core\.(u_rx_a\.|u_fifo_a\.(storage|wr_ptr|wr_gray|g_rd_gray_sync))}
-set unit_pattern(receiver_b) {^u_core\.(u_rx_b\.|u_fifo_b\.(storage|wr_ptr|wr_gray|g_rd_gray_sync))}
+# Registers and clock gates of each unit by instance name. ENGINE stands
+# for the number of the engine. The FIFO write side is its storage with
+# the gate of each entry, its write pointer and the synchronizer of the
+# read pointer.
+set unit_pattern(receiver_a) {^u_core\.(u_rx_a\.|u_fifo_a\.(storage|wr_ptr|wr_gray|g_rd_gray_sync|g_entry))}
+set unit_pattern(receiver_b) {^u_core\.(u_rx_b\.|u_fifo_b\.(storage|wr_ptr|wr_gray|g_rd_gray_sync|g_entry))}
 set unit_pattern(spi)        {^u_core\.u_spi\.}
 set unit_pattern(scan)       {^u_core\.u_engine\[ENGINE\]\.u_scan\.}
 set unit_pattern(banks)      {^u_core\.u_engine\[ENGINE\]\.u_bank_(even|odd)\.}
@@ -215,9 +216,14 @@ set max_fanout              8
 set clock_gate_cell         sg13g2_slgcp_1
 set clock_select_cells      sg13g2_mux2_*
 
-# The seven root gates stand on a circle of this radius around the root
-# buffer at the core centre, and each test clock select this far inside
-# the core edge next to its clock pad.
+# Root gates are the block gates of the engines, the merge datapath, the
+# register file and the read side of each port FIFO. Register gates that
+# also take the pad's clock hang from the tree like the ungated branches.
+set root_gate_pattern       {^u_core\.(u_engine\[[0-9]+\]\.u_gate|u_gate_merge|u_gate_regs|u_fifo_[ab]\.u_gate_read)\.u_cell$}
+
+# The root gates stand on a circle of this radius around the root buffer
+# at the core centre, and each test clock select this far inside the core
+# edge next to its clock pad.
 set root_gate_radius        12.0
 set select_inset            6.0
 

@@ -2,8 +2,7 @@
 # units.tcl    Units of the core and their places in the floorplan
 # ----------------------------------------------------------------------------
 
-# Every box is found from the placed SRAMs and the core area, so that the
-# same rules hold for three or four pairs.
+# Every box is found from the placed SRAMs and the core area.
 
 proc box_of {inst} {
     set box [$inst getBBox]

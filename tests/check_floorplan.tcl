@@ -307,10 +307,24 @@ set core_x1 [$core xMax]
 set core_y1 [$core yMax]
 set core_mid_y [expr {($core_y0 + $core_y1) / 2}]
 
+# One stack in each corner of the core
+set corners {north_west north_east south_west south_east}
+
 check sram_stacks {
     set problems {}
-    if {[llength $stacks] ni {3 4}} {
-        lappend problems "[llength $stacks] ring macros, expected 3 or 4"
+    if {[llength $stacks] != 4} {
+        lappend problems "[llength $stacks] ring macros, expected 4"
+    }
+    set planned {}
+    foreach engine $stacks {
+        if {[info exists stack_corner($engine)]} {
+            lappend planned $stack_corner($engine)
+        } else {
+            lappend problems "engine $engine has no stack corner in the settings"
+        }
+    }
+    if {[lsort $planned] ne [lsort $corners]} {
+        lappend problems "the settings plan stacks at [lsort $planned], not one in each corner"
     }
     set step [expr {round($row_height * $dbu)}]
     foreach engine $stacks {
@@ -339,6 +353,41 @@ check sram_stacks {
         if {!$at_edge} {
             lappend problems "engine $engine: even bank is not at the core edge"
         }
+    }
+    set problems
+}
+
+# Every flop of an engine sits in the quarter of the core that holds its
+# stack, so that no engine is drawn across the centre toward another.
+# Flops are told by their pins, which a DEF without Liberty also gives.
+# Clock gates are left out, because the root gates stand at the core centre
+# once the clock tree is built.
+check engine_quarters {
+    set problems {}
+    set core_mid_x [expr {($core_x0 + $core_x1) / 2}]
+    set flops 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || ![has_pins $master {CLK Q}]
+                || ![regexp {^u_core\.u_engine\[(\d+)\]\.} [plain [$inst getName]] -> engine]} {
+            continue
+        }
+        if {![info exists stack_corner($engine)]} {
+            lappend problems "engine $engine has no stack corner in the settings"
+            continue
+        }
+        incr flops
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set quarter [expr {$y > $core_mid_y ? "north" : "south"}]_[expr {$x < $core_mid_x ? "west" : "east"}]
+        if {$quarter ne $stack_corner($engine)} {
+            lappend problems [format "%s lies in the %s quarter at (%.0f, %.0f), its stack in the %s" \
+                [plain [$inst getName]] $quarter [um $x] [um $y] $stack_corner($engine)]
+        }
+    }
+    if {$flops == 0} {
+        error "no engine flops found"
     }
     set problems
 }
@@ -397,7 +446,7 @@ check sram_orientation {
 }
 
 # A partial blockage at the open end of each bank channel, and one across
-# the mouth of the gap between two stacks on the same side
+# the mouth of the north gap and of the south gap
 proc blockage_covers {x0 y0 x1 y1} {
     set tolerance [expr {round($::dbu)}]
     foreach blockage [$::block getBlockages] {
@@ -439,8 +488,9 @@ check mouth_blockages {
         }
         lappend side_rings($vertical) $ring
     }
-    foreach vertical [array names side_rings] {
-        if {[llength $side_rings($vertical)] != 2} {
+    foreach vertical {north south} {
+        if {![info exists side_rings($vertical)] || [llength $side_rings($vertical)] != 2} {
+            lappend problems "the $vertical side has no gap between two stacks"
             continue
         }
         lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $side_rings($vertical)] left right
