@@ -383,17 +383,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend segments [list $name [serpentine $group($name) [expr {($last - $index) % 2 == 0}]]]
     }
 
-    # No chain ends on a synchronizer's first stage
-    set final [lindex $segments end 1]
-    if {$first_stage([lindex $final end])} {
-        for {set index [expr {[llength $final] - 2}]} {$index >= 0} {incr index -1} {
-            if {!$first_stage([lindex $final $index])} {
-                set moved [lindex $final $index]
-                set final [concat [lreplace $final $index $index] [list $moved]]
+    # No segment ends on a synchronizer's first stage, because the element
+    # after the end is a lockup latch, a flop of another clock or the scan
+    # output, and a first stage must feed a flop of its own clock alone.
+    for {set number 0} {$number < [llength $segments]} {incr number} {
+        set segment_flops [lindex $segments $number 1]
+        if {!$first_stage([lindex $segment_flops end])} {
+            continue
+        }
+        for {set index [expr {[llength $segment_flops] - 2}]} {$index >= 0} {incr index -1} {
+            if {!$first_stage([lindex $segment_flops $index])} {
+                set moved [lindex $segment_flops $index]
+                set segment_flops [concat [lreplace $segment_flops $index $index] [list $moved]]
                 break
             }
         }
-        lset segments end 1 $final
+        lset segments $number 1 $segment_flops
     }
 
     puts $chain_file [format "chain %d in %s out %s flops %d" $chain \
