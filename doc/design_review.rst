@@ -237,3 +237,48 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        scheme ``other`` with their reason.
      - crossing check, run record Test-mode reset bypass on mux cells
      - covered
+   * - E1
+     - In the netlist of release 1.0, 6,657 of the 7,692 registers have a
+       load enable built as a multiplexer that feeds the flop's output back
+       (about 16,000 cells), and no register has a clock gate of its own.
+       The idle statement of the requirements presumes register-level
+       gating, and the pair count was chosen from this ungated count.
+     - serious
+     - Synthesis takes no enable at the chip level, so every register word
+       of 8 bits or more with a load condition, and each entry of an array
+       written by address, has a clock gate instance below its block gate,
+       with ``scan_en`` as test enable (design specification, section 2.4).
+       The count fell to 26,841 cells with three pairs and 33,255 with four,
+       so the chip has four pairs, as planned.
+     - run record Register clock gates and pair count, whole sign-off run
+       of release 2.0
+     - covered
+   * - E2
+     - The README's layout picture was drawn from an earlier layout than
+       that of release 1.0, and nothing redraws it.
+     - minor
+     - ``make picture`` draws it from the final DEF and stamps the PNG with
+       its generator and the DEF's SHA-256 sum. ``make handoff`` stops while
+       the committed picture shows another layout, and each release commits
+       the picture of its own layout.
+     - ``make check_picture``, ``make check_faults_handoff`` (stale picture
+       case), release 2.0 hand-off
+     - covered
+   * - E3
+     - The release record of 1.0 gives the release run's verdict as a
+       placeholder, and the README gives a run time for ``make signoff`` that
+       the release record contradicts (45 against 64 minutes).
+     - minor
+     - Both are corrected from the release run's log and time: SIGNOFF PASS,
+       and 64 minutes from a clean checkout.
+     - run record Release 1.0
+     - covered
+   * - E4
+     - Most hold cells sit at SRAM inputs, set by the SRAMs' input hold time
+       (up to 1.38 ns at the slow corner). Clocking the SRAMs early on purpose
+       was not tried.
+     - minor
+     - Listed as open in the README with the figure of release 2.0. A later
+       change, not part of release 2.0.
+     - clock report of release 2.0 (hold cells by endpoint class)
+     - open

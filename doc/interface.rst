@@ -11,7 +11,7 @@ Sargasso-XCH interface specification
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor. Two
 four-channel TDC front-ends deliver timestamped events on two source-synchronous
-ports. The chip merges both streams in timestamp order, and three pair engines
+ports. The chip merges both streams in timestamp order, and four pair engines
 each histogram the delays from a start channel to a stop channel into 512 bins
 of 32 bits. A host configures the chip and reads the histograms over an SPI
 register interface that can be daisy-chained.
@@ -250,7 +250,7 @@ Events discarded while stopped are not issued and do not restart it. A write of
 running expires as loaded, even after a write of 0. A datapath reset stops the
 count.
 
-The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 1,536 counters in
+The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 2,048 counters in
 256 core cycles (1.92 us). It also runs after every chip reset and datapath
 reset.
 
@@ -295,8 +295,11 @@ Address            Name        Access  Reset          Function
 0x2000 + 512p + b  HIST        RW      0              pair p, bin b counter
 =================  ==========  ======  =============  ============================
 
-Here p is the pair (0 to 2) and b the bin (0 to 511). Every other address
-returns ``BAD_ADDR``.
+Here p is the pair (0 to 3) and b the bin (0 to 511), so the pair registers lie
+at 0x0010 to 0x002C and the histograms at 0x2000 to 0x27FF. Every other address
+returns ``BAD_ADDR`` (section 5). This includes offsets 5 to 7 of each pair's
+group and the addresses that a pair 4 or higher would take (0x0030 to 0x003F
+and 0x2800 to 0x3FFF), which are refused in every state and change nothing.
 
 4.1 Counters
 ------------
@@ -353,8 +356,8 @@ Bits      Set by
 ========  ================================================================
 0, 1      a framing error on port A, B
 2, 3      an event dropped on port A, B
-6:4       a ring overflow in pair 2 to 0 (bit 4 is pair 0)
-13:8      a saturated increment in bank 2p + odd (bit 8 is pair 0 even)
+7:4       a ring overflow in pair 3 to 0 (bit 4 is pair 0)
+15:8      a saturated increment in bank 2p + odd (bit 8 is pair 0 even)
 ========  ================================================================
 
 4.5 Pair configuration
@@ -444,9 +447,9 @@ the port as absent. A port whose forwarded clock is stopped stays in reset until
 the clock runs. A datapath reset empties every ring and queue, stops the
 acquisition and clears the histograms. Configuration, counters and port FIFOs
 are kept. The datapath reset starts a fixed number of core cycles after the
-synchronized rise of ``spi_cs_n`` that ends its frame. Pairs with the same configuration take every
-event in the same core cycle, so a datapath reset cuts them at the same point
-of their work.
+synchronized rise of ``spi_cs_n`` that ends its frame. Pairs with the same
+configuration take every event in the same core cycle, so a datapath reset
+cuts them at the same point of their work.
 
 The minimum lengths cover the slowest clock that each reset must clear. 100 ns
 of ``rst_n`` is ten core cycles and ten port cycles, and the SPI logic needs

@@ -13,7 +13,7 @@ Sargasso-XCH is an eight-channel time-correlation histogram processor for
 IHP SG13G2, clocked at 133.3 MHz. Two four-channel TDC front-ends send 36-bit
 events over 12-bit, 100 MHz SDR buses with forwarded clocks. A receiver per port
 assembles the events and writes them into an asynchronous FIFO. A merge unit
-issues both streams in timestamp order onto one event bus, which feeds three
+issues both streams in timestamp order onto one event bus, which feeds four
 pair engines. Each engine keeps its recent stops in a ring SRAM. On each start
 it scans the ring from the newest entry, turns each start-to-stop delay into a
 9-bit bin, and increments that bin in one of two histogram SRAMs (even and odd
@@ -23,19 +23,23 @@ reads and clears the histograms between acquisitions.
 What is observable at the pins (ports, event and frame formats, registers,
 access outcomes and resets) is defined in the Sargasso-XCH interface
 specification and is not repeated here. The chip is one flat level,
-``sargasso_xch``, with the 64-pad ring, nine SRAMs and 36,184 cells at trial
-synthesis (registers and logic, without buffers, ties and pads). A flat layout
-is the simplest to close at that size, and there is no hardened partition.
+``sargasso_xch``, with the 64-pad ring and twelve SRAMs, and its cell count at
+synthesis is given in section 1.7. A flat layout is the simplest to close at
+this size, and there is no hardened partition.
 
 1.1 Units
 ---------
 
-The RTL units are listed in the following table, one module per file. The
-number of pairs is the parameter ``NUM_PAIRS`` of ``xch_core``, which is 3.
-Four pairs were planned, but trial synthesis counted 44,626 cells with four and
-36,184 with three against the planned 31,000, and the requirements allow three
-after trial synthesis. The floorplan of section 5 is derived for three pairs,
-and the register map (interface specification, section 4) has pairs 0 to 2.
+The number of pairs is the parameter ``NUM_PAIRS`` of ``xch_core``, which is 4
+as planned. Release 1.0 had three pairs, chosen from a trial synthesis without
+register clock gates that counted 44,626 cells with four pairs and 36,184 with
+three against the planned 31,000. In release 2.0 the registers with a load
+condition are clocked through gates of their own instead of holding through a
+load multiplexer (section 2.4), and the chip has four pairs again. The floorplan
+of section 5 is derived for four pairs, and the register map (interface
+specification, section 4) has pairs 0 to 3.
+
+The RTL units are listed in the following table, one module per file.
 
 ==================================  =============  ==========================================
 Module                              Clock          Function
@@ -52,7 +56,8 @@ Module                              Clock          Function
 ``xch_spi``                         ``spi_sclk``   48-bit frame register, daisy-chain output
 ``xch_regs``                        core           registers, command execution, counters
 ``xch_sync``, ``xch_reset_sync``    any            synchronizer wrappers
-``xch_clock_gate``                  any            wrapper of ``sg13g2_slgcp_1``
+``xch_clock_gate``                  any            wrapper of ``sg13g2_slgcp_1``, block
+                                                   and register clock gates
 ``xch_clock_mux``                   any            wrapper of the test clock select
 ``xch_sram_ring``, ``_bank``        core           wrappers of the two SRAM macros
 ==================================  =============  ==========================================
@@ -136,7 +141,7 @@ acquisition is stopped and drained. The clear writes all banks in parallel in
 ------------------------------
 
 The event bus is registered at the merge and again at each engine input, and
-its fan-out to the three engines takes a full cycle on each leg. An engine
+its fan-out to the four engines takes a full cycle on each leg. An engine
 stalls the merge through its ``bus_ready`` (section 1.2) before its input FIFO
 can overflow. The merge can issue one event per cycle, twice the full input
 rate, to recover from engine stalls and from a frequency offset between the
@@ -171,10 +176,13 @@ events per 1000 core cycles with no loss.
 1.7 RTL freeze
 --------------
 
-The RTL was frozen on 2026-12-24, after the port FIFOs gained the clock gates
-of section 2.3, with 36,208 cells at synthesis. The core outline of section 5
-was fixed at the same time. After the freeze, an RTL change needs a reason from
-a report, a review or a failing test, and that reason is given with it.
+The RTL of release 1.0 was frozen on 2026-12-24, after the port FIFOs gained
+the clock gates of section 2.3, with 36,208 cells at synthesis, and its core
+outline was fixed at the same time. Release 2.0 has four pairs and the register
+clock gates of section 2.4. Its RTL is frozen again, and its core outline
+(section 5) was fixed at that freeze, on 2026-12-24, with 33,255 cells at
+synthesis (registers and logic, without buffers, ties and pads). After a freeze, an RTL change needs a reason
+from a report, a review or a failing test, and that reason is given with it.
 
 2 Clocks and modes
 ==================
@@ -232,25 +240,78 @@ at full rate and the merged stream carries the throughput of section 1.6. The
 bright-source burst is the peak for the grid (section 6.2) and is not the
 reference for idle.
 
-Flop-level gating alone does not reach the limit. A clock gate sits at the root
-of each engine (its scan logic and both bank pipelines), of the merge datapath
-and of the register file in the core, and of each receiver's deframer in the
-port domains. Each gate drives one buffer and a balanced subtree. A gate takes
-its enable from the stage before the logic that it clocks (the FIFO not-empty
-flag for the merge, the merge output register for the engines, the captured
-frame bit for a deframer), and opens one cycle before its first event.
+Gating at the registers alone (section 2.4) does not reach the limit, so a
+block clock gate sits at the root of each engine (its scan logic and both bank
+pipelines), of the merge datapath and of the register file in the core, and of
+each receiver's deframer in the port domains. Each block gate drives one buffer
+and a balanced subtree. It takes its enable from the stage before the logic
+that it clocks (the FIFO not-empty flag for the merge, the merge output
+register for the engines, the captured frame bit for a deframer), and opens one
+cycle before its first event.
 
-Each port FIFO has two more gates. The storage gate in the port domain is open
-only in a cycle that writes an entry. The read gate in the core opens while
-the synchronized write pointer moves past entries without a stamp, or while
-the head register loads, and clocks the arrival stamps and the head. Before
-these gates, the 576 storage flops of each FIFO with their port-clock branches
-and the 192 stamp flops took 6.0 of the 8.9 mW of idle standard-cell power in
-the idle-power check of the trial layout.
+Each port FIFO has two more block gates. The storage gate in the port domain is
+open only in a cycle that writes an entry. The read gate in the core opens while
+the synchronized write pointer moves past entries without a stamp, or while the
+head register loads, and clocks the arrival stamps and the head. Before these
+gates, the 576 storage flops of each FIFO with their port-clock branches and the
+192 stamp flops took 6.0 of the 8.9 mW of idle standard-cell power in the
+idle-power check of the trial layout.
 
 In idle only the capture flops, the FIFO pointers and their synchronizers, the
-activity detectors and the clock trunk up to the gates still toggle. Each SRAM holds
-``MEN`` low when not accessed, and its clock then draws no internal power.
+activity detectors and the clock trunk up to the block gates still toggle. Each
+SRAM holds ``MEN`` low when not accessed, and its clock then draws no internal
+power.
+
+2.4 Register clock gates
+------------------------
+
+Below the block gates, every register word of 8 bits or more that has a load
+condition has a clock gate of its own, and so does each entry of a register
+array written by address (FIFO words and queue entries). Words that share a load
+condition share one gate. Each gate is an ``xch_clock_gate``
+(``sg13g2_slgcp_1``) on the unit's clock, below the unit's block gate. Its
+enable is the load condition, and its test enable is ``scan_en``, so that scan
+shift clocks every flop. The word behind it loads on every edge of the gated
+clock and has no hold path. Where a word has several load conditions or a
+synchronous clear, the enable is their OR, and the data is selected among the
+loads. Fields of fewer than 8 bits keep their load multiplexer, and so do a few
+wider words whose load condition settles too late in the cycle for a gate (the
+scan front, the current and newest stamps, the read pointer words and the bin
+queue entries of each engine, the arrival stamps of each FIFO and the status
+code).
+
+The register gates of the frozen release 2.0 RTL are listed by unit in the
+following table, from its synthesis. Engine and bank rows give the sum over the
+four pairs. The 12 block gates of section 2.3 come on top.
+
+=====================  =========  ========  =============  ==================
+Unit                   Registers  Gates     Flops behind   Flops with a load
+                                            gates          multiplexer
+=====================  =========  ========  =============  ==================
+Engines (scan logic)   4,476      64        2,392          1,308
+Even banks             804        20        644            0
+Odd banks              804        20        644            0
+Port FIFOs (both)      1,734      36        1,278          384
+Receivers (both)       108        6         72             4
+Merge                  138        3         127            3
+Register file          839        27        726            79
+Readout                365        9         320            0
+Core glue              51         2         44             0
+SPI, synchronizers     69         0         0              4
+Total                  9,388      187       6,247          1,782
+=====================  =========  ========  =============  ==================
+
+The gate latches its enable while the clock is low and passes the rising edge at
+its own clock pin. That pin sees the edge one gate delay, about 0.32 ns at the
+slow corner (section 7.2), before the flops behind the gate. An enable path
+therefore has that much less of the period than a path to a flop, and enables
+are taken from register outputs or a short decode of them.
+
+A register gate also stops its clock at full load, in every cycle in which its
+word does not load. Note that this lowers the full-load power, which is the
+reference of the idle limit, more than the idle power, because in idle the block
+gates above them are already closed. The idle ratio of section 2.3 is therefore
+measured again on the release 2.0 layout.
 
 3 Resets and crossings
 ======================
@@ -314,8 +375,8 @@ exception is allowed.
 4.1 Macros
 ----------
 
-The nine SRAMs of three pairs (three rings and six banks) are listed in the
-following table, with p from 0 to 2. Sizes are from each macro's LEF in the IHP
+The twelve SRAMs of four pairs (four rings and eight banks) are listed in the
+following table, with p from 0 to 3. Sizes are from each macro's LEF in the IHP
 SG13G2 PDK.
 
 =======================================  =====================================  ================  ==========
@@ -325,11 +386,11 @@ Instance                                 Macro                                  
 ``u_engine[p].u_bank_even``, ``_odd``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    702.83 x 136.97   96,267
 =======================================  =====================================  ================  ==========
 
-The macro area is 3 x 50,489 + 6 x 96,267 = 729,067 um2. Both macros use only
-Metal1 to Metal4. All signal pins are on the bottom edge in Metal2, spread over
-the full width. Supply pins are vertical Metal4 stripes across the full width,
-about 17.7 um apart. On the ring, VDD lies in the band from y = 0 to 38.8 um and
-VDDARRAY from 45.5 to 64.4 um. On a bank, VDD lies from 0 to 47.0 um and
+The macro area is 4 x 50,489.1 + 8 x 96,266.6 = 972,090 um2. Both macros use
+only Metal1 to Metal4. All signal pins are on the bottom edge in Metal2, spread
+over the full width. Supply pins are vertical Metal4 stripes across the full
+width, about 17.7 um apart. On the ring, VDD lies in the band from y = 0 to 38.8
+um and VDDARRAY from 45.5 to 64.4 um. On a bank, VDD lies from 0 to 47.0 um and
 VDDARRAY from 53.4 to 137.0 um. VSS stripes run the full height, and the bands
 swap in an MX copy. The BIST pins are tied off, and ``A_DLY`` and ``B_DLY`` are
 tied to 1 as the macro datasheets recommend.
@@ -367,11 +428,11 @@ with the Timing Characteristics section of each macro's datasheet (5.22 ns and
   uncertainty and about 0.2 ns of OCV on the clock branches, about 1.3 ns is
   left for the wire.
 - The hold times need delay cells on the driven input pins. The ring has 137
-  driven pins and a bank 52, 3 x 137 + 6 x 52 = 723 in all, and each takes
+  driven pins and a bank 52, 4 x 137 + 8 x 52 = 964 in all, and each takes
   about two ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at this corner).
-  That is about 1,450 cells and 23,600 um2. The core size of section 5.1 still
-  reserves the 31,500 um2 estimated for four pairs. Address and data setup
-  times are negative, and the delay cells cost no setup margin.
+  That is about 1,930 cells and 31,500 um2, which the standard-cell area of
+  section 5.1 includes because it is taken from a routed layout. Address and
+  data setup times are negative, and the delay cells cost no setup margin.
 
 The fast-corner SRAM libraries are characterized at 1.32 V and -55 C and stand
 in for the fast corner at -40 C. There the access is 1.90 to 1.93 ns and the
@@ -380,9 +441,9 @@ address and data hold times are 0.28 to 0.37 ns.
 5 Floorplan
 ===========
 
-The outline was fixed at RTL freeze (section 1.7) and is set in the floorplan
-script. It was derived from the routed layout of the first whole sign-off run
-(section 9), whose netlist is the frozen RTL's.
+The outline of release 2.0 is fixed at its RTL freeze (section 1.7) and is set
+in the floorplan script. It is derived as in release 1.0, from the first routed
+layout of the frozen RTL, which was laid out on a trial core of the same side.
 
 5.1 Core
 --------
@@ -394,18 +455,18 @@ are given in the following table.
 ====================================================  ============
 Item                                                  Area (um2)
 ====================================================  ============
-Standard cells of the routed layout                   848,898
-Macros                                                729,067
-Cells and macros                                      1,577,965
-Core area for 53%                                     2,977,292
+Standard cells of the routed layout                   951,834
+Macros                                                972,090
+Cells and macros                                      1,923,924
+Core area for 53%                                     3,630,045
 ====================================================  ============
 
-The core area for 53% gives a side of 1,725.48 um. The side and the core corner
-are whole multiples of 30.24 um, the smallest length that holds whole sites
-(0.48 um) and whole rows (3.78 um). The nearest such side is 57 x 30.24 =
-1,723.68 um, a core of 2,971,073 um2 and 53.1% utilization. The side never
-goes below two ring widths and the 60 um minimum gap, 1,628.96 um. In the
-routed layout on the fixed outline, cells and macros take 53.1% of the core.
+The side and the core corner are whole
+multiples of 30.24 um, the smallest length that holds whole sites (0.48 um) and
+whole rows (3.78 um), and the side is the multiple nearest to the square root
+of the core area for 53%. The side for 53% is 1,905.27 um, which is 63.005 steps
+of 30.24 um, so the core is 63 x 30.24 = 1,905.12 um square (3,629,482 um2),
+and the routed layout fills 53.01% of it. The side never goes below two ring widths and the 60 um minimum gap, 1,628.96 um.
 
 5.2 Die and pad ring
 --------------------
@@ -415,11 +476,12 @@ The 70 um bond pads lie outside the pad cells, and the seal ring with its
 spacing takes another 70 um at the die edge. The core ring and the pad wiring
 need at least 60 um between the pad cells and the core. The core corner is
 therefore at least 140 + 180 + 60 = 380 um from the die edge, rounded up to
-13 x 30.24 = 393.12 um. The die side is 2 x 393.12 + 1,723.68 = 2,509.92 um,
-rounded up to 2,510 um, and the die area is 6,300,100 um2. This leaves about
-73 um between the pad cells and the core. Between the corners a side offers
-1,870 um for 1,280 um of pads. The chip is core-limited, and a pad-limited ring
-would need only a 1,920 um die.
+13 x 30.24 = 393.12 um. The die side is 2 x 393.12 um plus the core side,
+rounded up to a whole micron, which leaves about 73 um between the pad cells
+and the core. The die is 2 x 393.12 + 1,905.12 = 2,691.36 um, rounded up to
+2,692 um square (7,246,864 um2), and each side offers 2,332 um between the
+corner cells for its 1,280 um of pads. The chip is core-limited,
+and a pad-limited ring would need only a 1,920 um die.
 
 The pads of each side are given in the following table, west and east from
 south to north, north and south from west to east.
@@ -447,12 +509,11 @@ enter the core at a gap or at the central band.
 5.3 Stacks
 ----------
 
-The SRAMs stand in three stacks, one per pair, flush with the core edges in
-three corners: pair 0 north-west, pair 1 north-east and pair 2 south-west. The
-south-east corner has no stack. The rows of a north stack, from the core edge
-inward, are given in the following table. Macro positions are snapped to the
-row grid. The south stack is
-the mirror image, with R0 and MX swapped.
+The SRAMs stand in four stacks, one per pair, flush with the core edges in the
+four corners: pair 0 north-west, pair 1 north-east, pair 2 south-west and
+pair 3 south-east. The rows of a north stack, from the core edge inward, are
+given in the following table. Macro positions are snapped to the row grid. The
+south stacks are the mirror image, with R0 and MX swapped.
 
 =============  ===========  ============  ===============================================
 Row            Height (um)  Orientation   Contents
@@ -464,11 +525,11 @@ spacing        11.24        blocked       at least 7.56 um before snapping
 ring           64.36        R0            pins facing the core centre
 =============  ===========  ============  ===============================================
 
-A north stack reaches 442.26 um from the core edge and the south stack
-438.58 um. A stack is 784.48 um wide, the width of the ring, and its banks are
-flush with the same core edge as the ring. The channel opens toward the middle
-of the core, into the gap between the north stacks or, for pair 2, into the
-south-east quarter.
+A north stack reaches 442.26 um from the core edge and a south stack
+438.58 um. These heights do not depend on the core side, because the side is a
+whole number of rows. A stack is 784.48 um wide, the width of the ring, and its
+banks are flush with the same core edge as the ring. The channel opens toward
+the middle of the core, into the gap between the two stacks of its side.
 
 The channel width is set by the cells that must sit at the bank pins, both bank
 pipelines and the hold cells of both banks, estimated at 44,000 um2. At 65%
@@ -478,32 +539,31 @@ channel is 23 rows (86.94 um) before snapping. Between the banks it is only
 mouth. Each engine's scan logic lies just inside its ring's pin edge, in the
 central band.
 
-5.4 North gap, central band and south-east quarter
---------------------------------------------------
+5.4 Gaps and central band
+-------------------------
 
-The gap between the two north stacks is 1,723.68 - 2 x 784.48 = 154.72 um at
-the rings and 318.02 um at the banks. The macros block Metal1 to Metal4 and
-Metal5 runs east-west, so no signal can cross a stack from north to south. The
-bins, bank control and readout data of pairs 0 and 1 enter and leave their
-channels through this gap, about 150 signals (estimate), on the vertical Metal2
-and Metal4 tracks (0.48 um pitch, about four tracks per um over both layers). At
-60% track use that needs 60 um, the minimum gap. The rest of the gap holds the
-SPI logic under the SPI pads and the core clock route from the north pad.
+The gap between the two north stacks, and the one between the two south
+stacks, is the core side less 2 x 784.48 = 1,568.96 um at the rings and less
+2 x 702.83 = 1,405.66 um at the banks, so 336.16 um and 499.46 um on the
+core of release 2.0. The macros block Metal1 to Metal4 and Metal5 runs east-west,
+so no signal can cross a stack from north to south. Each gap carries the bins,
+bank control and readout data of the two pairs beside it (pairs 0 and 1 in the
+north, 2 and 3 in the south), about 150 signals (estimate), on the vertical
+Metal2 and Metal4 tracks (0.48 um pitch, about four tracks per um over both
+layers). At 60% track use that needs 60 um, the minimum gap. The rest of the
+north gap holds the SPI logic under the SPI pads and the core clock route from
+the north pad. The test signals from the middle of the south side enter the
+core through the south gap.
 
-On the west side the central band between the north-west and south-west stacks
-is 1,723.68 - 442.26 - 438.58 = 842.84 um high. On the east side it reaches from
-the north-east stack down to the south core edge, 1,723.68 - 442.26 =
-1,281.42 um. The receivers and port FIFO write sides lie in strips 250 um deep
-along the west and east core edges, next to their pads, and port B's strip
-runs down into the south-east quarter. The rest of that quarter is open to the
-core logic. Pair 2's channel and the test signals from the middle of the south
-side enter the core there, east of the south-west stack. The merge lies in the
+The central band between the north and south stacks is the core side less
+442.26 + 438.58 = 880.84 um high, 1,024.28 um on the core of release 2.0, on
+the west and east sides alike. The receivers and port FIFO write sides lie in strips 250 um deep along the west
+and east core edges in this band, next to their pads. The merge lies in the
 middle, each engine's scan logic next to its ring, and the register file and
-readout pipeline between them. Outside the channels the remaining 0.78 mm2 of
-cells (estimate) fill about 40% of the area outside the stacks, which leaves
-room for the event bus fan-out and the long readout paths. No signal route
-crosses a stack. Partial placement blockages (50% density, 30 um deep) keep the
-placer from crowding the mouths of the three channels and of the north gap.
+readout pipeline between them. The room that the cells leave takes the event bus fan-out to four engines and the readout
+paths from eight banks. No signal route crosses a stack. Partial placement
+blockages (50% density, 30 um deep) keep the placer from crowding the mouths of
+the four channels and of both gaps.
 
 6 Power grid
 ============
@@ -534,11 +594,11 @@ the bright-source burst of the workload run, with both ports at full rate and
 each bank taking an increment in each cycle.
 
 The peak current is known only from that activity. The SRAM share, from the
-Liberty access energies at the slow corner, is about 57 mW. Six banks with a
-read of 22 pJ and a write of 28 pJ in each cycle take 40 mW, and three rings
-with at most one access of 33 to 42 pJ in each cycle take 17 mW. The grid is
+Liberty access energies at the slow corner, is about 75 mW. Eight banks with a
+read of 22 pJ and a write of 28 pJ in each cycle take 53 mW, and four rings
+with at most one access of 33 to 42 pJ in each cycle take 22 mW. The grid is
 sized for 200 mA per rail at 1.25 times the peak, a peak of 160 mA (estimate),
-which leaves about 135 mW for the standard cells.
+which leaves about 117 mW for the standard cells.
 
 A first-order estimate of the top straps takes half of the 160 mA on each layer,
 spread evenly and fed from the ring at both ends of each strap. The drop at the
@@ -579,12 +639,25 @@ while its Metal5 straps cross its Metal4 supply pins about 500 times.
 
 The ``clk_core`` pad on the north side feeds a route through the north gap to a
 root buffer at the core centre, about 1,000 um from the pad. One further buffer
-level follows, within the fanout limit of 8. The seven core root gates (three
+level follows, within the fanout limit of 8. The eight core root gates (four
 engines, merge, register file and the read sides of both port FIFOs) sit next
 to it, each driving a buffer and a balanced subtree. The ungated branches
 (FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
-detectors) hang from the same level. The insertion
-delay is reported per gate from the first placement on.
+detectors) hang from the same level.
+
+The register clock gates of section 2.4 hang below the block gates, in the
+core and in the port domains. The tree builder takes the clock pin of each
+register gate as a sink of its block gate's subtree, and builds a small tree of
+its own from the gate's output to the flops of its word, within the same
+fanout limit. A path from the pad therefore passes at most two clock gates. The
+insertion delay is reported per block gate from the first placement on, and
+the pins below a register gate count in the group of the block gate above it.
+Each engine's block gate carries 28 register gates (16 in its scan logic, 5 in
+each bank and 2 in its pair's readout stage), the register file's 28 (with the
+readout's output register), the merge's 3 and each FIFO's read side 2, and the
+storage and deframer gates of each port domain carry 16 and 3. Two register gates (the timestamp counter and the flush counter of the
+core) hang from the core root without a block gate, as their registers did
+before.
 
 Each port clock has a small local tree beside its pads, behind its test clock
 select. The 13 capture flops of a port sit next to the pads and must see the
@@ -598,28 +671,37 @@ north gap.
 --------------------
 
 The insertion delay from the ``clk_core`` pin to each register and SRAM clock
-pin must stay within 3.5 ns at the slow corner. The budget for the farthest bank
-channel is given in the following table. The cell figures come from the Liberty
-libraries ``sg13g2_io_slow_1p08V_3p0V_125C`` and
-``sg13g2_stdcell_slow_1p08V_125C``, and the wire shares are estimates.
+pin must stay within 3.5 ns at the slow corner. The budget for a flop behind a
+register gate in the farthest bank channel is given in the following table. The
+cell figures come from the Liberty libraries ``sg13g2_io_slow_1p08V_3p0V_125C``
+and ``sg13g2_stdcell_slow_1p08V_125C``, and the wire shares are estimates.
 
-=============================================  ============
-Segment                                        Delay (ns)
-=============================================  ============
-input pad (falling edge, 0.6 ns board edge)    0.90
-route from the pad to the core centre          0.45
-root buffer and second level                   0.45
-root gate (``sg13g2_slgcp_1``) and its buffer  0.50
-subtree to the farthest bank channel           0.90
-Total                                          3.20
-Total with 5% derate                           3.36
-Margin to 3.5 ns                               0.14
-=============================================  ============
+===============================================  ============
+Segment                                          Delay (ns)
+===============================================  ============
+input pad (falling edge, 0.6 ns board edge)      0.90
+route from the pad to the core centre            0.45
+root buffer and second level                     0.45
+root gate (``sg13g2_slgcp_1``) and its buffer    0.50
+subtree to the farthest bank channel             0.90
+register gate (``sg13g2_slgcp_1``), eight flops  0.32
+Total                                            3.52
+Total with 5% derate                             3.70
+Margin to 3.5 ns                                 -0.20
+===============================================  ============
 
 The pad delays the rising edge by only 0.13 to 0.16 ns (24 to 48 fF). The
 budget takes the falling edge, and the limit then holds for both. Note that the
 difference stretches the high phase of the core clock by about 0.7 ns, which
 the clock gate latches and the 0.4 ns SRAM pulse width easily allow.
+
+The register gate row is the Liberty rising delay at 0.17 ns input transition
+into about 32 fF, eight scan flops and a short wire. With it the estimate
+exceeds the limit by 0.20 ns. The same estimate without a register gate gave
+3.36 ns in release 1.0, while its closure layout measured 2.19 ns (section 9.1),
+so the estimate is about 1.2 ns pessimistic. The limit is held on the measured
+insertion of the release 2.0 tree, which is reported per block gate (section
+7.1).
 
 8 Test
 ======
@@ -641,23 +723,30 @@ A falling-edge flop leads its chain and takes no shift cycle of its own. A
 lockup latch (``sg13g2_dllrq_1``, open while the clock is low) is placed
 wherever a chain changes domain between rising-edge flops, because the domains
 reach the scan clock through trees of different length. No chain ends on the
-first stage of a synchronizer. Clock gates are held open by ``scan_en``, which
-has its own buffer tree from the south pad, and the resets come from ``rst_n``
-in test mode. Each chain end reaches its scan output pad through an AND gate
-with ``test_mode``, so the scan outputs are 0 in functional use.
+first stage of a synchronizer. The resets come from ``rst_n`` in test mode.
+Each chain end reaches its scan output pad through an AND gate with
+``test_mode``, so the scan outputs are 0 in functional use.
 
-The chains of the frozen netlist are given in the following table. Its 7,692
-scan flops give four chains of 1,923.
+Every clock gate, block and register gates alike, takes ``scan_en`` as its test
+enable and is held open by it in shift, so every flop shifts on each scan clock
+edge. ``scan_en`` has its own buffer tree from the south pad to the test enable
+pins of all gates, 199 in the frozen netlist (12 block and 187 register
+gates), beside the 9,388 scan flops. In capture, with ``scan_en`` low, each gate
+follows its functional enable, and a word whose load condition is false keeps
+its value.
 
-=======  =================  ===============  =====  =======  ==============================================
-Chain    Scan input         Scan output      Flops  Lockups  Clock domains in chain order
-=======  =================  ===============  =====  =======  ==============================================
-0        ``porta_data[0]``  ``scan_out[0]``  1,923  1        ``porta_clk``, ``clk_core``
-1        ``porta_data[1]``  ``scan_out[1]``  1,923  1        ``porta_clk``, ``clk_core``
-2        ``portb_data[0]``  ``scan_out[2]``  1,923  2        ``spi_miso`` flop (falling edge),
-                                                             ``portb_clk``, ``spi_sclk``, ``clk_core``
-3        ``portb_data[1]``  ``scan_out[3]``  1,923  1        ``portb_clk``, ``clk_core``
-=======  =================  ===============  =====  =======  ==============================================
+The chains of the frozen release 2.0 netlist, 9,388 scan flops in all, are
+given in the following table.
+
+=======  =================  ===============  ===========  =======  ==============================================
+Chain    Scan input         Scan output      Flops        Lockups  Clock domains in chain order
+=======  =================  ===============  ===========  =======  ==============================================
+0        ``porta_data[0]``  ``scan_out[0]``  2,347        1        ``porta_clk``, ``clk_core``
+1        ``porta_data[1]``  ``scan_out[1]``  2,347        2        ``porta_clk``, ``spi_sclk``, ``clk_core``
+2        ``portb_data[0]``  ``scan_out[2]``  2,347        2        ``spi_miso`` flop (falling edge),
+                                                                   ``portb_clk``, ``spi_sclk``, ``clk_core``
+3        ``portb_data[1]``  ``scan_out[3]``  2,347        1        ``portb_clk``, ``clk_core``
+=======  =================  ===============  ===========  =======  ==============================================
 
 ``spi_miso`` is held low in test mode. Its flop changes on the falling edge of
 the SPI clock, which in test mode is the scan clock, 20 ns into the 40 ns shift
@@ -686,9 +775,10 @@ path, and the port timing does not change.
 
 The main budgets are collected in the following table, at the corners and
 derate of section 2.1. The last column gives the plan's estimate, or the
-figure measured on the closure layout (the whole sign-off run of commit
-a2331c0, run record Whole sign-off run of the closure layout, and the own
-checks of that layout).
+figure measured on the closure layout of release 1.0, with three pairs and
+without register clock gates (the whole sign-off run of commit a2331c0, run
+record Whole sign-off run of the closure layout, and the own checks of that
+layout). The figures of release 2.0 are given in the run record Release 2.0.
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
@@ -717,21 +807,21 @@ the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
 9.2 Timing at placement
 -----------------------
 
-Timing at placement was measured on the netlist of commit a2331c0 (the frozen
-RTL with the reset selects of the closure) and the fixed outline by the CI
-flow's timing reports. Clocks are ideal, parasitics are estimated
-from placement, and the derates and uncertainties of the constraints apply.
-The results are given in the following table.
+Timing at placement was measured on the frozen release 2.0 netlist and its
+fixed outline by the CI flow's timing reports (commit d7f8c6c). Clocks are
+ideal, parasitics are estimated from placement, and the derates and
+uncertainties of the constraints apply. The results are given in the
+following table.
 
 =======  ======  ======  ================  ==========
 Mode     Check   Corner  Worst slack (ns)  Total (ns)
 =======  ======  ======  ================  ==========
-func     setup   slow    +1.06             0
-shift    setup   slow    +5.52             0
-func     hold    slow    -0.68             -152.7
-func     hold    fast    -0.28             -60.9
-shift    hold    slow    -0.68             -152.7
-shift    hold    fast    -0.28             -60.8
+func     setup   slow    +0.94             0
+shift    setup   slow    +4.63             0
+func     hold    slow    -0.66             -218.4
+func     hold    fast    -0.27             -87.8
+shift    hold    slow    -0.66             -218.4
+shift    hold    fast    -0.27             -87.8
 =======  ======  ======  ================  ==========
 
 Every failing hold end is an SRAM input pin. Hold repair comes with the clock
@@ -742,11 +832,12 @@ timed at this stage.
 ===============
 
 The self-checking testbench drives only the chip's ports and checks each
-histogram against the reference model, on the RTL and on both netlists. Its
-runs are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
+histogram against the reference model, on the RTL and on both netlists. Its runs
+are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
 ``test=ring``, ``test=backpressure``, ``test=samebin``, ``test=resets``,
-``test=random``, ``test=flush``, ``test=limits`` and ``test=lockstep``. The workload run holds an idle window, a sustained window at
-full rate with four stops per window, and the bright-source burst, and prints
-the figures ``events_per_kcycle`` and ``lost_events`` from the sustained
-window. The findings of the design review, with the run that covers each, are
-kept in the Sargasso-XCH design review.
+``test=random``, ``test=flush``, ``test=limits`` and ``test=lockstep``. The
+workload run holds an idle window, a sustained window at full rate with four
+stops per window, and the bright-source burst, and prints the figures
+``events_per_kcycle`` and ``lost_events`` from the sustained window. The
+findings of the design review, with the run that covers each, are kept in the
+Sargasso-XCH design review.
