@@ -120,10 +120,11 @@ time on one core of the build machine.
      - 5.96 ms
      - 3.6 s
    * - ``+test=samebin``
-     - same-bin increments from back-to-back starts in both banks, the
-       one-start-one-stop pattern at four stops per window
-     - 1.29 ms
-     - 0.8 s
+     - same-bin increments from back-to-back starts in both banks of every
+       pair, five distinct bins filling one bin queue at two bins a cycle,
+       the one-start-one-stop pattern at four stops per window
+     - 2.56 ms
+     - 1.6 s
    * - ``+test=resets``
      - framing errors and flagged events, ``rst_n`` at 100 ns in mid-traffic
        with a frame and an event in the first cycle after it and the status
@@ -149,9 +150,10 @@ time on one core of the build machine.
        ended at exactly the range end by a lone stop and inside the ring, in
        both entries of a ring word, a processed stop and a passing event on
        an idle engine at the range end and one beyond, in both halves of the
-       timestamp range, and FLUSH_CYCLES
-     - 1.20 ms
-     - 0.8 s
+       timestamp range, FLUSH_CYCLES, and a FLUSH_CYCLES flush that waits
+       behind queued starts in each input FIFO entry
+     - 1.66 ms
+     - 1.1 s
    * - ``+test=limits``
      - the exact number of events that a held port takes in a burst, at four
        FIFO pointer positions, MERGE_WAIT 255 counted from each event's own
@@ -173,6 +175,9 @@ together, where the three-pair bench took 28.1 s measured in the same way.
 ``test=workload`` grew most, from 4.4 s to 6.0 s, because it reads a fourth
 histogram in full. A single round on the loaded build machine took up to
 52.5 s.
+The times of ``test=samebin`` and ``test=flush`` are scaled by simulated time
+from their earlier figures, since the cases of section 5.1 were not measured in
+that way.
 
 The bench moved from three pair engines to four with the changes given in the
 following table. No check was removed or widened. The register map of the
@@ -356,6 +361,7 @@ An event of other channels issued between the  Either outcome is allowed there, 
 shortest and longest work of an engine         the work is not visible at the pins.
 Scan, and test mode apart from its exit with   Outside functional use, left to the scan shift
 a reset release                                simulation.
+Mutants 4, 6 and 25 of the four-pair draw      Their changes never reach a pin (section 5.1).
 =============================================  =================================================
 
 The testbench tells the model whether an engine is idle when an event of other
@@ -368,24 +374,31 @@ engine as busy. No start is late there, and timestamps advance by less than
 =========
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and needs 26 and 14 of them caught. The draw follows the design, so the
-port FIFO clock gates of the RTL freeze gave a new draw. The results are given
-in the following table, for the earlier draw with nine and eleven runs, for
-the draw of the frozen RTL with eleven and twelve runs, and for the current
-draw, which includes the reset selects of test mode, before and after the
-test-mode exit case.
+logic, and needs 26 and 14 of them caught. The draw follows the design, so each
+RTL change that adds or renames logic gives a new draw, and a mutant number
+holds only within its draw. The results of each draw are given in the
+following table.
 
-==================  ==========  ===========  ===========  ============  ===========  ===========  ======
-Draw                Nine runs   Eleven runs  Frozen, 11   Frozen, 12    Current      Exit case    Needed
-==================  ==========  ===========  ===========  ============  ===========  ===========  ======
-all modules         20 of 30    26 of 30     25 of 30     27 of 30      26 of 30     27 of 30     26
-control logic       18 of 20    20 of 20     20 of 20     20 of 20      20 of 20     20 of 20     14
-==================  ==========  ===========  ===========  ============  ===========  ===========  ======
+=========================================  ============  =============
+Draw and runs                              All modules   Control logic
+=========================================  ============  =============
+earlier draw, nine runs                    20 of 30      18 of 20
+earlier draw, eleven runs                  26 of 30      20 of 20
+frozen RTL, eleven runs                    25 of 30      20 of 20
+frozen RTL, twelve runs                    27 of 30      20 of 20
+reset selects of test mode                 26 of 30      20 of 20
+test-mode exit case                        27 of 30      20 of 20
+four pairs                                 24 of 30      17 of 20
+four pairs, cases of section 5.1           27 of 30      18 of 20
+needed                                     26 of 30      14 of 20
+=========================================  ============  =============
 
 The twelve-run figures on the frozen draw are those of the whole sign-off run
-recorded in the run table. The mutants that ``test=lockstep`` and the test-mode
-exit case catch, and those that the cases added before them catch in the
-earlier draw, are listed in the following table.
+recorded in the run table. The last row is counted from the sign-off command's
+four-pair verdicts and the runs by hand of section 6. The mutants that
+``test=lockstep`` and the test-mode exit case catch, and those that the cases
+added before them catch in the earlier draws, are listed in the following
+table.
 
 ======  ==================================================  ==================
 Number  Change                                              Caught by
@@ -397,7 +410,7 @@ Number  Change                                              Caught by
         reset
 11      port A read pointer synchronizer bit 0 stuck at 1   ``test=limits``
 13      port A reset synchronizer stages not cleared by     ``test=resets``
-        ``rst_n`` in test mode (current draw)
+        ``rst_n`` in test mode (test-mode draw)
 15      clock of the pair 0 clock gate inverted             ``test=lockstep``
 17      pair 2 ignores passing events of other channels     ``test=flush``
 23      pair 1 odd bank saturation pulse never reset        ``test=lockstep``
@@ -420,27 +433,81 @@ port A leaves reset as soon as test mode ends. The port takes the two beats
 that the design ignores, so the whole event that follows counts a framing
 error in FRAMING_A, ERRORS and ``status[1]``.
 
-Three mutants survive in the current draw. They are listed misses, with the
-reasons given in the following table. Each was run against ``test=lockstep``
-as well.
+5.1 Four-pair draw
+------------------
+
+The move to four pairs left six survivors over all modules and three in
+control logic. Most of them sit in pair 2, pair 3 or engine 0, which the
+same-bin patterns and the flush cases had not reached. The patterns of
+``test=samebin`` now run on pairs 0, 2 and 3 together while pair 1 stalls the
+merge, and then on pair 1 while pair 0 stalls it. Two patterns were added,
+five distinct odd bins and five distinct even bins per start. Twelve such
+starts in a row fill one bin queue at two bins a cycle, and a queue pushed
+past its eight entries then overwrites a bin that differs from the one it
+replaces. ``test=flush`` gained a FLUSH_CYCLES flush that meets busy engines.
+FLUSH is set to 40 cycles, and four starts over 100 stops hold each engine for
+about 200 cycles, so the count expires while two starts wait in the input
+FIFO. The flush then rides on the next start, which is queued behind them and
+must find an empty ring. Each round pushes three FIFO entries, so eight rounds
+place that start in every entry. The results are given in the following
+table.
+
+======  ==================================================  ==================
+Number  Change                                              Result
+======  ==================================================  ==================
+2       bit 2 of the odd queue count of engine 3 stuck at   ``test=samebin``
+        0 in the queue room sum
+5       forwarding flag of the second write stage of pair   ``test=samebin``
+        2's odd bank inverted
+24      flush tag of entry 6 in engine 0's input FIFO       ``test=flush``
+        stuck at 0
+103     entry 4 of engine 2's input FIFO written by every   ``test=flush``
+        event (control logic)
+91      low-entry wrap compare of engine 3 inverted         survives
+        (control logic)
+95      mirror high word of engine 3 loaded in every cycle  survives
+        of its half (control logic)
+======  ==================================================  ==================
+
+Mutant 2 lets the odd queue of pair 3 take up to 12 bins. With the repeated
+same-bin patterns the overwritten entries held equal bins, so the histograms
+did not change. Mutant 5 drops the forward of a write three slots ahead, and
+the read then takes the SRAM's old word. Mutant 103 replaces the first of two
+queued starts with the second, which moves one count from bin 27 to bin 28.
+
+Mutant 91 needs a ring word whose high entry is newer than the start while
+the low entry and an earlier entry of the same scan are older, which takes
+stops stored out of timestamp order. Mutant 95 needs a stop whose write waits
+at a full ring while the mirror slot of the start before it is still in the
+lanes. Both can be reached from the pins but have no case yet.
+
+Three mutants of the four-pair draw survive because their change never
+reaches a pin. They are listed misses, with the reasons given in the following
+table.
 
 ======  ==================================================  ==================================================
 Number  Change                                              Reason
 ======  ==================================================  ==================================================
 4       SPI status code register never reset                Only the execute step reads it, and that step is
-                                                            reached only through the decode step, which always
+        (``status_code`` in ``xch_regs``)                   reached only through the decode step, which always
                                                             loads it. Its reset value never reaches a pin.
-5       arrival stamps of port A FIFO never reset           A stamp is read only for an entry that the
-                                                            synchronized write pointer passed in an earlier
+6       arrival stamps of port A FIFO never reset           A stamp is read only for an entry that the
+        (``stamp`` in ``xch_async_fifo``)                   synchronized write pointer passed in an earlier
                                                             cycle, and that cycle writes the stamp with the
                                                             read clock gate open. This holds after every chip
                                                             or port reset, in mid-traffic too.
-19      histogram write data loaded on the inverted         The register then takes the command fields at the
-        condition                                           decode and check edges. These equal the fields
-                                                            that the start edge would load, because a new
-                                                            frame end before execute cancels the command.
-                                                            Clears take priority in both forms.
+25      increment flag of the third stage of pair 3's       The flag still loads the second stage's flag on
+        even bank never reset (``s3_inc`` in                every clock edge. The engine clock gate opens while
+        ``xch_hist_bank``)                                  the datapath reset is low (``engine_gate_enable``
+                                                            in ``xch_core``), and that reset lasts at least one
+                                                            core edge at its minimum length, on which
+                                                            ``s2_inc`` is already clear. So the flag is clear
+                                                            before the write stage leaves reset.
 ======  ==================================================  ==================================================
+
+Mutant 4 and mutant 6 are the same changes as mutants 4 and 5 of the frozen
+draw. That draw's third listed miss, the histogram write data loaded on the
+inverted condition, is not in the four-pair draw.
 
 6 Runs made
 ===========
@@ -491,6 +558,34 @@ simulator against a copy of that RTL whose pair 3 clock gate takes the
 inverted core clock, with pair 3 taking a start that pair 0 lost and with its
 saturation flags alone set. The start states of all ones and random, the
 gate-level runs, coverage and mutants were not rerun with four pairs.
+
+The sign-off command's mutant check on the four-pair RTL then caught 24 of 30
+and 17 of 20. The cases of section 5.1 came after it. With them, all twelve
+runs pass in the sign-off command's bench check (158 s together on the loaded
+build machine) and in the four-state simulator. The mutants of section 5.1
+were checked by hand in a Verilator build of a copy of the RTL that takes each
+change at its instance, with the RTL assertions removed as the mutant check
+removes them. The results are given in the following table.
+
+======  ==================================  ====================================
+Number  Run                                 Result
+======  ==================================  ====================================
+none    ``test=samebin``, ``test=flush``    pass
+2       ``test=samebin``                    pair 3 bins 11, 13 and 17 wrong
+5       ``test=samebin``                    pair 2 bins 11, 13 and 15 low
+24      ``test=flush``                      pair 0 bins 25, 255, 505 and 510 one
+                                            high
+103     ``test=flush``                      pair 2 bin 27 one low
+91      all twelve runs, first version      pass
+95      all twelve runs, first version      pass
+======  ==================================  ====================================
+
+The first version of the cases lacked the patterns of distinct bins and the
+reads of bins 27 and 28. Mutants 91 and 95 were not rerun with them.
+Mutant 2 failed ``test=samebin`` only through the queue assertion of the RTL
+until the two patterns of distinct bins were added. The sign-off command's
+mutant check, coverage, the other start states and the gate-level runs were
+not rerun with these cases.
 
 7 Checks of the final layout
 ============================

@@ -1772,23 +1772,18 @@ module sargasso_xch_tb;
   // Test: same-bin increments
   // --------------------------------------------------------------------------
 
-  // Pair 1 stalls the merge with long scans while pair 0's starts queue on
-  // port B. Once released they run back to back, so that one bank sees the
-  // same bins again after 1 to 4 cycles.
-  task automatic test_samebin();
-    bit [31:0] base;
-    int        patterns [$][$];
-
-    configure_pair(0, 4, 0, 1, 0, 6);
-    configure_pair(1, 1, 5, 1, 0, 4);
-    configure_pair(2, 2, 6, 1, 0, 0);
-    start_run();
+  // The stalling pair's long scans hold the merge while the starts of the
+  // other pairs queue on port B. Once released they run back to back, so that
+  // one bank sees the same bins again after 1 to 4 cycles. The last two
+  // patterns fill one bin queue at two bins a cycle with five bins that
+  // differ, so a queue pushed past its eight entries loses a visible bin.
+  task automatic samebin_patterns(inout bit [31:0] base);
+    int patterns [$][$];
 
     // bins of each start's stops, newest first
     patterns = '{'{10, 10, 10, 10, 10, 10}, '{10, 11, 12}, '{10, 11, 12, 13, 14}, '{10, 11, 12, 13, 14, 15, 16, 17},
                  '{11, 11, 11, 11, 11}, '{11, 12, 13}, '{11, 12, 13, 14, 15}, '{10, 12}, '{10, 12, 14, 16},
-                 '{11}, '{10}};
-    base = 32'h0100_0000;
+                 '{11}, '{10}, '{11, 13, 15, 17, 19}, '{10, 12, 14, 16, 18}};
     foreach (patterns[pattern]) begin
       restart_cursor();
       for (int stop = 0; stop < 120; stop++)
@@ -1802,8 +1797,31 @@ module sargasso_xch_tb;
       settle(7000.0);
       base += 32'h0010_0000;
     end
+  endtask
+
+  // Pair 1 stalls for pairs 0, 2 and 3, then pair 0 for pair 1, so that the
+  // patterns reach every bank
+  task automatic test_samebin();
+    bit [31:0] base;
+
+    configure_pair(0, 4, 0, 1, 0, 6);
+    configure_pair(1, 1, 5, 1, 0, 4);
+    configure_pair(2, 4, 0, 1, 0, 6);
+    configure_pair(3, 4, 0, 1, 0, 6);
+    start_run();
+    base = 32'h0100_0000;
+    samebin_patterns(base);
+    stop_run();
+
+    configure_pair(0, 1, 5, 1, 0, 4);
+    configure_pair(1, 4, 0, 1, 0, 6);
+    start_run();
+    samebin_patterns(base);
+    stop_run();
 
     // one start and one stop every 4 cycles at four stops per window
+    configure_pair(2, 2, 6, 1, 0, 0);
+    start_run();
     restart_cursor();
     for (int slot = 0; slot < 500; slot++) begin
       void'(send(make_event(6, base + 120 * slot)));
@@ -1812,9 +1830,8 @@ module sargasso_xch_tb;
     settle(2000.0);
     stop_run();
     check_counters("same-bin patterns");
-    check_hist(0, 4);
-    check_hist(1, 4);
-    check_hist(2, 4);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      check_hist(pair, 4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2243,6 +2260,33 @@ module sargasso_xch_tb;
     write_register(ADDR_FLUSH, FLUSH_INIT);
     check_counters("flush cycles");
     check_bins('{70, 90});
+
+    // flush met by busy engines
+    // A FLUSH of 40 cycles expires while four starts over 100 stops hold the
+    // engines, so the flush rides on the next start, which waits in the input
+    // FIFO. Each round pushes three entries, so the flush takes every FIFO
+    // entry in turn. A lost flush pairs the last start with the old stops,
+    // and a queued start that is overwritten moves bins 27 or 28.
+    datapath_reset();
+    write_register(ADDR_FLUSH, 40);
+    configure_all(0, 4, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h5000_0000;
+    for (int round = 0; round < 8; round++) begin
+      for (int stop = 0; stop < 100; stop++)
+        void'(send(make_event(4, base + 5 * stop), stop == 0 ? 3000.0 : 0.0));
+      for (int start = 0; start < 4; start++)
+        void'(send(make_event(0, base + 505 + start), start == 0 ? 200.0 : 0.0));
+      model.flush_rings();
+      void'(send(make_event(0, base + 520), 600.0));
+      base += 32'h10_0000;
+    end
+    settle(1000.0);
+    stop_run();
+    write_register(ADDR_FLUSH, FLUSH_INIT);
+    check_counters("flush behind queued starts");
+    check_bins('{20, 25, 27, 28, 255, 505, 510});
   endtask
 
   // --------------------------------------------------------------------------
