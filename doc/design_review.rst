@@ -278,7 +278,8 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        (up to 1.38 ns at the slow corner). Clocking the SRAMs early on purpose
        was not tried.
      - minor
-     - Listed as open in the README with the figure of release 2.0. A later
-       change, not part of release 2.0.
+     - Listed as open in the README with the figure of release 2.0 (1,038
+       of its 1,237 hold cells sit at SRAM inputs). A later change, not part
+       of release 2.0.
      - clock report of release 2.0 (hold cells by endpoint class)
      - open

@@ -11,27 +11,36 @@ Sargasso-XCH integration notes
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor on IHP
 SG13G2, clocked at 133.3 MHz. It is delivered as one flat die, sealed and
-filled, with a ring of 64 pads and 64 bond pads. Inside the ring are
-three pair engines with nine SRAMs, the two event ports, the merge and the
-SPI register interface. The die connects to its package only through its
-bond pads. Functions, registers and access outcomes are defined in the
-Sargasso-XCH interface specification, and the floorplan, grid and clocking
-in the Sargasso-XCH design specification.
+filled, with a ring of 64 pads and 64 bond pads. Inside the ring are four
+pair engines with twelve SRAMs in a stack of three in each corner of the
+core, the two event ports, the merge and the SPI register interface. At
+synthesis the netlist counts 33,255 cells (registers and logic), of which
+9,388 are registers. Every register word with a load condition is clocked
+through one of 187 register clock gates, which sit below 12 block clock
+gates. The die connects to its package only through its bond pads.
+Functions, registers and access outcomes are defined in the Sargasso-XCH
+interface specification, and the floorplan, grid and clocking in the
+Sargasso-XCH design specification.
 
 1.1 Runs
 --------
 
 Each measured figure in these notes names the run that it comes from. The
-runs are listed in the following table. Both judged the same final layout,
-and the sign-off run records the SHA-256 sums of its DEF and GDS.
+runs are listed in the following table. The recorded figures come from the
+routed layout of the 2.0 freeze, and all others from the release 2.0 run
+(run record Release 2.0). The sign-off run records the SHA-256 sums of its
+DEF and GDS.
 
 ==============  ===========================================================  ====================================
 Run             Content                                                      Record
 ==============  ===========================================================  ====================================
-sign-off        whole sign-off command on the final layout, SIGNOFF PASS     Whole sign-off run of the closure
-                with 29 checks passed                                        layout, section 2
-project checks  the project's checks of the final layout, run after the      Whole sign-off run of the closure
-                sign-off run on its parasitics and grid currents             layout, section 2
+recorded        ``signoff run --record`` on the routed layout of the 2.0     Run table, and First whole sign-off
+                freeze, and the clock report of the same layout              run with four pairs, section 4
+sign-off        whole sign-off command on the final layout of the release    Release 2.0
+                2.0 run, SIGNOFF PASS with
+                30 checks passed
+project checks  the project's checks of the same layout, run after the       Release 2.0
+                sign-off run on its parasitics and grid currents
 ==============  ===========================================================  ====================================
 
 A figure that includes SRAM current is marked as an estimate. The SRAMs
@@ -53,20 +62,20 @@ table. Positions are measured from the die edge.
 =========================  =====================================================
 Item                       Size and position (um)
 =========================  =====================================================
-Die                        2,510 x 2,510 (6,300,100 um2)
+Die                        2,692 x 2,692 (7,246,864 um2)
 Seal ring with spacing     outer 70 of each edge
 Bond pads                  70 x 70, from 70 to 140, centres at 105
 Pad cells                  80 wide, 180 deep, from 140 to 320
 Corner cells               180 x 180
-Core                       1,723.68 x 1,723.68, from 393.12 at the south and west
+Core                       1,905.12 x 1,905.12, from 393.12 at the south and west
 =========================  =====================================================
 
 2.2 Pad order
 -------------
 
-Each side holds 16 pads at a pitch of 114 um. Slot 1 is at the south end of
+Each side holds 16 pads at a pitch of 125 um. Slot 1 is at the south end of
 the west and east sides and at the west end of the north and south sides.
-The bond pad of slot n has its centre 394 + 114 x (n - 1) um from that end's
+The bond pad of slot n has its centre 405 + 125 x (n - 1) um from that end's
 die edge. The pads of each slot are given in the following table.
 
 ====  ===================  ===================  =============  ===============
@@ -136,17 +145,19 @@ take current from all of them. The IO supply pads feed only the pad ring.
 Power at the typical corner (1.20 V, 25 C) is taken from the testbench's
 workload run in three windows: idle (armed, no events), full load (the
 sustained window, both ports at full rate) and peak (the bright-source
-burst). The figures are given in the following table, in mW.
+burst). In the sustained window the merge delivers 499.98 events per 1000
+core cycles and loses none. In the burst all eight banks take an increment
+in every cycle. The figures are given in the following table, in mW.
 
-==============  =====================  ==========  ==================  =====  ==================  ==============
-Window          Time in the run (ns)   Standard    SRAMs               Pads   Total               Run
+==============  =====================  =====================  ==============================  ====================  ===============================  ==============
+Window          Time in the run (ns)   Standard               SRAMs                           Pads                  Total                            Run
                                        cells
-==============  =====================  ==========  ==================  =====  ==================  ==============
-Idle            58,801 to 68,801       1.993       0.001 (estimate)    0.100  2.094 (estimate)    project checks
-Full load       91,226 to 211,231      35.671      3.110 (estimate)    0.095  38.875 (estimate)   project checks
-Peak            565,261 to 595,266     37.004      58.911 (estimate)   0.091  96.006 (estimate)   project checks
-Peak            565,261 to 595,266     53.01       58.91 (estimate)    0.09   112.02 (estimate)   sign-off
-==============  =====================  ==========  ==================  =====  ==================  ==============
+==============  =====================  =====================  ==============================  ====================  ===============================  ==============
+Idle            76,351 to 86,351       1.575                  0.002 (estimate)                0.111                 1.688 (estimate)                 project checks
+Full load       108,776 to 228,781     24.965                 3.276 (estimate)                0.108                 28.348 (estimate)                project checks
+Peak            653,191 to 683,196     35.542                 78.503 (estimate)               0.104                 114.149 (estimate)               project checks
+Peak            653,191 to 683,196     48.18                  78.50 (estimate)                0.10                  126.79 (estimate)                recorded
+==============  =====================  =====================  ==============================  ====================  ===============================  ==============
 
 The two peak rows come from two power engines that read the same pin
 activities. They differ in the clock-pin internal power of the scan flops.
@@ -154,19 +165,20 @@ The engine of the sign-off command adds the Liberty group without a ``when``
 condition on top of the conditional group that holds, and so counts every
 clock edge of a scan flop twice (run record "Idle against full load, and two
 power engines", sections 2 and 3). Its standard-cell figure is therefore
-about 16 mW high, and the idle ratio is taken from the project checks. The
-grid is judged at the sign-off figure, which errs on the safe side.
+about 12.6 mW high, and the idle ratio is taken from the
+project checks. The grid is judged at the sign-off figure, which errs on the
+safe side.
 
 The idle limit is 15% of the standard-cell power at full load. The ratios
 of idle to full-load and peak standard-cell power are given in the following
 table.
 
-==========================  ===========  ==============
-Ratio                       Value (%)    Run
-==========================  ===========  ==============
-Idle against full load      5.6          project checks
-Idle against peak           5.4          project checks
-==========================  ===========  ==============
+==========================  =========================  ==============
+Ratio                       Value (%)                  Run
+==========================  =========================  ==============
+Idle against full load      6.3                        project checks
+Idle against peak           4.4                        project checks
+==========================  =========================  ==============
 
 3.3 Supply pad currents
 -----------------------
@@ -181,26 +193,26 @@ figures are estimates and come from the project checks.
 Pad               Side    Slot  Current at 1.25 x peak     Busiest connection
                                 (mA)                       (% of LEF limit)
 ================  ======  ====  =========================  ======================
-``u_pad_vdd_w0``  West    10    17.36                      3.62
-``u_pad_vdd_e0``  East    10    15.16                      3.16
-``u_pad_vdd_n0``  North   3     24.25                      5.05
-``u_pad_vdd_n1``  North   13    24.13                      5.03
-``u_pad_vdd_s0``  South   4     22.33                      4.65
-``u_pad_vdd_s1``  South   13    13.29                      2.77
-``u_pad_vss_w0``  West    8     17.64                      12.00
-``u_pad_vss_e0``  East    8     14.77                      10.12
-``u_pad_vss_n0``  North   4     24.43                      5.46
-``u_pad_vss_n1``  North   14    24.80                      5.55
-``u_pad_vss_s0``  South   5     20.51                      4.59
-``u_pad_vss_s1``  South   12    14.36                      3.21
-All VDD pads                    116.52
-All VSS pads                    116.51
+``u_pad_vdd_w0``  West    10    15.49                      3.23% (TopMetal2)
+``u_pad_vdd_e0``  East    10    15.90                      3.31% (TopMetal2)
+``u_pad_vdd_n0``  North   3     24.68                      5.14% (TopMetal2)
+``u_pad_vdd_n1``  North   13    25.08                      5.22% (TopMetal2)
+``u_pad_vdd_s0``  South   4     25.39                      5.29% (TopMetal2)
+``u_pad_vdd_s1``  South   13    25.33                      5.28% (TopMetal2)
+``u_pad_vss_w0``  West    8     16.23                      18.70% (TopVia2)
+``u_pad_vss_e0``  East    8     16.65                      18.01% (TopVia2)
+``u_pad_vss_n0``  North   4     25.36                      5.67% (TopMetal1)
+``u_pad_vss_n1``  North   14    25.01                      5.60% (TopMetal1)
+``u_pad_vss_s0``  South   5     24.96                      5.58% (TopMetal1)
+``u_pad_vss_s1``  South   12    23.64                      5.29% (TopMetal1)
+All VDD pads                    131.86
+All VSS pads                    131.85
 ================  ======  ====  =========================  ======================
 
-Each rail sum agrees with the sign-off peak power (section 3.2) divided by
-1.2 V and scaled by 1.25, which gives 116.68 mA. The current of the pad cells
-themselves is not included. Because that power holds the over-count of
-section 3.2, about 14% of these currents is not drawn by the cells.
+For comparison, the sign-off peak power of 126.79 mW (section 3.2), divided
+by 1.2 V and scaled by 1.25, gives 132.07 mA per rail. Neither includes the current of the pad cells themselves. Because that power
+holds the over-count of section 3.2, about 10% of these
+currents is not drawn by the cells.
 
 3.4 IR drop and current density
 -------------------------------
@@ -210,28 +222,28 @@ table. The limit is 2% at 1.25 times the peak, which is 1.6% at the peak
 itself, because a static drop is linear in the current. The supplies are
 taken as ideal at the six pads of each rail.
 
-=====  =================  ==========  ======================  ========================
-Rail   Drop at peak (%)   Drop (mV)   Worst location (um)     Run
-=====  =================  ==========  ======================  ========================
-VDD    0.280              3.36        (973.44, 1039.08)       sign-off (estimate)
-VSS    0.328              3.94        (854.99, 1655.39)       sign-off (estimate)
-=====  =================  ==========  ======================  ========================
+=====  =================  ===============  ======================  ========================
+Rail   Drop at peak (%)   Drop (mV)        Worst location (um)     Run
+=====  =================  ===============  ======================  ========================
+VDD    0.297              3.57             (858.72, 987.07)        sign-off (estimate)
+VSS    0.318              3.81             (997.44, 1648.37)       sign-off (estimate)
+=====  =================  ===============  ======================  ========================
 
 The worst current density at 1.25 times the peak is given in the following
 table. The limit is 70% of the LEF's ``DCCURRENTDENSITY``. The grid report of
 the hand-off lists every supply layer and via layer, each pad connection and
 the five worst locations of each rail.
 
-=====================  ============  ======================  ====================  ===================
-Item                   Worst (%)     Where                   Location (um)         Run
-=====================  ============  ======================  ====================  ===================
-Wire                   44.91         Metal1 rail, VSS        (1177.78, 839.16)     project checks
-                                                                                   (estimate)
-Via                    27.79         TopVia2, VDD            (2142.67, 1419.67)    project checks
-                                                                                   (estimate)
-Pad connection         12.00         ``u_pad_vss_w0``,       at the pad            project checks
-                                     TopVia2                                       (estimate)
-=====================  ============  ======================  ====================  ===================
+=====================  =================  ======================  ====================  ===================
+Item                   Worst (%)          Where                   Location (um)         Run
+=====================  =================  ======================  ====================  ===================
+Wire                   52.95              Metal1 rail, VSS        (2298.07, 1300.32)    project checks
+                                                                                        (estimate)
+Via                    29.02              TopVia2, VDD            (2324.11, 1529.67)    project checks
+                                                                                        (estimate)
+Pad connection         18.70              u_pad_vss_w0, TopVia2   at the pad            project checks
+                                                                                        (estimate)
+=====================  =================  ======================  ====================  ===================
 
 4 Clocks and resets
 ===================
@@ -306,25 +318,28 @@ Pin              Function when high
 ``test_mode``    clock selects take ``clk_core``, asynchronous resets come from
                  ``rst_n``, ``scan_out`` pads are enabled (they are 0 while low),
                  ``spi_miso`` is held low
-``scan_en``      scan flops shift and the clock gates are held open. It has a
-                 separate buffer tree from the south pad.
+``scan_en``      scan flops shift and all 199 clock gates (12 block and 187
+                 register gates) are held open. It has a separate buffer tree
+                 from the south pad.
 ===============  ====================================================================
 
 5.2 Chains
 ----------
 
-There are four chains, balanced to within one flop. Their scan inputs share
-the lowest data pads of both ports. The chains of the final netlist, as the
-scan shift of the project checks ran them, are given in the following table.
+There are four chains, balanced to within one flop, with 9,388 scan flops in
+all. Their scan inputs share the lowest data pads of both ports. A lockup
+latch sits between the rising-edge flops of two clock domains and takes no
+shift cycle. The chains of the final netlist are given in the following
+table.
 
-=====  =================  ===============  =====  ============
-Chain  Scan input         Scan output      Flops  Shift cycles
-=====  =================  ===============  =====  ============
-0      ``porta_data[0]``  ``scan_out[0]``  1,923  1,923
-1      ``porta_data[1]``  ``scan_out[1]``  1,923  1,923
-2      ``portb_data[0]``  ``scan_out[2]``  1,923  1,922
-3      ``portb_data[1]``  ``scan_out[3]``  1,923  1,923
-=====  =================  ===============  =====  ============
+=====  =================  ===============  =====  =======  ============
+Chain  Scan input         Scan output      Flops  Lockups  Shift cycles
+=====  =================  ===============  =====  =======  ============
+0      ``porta_data[0]``  ``scan_out[0]``  2,347  1        2,347
+1      ``porta_data[1]``  ``scan_out[1]``  2,347  2        2,347
+2      ``portb_data[0]``  ``scan_out[2]``  2,347  2        2,346
+3      ``portb_data[1]``  ``scan_out[3]``  2,347  1        2,347
+=====  =================  ===============  =====  =======  ============
 
 Chain 2 starts on the falling-edge flop that drives ``spi_miso``. A bit passes
 it at the falling edge and reaches the next flop at the following rising
@@ -353,8 +368,8 @@ The measured slack in both modes is given in the following table.
 =======  ======================  ======================  ==========
 Mode     Setup, slow (ns)        Hold, fast (ns)         Run
 =======  ======================  ======================  ==========
-shift    +4.886                  +0.044                  sign-off
-capture  +4.886                  +0.044                  sign-off
+shift    +4.391                  +0.043                  sign-off
+capture  +4.391                  +0.043                  sign-off
 =======  ======================  ======================  ==========
 
 6 Hand-off views
@@ -430,25 +445,31 @@ case failing.
 7.1 Checks run
 --------------
 
-The sign-off run passed all checks that apply. The pending list of the
-sign-off configuration holds one row (``idle_power_figures``), whose reason
-starts with ``tool:``. It records the over-count of section 3.2 as a fault of
-the command, and the idle-power check of the project stands in for the power
-figures of the command. The results that bear on integration are given in
-the following table.
+The sign-off run of release 2.0 gave SIGNOFF PASS. The pending list
+of the sign-off configuration holds one row (``idle_power_figures``), whose
+reason starts with ``tool:``. It records the over-count of section 3.2 as a
+fault of the command, and the idle-power check of the project stands in for
+the power figures of the command. The results that bear on integration are
+given in the following table.
 
 =======================  ============================================================  ==============
 Check                    Result                                                        Run
 =======================  ============================================================  ==============
-Setup, func              +0.702 ns at the slow corner, no failing endpoint             sign-off
-Hold, all modes          +0.044 ns worst, fast corner                                  sign-off
-DRC                      0 violations, 863 rules and density                           sign-off
-LVS                      clean, 171,906 instances, 48,463 nets, 46 ports               sign-off
-Antenna                  0 nets over                                                   sign-off
-Equivalence              netlists proved equal to the RTL with ``scan_en``             sign-off
-                         and ``test_mode`` at 0
-Insertion delay          2.191 ns latest from the ``clk_core`` pin, 3.5 ns allowed     project checks
-Scan shift               4 chains, 7,692 flops, 7,724 bits compared, 0 errors          project checks
+Setup, func              +0.647 ns at the slow corner, no failing endpoint             recorded
+Hold, all modes          +0.043 ns worst, fast corner                                  recorded
+Timed endpoints          69,232                                                        recorded
+DRC                      0 violations, 591 rules and density                           sign-off
+LVS                      clean, 192,435 instances, 46,425 nets, 46 ports               sign-off
+Antenna                  0 nets break a rule                                           sign-off
+Equivalence              proved equal, netlists against the RTL with                   sign-off
+                         ``scan_en`` and ``test_mode`` at 0
+Insertion delay          2.243 ns latest from the ``clk_core`` pin at the slow         recorded
+                         corner, 3.5 ns allowed
+Skew                     0.383 ns across the core gate groups, slow corner             recorded
+Hold cells               1,237 (1,038 at SRAM inputs, 59 at port capture flops,        recorded
+                         140 other)
+Scan shift               4 chains, 9,388 flops, 9,420 bits compared,                   project checks
+                         0 errors
 Four-state outputs       RTL, no control output unknown after reset                    project checks
 =======================  ============================================================  ==============
 
@@ -459,14 +480,15 @@ The following was not run or is open.
 
 - LVS and DRC take the SRAMs, the pad cells, the corner and filler cells of
   the pad ring and the bond pads as black boxes and do not check inside
-  them. DRC also leaves out 808 markers inside those boxes where a bond pad
-  meets its pad cell.
+  them. DRC also leaves out 808 markers inside those boxes
+  where a bond pad meets its pad cell.
 - The antenna check of the sign-off run could not judge the inputs of the
   bond pads and of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area. A
   stricter copy of the kit's antenna deck, in which a diode protects a gate
   only where it joins the net below the metal that is counted, was run once
-  by hand on the closure GDS (33 minutes). It reported no marker in any of
-  its 31 rules. It is not part of ``make signoff``.
+  by hand on the closure GDS of release 1.0, with no marker in any of its 31
+  rules. It has not been run on the layout of release 2.0 and is not part of
+  ``make signoff``.
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.

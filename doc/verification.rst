@@ -179,6 +179,13 @@ The times of ``test=samebin`` and ``test=flush`` are scaled by simulated time
 from their earlier figures, since the cases of section 5.1 were not measured in
 that way.
 
+The register clock gates of release 2.0 make the Verilator build about four
+times slower, because each gated clock is scheduled of its own. The sign-off
+command's bench check took 145 s for all twelve runs in the CI run of commit
+c6d1c3f, against the 40 s that the command asks for, and notes that this
+makes its gate-level and mutant checks slow (the mutant check took 819 s in
+that run). No run was shortened to meet the 40 s.
+
 The bench moved from three pair engines to four with the changes given in the
 following table. No check was removed or widened. The register map of the
 Sargasso-XCH interface specification, section 4, now holds pairs 0 to 3, so
@@ -565,7 +572,10 @@ runs pass in the sign-off command's bench check (158 s together on the loaded
 build machine) and in the four-state simulator. The mutants of section 5.1
 were checked by hand in a Verilator build of a copy of the RTL that takes each
 change at its instance, with the RTL assertions removed as the mutant check
-removes them. The results are given in the following table.
+removes them. The results are given in the following table. The sign-off
+command's mutant check in the CI run of commit c6d1c3f then caught 27 of 30
+and 18 of 20 (survivors 4, 6 and 25, and controls 91 and 95), and its
+coverage check read 100% of lines and 99.7% of branches.
 
 ======  ==================================  ====================================
 Number  Run                                 Result

@@ -20,7 +20,9 @@ command ended as below.
    SIGNOFF FAIL sargasso_xch (not signed off): 27 passed; failed: mutants, crossings, record; not applicable: frozen, rebuilt, levels, faults
 
 Every timing, electrical, grid, IR, DRC, LVS, antenna, equivalence,
-gate-level and coverage check passed. The record check failed because the
+gate-level and coverage check passed. Global routing ended with one track
+of overflow on one gcell edge, in the bank channel of engine 1, and the
+router cleared it with no violation left. The record check failed because the
 figures moved from those of release 1.0 and the run was not a recording
 run.
 

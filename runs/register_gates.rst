@@ -99,12 +99,12 @@ The counts below are those of the trial synthesis of 1.0: registers and
 logic cells, without buffers, ties, pads and macros, from the project's
 synthesis script.
 
-==========================  ==============  ==============
-RTL                         Three pairs     Four pairs
-==========================  ==============  ==============
-1.0, without register gates  36,552          44,921
-2.0, with register gates     26,841          33,255
-==========================  ==============  ==============
+============================  ==============  ==============
+RTL                           Three pairs     Four pairs
+============================  ==============  ==============
+1.0, without register gates   36,552          44,921
+2.0, with register gates      26,841          33,255
+============================  ==============  ==============
 
 With register gates, four pairs (33,255) lie 2,255 cells from the planned
 31,000 and three pairs (26,841) lie 4,159 from it, so the design is built

@@ -29,4 +29,9 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-24  routed, crossings   --         --          --        0         0      --                   reset_select.rst
 2026-12-24  SIGNOFF PASS        +0.70      0.00        +0.044    0         0      850,750              closure_signoff.rst
 2026-12-24  release 1.0         +0.70      0.00        +0.044    0         0      850,750              release_1_0.rst
+2026-12-24  synthesis, gated    --         --          --        --        --     686,985 (4 pairs)    register_gates.rst
+2026-12-24  routed, 4 pairs     +0.60      0.00        +0.067    1         0      951,834              four_pairs_signoff.rst
+2026-12-24  sign-off FAIL       +0.62      0.00        +0.039    1         0      951,834              four_pairs_signoff.rst
+2026-12-24  routed, recorded    +0.65      0.00        +0.043    1         0      953,469              four_pairs_signoff.rst
+2026-12-24  release 2.0         +0.65      0.00        +0.043    1         0      953,469              release_2_0.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
