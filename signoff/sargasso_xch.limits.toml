@@ -106,6 +106,8 @@ min    = 499.0
 figure = "bench_lost_events"
 max    = 0
 
-# The core outline is square, for 53% utilization, and fixed at RTL freeze.
-# A change of size fixes a new outline at its own RTL freeze; its die area is
-# bounded here from then on.
+# Outline fixed at the RTL freeze of the four-pair design: square core for
+# 53% utilization, 2,692 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 7246900
