@@ -232,6 +232,98 @@ $(FINAL_GDS): $(FLOW_DIR)/kit_fill.gds $(METAL_FILLS) flow/add_fill.py
 	klayout -zz -r flow/add_fill.py -rd in_file=$< -rd fill_files="$(METAL_FILLS)" \
 	    -rd top=$(DESIGN) -rd out_file=$@ > $(LOG_DIR)/8_add_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_add_fill.log; exit 1; }
 
+
+# ----------------------------------------------------------------------------
+# Release 2.1: functional ECO on the routed database of release 2.0
+# ----------------------------------------------------------------------------
+
+# The RTL, model and testbench changes are patches on a copy, which the
+# project's synthesis script synthesizes unchanged. The ECO script then
+# copies the changed cones into the final database of 2.0, and the GDS
+# steps above run on its result in a flow folder of its own.
+ECO_DIR         := $(BUILD_DIR)/eco
+ECO_SRC         := $(ECO_DIR)/src
+ECO_FLOW        := $(ECO_DIR)/flow
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/testbench.patch
+ECO_SYNTH       := $(ECO_DIR)/synth/$(DESIGN).v
+START_DEF_SUM   := eco/release_2_0_def.sha256
+
+# Variables of every target that reads the ECO layout
+ECO_VARS         = ECO_BUILD=1 FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_DIR)/synth \
+                   RTL_LIST=$(ECO_SRC)/rtl/files.f DESIGN_JSON=$(ECO_SRC)/design.json \
+                   SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(DESIGN)_eco CHECK_DIR=$(ECO_DIR)/checks \
+                   FINAL_CHAINS=$(FLOW_DIR)/scan_chains.txt
+ECO_MAKE         = $(MAKE) --no-print-directory $(ECO_VARS) -o $(ECO_FLOW)/7_route.odb
+
+.PHONY: eco_source eco_synth eco_layout check_start_def check_faults_eco
+
+ifeq ($(ECO_BUILD),)
+
+$(ECO_SRC)/source.inputs: FORCE
+	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) flow/eco_source.py)
+
+$(ECO_SRC)/design.json: $(ECO_SRC)/source.inputs
+	python3 flow/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
+
+eco_source: $(ECO_SRC)/design.json
+
+$(ECO_SYNTH): $(ECO_SRC)/design.json FORCE
+	@$(MAKE) --no-print-directory ECO_BUILD=1 SYNTH_DIR=$(ECO_DIR)/synth RTL_LIST=$(ECO_SRC)/rtl/files.f $@
+
+eco_synth: $(ECO_SYNTH)
+
+# The start must be the released layout of 2.0, byte for byte.
+check_start_def: $(FINAL_DEF)
+	@sha256sum --check --strict $(START_DEF_SUM) || { echo "start: $(FINAL_DEF) is not the final DEF of release 2.0"; exit 1; }
+
+$(ECO_DIR)/patch.inputs: $(ECO_SYNTH) $(FLOW_DIR)/final.v FORCE
+	$(call stamp,$@,$(ECO_SYNTH) $(FLOW_DIR)/final.v flow/eco_patch.py,$(SLOW_LIBS))
+
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+	python3 flow/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_SYNTH) --lib $(firstword $(SLOW_LIBS)) \
+	    --inserted 'u_pad_scan_out_*' --tcl $@ --report $(ECO_DIR)/patch_report.txt
+	@cat $(ECO_DIR)/patch_report.txt
+
+$(ECO_FLOW)/7_route.inputs: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$@,$(ECO_DIR)/patch.tcl $(FLOW_DIR)/8_finish.inputs flow/eco.tcl flow/stage_report.tcl $(FLOW_COMMON))
+
+$(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/7_route.inputs
+	@mkdir -p $(ECO_FLOW)/logs
+	FLOW_DIR=$(ECO_FLOW) ECO_START_DB=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
+	    $(call run_layout,flow/eco.tcl,$(ECO_FLOW)/logs/7_eco.log)
+	@grep '^eco:\|^antenna' $(ECO_FLOW)/logs/7_eco.log
+	@cat $(ECO_FLOW)/reports/eco_route_scenes.rpt
+
+# Finish, GDS and every check of the ECO layout run in a make of their own
+# with the ECO's folders.
+eco_layout: check_start_def $(ECO_FLOW)/7_route.odb
+	@$(ECO_MAKE) $(ECO_FLOW)/final.gds
+
+# The start check and the patch copy must each stop on a bad input.
+check_faults_eco: $(FINAL_DEF)
+	@mkdir -p $(ECO_DIR)/faults
+	@cp $(FINAL_DEF) $(ECO_DIR)/faults/start.def
+	@echo "# changed" >> $(ECO_DIR)/faults/start.def
+	@if sed 's|$(FINAL_DEF)|$(ECO_DIR)/faults/start.def|' $(START_DEF_SUM) | sha256sum --check --strict --status; then \
+	    echo "changed start DEF: not caught"; exit 1; \
+	fi; \
+	echo "changed start DEF: caught"
+	@sed 's/ID_VALUE          = 32.h5843_4801;/ID_VALUE          = 32'"'"'h5843_4800;/' eco/rtl.patch > $(ECO_DIR)/faults/stale.patch
+	@if python3 flow/eco_source.py --out $(ECO_DIR)/faults/src $(ECO_DIR)/faults/stale.patch > $(ECO_DIR)/faults/stale.log 2>&1; then \
+	    echo "patch on other lines: not caught"; exit 1; \
+	fi; \
+	tail -n 1 $(ECO_DIR)/faults/stale.log
+
+# The checks, views and picture of the released layout are those of the ECO.
+RELEASE_TARGETS := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
+                   check_current_density check_idle_power clock_report check_faults_final \
+                   handoff check_faults_handoff picture check_picture check_antenna_strict
+
+$(RELEASE_TARGETS): eco_layout
+	@$(ECO_MAKE) $@
+
+endif
+
 # ----------------------------------------------------------------------------
 # Reports and picture
 # ----------------------------------------------------------------------------
@@ -301,7 +393,8 @@ $(EQUIV_DIR)/equiv.done: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) tools/eq
 
 SIM_DIR         := $(BUILD_DIR)/sim
 
-design_entry     = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+DESIGN_JSON     ?= design.json
+design_entry     = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join($(1)))')
 DESIGN_FILES    := $(call design_entry,d["files"])
 BENCH_FILES     := $(call design_entry,d["bench"]["files"])
 BENCH_TOP       := $(call design_entry,[d["bench"]["top"]])
@@ -319,10 +412,13 @@ sim:
 	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/rtl.f
 	$(call run_simulation,$(SIM_DIR)/rtl.f,$(BENCH_TOP),$(SIM_DIR)/rtl_$(TEST).log,+test=$(TEST))
 
+ifneq ($(ECO_BUILD),)
 xcheck: $(XCHECK_BENCH)
-	@mkdir -p $(SIM_DIR)
-	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(XCHECK_BENCH) > $(SIM_DIR)/xcheck.f
-	$(call run_simulation,$(SIM_DIR)/xcheck.f,$(XCHECK_TOP),$(SIM_DIR)/xcheck.log,)
+	@mkdir -p $(CHECK_DIR)
+	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(XCHECK_BENCH) > $(CHECK_DIR)/xcheck.f
+	$(call run_simulation,$(CHECK_DIR)/xcheck.f,$(XCHECK_TOP),$(CHECK_DIR)/xcheck.log,)
+	@grep '^XCHECK' $(CHECK_DIR)/xcheck.log
+endif
 
 scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
 	@mkdir -p $(SIM_DIR)
@@ -365,8 +461,10 @@ check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	fi; \
 	grep '^SCAN' $(CHECK_DIR)/faults/broken_link.log
 
+ifneq ($(ECO_BUILD),)
+
 # ----------------------------------------------------------------------------
-# Scan shift through the final netlist
+# Scan shift and four-state outputs of the final netlist
 # ----------------------------------------------------------------------------
 
 FINAL_NETLIST   ?= $(FLOW_DIR)/final.v
@@ -386,6 +484,47 @@ scan-sim-final: $(SCAN_BENCH) $(FINAL_NETLIST) $(FINAL_CHAINS)
 	        tail -n 5 $(SCAN_FINAL).log; echo "FAIL scan shift: no report, simulator exit $$status"; status=1; \
 	    fi; \
 	    exit $$status
+
+# The four-state bench of the RTL, on the routed netlist with the cell
+# models' functions
+XCHECK_FINAL    := $(CHECK_DIR)/xcheck_final
+
+xcheck-final: $(XCHECK_BENCH) $(FINAL_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@printf '%s\n' $(CELL_MODELS) tests/bondpad_70x70.sv $(FINAL_NETLIST) $(XCHECK_BENCH) > $(XCHECK_FINAL).f
+	@$(call run_netlist_simulation,$(XCHECK_FINAL).f,$(XCHECK_TOP),$(XCHECK_FINAL).log,)
+	@grep '^XCHECK' $(XCHECK_FINAL).log
+
+# ----------------------------------------------------------------------------
+# Strict antenna deck on the final GDS
+# ----------------------------------------------------------------------------
+
+# A run-time copy of the kit's antenna deck in which a diode protects a gate
+# only where it joins the net below the metal that is counted. It reads the
+# whole GDS on one core and takes about half an hour, so it is not part of
+# make signoff.
+ANTENNA_DIR     := $(CHECK_DIR)/antenna_strict
+ANTENNA_DECKS   := $(KLAYOUT_TECH)/tech/drc/rule_decks
+
+check_antenna_strict: $(FINAL_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	/usr/bin/time -f "antenna deck: %e s, %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL_GDS) \
+	    -rd topcell=$(DESIGN) -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/deck.log 2>&1 \
+	    || { tail -n 20 $(ANTENNA_DIR)/deck.log; exit 1; }
+	@tail -n 1 $(ANTENNA_DIR)/deck.log
+	@printf 'foreach lef {%s} { read_lef $$lef }\nread_def %s\ncheck_antennas -verbose -report_file %s\n' \
+	    "$(LEF_FILES)" $(FINAL_DEF) $(ANTENNA_DIR)/ratios.rpt > $(ANTENNA_DIR)/ratios.tcl
+	@$(call run_layout_check,$(ANTENNA_DIR)/ratios.tcl,$(ANTENNA_DIR)/ratios.log) || { tail -n 20 $(ANTENNA_DIR)/ratios.log; exit 1; }
+	@python3 tests/cases/antenna_marker.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/planted.lyrdb
+	@if python3 flow/antenna_summary.py --markers $(ANTENNA_DIR)/planted.lyrdb --ratios $(ANTENNA_DIR)/ratios.rpt \
+	        > $(ANTENNA_DIR)/planted.log; then \
+	    echo "planted antenna marker: not caught"; exit 1; \
+	fi; \
+	tail -n 1 $(ANTENNA_DIR)/planted.log
+	@python3 flow/antenna_summary.py --markers $(ANTENNA_DIR)/antenna.lyrdb --ratios $(ANTENNA_DIR)/ratios.rpt \
+	    > $(ANTENNA_DIR)/summary.rpt; status=$$?; cat $(ANTENNA_DIR)/summary.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Idle against full-load standard-cell power of the final layout
@@ -505,6 +644,12 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	    echo "slow clock net: not caught"; exit 1; \
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/faults/slow_clock_net.log
+	@python3 tests/cases/undriven_pad.py $(FINAL_NETLIST) u_pad_status_0 $(CHECK_DIR)/faults/undriven_pad.v
+	@printf '%s\n' $(CELL_MODELS) tests/bondpad_70x70.sv $(CHECK_DIR)/faults/undriven_pad.v $(XCHECK_BENCH) > $(CHECK_DIR)/faults/undriven_pad.f
+	@if $(call simulate_netlist,$(CHECK_DIR)/faults/undriven_pad.f,$(XCHECK_TOP),$(CHECK_DIR)/faults/undriven_pad.log,); then \
+	    echo "open status pad in the final netlist: not caught"; exit 1; \
+	fi; \
+	grep '^XCHECK' $(CHECK_DIR)/faults/undriven_pad.log
 	@python3 tests/cases/widen_core.py $(FINAL_DEF) $(CHECK_DIR)/faults/widened_core.def
 	@if CHECK_LAYOUT=$(CHECK_DIR)/faults/widened_core.def CHECK_REPORT=$(CHECK_DIR)/faults/widened_core.rpt \
 	        $(call run_layout_check,tests/check_utilization.tcl,$(CHECK_DIR)/faults/widened_core.log); then \
@@ -512,6 +657,8 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	fi; \
 	grep -q 'not square' $(CHECK_DIR)/faults/widened_core.log || { echo "widened core: square rule not caught"; exit 1; }; \
 	grep '^FAIL' $(CHECK_DIR)/faults/widened_core.log
+
+endif
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -533,21 +680,28 @@ early: $(FLOW_DIR)/5_place.odb
 
 # The project's own checks of the final layout follow the command, and run
 # whatever its verdict, so that every miss is seen in one run.
-OWN_CHECKS      := scan-sim-final xcheck check_utilization check_insertion \
+OWN_CHECKS      := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
                    check_current_density check_idle_power
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS   ?=
 
-signoff: layout
+# Release 2.0 and its ECO are judged each by its own configuration, one
+# run after the other, and the own checks read the ECO layout.
+signoff: layout eco_layout
 	@status=0; \
+	echo "=== sign-off of release 2.0"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	echo "=== sign-off of the release 2.1 ECO"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(ECO_MAKE) $$check || status=1; \
 	done; \
 	exit $$status
+
+ifneq ($(ECO_BUILD),)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed chip
@@ -698,6 +852,8 @@ doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl flow/picture_stamp.py
 .PHONY: check_picture
 check_picture: $(FINAL_DEF)
 	@python3 flow/picture_stamp.py check doc/layout_routed.png $(FINAL_DEF)
+
+endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR) $(HANDOFF_DIR)

@@ -27,9 +27,14 @@ check() {
 
 # The sign-off command's verdict line decides, because --only ends PARTIAL.
 signoff_only() {
+  local config=signoff/sargasso_xch.toml
+  if [ "$1" = "--config" ]; then
+    config=$2
+    shift 2
+  fi
   local out=$1
   shift
-  signoff run signoff/sargasso_xch.toml --out "$out" "$@" | tee "$out.txt"
+  signoff run "$config" --out "$out" "$@" | tee "$out.txt"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
   grep -q '^SIGNOFF PARTIAL\|^SIGNOFF OPEN\|^SIGNOFF PASS' "$out.txt" || return 1
@@ -43,6 +48,14 @@ check flow      make ci-flow
 check floorplan make check_floorplan
 check equiv     make equiv
 check early     signoff_only build/ci/early -j 8 --early build/flow/5_place.def
+
+# Release 2.1: its patches apply to a copy, which synthesizes, and the
+# patched bench and the constraints hold on it. The layout ECO needs the
+# routed database of 2.0, which only make signoff builds.
+check eco_synth make eco_synth
+check eco_bench signoff_only --config signoff/sargasso_xch_eco.toml build/ci/eco_function -j 12 --only design,bench
+check eco_early signoff_only --config signoff/sargasso_xch_eco.toml build/ci/eco_early -j 8 \
+  --early build/eco/synth/sargasso_xch.v
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
