@@ -109,9 +109,10 @@ time on one core of the build machine.
        with every delay newer or below OFFSET, an event of other channels
        during a running scan, rings across a stop and restart and across
        configuration writes, FLUSH_CYCLES while stopped and a FLUSH write
-       while its count runs
-     - 7.34 ms
-     - 4.5 s
+       while its count runs, a low entry behind a newer high entry and a
+       counted entry, a stop that waits at a full ring with an odd head
+     - 7.97 ms
+     - 4.9 s
    * - ``+test=backpressure``
      - long scans stalling the merge on two engines, drops beyond the stated
        limit, skewed ports with MERGE_WAIT 32 and 4, one port at full rate
@@ -175,9 +176,9 @@ together, where the three-pair bench took 28.1 s measured in the same way.
 ``test=workload`` grew most, from 4.4 s to 6.0 s, because it reads a fourth
 histogram in full. A single round on the loaded build machine took up to
 52.5 s.
-The times of ``test=samebin`` and ``test=flush`` are scaled by simulated time
-from their earlier figures, since the cases of section 5.1 were not measured in
-that way.
+The times of ``test=samebin``, ``test=flush`` and ``test=ring`` are scaled by
+simulated time from their earlier figures, since the cases of section 5.1 were
+not measured in that way.
 
 The register clock gates of release 2.0 make the Verilator build about four
 times slower, because each gated clock is scheduled of its own. The sign-off
@@ -368,7 +369,7 @@ An event of other channels issued between the  Either outcome is allowed there, 
 shortest and longest work of an engine         the work is not visible at the pins.
 Scan, and test mode apart from its exit with   Outside functional use, left to the scan shift
 a reset release                                simulation.
-Mutants 4, 6 and 25 of the four-pair draw      Their changes never reach a pin (section 5.1).
+Mutants 4, 6, 25 and 95 of the four-pair draw  Their changes never reach a pin (section 5.1).
 =============================================  =================================================
 
 The testbench tells the model whether an engine is idle when an event of other
@@ -397,6 +398,7 @@ reset selects of test mode                 26 of 30      20 of 20
 test-mode exit case                        27 of 30      20 of 20
 four pairs                                 24 of 30      17 of 20
 four pairs, cases of section 5.1           27 of 30      18 of 20
+four pairs, ring cases of section 5.1      27 of 30      19 of 20
 needed                                     26 of 30      14 of 20
 =========================================  ============  =============
 
@@ -470,10 +472,10 @@ Number  Change                                              Result
         stuck at 0
 103     entry 4 of engine 2's input FIFO written by every   ``test=flush``
         event (control logic)
-91      low-entry wrap compare of engine 3 inverted         survives
+91      low-entry wrap compare of engine 3 inverted         ``test=ring``
         (control logic)
-95      mirror high word of engine 3 loaded in every cycle  survives
-        of its half (control logic)
+95      mirror high word of engine 3 loaded in every cycle  survives, listed
+        of its half (control logic)                         miss
 ======  ==================================================  ==================
 
 Mutant 2 lets the odd queue of pair 3 take up to 12 bins. With the repeated
@@ -483,12 +485,43 @@ the read then takes the SRAM's old word. Mutant 103 replaces the first of two
 queued starts with the second, which moves one count from bin 27 to bin 28.
 
 Mutant 91 needs a ring word whose high entry is newer than the start while
-the low entry and an earlier entry of the same scan are older, which takes
-stops stored out of timestamp order. Mutant 95 needs a stop whose write waits
-at a full ring while the mirror slot of the start before it is still in the
-lanes. Both can be reached from the pins but have no case yet.
+the low entry and an earlier entry of the same scan are older. Only then is a
+low entry tested against the previous delay, and the mutant inverts that
+test. The case ``ring_newer_high_entry`` of ``test=ring`` builds such a word
+in all four pairs with OFFSET 0 and WIDTH 22, where no delay ends a scan or
+empties a ring. Stops at 0x0F00_0000, 0x8000_0000 and 0xF000_0000 rise modulo
+2^32, but a start at 0x1000_0000 finds only the middle one newer. The scan
+counts the newest stop from the mirror word (delay 0x2000_0000, bin 128) and
+then reads the word of the other two. The low entry there has delay
+0x0100_0000, below the previous one, so the scan ends and the entry leaves
+the ring. A stop at 0 and a start at 0x1000_0010 then count bins 64 and 128,
+and the read word again holds a skipped high entry, this time over the removed
+low entry. With the mutant, pair 3 counts the low entry in bin 4 at both
+starts.
 
-Three mutants of the four-pair draw survive because their change never
+Mutant 95 loads the high half of the mirror word in every cycle after a write
+phase that targets the high half, rather than only in the cycle after the
+write. The extra loads matter only while a stop waits to be written, and the
+head is then odd, so the high half of the mirror word is unwritten and every
+mirror slot issued before the write ignores it. A mirror slot issued in the
+cycle of the write or later reads the mirror after the write has loaded it
+anyway. A stop cannot wait at a full ring while the mirror slot of the start
+before it is still in the lanes, because a start over a full ring either reads
+all 64 words or ends its scan, which lowers the count. The case
+``ring_write_at_full`` of ``test=ring`` comes as close as the design allows.
+129 stops fill every ring with the head at 129, and a late start finds them
+all newer, reads the whole ring and counts an overflow. The next stop waits
+three cycles for the lanes to empty and then laps into the high half of the
+newest word, and the start behind it issues its mirror word in the cycle of
+that write. It must count bins 6 to 510 in steps of 8. The mutant loads the
+waiting stop two cycles early, and the start still counts the same bins.
+
+The sign-off command's mutant check with both cases (``signoff run --only
+mutants``, 1,271 s on four threads) caught 27 of 30 over all modules and 19 of
+20 in control logic. It caught mutant 91 in ``test=ring`` and left mutants 4,
+6, 25 and 95.
+
+Four mutants of the four-pair draw survive because their change never
 reaches a pin. They are listed misses, with the reasons given in the following
 table.
 
@@ -510,6 +543,11 @@ Number  Change                                              Reason
                                                             core edge at its minimum length, on which
                                                             ``s2_inc`` is already clear. So the flag is clear
                                                             before the write stage leaves reset.
+95      mirror high word of engine 3 loaded in every cycle  The extra loads fall only while a stop waits to be
+        of its half                                         written into the high half of the newest word.
+        (``mirror_pending`` stuck at 1 in the enable of     Every mirror slot that uses that half reads it
+        ``u_gate_mirror_high`` in ``xch_engine``)           after the write, so every delay and bin stays the
+                                                            same.
 ======  ==================================================  ==================================================
 
 Mutant 4 and mutant 6 are the same changes as mutants 4 and 5 of the frozen
@@ -596,6 +634,36 @@ Mutant 2 failed ``test=samebin`` only through the queue assertion of the RTL
 until the two patterns of distinct bins were added. The sign-off command's
 mutant check, coverage, the other start states and the gate-level runs were
 not rerun with these cases.
+
+The ring cases of section 5.1 came after that. ``test=ring`` was first run by
+hand in a Verilator build of a copy of the RTL that takes one change at engine
+3 alone, with the RTL assertions removed. The last change is no drawn mutant.
+It leaves the mirror's high word unloaded after a write that waited, which
+``ring_write_at_full`` must catch. The results are given in the following
+table.
+
+==================================================  ====================================
+Change                                              Result of ``test=ring``
+==================================================  ====================================
+none                                                pass
+mutant 91                                           pair 3 bin 4 at 2 where the model
+                                                    expects 0
+mutant 95                                           pass
+mirror high word not loaded after a write that      pair 3 bins 6, 14 and 510 at 0
+waited                                              where the model expects 1
+==================================================  ====================================
+
+A probe in that copy showed the stop of ``ring_write_at_full`` waiting three
+cycles at a full ring of engine 3 with the head at 129, and the mutant loading
+it into the mirror two cycles before the write. A property check of the engine
+alone, with free inputs and free SRAM data, proved that every mirror slot that
+uses the high half reads the same word with and without mutant 95. That
+check was a one-off run and is not kept in the repository. With both
+cases, all twelve runs pass in the sign-off command's bench check (176 s
+together on the loaded build machine, where ``test=ring`` simulates 7.97 ms in
+place of 7.34 ms), and coverage reads 100% of lines and 99.7% of branches. The
+mutant figures are those of section 5.1. The four-state simulator, the other
+start states and the gate-level runs were not rerun with these cases.
 
 7 Checks of the final layout
 ============================

@@ -1579,6 +1579,57 @@ module sargasso_xch_tb;
     write_register(ADDR_FLUSH, FLUSH_INIT);
     check_counters("rings while stopped");
     check_all_hist(8);
+
+    ring_newer_high_entry();
+    ring_write_at_full();
+  endtask
+
+  // The three stops rise modulo 2^32, but only the second is newer than the
+  // start. The scan counts the third from the mirror word, then skips the
+  // second as the high entry of the word it reads, and must end at the first,
+  // whose delay is the smaller. The second start reads that word again, now
+  // without its low entry.
+  task automatic ring_newer_high_entry();
+    bit [31:0] start;
+
+    datapath_reset();
+    configure_all(0, 4, 0, 22);
+    start_run();
+    restart_cursor();
+    start = 32'h1000_0000;
+    void'(send(make_event(4, start - 32'h0100_0000), 300.0, 1, 1));
+    void'(send(make_event(4, start + 32'h7000_0000), 300.0, 1, 1));
+    void'(send(make_event(4, start - 32'h2000_0000), 300.0, 1, 1));
+    void'(send(make_event(0, start), 300.0, 1, 1));
+    void'(send(make_event(4, start - 32'h1000_0000), 300.0, 1, 1));
+    void'(send(make_event(0, start + 16), 300.0, 1, 1));
+    settle(1000.0);
+    stop_run();
+    check_counters("newer high entry");
+    check_bins('{4, 64, 128});
+  endtask
+
+  // A late start over a full ring with an odd head reads all 64 words, so the
+  // stop behind it waits for the lanes to empty and then laps into the high
+  // half of the newest word. The next start issues its mirror word in the
+  // cycle of that write and must see the new stop.
+  task automatic ring_write_at_full();
+    bit [31:0] base;
+
+    datapath_reset();
+    configure_all(0, 4, 0, 0);
+    start_run();
+    restart_cursor();
+    base = 32'h2000_0000;
+    for (int stop = 0; stop < 129; stop++)
+      void'(send(make_event(4, base + 8 * stop)));
+    void'(send(make_event(0, base - 50), 1000.0));
+    void'(send(make_event(4, base + 8 * 129)));
+    void'(send(make_event(0, base + 8 * 129 + 6)));
+    settle(1000.0);
+    stop_run();
+    check_counters("write at a full ring");
+    check_bins('{6, 14, 22, 510});
   endtask
 
   // --------------------------------------------------------------------------
