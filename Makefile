@@ -510,8 +510,9 @@ check_antenna_strict: $(FINAL_GDS)
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
-	/usr/bin/time -f "antenna deck: %e s, %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL_GDS) \
-	    -rd topcell=$(DESIGN) -rd report=$(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/deck.log 2>&1 \
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	/usr/bin/time -f "antenna deck: %e s, %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FINAL_GDS)) \
+	    -rd topcell=$(DESIGN) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/deck.log 2>&1 \
 	    || { tail -n 20 $(ANTENNA_DIR)/deck.log; exit 1; }
 	@tail -n 1 $(ANTENNA_DIR)/deck.log
 	@printf 'foreach lef {%s} { read_lef $$lef }\nread_def %s\ncheck_antennas -verbose -report_file %s\n' \
