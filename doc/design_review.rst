@@ -15,7 +15,8 @@ specification. Rows R1 to R14 come from that review, rows S1 to S4 from a
 second review of the same kind, and row S5 from the idle-power check of the
 trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
 come from a reading of the signed-off layout, its scripts and its run
-records. A row is planned until its covering testbench run, layout run or sign-off
+records. Rows E1 to E4 come from the reading of release 1.0, and rows F1 to
+F5 from that of release 2.0. A row is planned until its covering testbench run, layout run or sign-off
 run has been made and passed, and covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
 RTL, and the placed run and the first whole sign-off run are recorded in the
@@ -283,3 +284,56 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        of release 2.0.
      - clock report of release 2.0 (hold cells by endpoint class)
      - open
+   * - F1
+     - Control mutants 91 (low-entry wrap compare of engine 3 inverted) and
+       95 (mirror high word of engine 3 loaded in every cycle of its half)
+       survive the sign-off mutant check of release 2.0, and both are
+       reachable from the pins with no case that reaches them.
+     - serious
+     - Two cases in ``test=ring`` on the frozen RTL of 2.0 (design and draw
+       unchanged). Stops stored out of timestamp order give a ring word whose
+       high entry is newer than the start over older entries, and the case
+       fails on mutant 91, which the mutant check now catches. A stop cannot
+       wait at a full ring while the mirror slot of the start before it is
+       still in the lanes, so the second case comes as close as the design
+       allows. It fails on a broken mirror load but not on mutant 95, whose
+       extra loads never reach a pin. Mutant 95 stays a listed miss with
+       that reason.
+     - verification plan, section 5.1 (27 of 30 and 19 of 20); sign-off
+       mutant check of both configurations in the release run of 2.1
+     - covered, 95 a listed miss
+   * - F2
+     - The ID register reads 0x58434801 in release 1.0 and in release 2.0,
+       so host software cannot tell which chip it talks to.
+     - moderate
+     - Release 2.1 reads 0x58434802 (ECO, interface specification).
+     - testbench ID reads in every state; ECO sign-off run of 2.1
+     - covered
+   * - F3
+     - The record of 2.0 gives the worst slack of each mode but not the
+       limiting setup path of each mode or the worst hold path at each
+       corner.
+     - minor
+     - The release record of 2.1 gives them, with report lines.
+     - run record Release 2.1, section 3
+     - covered
+   * - F4
+     - The strict copy of the kit's antenna deck ran once on the GDS of 1.0
+       and never on 2.0, while an ECO reroutes nets.
+     - minor
+     - ``make check_antenna_strict`` runs it on the final GDS and gives the
+       markers, the worst ratio of the routed database and the run time. It
+       was run once on the GDS of 2.1 and is not part of ``make signoff``.
+     - run record Release 2.1, section 4
+     - covered
+   * - F5
+     - The README lists the four-state check among the own checks of the
+       final layout, but ``make xcheck`` simulates the RTL and never the
+       routed netlist.
+     - minor
+     - ``make xcheck-final`` runs the same bench on the final netlist with
+       the cell models, beside the RTL run, and ``make signoff`` runs both.
+       The README says which netlist each own check reads.
+     - ``make xcheck-final``, ``make check_faults_final`` (open status pad
+       case), release run of 2.1
+     - covered

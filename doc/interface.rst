@@ -45,11 +45,15 @@ Port             Dir   Clock        Function
 ``scan_en``      in    static       scan shift enable, 0 in functional use
 ``test_mode``    in    static       test mode, 0 in functional use
 ``scan_out``     out   clk_core     scan chain outputs, low in functional use
-``status``       out   level        bit 0 acquisition running, bit 1 error
+``status``       out   level        bit 0 running or draining, bit 1 error
 ===============  ====  ===========  ==============================================
 
 The three input clocks are asynchronous to each other and to ``spi_sclk``.
 ``scan_en`` and ``test_mode`` must be held low in functional operation.
+
+``status[0]`` is high while STATUS.RUN or STATUS.DRAIN is set, and
+``status[1]`` while STATUS.ERROR is set (section 4.2). In release 2.0,
+``status[0]`` followed RUN alone.
 
 2.1 Event ports
 ---------------
@@ -235,6 +239,15 @@ Clearing ``CONTROL.RUN`` stops the acquisition. Events still arriving are
 received, counted and discarded at the merge. The engines finish the events
 they hold, which is the drain shown in ``STATUS.DRAIN``. Histogram reads and
 writes and the histogram clear need the acquisition stopped and drained.
+``status[0]`` stays high until the drain ends, so the host can wait on the pin
+instead of polling STATUS before it reads the histograms.
+
+DRAIN is also set for up to three core cycles after each histogram read or
+write while stopped and at the end of each histogram clear, while the banks'
+busy flags run out. No STATUS read can fall in those cycles, but the pin
+shows them as pulses of at most three core cycles (22.5 ns). A host that
+waits on the pin after a stop sees none of them before the drain ends,
+because they follow its own accesses.
 
 Stopping leaves the rings as they are. After a restart, starts are paired
 with the stops stored before the stop, and configuration written while stopped
@@ -272,7 +285,7 @@ register map is given in the following table.
 =================  ==========  ======  =============  ============================
 Address            Name        Access  Reset          Function
 =================  ==========  ======  =============  ============================
-0x0000             ID          R       0x58434801     identification
+0x0000             ID          R       0x58434802     identification
 0x0001             CONTROL     RW      0              bit 0 RUN
 0x0002             STATUS      R       see 4.2        state
 0x0003             COMMAND     W       --             resets and clears, 4.3
@@ -301,6 +314,9 @@ returns ``BAD_ADDR`` (section 5). This includes offsets 5 to 7 of each pair's
 group and the addresses that a pair 4 or higher would take (0x0030 to 0x003F
 and 0x2800 to 0x3FFF), which are refused in every state and change nothing.
 
+The ID value 0x58434802 identifies release 2.1. Release 2.0 returned
+0x58434801.
+
 4.1 Counters
 ------------
 
@@ -319,13 +335,13 @@ The STATUS bits are given in the following table.
 =====  ==============  =========================================================
 Bit    Name            Meaning
 =====  ==============  =========================================================
-0      RUN             acquisition running (``status[0]`` pin)
+0      RUN             acquisition running (``status[0]`` pin, with DRAIN)
 1      ERROR           any ERRORS bit set (``status[1]`` pin)
 2      BUSY            clear, drain or datapath reset in progress
 3      RESET_A         port A in reset (chip or soft reset, until porta_clk releases it)
 4      RESET_B         port B in reset
 5      RESET_DP        datapath in reset
-6      DRAIN           stopped, engines still working
+6      DRAIN           stopped, engines still working (``status[0]`` pin, with RUN)
 =====  ==============  =========================================================
 
 4.3 COMMAND

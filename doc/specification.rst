@@ -184,6 +184,14 @@ clock gates of section 2.4. Its RTL is frozen again, and its core outline
 synthesis (registers and logic, without buffers, ties and pads). After a freeze, an RTL change needs a reason
 from a report, a review or a failing test, and that reason is given with it.
 
+Release 2.1 is an ECO on the frozen RTL of release 2.0 and changes two
+things seen at the pins. ``status[0]`` is high while STATUS.RUN or
+STATUS.DRAIN is set, so that after a stop the host can wait on the pin until
+the engines have drained and the histograms can be read. Release 2.0 drove
+the pin from RUN alone. The ID register reads 0x58434802 to tell the
+releases apart, and release 2.0 read 0x58434801. No register is added or
+removed.
+
 2 Clocks and modes
 ==================
 
@@ -365,9 +373,11 @@ assertion of ``rst_n`` at the reset pins is a false path, because it is
 asynchronous by design, and the release is timed from the synchronizers. The
 outputs ``status[1:0]`` are level outputs that the host polls with no clock.
 They are bounded by a 15 ns maximum delay from their registers instead of an
-output delay, and have no hold check. ``test_mode`` and ``scan_en`` are fixed by
-case analysis in each mode, and ``rst_n`` is held inactive in shift. No other
-exception is allowed.
+output delay, and have no hold check. From release 2.1, ``status[0]`` is
+decoded from RUN, the datapath reset and clear flags and the busy flags of the
+merge, the engines and the banks, which lie across the core, and the same
+bound applies. ``test_mode`` and ``scan_en`` are fixed by case analysis in each
+mode, and ``rst_n`` is held inactive in shift. No other exception is allowed.
 
 4 Memories
 ==========
@@ -841,3 +851,75 @@ stops per window, and the bright-source burst, and prints the figures
 ``events_per_kcycle`` and ``lost_events`` from the sustained window. The
 findings of the design review, with the run that covers each, are kept in the
 Sargasso-XCH design review.
+
+11 ECO of release 2.1
+=====================
+
+Release 2.1 is built as a functional ECO on the final database of release 2.0,
+the way a taped-out block takes a change. The RTL, constraints and flow
+scripts of 2.0 stay frozen, and ``make`` still rebuilds its final DEF exactly
+(its SHA-256 sum is kept in ``eco/release_2_0_def.sha256``, and the ECO stops
+on any other start). The RTL, model and testbench changes of 2.1 are patches
+in ``eco/`` that the build applies to a copy under ``build/eco/src``. The copy
+is synthesized with the project's synthesis script, unchanged.
+
+11.1 Patch
+----------
+
+No tool computes a functional patch, so the ECO script derives it from the
+routed netlist of 2.0 and the synthesized netlist of 2.1. Register, pad and
+SRAM pins are common to both netlists, while gate and net names are not. Both
+netlists are simulated with 4,096 random values on every register output,
+SRAM output and input pin (in blocks with ones at 1/2, 1/4, 3/4, 1/8, 7/8,
+1/32 and 31/32, so that wide decodes toggle), and an endpoint whose value
+differs has changed. Random values only propose a candidate. Each candidate
+is proved by an SMT solver on the whole cones of both netlists, down to
+registers and pins, before it is used.
+
+For each changed endpoint a single gate on its old net is tried first (old
+net AND NOT a start net, OR a start net, or XOR a start net). Where no start
+net is proved to fit, the new cone is copied from the 2.1 netlist down to the
+nets that are proved equal to a start net. Every start net that the patch
+reads feeds it through a buffer of its own, placed beside the net's driver,
+so that the paths of 2.0 keep their loads and wires. A buffer takes at most
+eight patch inputs, the fanout limit of the cell library. The old cones that lost
+their last load are swept as dead logic.
+
+The table below gives the patch of release 2.1, from ``build/eco/patch_report.txt``
+and the ECO stage's log.
+
+=========================================  ==========================================
+Item                                       Release 2.1
+=========================================  ==========================================
+Changed endpoints                          ``read_word[0]``, ``read_word[1]`` (D), ``u_pad_status_0`` (c2p)
+Single-gate candidates                     27 tried, none proved
+Patch gates (copied cones)                 109
+Start nets read                            98
+Buffers on start nets                      100
+Cells added                                209
+Cells swept (old cones)                    65
+Nets rerouted                              308 (ECO script's count)
+=========================================  ==========================================
+
+11.2 Layout
+-----------
+
+Filler cells are taken out, the new cells start at the centre of the cells on
+their nets (buffers at their driver), and legalization moves only the new
+cells, with every other cell locked. Filler cells go back into the sites left
+empty, with the same names where nothing changed. The wires of every net whose
+pins changed are removed, and the router reroutes them incrementally. The GDS
+steps of section 5 then run on the result in ``build/eco/flow``.
+
+11.3 Sign-off bounds
+--------------------
+
+The ECO has its own sign-off configuration with the same limits and a
+``[frozen]`` table whose start is the final DEF of 2.0. Ports, pins, pin order,
+outline, clock tree and placement are kept, with the 65 swept cells excepted by
+name. Its goals on the frozen figures follow from the patch: no more than 209
+cells added (109 gates and 100 buffers), no more removed than the patch's
+gates (109), and none resized or moved. The patch reroutes 310 nets (the 209
+new nets, the 98 start nets and the 3 old endpoint nets), and the router may
+re-wire a neighbour beside each of them to make room, so the bound on nets
+rerouted is 620. The sign-off run counted 562.

@@ -679,7 +679,9 @@ Check                  Judges                                           Bad inpu
 scan-sim-final         every chain of the final netlist shifts its      a scan link tied low
                        full length with no unknown bit
 xcheck                 no control output unknown after reset, in the    an output left undriven
-                       four-state simulator
+                       four-state simulator, on the RTL
+xcheck-final           the same bench on the final netlist with the     the status[0] pad's core pin
+                       cell models                                      left open
 check_utilization      square core, cells and macros within 53% +/- 1   a core widened by one row
 check_insertion        clk_core at every register and SRAM clock pin    a clock net 1,000 times as
                        within 3.5 ns at the slow corner, per gate       resistive
@@ -693,4 +695,53 @@ check_idle_power       idle standard-cell power at most 15% of the      engine 0
 
 The constraints do not limit the slew on clock paths, so there is no own
 clock-slew check. The chip is flat, so there is no timing across levels.
-Coverage has run in CI since the RTL freeze.
+Coverage has run in CI since the RTL freeze. From release 2.1 every check of
+this table reads the ECO layout, and ``xcheck`` the patched RTL.
+
+8 Release 2.1
+=============
+
+The testbench and model of release 2.1 are patches on those of 2.0
+(``eco/testbench.patch``, ``eco/model.patch``), applied with the RTL patch to
+a copy. The model gives ``status[0]`` as RUN or DRAIN and the ID as
+0x58434802, so every pin check and ID read of the 2.0 bench follows the new
+values. The new cases are given in the following table.
+
+=========================  ============  =================================================
+Case                       Run           Checks
+=========================  ============  =================================================
+``idle_stop``              ``access``    ID while running, the pin falls within 150 ns
+                                         of a stop with idle engines, STATUS and ID after
+``drain_stop``             ``access``    all four engines queued, DRAIN and the pin high
+                                         through the drain, the pin falls 7.84 us after
+                                         the stop, then every pair's histogram reads
+                                         complete at once
+``drain_datapath_reset``   ``resets``    RESET_DP during a drain, the pin falls within
+                                         150 ns, ID read while the reset's clear runs
+``drain_chip_reset``       ``resets``    ``rst_n`` 400 ns into a drain, pins low, then
+                                         NO_RESPONSE, ID and STATUS
+``reset_frame_id``         ``resets``    an ID read whose frame ends during ``rst_n`` is
+                                         not executed
+``port_reset_id``          ``resets``    ID, STATUS and pins with each port in reset
+=========================  ============  =================================================
+
+On the RTL of 2.0 with the new model and bench, the ID reads failed
+(0x58434801 for 0x58434802), the drain case read BUSY once the pin fell, and
+both reset cases saw the pin fall about 45 ns after the stop.
+
+The first version of these cases also required the pin to stay low after the
+drain, and failed on the patched RTL in ``access`` and ``resets``. STATUS.DRAIN
+is set for two or three core cycles after each histogram access while stopped
+and at the end of each clear, while the banks' busy flags run out, and the pin
+shows these cycles. STATUS itself never shows them, because no STATUS read can
+fall in them. Removing the pulses needs a register that follows a stop until
+the drain ends, and release 2.1 may add no register, so the pulses are kept and
+stated in the interface specification, section 3.2. The cases now allow rises
+of at most three core cycles after the drain and fail on a longer one. On a
+copy whose pin was also held high through the histogram clear, ``resets``
+failed with a rise of 1,942.5 ns after the datapath reset's drain. The
+patched bench counted 12 such rises in ``access`` (15 ns at most) and 3 and 1
+in ``resets`` (22.5 ns at most), and all twelve runs passed in the sign-off
+command's bench check (158 s together). The stricter property, a pin that
+stays low after the drain in every case, is a listed miss of release 2.1.
+
