@@ -520,10 +520,11 @@ check_antenna_strict: $(FINAL_GDS)
 	@$(call run_layout_check,$(ANTENNA_DIR)/ratios.tcl,$(ANTENNA_DIR)/ratios.log) || { tail -n 20 $(ANTENNA_DIR)/ratios.log; exit 1; }
 	@python3 tests/cases/antenna_marker.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/planted.lyrdb
 	@if python3 flow/antenna_summary.py --markers $(ANTENNA_DIR)/planted.lyrdb --ratios $(ANTENNA_DIR)/ratios.rpt \
-	        > $(ANTENNA_DIR)/planted.log; then \
+	        > $(ANTENNA_DIR)/planted.log 2>&1; then \
 	    echo "planted antenna marker: not caught"; exit 1; \
 	fi; \
-	tail -n 1 $(ANTENNA_DIR)/planted.log
+	grep '^FAIL strict antenna deck: 1 markers' $(ANTENNA_DIR)/planted.log \
+	    || { tail -n 5 $(ANTENNA_DIR)/planted.log; echo "planted antenna marker: other reason"; exit 1; }
 	@python3 flow/antenna_summary.py --markers $(ANTENNA_DIR)/antenna.lyrdb --ratios $(ANTENNA_DIR)/ratios.rpt \
 	    > $(ANTENNA_DIR)/summary.rpt; status=$$?; cat $(ANTENNA_DIR)/summary.rpt; exit $$status
 

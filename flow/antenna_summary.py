@@ -19,7 +19,9 @@ try:
     root = ElementTree.parse(arguments.markers).getroot()
 except (OSError, ElementTree.ParseError) as error:
     sys.exit(f"FAIL strict antenna deck: no report ({error})")
-rules = [category.findtext("name") for category in root.iter("category")]
+# Rules are the named categories; an item names its rule in a category
+# element of its own, which has no name.
+rules = [category.findtext("name") for category in root.iter("category") if category.find("name") is not None]
 markers = collections.Counter(item.findtext("category").strip("'") for item in root.iter("item"))
 if not rules:
     sys.exit("FAIL strict antenna deck: the report names no rule")
