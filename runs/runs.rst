@@ -34,4 +34,10 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-24  sign-off FAIL       +0.62      0.00        +0.039    1         0      951,834              four_pairs_signoff.rst
 2026-12-24  routed, recorded    +0.65      0.00        +0.043    1         0      953,469              four_pairs_signoff.rst
 2026-12-24  release 2.0         +0.65      0.00        +0.043    1         0      953,469              release_2_0.rst
+2026-12-25  ECO A, 3 gates      +0.69      0.00        +0.063    --        0      --                   eco_release_2_1.rst
+2026-12-25  ECO B, proved       +0.08      0.00        +0.063    --        0      --                   eco_release_2_1.rst
+2026-12-25  ECO C, 20 buffers   +0.23      0.00        +0.063    --        0      --                   eco_release_2_1.rst
+2026-12-25  ECO D, FAIL         +0.65      0.00        +0.043    --        0      954,745              eco_release_2_1.rst
+2026-12-25  ECO E, fanout split  +0.65      0.00        +0.043    --        0      --                   eco_release_2_1.rst
+2026-12-25  release 2.1         @@REL@@
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
