@@ -281,8 +281,10 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
      - minor
      - Listed as open in the README with the figure of release 2.0 (1,038
        of its 1,237 hold cells sit at SRAM inputs). A later change, not part
-       of release 2.0.
-     - clock report of release 2.0 (hold cells by endpoint class)
+       of release 2.0 or of the ECO of release 2.1, which adds no hold cell
+       (1,038 of 1,237 hold cells at SRAM inputs on the ECO layout).
+     - clock report of release 2.0 and of release 2.1 (hold cells by
+       endpoint class)
      - open
    * - F1
      - Control mutants 91 (low-entry wrap compare of engine 3 inverted) and

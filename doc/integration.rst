@@ -49,6 +49,47 @@ typical corner and through the supply pins of their LEF abstracts, so
 neither their internal supply network nor their current at other corners is
 analysed.
 
+1.2 Release 2.1
+---------------
+
+Release 2.1 is a functional ECO on the routed layout of release 2.0. The
+integrator sees two changes, which the Sargasso-XCH interface specification
+gives in its register and pin tables.
+
+- The ID register reads 0x58434802, where 2.0 and 1.0 read 0x58434801.
+- ``status[0]`` is high while STATUS.RUN or STATUS.DRAIN is set. After a stop
+  the host can wait on the pin until the engines have drained and the
+  histograms can be read. In 2.0 the pin followed STATUS.RUN alone.
+
+The pins, the pad ring, the die and core outline, the LEF abstract's pins and
+the clock tree are those of 2.0. The ECO adds 209 cells and removes 65 near
+the register block and along the nets that it reads, so the netlists, the
+parasitics and the timing models are new views. The arc of ``status[0]`` in
+the timing models now starts at the busy flags of the merge, the engines and
+the banks as well as at RUN, and it remains a level output under its 15 ns
+maximum delay with no hold check. The figures of section 7 are those of
+release 2.0 unless a row names release 2.1. The figures that the ECO
+changed are given in the following table, each from the ECO sign-off run
+(run record ECO of release 2.1).
+
+=====================================  ==============  ==============
+Figure                                 Release 2.0     Release 2.1
+=====================================  ==============  ==============
+Setup, func, slow corner               +0.647 ns       +0.647 ns
+Hold, worst (fast corner)              +0.043 ns       +0.043 ns
+Setup, shift and capture, slow corner  +4.391 ns       +1.983 ns
+Insertion delay, slow corner           2.243 ns        2.251 ns
+Sign-off power in the burst            126.8 mW        126.8 mW
+Static IR drop at peak (estimate)      0.32%           0.32%
+Current density                        52.95%          52.98%
+Idle, full load (standard cells)       1.58, 24.97 mW  1.58, 25.00 mW
+Routed standard-cell area              953,469 um2     954,763 um2
+Cells added and removed by the ECO     --              209 and 65
+=====================================  ==============  ==============
+
+The shift and capture figure is set by ``status[0]``, whose decode of the busy
+flags across the core is longer than the path from RUN alone.
+
 2 Die and pad ring
 ==================
 
@@ -445,7 +486,9 @@ case failing.
 7.1 Checks run
 --------------
 
-The sign-off run of release 2.0 gave SIGNOFF PASS. The pending list
+The sign-off run of release 2.0 gave SIGNOFF PASS, and so did both sign-off
+runs of the release 2.1 run, for 2.0 and for its ECO (run record Release
+2.1). The pending list
 of the sign-off configuration holds one row (``idle_power_figures``), whose
 reason starts with ``tool:``. It records the over-count of section 3.2 as a
 fault of the command, and the idle-power check of the project stands in for
