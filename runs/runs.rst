@@ -38,6 +38,6 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-25  ECO B, proved       +0.08      0.00        +0.063    --        0      --                   eco_release_2_1.rst
 2026-12-25  ECO C, 20 buffers   +0.23      0.00        +0.063    --        0      --                   eco_release_2_1.rst
 2026-12-25  ECO D, FAIL         +0.65      0.00        +0.043    --        0      954,745              eco_release_2_1.rst
-2026-12-25  ECO E, fanout split  +0.65      0.00        +0.043    --        0      --                   eco_release_2_1.rst
+2026-12-25  ECO E, fanout        +0.65      0.00        +0.043    --        0      --                   eco_release_2_1.rst
 2026-12-25  release 2.1         +0.65      0.00        +0.043    --        0      954,763              release_2_1.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
