@@ -138,7 +138,7 @@ times slower (about 160 s for the twelve runs), which the bench, gate-level
 and mutant checks repeat. `make check_faults_final` shows each own check
 failing on a bad input, and `make check_faults_eco` the start check and the
 patch copy. `make check_antenna_strict` runs a stricter copy of the kit's
-antenna deck on the final GDS (37 minutes on one core, not part of `make
+antenna deck on the final GDS (35 minutes on one core, not part of `make
 signoff`). `make clock_report` gives the clock latency of every gate group
 and the hold cells by endpoint class. `make handoff` writes the views of the
 ECO layout for chip integration into `build/handoff/`: the sealed GDS, the
