@@ -56,7 +56,7 @@ module xch_regs #(
   // Codes and reset values
   // ==========================================================================
 
-  localparam logic [31:0] ID_VALUE          = 32'h5843_4801;
+  localparam logic [31:0] ID_VALUE          = 32'h5843_4802;
   localparam logic [7:0]  MERGE_WAIT_RESET  = 8'd16;
   localparam logic [31:0] FLUSH_RESET       = 32'h0100_0000;
 
@@ -697,7 +697,9 @@ module xch_regs #(
     end
   end
 
-  assign status = {|errors, run};
+  // The run pin stays high through the drain after a stop, so that the host
+  // can wait on it until the histograms can be read.
+  assign status = {|errors, run | drain};
 
   // ==========================================================================
   // Port soft resets
