@@ -232,98 +232,6 @@ $(FINAL_GDS): $(FLOW_DIR)/kit_fill.gds $(METAL_FILLS) flow/add_fill.py
 	klayout -zz -r flow/add_fill.py -rd in_file=$< -rd fill_files="$(METAL_FILLS)" \
 	    -rd top=$(DESIGN) -rd out_file=$@ > $(LOG_DIR)/8_add_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_add_fill.log; exit 1; }
 
-
-# ----------------------------------------------------------------------------
-# Release 2.1: functional ECO on the routed database of release 2.0
-# ----------------------------------------------------------------------------
-
-# The RTL, model and testbench changes are patches on a copy, which the
-# project's synthesis script synthesizes unchanged. The ECO script then
-# copies the changed cones into the final database of 2.0, and the GDS
-# steps above run on its result in a flow folder of its own.
-ECO_DIR         := $(BUILD_DIR)/eco
-ECO_SRC         := $(ECO_DIR)/src
-ECO_FLOW        := $(ECO_DIR)/flow
-ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/testbench.patch
-ECO_SYNTH       := $(ECO_DIR)/synth/$(DESIGN).v
-START_DEF_SUM   := eco/release_2_0_def.sha256
-
-# Variables of every target that reads the ECO layout
-ECO_VARS         = ECO_BUILD=1 FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_DIR)/synth \
-                   RTL_LIST=$(ECO_SRC)/rtl/files.f DESIGN_JSON=$(ECO_SRC)/design.json \
-                   SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(DESIGN)_eco CHECK_DIR=$(ECO_DIR)/checks \
-                   FINAL_CHAINS=$(FLOW_DIR)/scan_chains.txt
-ECO_MAKE         = $(MAKE) --no-print-directory $(ECO_VARS) -o $(ECO_FLOW)/7_route.odb
-
-.PHONY: eco_source eco_synth eco_layout check_start_def check_faults_eco
-
-ifeq ($(ECO_BUILD),)
-
-$(ECO_SRC)/source.inputs: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) flow/eco_source.py)
-
-$(ECO_SRC)/design.json: $(ECO_SRC)/source.inputs
-	python3 flow/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-eco_source: $(ECO_SRC)/design.json
-
-$(ECO_SYNTH): $(ECO_SRC)/design.json FORCE
-	@$(MAKE) --no-print-directory ECO_BUILD=1 SYNTH_DIR=$(ECO_DIR)/synth RTL_LIST=$(ECO_SRC)/rtl/files.f $@
-
-eco_synth: $(ECO_SYNTH)
-
-# The start must be the released layout of 2.0, byte for byte.
-check_start_def: $(FINAL_DEF)
-	@sha256sum --check --strict $(START_DEF_SUM) || { echo "start: $(FINAL_DEF) is not the final DEF of release 2.0"; exit 1; }
-
-$(ECO_DIR)/patch.inputs: $(ECO_SYNTH) $(FLOW_DIR)/final.v FORCE
-	$(call stamp,$@,$(ECO_SYNTH) $(FLOW_DIR)/final.v flow/eco_patch.py,$(SLOW_LIBS))
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
-	python3 flow/eco_patch.py --old $(FLOW_DIR)/final.v --new $(ECO_SYNTH) --lib $(firstword $(SLOW_LIBS)) \
-	    --inserted 'u_pad_scan_out_*' --tcl $@ --report $(ECO_DIR)/patch_report.txt
-	@cat $(ECO_DIR)/patch_report.txt
-
-$(ECO_FLOW)/7_route.inputs: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/patch.tcl $(FLOW_DIR)/8_finish.inputs flow/eco.tcl flow/stage_report.tcl $(FLOW_COMMON))
-
-$(ECO_FLOW)/7_route.odb: $(ECO_FLOW)/7_route.inputs
-	@mkdir -p $(ECO_FLOW)/logs
-	FLOW_DIR=$(ECO_FLOW) ECO_START_DB=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl \
-	    $(call run_layout,flow/eco.tcl,$(ECO_FLOW)/logs/7_eco.log)
-	@grep '^eco:\|^antenna' $(ECO_FLOW)/logs/7_eco.log
-	@cat $(ECO_FLOW)/reports/eco_route_scenes.rpt
-
-# Finish, GDS and every check of the ECO layout run in a make of their own
-# with the ECO's folders.
-eco_layout: check_start_def $(ECO_FLOW)/7_route.odb
-	@$(ECO_MAKE) $(ECO_FLOW)/final.gds
-
-# The start check and the patch copy must each stop on a bad input.
-check_faults_eco: $(FINAL_DEF)
-	@mkdir -p $(ECO_DIR)/faults
-	@cp $(FINAL_DEF) $(ECO_DIR)/faults/start.def
-	@echo "# changed" >> $(ECO_DIR)/faults/start.def
-	@if sed 's|$(FINAL_DEF)|$(ECO_DIR)/faults/start.def|' $(START_DEF_SUM) | sha256sum --check --strict --status; then \
-	    echo "changed start DEF: not caught"; exit 1; \
-	fi; \
-	echo "changed start DEF: caught"
-	@sed 's/ID_VALUE          = 32.h5843_4801;/ID_VALUE          = 32'"'"'h5843_4800;/' eco/rtl.patch > $(ECO_DIR)/faults/stale.patch
-	@if python3 flow/eco_source.py --out $(ECO_DIR)/faults/src $(ECO_DIR)/faults/stale.patch > $(ECO_DIR)/faults/stale.log 2>&1; then \
-	    echo "patch on other lines: not caught"; exit 1; \
-	fi; \
-	tail -n 1 $(ECO_DIR)/faults/stale.log
-
-# The checks, views and picture of the released layout are those of the ECO.
-RELEASE_TARGETS := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
-                   check_current_density check_idle_power clock_report check_faults_final \
-                   handoff check_faults_handoff picture check_picture check_antenna_strict
-
-$(RELEASE_TARGETS): eco_layout
-	@$(ECO_MAKE) $@
-
-endif
-
 # ----------------------------------------------------------------------------
 # Reports and picture
 # ----------------------------------------------------------------------------
@@ -412,13 +320,11 @@ sim:
 	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/rtl.f
 	$(call run_simulation,$(SIM_DIR)/rtl.f,$(BENCH_TOP),$(SIM_DIR)/rtl_$(TEST).log,+test=$(TEST))
 
-ifneq ($(ECO_BUILD),)
 xcheck: $(XCHECK_BENCH)
 	@mkdir -p $(CHECK_DIR)
 	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(XCHECK_BENCH) > $(CHECK_DIR)/xcheck.f
 	$(call run_simulation,$(CHECK_DIR)/xcheck.f,$(XCHECK_TOP),$(CHECK_DIR)/xcheck.log,)
 	@grep '^XCHECK' $(CHECK_DIR)/xcheck.log
-endif
 
 scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
 	@mkdir -p $(SIM_DIR)
@@ -460,8 +366,6 @@ check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	    echo "broken scan link: not caught"; exit 1; \
 	fi; \
 	grep '^SCAN' $(CHECK_DIR)/faults/broken_link.log
-
-ifneq ($(ECO_BUILD),)
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state outputs of the final netlist
@@ -605,6 +509,29 @@ clock_report:
 	done
 	@cat $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.hold
 
+# Hold cells by endpoint class, counted at the slow corner, and the worst
+# antenna ratio of the routed layout against its limit
+MAX_SRAM_HOLD_CELLS  := 100
+MAX_HOLD_CELLS       := 350
+MAX_ANTENNA_PCT      := 90
+
+.PHONY: check_hold_cells check_antenna_margin
+
+check_hold_cells: clock_report
+	@python3 tests/check_hold_cells.py --report $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.hold \
+	    --max-sram $(MAX_SRAM_HOLD_CELLS) --max-total $(MAX_HOLD_CELLS)
+
+# $(call antenna_ratios,DEF,REPORT)
+antenna_ratios   = printf 'foreach lef {%s} { read_lef $$lef }\nread_def %s\ncheck_antennas -verbose -report_file %s\n' \
+                   "$(LEF_FILES)" $(1) $(2) > $(2).tcl && $(call run_layout_check,$(2).tcl,$(2).log) \
+                   || { tail -n 20 $(2).log; exit 1; }
+
+check_antenna_margin:
+	@mkdir -p $(CHECK_DIR)
+	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/antenna_ratios.rpt)
+	@python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/antenna_ratios.rpt \
+	    --max-percent $(MAX_ANTENNA_PCT) --report $(CHECK_DIR)/antenna_margin.rpt
+
 check_utilization:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_LAYOUT=$(FINAL_DEF) CHECK_REPORT=$(CHECK_DIR)/utilization.rpt \
@@ -659,8 +586,18 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	fi; \
 	grep -q 'not square' $(CHECK_DIR)/faults/widened_core.log || { echo "widened core: square rule not caught"; exit 1; }; \
 	grep '^FAIL' $(CHECK_DIR)/faults/widened_core.log
-
-endif
+	@printf 'class           cells\nsram             1038\nport_capture       59\nother             140\ntotal            1237\n' \
+	    > $(CHECK_DIR)/faults/hold_cells.rpt
+	@if python3 tests/check_hold_cells.py --report $(CHECK_DIR)/faults/hold_cells.rpt \
+	        --max-sram $(MAX_SRAM_HOLD_CELLS) --max-total $(MAX_HOLD_CELLS); then \
+	    echo "hold cells of release 2.1: not caught"; exit 1; \
+	fi
+	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/faults/antenna_ratios.rpt)
+	@python3 tests/cases/raise_antenna_ratio.py $(CHECK_DIR)/faults/antenna_ratios.rpt $(CHECK_DIR)/faults/raised_ratios.rpt
+	@if python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/faults/raised_ratios.rpt \
+	        --max-percent $(MAX_ANTENNA_PCT) --report $(CHECK_DIR)/faults/antenna_margin.rpt; then \
+	    echo "antenna ratio near its limit: not caught"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Landing checks
@@ -683,27 +620,20 @@ early: $(FLOW_DIR)/5_place.odb
 # The project's own checks of the final layout follow the command, and run
 # whatever its verdict, so that every miss is seen in one run.
 OWN_CHECKS      := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
-                   check_current_density check_idle_power
+                   check_current_density check_idle_power check_hold_cells check_antenna_margin
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS   ?=
 
-# Release 2.0 and its ECO are judged each by its own configuration, one
-# run after the other, and the own checks read the ECO layout.
-signoff: layout eco_layout
+signoff: layout
 	@status=0; \
-	echo "=== sign-off of release 2.0"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	echo "=== sign-off of the release 2.1 ECO"; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    $(ECO_MAKE) $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
-
-ifneq ($(ECO_BUILD),)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed chip
@@ -854,8 +784,6 @@ doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl flow/picture_stamp.py
 .PHONY: check_picture
 check_picture: $(FINAL_DEF)
 	@python3 flow/picture_stamp.py check doc/layout_routed.png $(FINAL_DEF)
-
-endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR) $(HANDOFF_DIR)

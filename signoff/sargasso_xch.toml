@@ -126,6 +126,21 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches hold the scan data for half a cycle where a chain passes from one clock domain to the next"
 
 # ----------------------------------------------------------------------------
+# Release 3.0 against release 2.1
+# ----------------------------------------------------------------------------
+
+# The re-spin takes out the hold cells that the early SRAM clocks free, so
+# its standard cells must take less area than the 954,763 um2 of 2.1, spare
+# cells included, and its setup slack must stay at least that of 2.1.
+[[goal]]
+figure = "cell_area_um2"
+max    = 954762
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min    = 0.647
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
