@@ -110,6 +110,28 @@ foreach inst $root_cells {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins off the gated nets
+# ----------------------------------------------------------------------------
+
+# The SRAM clock pins are scheduled early, so they leave the tree build and
+# get a short branch of their own below their block gate afterwards.
+set sram_clocks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $ring_master $bank_master]} {
+        continue
+    }
+    foreach pin $sram_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        dict lappend sram_clocks [[$iterm getNet] getName] $iterm
+        $iterm disconnect
+    }
+}
+puts "sram clocks: [llength [concat {*}[dict values $sram_clocks]]] pins on [dict size $sram_clocks] gated nets"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -120,6 +142,122 @@ clock_tree_synthesis \
     -max_skew             $clock_max_skew \
     -apply_ndr            none
 
+# ----------------------------------------------------------------------------
+# SRAM clock branches
+# ----------------------------------------------------------------------------
+
+# Each SRAM gets a leaf buffer beside its clock pins, fed from the buffer
+# of its block gate's subtree that stands nearest at the tap depth below
+# the gate. The SRAM pins then see the clock that many stages earlier than
+# the registers of the same gate.
+proc plain_name {name} {
+    regsub {^u_core\.} [string map {\\ {}} $name] {} name
+    regsub {\.u_(cell|macro)$} $name {} name
+    return [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+}
+
+proc subtree_buffers {net depth} {
+    if {$depth == 0} {
+        return [list $net]
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[subtree_buffers [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $found
+}
+
+proc net_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set sram_branch_cells {}
+set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
+dict for {net_name iterms} $sram_clocks {
+    set taps [subtree_buffers [$block findNet $net_name] $sram_tap_depth]
+
+    set by_sram [dict create]
+    foreach iterm $iterms {
+        dict lappend by_sram [[$iterm getInst] getName] $iterm
+    }
+    dict for {sram_name pins} $by_sram {
+        set sram_label [plain_name $sram_name]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set pin_x [expr {$sum_x / [llength $pins]}]
+        set pin_y [expr {$sum_y / [llength $pins]}]
+
+        # The pins face away from the SRAM, so the leaf stands two rows
+        # off its edge, outside the halo.
+        set sram_box [[$block findInst $sram_name] getBBox]
+        set offset [dbu [expr {$macro_halo + 2 * $row_height}]]
+        if {$pin_y <= [$sram_box yMin] + 1} {
+            set pin_y [expr {[$sram_box yMin] - $offset}]
+        } elseif {$pin_y >= [$sram_box yMax] - 1} {
+            set pin_y [expr {[$sram_box yMax] + $offset}]
+        }
+
+        # Nearest tap with a free load
+        set best ""
+        foreach tap $taps {
+            if {[net_loads $tap] >= $max_fanout} {
+                continue
+            }
+            set driver [[$tap getFirstOutput] getInst]
+            set box [$driver getBBox]
+            set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $tap $distance]
+            }
+        }
+        if {$best eq ""} {
+            error "no tap with a free load below [$block findNet $net_name] for $sram_name"
+        }
+        set tap [lindex $best 0]
+
+        set leaf_net [odb::dbNet_create $block sram_clock_$sram_label]
+        $leaf_net setSigType CLOCK
+        set leaf [odb::dbInst_create $block $leaf_master sram_leaf_$sram_label]
+        [$leaf findITerm A] connect $tap
+        [$leaf findITerm X] connect $leaf_net
+        foreach iterm $pins {
+            $iterm connect $leaf_net
+        }
+        $leaf setLocation $pin_x $pin_y
+        $leaf setPlacementStatus PLACED
+        lappend sram_branch_cells $leaf
+        puts [format "sram clocks: %s from %s, %.0f um away" $sram_label [$tap getName] [microns [lindex $best 1]]]
+    }
+}
+detailed_placement
+foreach inst $sram_branch_cells {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
+}
+global_connect
+
 # Port budgets follow the tree, so every mode reads its constraints again.
 set clock_tree_built 1
 read_modes
@@ -127,6 +265,8 @@ estimate_parasitics -placement
 
 report_scenes $report_dir/6_cts_unrepaired_scenes.rpt
 report_insertion $report_dir/6_cts_unrepaired_insertion.rpt
+report_sram_timing $report_dir/6_cts_unrepaired_sram.rpt "estimated wires, before repair"
+write_db $flow_dir/6_cts_unrepaired.odb
 
 # ----------------------------------------------------------------------------
 # Timing repair
@@ -146,7 +286,7 @@ foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
 
-repair_timing -hold -hold_margin $tree_hold_margin
+repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $hold_setup_margin
 global_connect
 
 detailed_placement
@@ -180,6 +320,7 @@ report_scenes $report_dir/6_cts_scenes.rpt
 report_insertion $report_dir/6_cts_insertion.rpt
 report_clock_groups $report_dir/6_cts_clock_groups.rpt "slow corner, estimated wires"
 report_hold_cells $report_dir/6_cts_hold_cells.rpt
+report_sram_timing $report_dir/6_cts_sram.rpt "estimated wires"
 report_skew $report_dir/6_cts_skew.rpt
 report_port_skew $report_dir/6_cts_port_skew.rpt
 report_scan_inputs $report_dir/6_cts_scan_inputs.rpt

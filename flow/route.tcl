@@ -30,7 +30,7 @@ report_scenes $report_dir/7_global_route_scenes.rpt
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -53,6 +53,15 @@ check_placement -verbose
 # Detailed route
 # ----------------------------------------------------------------------------
 
+detailed_route \
+    -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer    $max_signal_layer \
+    -verbose              1
+
+# The router cures antennas up to the rule's limit. Bridges on the
+# detailed routes then take every ratio below the margin, since the rows
+# are filled and leave no room for diodes, and the route is finished again.
+repair_antennas $antenna_diode -ratio_margin $routed_antenna_margin -jumper_only
 detailed_route \
     -output_drc           $report_dir/7_route_drc.rpt \
     -bottom_routing_layer $min_signal_layer \

@@ -231,11 +231,23 @@ set clock_root_buffer       sg13g2_buf_16
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew          0.20
 
-# The SRAM inputs hold 1.03 to 1.38 ns at the slow corner, and the repair
-# aims 0.1 ns past every hold end so that the extracted wires of the
-# route do not reopen them.
+# The SRAM clock pins are scheduled early. Each SRAM's leaf buffer takes
+# the clock from the tree buffer that stands one level below its block
+# gate, about five buffer stages before the registers of that gate (see
+# the design specification, section on clock offsets).
+set sram_clock_pins         {A_CLK B_CLK}
+set sram_tap_depth          1
+set sram_leaf_buffer        sg13g2_buf_8
+
+# The repair aims 0.1 ns past every hold end so that the extracted wires
+# of the route do not reopen them.
 set tree_setup_margin       0.0
 set tree_hold_margin        0.10
+
+# Hold repair takes no setup slack below this. A delay cell on a stem then
+# goes on the branch that needs it, away from the setup paths that share
+# the stem.
+set hold_setup_margin       0.75
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -255,6 +267,10 @@ set layer_adjustment(Metal5) 0.05
 
 set antenna_diode           sg13g2_antennanp
 set antenna_ratio_margin    30
+
+# The detailed routes keep every antenna ratio 15% below its limit, so
+# that the routed layout stays under 90% of it.
+set routed_antenna_margin   15
 
 set route_setup_margin      0.0
 set route_hold_margin       0.05

@@ -352,3 +352,108 @@ proc report_hold_cells {file} {
     puts $report [format "%-14s %6d" total $total]
     close $report
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock offsets and the slack on both sides of each SRAM
+# ----------------------------------------------------------------------------
+
+# Mean latency of the registers behind each block gate, SRAMs left out
+proc gate_group_means {} {
+    set means [dict create]
+    dict for {branch sinks} [clock_group_arrivals] {
+        set sum 0.0
+        set count 0
+        foreach sink $sinks {
+            if {[string match */?_CLK [lindex $sink 1]]} {
+                continue
+            }
+            set sum [expr {$sum + [lindex $sink 0]}]
+            incr count
+        }
+        if {$count > 0} {
+            dict set means $branch [expr {$sum / $count}]
+        }
+    }
+    return $means
+}
+
+proc worst_path {direction pins delay scene} {
+    return [lindex [find_timing_paths -$direction $pins -path_delay $delay -scenes $scene] 0]
+}
+
+# Clock network delays of a timing report, launch first
+proc report_latencies {text} {
+    set latencies {}
+    foreach {match delay} [regexp -all -inline -line {^\s+([-\d.]+)\s+[-\d.]+\s+clock network delay} $text] {
+        lappend latencies $delay
+    }
+    return $latencies
+}
+
+proc path_slack {path} {
+    return [expr {$path eq "" ? "-" : [format %.3f [get_property $path slack]]}]
+}
+
+# For each SRAM in each functional scene: the mean latency of its gate
+# group's registers against its own clock arrival, the worst hold path
+# into it (launch and capture latency, clock-to-output, library hold
+# time), the worst setup slack into its address, data and control pins,
+# and the worst setup slack of the read paths from it.
+proc report_sram_timing {file label {scenes {}}} {
+    global ring_master bank_master
+    if {$scenes eq ""} {
+        set scenes [get_scenes -modes func]
+    }
+    set means [gate_group_means]
+    set report [open $file w]
+    puts $report "SRAM clock offsets and slack, $label (ns)"
+    puts $report [format "%-28s %-5s %6s %6s %6s   %6s %6s %6s %6s %7s   %-20s %6s" \
+        sram scene clock group offset launch clk_q hold slack capture "setup addr/data/ctl" read]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni [list $ring_master $bank_master]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        lassign [gate_group [$inst findITerm A_CLK]] branch
+        set inputs {}
+        set groups {}
+        foreach patterns {{?_ADDR*} {?_DIN* ?_BM*} {?_MEN ?_WEN ?_REN}} {
+            set pins {}
+            foreach pattern $patterns {
+                lappend pins {*}[get_pins -quiet $name/$pattern]
+            }
+            lappend groups $pins
+            lappend inputs {*}$pins
+        }
+        foreach scene $scenes {
+            # Clock latency of the SRAM, from its worst read path
+            with_output_to_variable text {
+                report_checks -path_delay max -through [get_pins -quiet $name/?_DOUT*] -scenes $scene -digits 3
+            }
+            set clock [lindex [report_latencies $text] 0]
+            set mean [expr {[dict exists $means $branch] ? [dict get $means $branch] : $clock}]
+
+            # Worst hold path into the SRAM
+            with_output_to_variable text {
+                report_checks -path_delay min -to $inputs -scenes $scene -digits 3
+            }
+            lassign [report_latencies $text] launch capture
+            set clock_to_q -
+            regexp -line {^\s+([-\d.]+)\s+[-\d.]+ [v^] \S+/Q } $text -> clock_to_q
+            set hold_time -
+            regexp -line {^\s+([-\d.]+)\s+[-\d.]+\s+library hold time} $text -> hold_time
+            set hold [worst_path to $inputs min $scene]
+            set read [worst_path through [get_pins -quiet $name/?_DOUT*] max $scene]
+
+            set setups {}
+            foreach pins $groups {
+                lappend setups [path_slack [worst_path to $pins max $scene]]
+            }
+            puts $report [format "%-28s %-5s %6.3f %6.3f %6.3f   %6.3f %6s %6s %6s %7.3f   %-20s %6s" \
+                [regsub {^u_core\.u_(engine\[\d\])\.u_(\w+)\..*$} $name {\1.\2}] [get_name $scene] \
+                $clock $mean [expr {$mean - $clock}] $launch $clock_to_q $hold_time [path_slack $hold] $capture \
+                [join $setups /] [path_slack $read]]
+        }
+    }
+    close $report
+}
