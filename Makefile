@@ -492,9 +492,9 @@ check_insertion:
 	    $(call run_layout_check,tests/check_insertion.tcl,$(CHECK_DIR)/insertion.log); \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECK_DIR)/insertion.log; exit $$status
 
-# Clock latency by gate group and hold cells by endpoint class, read in one
-# session for each corner
-CLOCK_CORNERS   := slow_1p08V_125C fast_1p32V_m40C
+# Clock latency by gate group, SRAM clock offsets and hold cells by
+# endpoint class, read in one session for each corner
+CLOCK_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 .PHONY: clock_report
 
@@ -502,12 +502,14 @@ clock_report:
 	@mkdir -p $(CHECK_DIR)
 	@for corner in $(CLOCK_CORNERS); do \
 	    CLOCK_LAYOUT=$(FINAL_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef CLOCK_CORNER=$$corner \
-	    CLOCK_LIBS="$$(case $$corner in slow*) echo $(SLOW_LIBS);; *) echo $(FAST_LIBS);; esac)" \
+	    CLOCK_LIBS="$$(case $$corner in slow*) echo $(SLOW_LIBS);; typ*) echo $(TYPICAL_LIBS);; *) echo $(FAST_LIBS);; esac)" \
 	    CLOCK_REPORT=$(CHECK_DIR)/clock_$$corner.rpt \
-	    $(call run_layout_check,flow/report_clock.tcl,$(CHECK_DIR)/clock_$$corner.log) || exit 1; \
+	    $(call run_layout_check,flow/report_clock.tcl,$(CHECK_DIR)/clock_$$corner.log) \
+	        || { cat $(CHECK_DIR)/clock_$$corner.rpt.sram; grep '^FAIL\|^Error' $(CHECK_DIR)/clock_$$corner.log; exit 1; }; \
 	    cat $(CHECK_DIR)/clock_$$corner.rpt; \
 	done
 	@cat $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.hold
+	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).rpt.sram)
 
 # Hold cells by endpoint class, counted at the slow corner, and the worst
 # antenna ratio of the routed layout against its limit
@@ -586,6 +588,11 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	fi; \
 	grep -q 'not square' $(CHECK_DIR)/faults/widened_core.log || { echo "widened core: square rule not caught"; exit 1; }; \
 	grep '^FAIL' $(CHECK_DIR)/faults/widened_core.log
+	@if $(MAKE) --no-print-directory clock_report CLOCK_PLAN_RAISE=1.0 CHECK_DIR=$(CHECK_DIR)/faults/raised_plan \
+	        > $(CHECK_DIR)/faults/raised_plan.log 2>&1; then \
+	    echo "SRAM clock offsets under a plan raised by 1 ns: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL' $(CHECK_DIR)/faults/raised_plan.log
 	@printf 'class           cells\nsram             1038\nport_capture       59\nother             140\ntotal            1237\n' \
 	    > $(CHECK_DIR)/faults/hold_cells.rpt
 	@if python3 tests/check_hold_cells.py --report $(CHECK_DIR)/faults/hold_cells.rpt \

@@ -239,6 +239,12 @@ set sram_clock_pins         {A_CLK B_CLK}
 set sram_tap_depth          1
 set sram_leaf_buffer        sg13g2_buf_8
 
+# Planned offset of the SRAM clock pins before the mean of their gate's
+# registers, at least the SRAM input hold time and the hold uncertainty
+# less the fastest launch flop's clock to output (design specification,
+# section on the SRAM clock schedule)
+set sram_offset_plan        {slow_1p08V_125C 0.80 typ_1p20V_25C 0.45 fast_1p32V_m40C 0.30}
+
 # The repair aims 0.1 ns past every hold end so that the extracted wires
 # of the route do not reopen them.
 set tree_setup_margin       0.0

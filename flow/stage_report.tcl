@@ -199,6 +199,9 @@ proc clock_group_arrivals {} {
         # the pad's falling edge reaches a falling-edge flop through an
         # inverter of the tree.
         lassign [gate_group $iterm] branch inversions
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            append branch " SRAMs"
+        }
         set edge [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}]
         set arrival [get_property $pin arrival_max_$edge]
         if {($edge eq "fall") != ($inversions % 2 == 1)} {
@@ -357,16 +360,13 @@ proc report_hold_cells {file} {
 # SRAM clock offsets and the slack on both sides of each SRAM
 # ----------------------------------------------------------------------------
 
-# Mean latency of the registers behind each block gate, SRAMs left out
+# Mean latency of the registers behind each block gate
 proc gate_group_means {} {
     set means [dict create]
     dict for {branch sinks} [clock_group_arrivals] {
         set sum 0.0
         set count 0
         foreach sink $sinks {
-            if {[string match */?_CLK [lindex $sink 1]]} {
-                continue
-            }
             set sum [expr {$sum + [lindex $sink 0]}]
             incr count
         }
@@ -399,7 +399,7 @@ proc path_slack {path} {
 # into it (launch and capture latency, clock-to-output, library hold
 # time), the worst setup slack into its address, data and control pins,
 # and the worst setup slack of the read paths from it.
-proc report_sram_timing {file label {scenes {}}} {
+proc report_sram_timing {file label {scenes {}} {plan ""}} {
     global ring_master bank_master
     if {$scenes eq ""} {
         set scenes [get_scenes -modes func]
@@ -407,8 +407,12 @@ proc report_sram_timing {file label {scenes {}}} {
     set means [gate_group_means]
     set report [open $file w]
     puts $report "SRAM clock offsets and slack, $label (ns)"
+    if {$plan ne ""} {
+        puts $report [format "Offset planned at this corner: at least %.2f ns" $plan]
+    }
     puts $report [format "%-28s %-5s %6s %6s %6s   %6s %6s %6s %6s %7s   %-20s %6s" \
         sram scene clock group offset launch clk_q hold slack capture "setup addr/data/ctl" read]
+    set below 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ni [list $ring_master $bank_master]} {
             continue
@@ -453,7 +457,14 @@ proc report_sram_timing {file label {scenes {}}} {
                 [regsub {^u_core\.u_(engine\[\d\])\.u_(\w+)\..*$} $name {\1.\2}] [get_name $scene] \
                 $clock $mean [expr {$mean - $clock}] $launch $clock_to_q $hold_time [path_slack $hold] $capture \
                 [join $setups /] [path_slack $read]]
+            if {$plan ne "" && $mean - $clock < $plan} {
+                incr below
+            }
         }
     }
+    if {$plan ne ""} {
+        puts $report [expr {$below ? "$below SRAMs below the planned offset" : "every SRAM at or above the planned offset"}]
+    }
     close $report
+    return $below
 }
