@@ -68,7 +68,7 @@ export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC CAPTURE_SDC SYNTH_N
 export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn global_place place cts route finish layout signoff timing check ci-flow equiv \
+.PHONY: all synth floorplan scan pdn global_place place cts route hold_eco finish layout signoff timing check ci-flow equiv \
         sim xcheck scan-sim scan-sim-final check_idle_power check_current_density check_insertion check_utilization check_faults_final handoff early picture clean check_floorplan check_faults ci FORCE
 
 all: layout
@@ -117,6 +117,7 @@ global_place: $(FLOW_DIR)/4_global_place.odb
 place:        $(FLOW_DIR)/5_place.odb
 cts:          $(FLOW_DIR)/6_cts.odb
 route:        $(FLOW_DIR)/7_route.odb
+hold_eco:     $(FLOW_DIR)/7_hold_eco.odb
 finish:       $(FINAL_DEF)
 layout:       $(FINAL_GDS)
 
@@ -133,16 +134,19 @@ $(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/3_pdn.inputs $(SDC_FILES) flow/global_place.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_place.inputs: $(FLOW_DIR)/4_global_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/units.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/6_cts.inputs: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/cts.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/cts.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_cts.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/6_cts.inputs flow/route.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/6_cts.inputs flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
 
-$(FLOW_DIR)/8_finish.inputs: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/7_route.inputs flow/finish.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/7_hold_eco.inputs: $(FLOW_DIR)/7_route.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/7_route.inputs flow/hold_eco.tcl flow/stage_report.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/8_finish.inputs: $(FLOW_DIR)/7_hold_eco.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/7_hold_eco.inputs flow/finish.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
 	@mkdir -p $(LOG_DIR)
@@ -167,6 +171,11 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.inputs
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.inputs
 	$(call run_layout,flow/route.tcl,$(LOG_DIR)/7_route.log)
 	@cat $(FLOW_DIR)/reports/7_route_scenes.rpt
+
+$(FLOW_DIR)/7_hold_eco.odb: $(FLOW_DIR)/7_hold_eco.inputs
+	$(call run_layout,flow/hold_eco.tcl,$(LOG_DIR)/7_hold_eco.log)
+	@grep '^hold eco' $(LOG_DIR)/7_hold_eco.log
+	@cat $(FLOW_DIR)/reports/7_hold_eco_scenes.rpt
 
 $(FLOW_DIR)/final.odb $(FINAL_DEF) $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_finish.inputs
 	$(call run_layout,flow/finish.tcl,$(LOG_DIR)/8_finish.log)
@@ -509,6 +518,8 @@ clock_report:
 	    cat $(CHECK_DIR)/clock_$$corner.rpt; \
 	done
 	@cat $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.hold
+	@head -n 4 $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.setup
+	@tail -n 1 $(CHECK_DIR)/clock_slow_1p08V_125C.rpt.setup
 	@cat $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).rpt.sram)
 
 # Hold cells by endpoint class, counted at the slow corner, and the worst
@@ -533,6 +544,14 @@ check_antenna_margin:
 	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/antenna_ratios.rpt)
 	@python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/antenna_ratios.rpt \
 	    --max-percent $(MAX_ANTENNA_PCT) --report $(CHECK_DIR)/antenna_margin.rpt
+
+# Spare cells: every cluster whole, tied, outside the chains and trees, and
+# within reach of every row
+.PHONY: check_spares
+
+check_spares:
+	@mkdir -p $(CHECK_DIR)
+	@python3 tests/check_spares.py --def $(FINAL_DEF) --lef $(LEF_FILES) --report $(CHECK_DIR)/spares.rpt
 
 check_utilization:
 	@mkdir -p $(CHECK_DIR)
@@ -599,6 +618,12 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	        --max-sram $(MAX_SRAM_HOLD_CELLS) --max-total $(MAX_HOLD_CELLS); then \
 	    echo "hold cells of release 2.1: not caught"; exit 1; \
 	fi
+	@python3 tests/cases/drop_spare_cluster.py $(FINAL_DEF) $(CHECK_DIR)/faults/dropped_cluster.def
+	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/dropped_cluster.def --lef $(LEF_FILES) \
+	        > $(CHECK_DIR)/faults/dropped_cluster.log 2>&1; then \
+	    echo "spare cluster taken out: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL' $(CHECK_DIR)/faults/dropped_cluster.log
 	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/faults/antenna_ratios.rpt)
 	@python3 tests/cases/raise_antenna_ratio.py $(CHECK_DIR)/faults/antenna_ratios.rpt $(CHECK_DIR)/faults/raised_ratios.rpt
 	@if python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/faults/raised_ratios.rpt \
@@ -627,7 +652,8 @@ early: $(FLOW_DIR)/5_place.odb
 # The project's own checks of the final layout follow the command, and run
 # whatever its verdict, so that every miss is seen in one run.
 OWN_CHECKS      := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
-                   check_current_density check_idle_power check_hold_cells check_antenna_margin
+                   check_current_density check_idle_power check_hold_cells check_antenna_margin \
+                   check_spares
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
@@ -700,7 +726,7 @@ $(HANDOFF_PREFIX)_%.lib: $(HANDOFF_PREFIX)_%.spef $(FUNC_SDC) flow/handoff_model
 DENSITY_REPORT  ?= $(CHECK_DIR)/current_density.rpt
 IDLE_REPORT     ?= $(POWER_DIR)/idle_power.rpt
 IR_VOLTAGES     ?= $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
-HANDOFF_REPORTS  = $(HANDOFF_PREFIX)_grid.rpt $(HANDOFF_PREFIX)_idle_power.rpt
+HANDOFF_REPORTS  = $(HANDOFF_PREFIX)_grid.rpt $(HANDOFF_PREFIX)_idle_power.rpt $(HANDOFF_PREFIX)_spares.txt
 
 # $(call handoff_grid,SIGNOFF_REPORT,DENSITY_REPORT,OUTPUT)
 handoff_grid     = python3 flow/handoff_reports.py grid --signoff-report $(1) --voltage $(IR_VOLTAGES) \
@@ -712,6 +738,11 @@ handoff_idle     = python3 flow/handoff_reports.py idle --report $(1) --windows 
 
 $(HANDOFF_PREFIX)_grid.rpt: $(HANDOFF_PREFIX).gds $(FINAL_DEF) flow/handoff_reports.py FORCE
 	@$(call handoff_grid,$(SIGNOFF_OUT)/report.json,$(DENSITY_REPORT),$@)
+
+# Spare cells with type and place, for the next metal-only change
+$(HANDOFF_PREFIX)_spares.txt: $(FINAL_DEF) flow/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/spare_list.py $(FINAL_DEF) $@
 
 $(HANDOFF_PREFIX)_idle_power.rpt: $(FINAL_DEF) flow/handoff_reports.py FORCE
 	@$(call handoff_idle,$(IDLE_REPORT),$@)

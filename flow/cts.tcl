@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] units.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 read_libraries
 read_db $flow_dir/5_place.odb
@@ -278,7 +279,7 @@ foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] 1
 }
 
-repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -setup -setup_margin $tree_setup_margin -hold_margin $setup_repair_hold_margin
 global_connect
 
 set before_hold [dict create]
@@ -286,7 +287,9 @@ foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
 
-repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $hold_setup_margin
+repair_hold_at_endpoints $tree_hold_margin $hold_endpoint_setup $hold_delay_cell $hold_rounds -placement
+repair_hold_at_endpoints $port_hold_margin $hold_endpoint_setup $hold_delay_cell $hold_rounds -placement [all_inputs]
+repair_timing -hold -hold_margin $tree_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 global_connect
 
 detailed_placement

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_libraries
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/7_hold_eco.odb
 
 check_placement -verbose
 

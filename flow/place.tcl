@@ -11,6 +11,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -33,7 +34,7 @@ detailed_placement
 # worse, so its hold margin is set far below any slack, which keeps that
 # to a few ends.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -hold_margin $placement_hold_margin
+repair_timing -setup -setup_margin $setup_margin -hold_margin $setup_repair_hold_margin
 global_connect
 
 # ----------------------------------------------------------------------------

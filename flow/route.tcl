@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] units.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 load_clocked_stage 6_cts
 
@@ -29,8 +30,10 @@ report_scenes $report_dir/7_global_route_scenes.rpt
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -hold_margin $setup_repair_hold_margin
+repair_hold_at_endpoints $route_hold_margin $hold_endpoint_setup $hold_delay_cell $hold_rounds -global_routing
+repair_hold_at_endpoints $port_hold_margin $hold_endpoint_setup $hold_delay_cell $hold_rounds -global_routing [all_inputs]
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $hold_setup_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -141,7 +141,7 @@ set macro_strap_offset      2.0
 
 set place_density           0.60
 set setup_margin            0.0
-set placement_hold_margin   -10.0
+set setup_repair_hold_margin -10.0
 set tie_separation          4.0
 set dont_use_cells          {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
                              sg13g2_sighold sg13g2_antennanp sg13g2_ebufn_* sg13g2_einvn_*
@@ -167,6 +167,25 @@ set unit_pattern(banks)      {^u_core\.u_engine\[ENGINE\]\.u_bank_(even|odd)\.}
 set receiver_depth          250.0
 set scan_depth              250.0
 set spi_depth               150.0
+
+# ----------------------------------------------------------------------------
+# Placement: spare cells
+# ----------------------------------------------------------------------------
+
+# Clusters of spare cells stand on a triangular lattice, whose pitch
+# gives a covering radius of pitch / sqrt(3), 141.5 um, inside the reach
+# less the margin. Where the SRAM stacks break the lattice, clusters are
+# added until every row is covered. The margin holds the sample step of
+# the plan (4.4 um) and the shift of a cluster in legalization, which
+# reached 6 um in the bank channels. The lattice phase is taken from
+# phases by phases trials, for the fewest clusters.
+set spare_prefix            spare_
+set spare_pitch             245.0
+set spare_reach             150.0
+set spare_margin            7.0
+set spare_phases            4
+set spare_cells             {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_2
+                             sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_dfrbp_1}
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -250,10 +269,20 @@ set sram_offset_plan        {slow_1p08V_125C 0.80 typ_1p20V_25C 0.45 fast_1p32V_
 set tree_setup_margin       0.0
 set tree_hold_margin        0.10
 
-# Hold repair takes no setup slack below this. A delay cell on a stem then
-# goes on the branch that needs it, away from the setup paths that share
-# the stem.
-set hold_setup_margin       0.75
+# Hold is repaired at the pins of the endpoints that miss, one delay cell
+# a round, where the endpoint's setup slack can take the cell with room
+# above the 100 worst setup paths (about 1.05 ns at the slow corner). The
+# repair of the tool then takes what is left, and takes no setup slack
+# below its margin.
+set hold_delay_cell         sg13g2_dlygate4sd1_1
+set hold_rounds             8
+set hold_endpoint_setup     1.60
+set hold_setup_margin       0.90
+
+# Paths from the input pads run over long wires, whose extracted delay
+# differs most from the estimates, so their hold is repaired to a wider
+# margin.
+set port_hold_margin        0.25
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -279,7 +308,11 @@ set antenna_ratio_margin    30
 set routed_antenna_margin   15
 
 set route_setup_margin      0.0
-set route_hold_margin       0.05
+set route_hold_margin       0.10
+
+# The hold ECO on the extracted routes mends every endpoint under this
+# slack, which the sign-off extraction then keeps above zero.
+set routed_hold_margin      0.02
 
 # Rows are filled before detailed routing, so the router works around the
 # Metal1 of the decap cells, which break rule M1.b when they are added to
