@@ -21,6 +21,8 @@ read_spef $::env(CLOCK_SPEF)
 
 report_clock_groups $::env(CLOCK_REPORT) $::env(CLOCK_CORNER)
 report_hold_cells $::env(CLOCK_REPORT).hold
+report_setup_path_hold_cells $::env(CLOCK_REPORT).setup 100
+
 # A raised plan is the bad input of this check.
 set plan [expr {[dict get $sram_offset_plan $::env(CLOCK_CORNER)] + [expr {[info exists ::env(CLOCK_PLAN_RAISE)] ? $::env(CLOCK_PLAN_RAISE) : 0}]}]
 set below [report_sram_timing $::env(CLOCK_REPORT).sram "$::env(CLOCK_CORNER), extracted wires" [get_scenes] $plan]

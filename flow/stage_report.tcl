@@ -468,3 +468,33 @@ proc report_sram_timing {file label {scenes {}} {plan ""}} {
     close $report
     return $below
 }
+
+# ----------------------------------------------------------------------------
+# Hold cells on the worst setup paths
+# ----------------------------------------------------------------------------
+
+proc report_setup_path_hold_cells {file count} {
+    set report [open $file w]
+    puts $report "Hold cells on the $count worst setup paths, one path per endpoint (ns)"
+    set cells {}
+    set listed 0
+    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        if {[incr listed] > $count} {
+            break
+        }
+        set holds {}
+        foreach point [get_property $path points] {
+            set name [lindex [split [get_full_name [get_property $point pin]] /] 0]
+            if {[string match hold* $name] && $name ni $holds} {
+                lappend holds $name
+            }
+        }
+        lappend cells {*}$holds
+        puts $report [format "%7.3f  %s -> %s  %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $holds]
+    }
+    set cells [lsort -unique $cells]
+    puts $report "hold cells on these paths: [llength $cells]"
+    close $report
+    return [llength $cells]
+}
