@@ -264,10 +264,10 @@ set sram_leaf_buffer        sg13g2_buf_8
 # section on the SRAM clock schedule)
 set sram_offset_plan        {slow_1p08V_125C 0.80 typ_1p20V_25C 0.45 fast_1p32V_m40C 0.30}
 
-# The repair aims 0.1 ns past every hold end so that the extracted wires
-# of the route do not reopen them.
+# The repair aims 0.05 ns past every hold end. The hold ECO on the
+# extracted routes mends what the wires then reopen.
 set tree_setup_margin       0.0
-set tree_hold_margin        0.10
+set tree_hold_margin        0.05
 
 # Hold is repaired at the pins of the endpoints that miss, one delay cell
 # a round, where the endpoint's setup slack can take the cell with room
@@ -282,7 +282,7 @@ set hold_setup_margin       0.90
 # Paths from the input pads run over long wires, whose extracted delay
 # differs most from the estimates, so their hold is repaired to a wider
 # margin.
-set port_hold_margin        0.25
+set port_hold_margin        0.15
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -308,11 +308,11 @@ set antenna_ratio_margin    30
 set routed_antenna_margin   15
 
 set route_setup_margin      0.0
-set route_hold_margin       0.10
+set route_hold_margin       0.05
 
 # The hold ECO on the extracted routes mends every endpoint under this
 # slack, which the sign-off extraction then keeps above zero.
-set routed_hold_margin      0.02
+set routed_hold_margin      0.04
 
 # Rows are filled before detailed routing, so the router works around the
 # Metal1 of the decap cells, which break rule M1.b when they are added to
