@@ -15,8 +15,8 @@ specification. Rows R1 to R14 come from that review, rows S1 to S4 from a
 second review of the same kind, and row S5 from the idle-power check of the
 trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
 come from a reading of the signed-off layout, its scripts and its run
-records. Rows E1 to E4 come from the reading of release 1.0, and rows F1 to
-F5 from that of release 2.0. A row is planned until its covering testbench run, layout run or sign-off
+records. Rows E1 to E4 come from the reading of release 1.0, rows F1 to
+F5 from that of release 2.0, and rows G1 to G6 from that of release 2.1. A row is planned until its covering testbench run, layout run or sign-off
 run has been made and passed, and covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
 RTL, and the placed run and the first whole sign-off run are recorded in the
@@ -282,10 +282,11 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
      - Listed as open in the README with the figure of release 2.0 (1,038
        of its 1,237 hold cells sit at SRAM inputs). A later change, not part
        of release 2.0 or of the ECO of release 2.1, which adds no hold cell
-       (1,038 of 1,237 hold cells at SRAM inputs on the ECO layout).
+       (1,038 of 1,237 hold cells at SRAM inputs on the ECO layout). Closed
+       with G1 in release 3.0.
      - clock report of release 2.0 and of release 2.1 (hold cells by
-       endpoint class)
-     - open
+       endpoint class); G1
+     - covered by G1
    * - F1
      - Control mutants 91 (low-entry wrap compare of engine 3 inverted) and
        95 (mirror high word of engine 3 loaded in every cycle of its half)
@@ -338,4 +339,81 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        The README says which netlist each own check reads.
      - ``make xcheck-final``, ``make check_faults_final`` (open status pad
        case), release run of 2.1
+     - covered
+   * - G1
+     - 1,038 of the 1,237 hold cells of the 2.1 layout sit at SRAM inputs.
+       The SRAM input hold time reaches 1.38 ns at the slow corner, while
+       the balanced tree clocks the SRAM pins at about the latency of the
+       registers that launch into them (offsets of -0.05 to +0.23 ns at the
+       slow corner on the 2.1 layout).
+     - serious
+     - The twelve SRAM clock pins are scheduled early: each SRAM has a leaf
+       buffer fed from the first tree buffer below its block gate. The
+       design specification, section 7.3, gives the planned offset at each
+       corner from the SRAM hold and setup times and the launch flops'
+       clock-to-output, the setup slack that it spends and the read paths
+       that it gains. ``make clock_report`` measures the offset of each
+       SRAM at each corner and fails below the plan.
+     - ``make clock_report``, ``make check_hold_cells``, run record
+       Release 3.0
+     - covered
+   * - G2
+     - The limiting functional setup path of 2.1
+       (``u_engine[0].u_bank_odd.s4_addr[5]`` to ``s4_data[3]``, +0.647 ns)
+       passes through ``hold16135``, a 0.66 ns delay cell on the register's
+       output stem, so the hold repair of one load slows every load of the
+       net.
+     - moderate
+     - Hold is repaired at the pin of each endpoint that misses, one delay
+       cell a round, where the endpoint's setup slack can take it. The
+       tool's repair only takes what is left, with 0.90 ns of setup slack
+       kept, and a hold ECO on the extracted routes mends the last misses
+       the same way. The clock report lists the hold cells on the 100 worst
+       setup paths of each corner. On the release layout one lies on them at
+       the slow corner, at the scan-data pin of ``s4_data[5]`` of engine 1's
+       even bank, the endpoint of one of those paths (a lockup latch of the
+       SPI domain into the pin), and none on a stem that a setup path shares.
+     - ``make clock_report`` (setup path report), run record Release 3.0
+     - covered, one cell at a path's own endpoint (listed)
+   * - G3
+     - The layout has no spare cells, so any change needs new cells in the
+       base layers, as the ECO of 2.1 did.
+     - moderate
+     - Clusters of spare cells (NAND2, NOR2, inverter, buffer, MUX2, XOR2,
+       AOI21, resettable flop) on a lattice over the standard-cell rows,
+       every row within 150 um of a cluster (design specification, section
+       12), with a hand-off list.
+     - ``make check_spares``, ``make check_faults_final`` (cluster taken
+       out), ``make handoff``
+     - covered
+   * - G4
+     - ``status[0]`` is a decode of busy flags from across the core that
+       reaches a level-only pad through gates alone, so besides the DRAIN
+       pulses it can glitch when those flags change together.
+     - minor
+     - The integration notes state that both status pins are asynchronous
+       to any board clock and must be synchronized and filtered by the
+       reader. A registered pin is listed for a later functional release.
+     - integration notes, section 1.2
+     - covered
+   * - G5
+     - The worst antenna ratio of the routed 2.1 database is 199.41 of a
+       limit of 200 (``net9153``), so the layout meets the rule with no
+       margin.
+     - minor
+     - After detailed routing, bridges on the detailed routes take every
+       ratio 15% under its limit, and ``make check_antenna_margin`` fails
+       over 90% of the limit.
+     - ``make check_antenna_margin``, ``make check_faults_final`` (raised
+       ratio), run record Release 3.0
+     - covered
+   * - G6
+     - The record of 2.1 says that a one-off property check of the engine
+       showed that mutant 95's loads never reach a pin, and its harness is
+       not in the repository, so no committed run supports the claim.
+     - minor
+     - ``make formal_mutants`` runs a committed property check on the
+       surviving mutants and on mutant 91, which reaches a pin and must
+       fail (verification plan, section 9).
+     - ``make formal_mutants``, run record Release 3.0
      - covered

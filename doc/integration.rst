@@ -14,10 +14,11 @@ SG13G2, clocked at 133.3 MHz. It is delivered as one flat die, sealed and
 filled, with a ring of 64 pads and 64 bond pads. Inside the ring are four
 pair engines with twelve SRAMs in a stack of three in each corner of the
 core, the two event ports, the merge and the SPI register interface. At
-synthesis the netlist counts 33,255 cells (registers and logic), of which
+synthesis the netlist counts 33,197 cells (registers and logic), of which
 9,388 are registers. Every register word with a load condition is clocked
 through one of 187 register clock gates, which sit below 12 block clock
-gates. The die connects to its package only through its bond pads.
+gates, and 74 clusters of spare cells stand over the standard-cell rows.
+The die connects to its package only through its bond pads.
 Functions, registers and access outcomes are defined in the Sargasso-XCH
 interface specification, and the floorplan, grid and clocking in the
 Sargasso-XCH design specification.
@@ -26,20 +27,18 @@ Sargasso-XCH design specification.
 --------
 
 Each measured figure in these notes names the run that it comes from. The
-runs are listed in the following table. The recorded figures come from the
-routed layout of the 2.0 freeze, and all others from the release 2.0 run
-(run record Release 2.0). The sign-off run records the SHA-256 sums of its
-DEF and GDS.
+runs are listed in the following table, and all come from the layout of
+release 3.0 (run record Release 3.0). The sign-off run records the SHA-256
+sums of its DEF and GDS.
 
 ==============  ===========================================================  ====================================
 Run             Content                                                      Record
 ==============  ===========================================================  ====================================
-recorded        ``signoff run --record`` on the routed layout of the 2.0     Run table, and First whole sign-off
-                freeze, and the clock report of the same layout              run with four pairs, section 4
-sign-off        whole sign-off command on the final layout of the release    Release 2.0
-                2.0 run, SIGNOFF PASS with
-                30 checks passed
-project checks  the project's checks of the same layout, run after the       Release 2.0
+recorded        ``signoff run --record`` on the size, routing, power, grid,  Release 3.0, section 1
+                timing and exception checks of the 3.0 layout
+sign-off        whole sign-off command on the final layout of the release    Release 3.0
+                3.0 run, with the release bars
+project checks  the project's checks of the same layout, run after the       Release 3.0
                 sign-off run on its parasitics and grid currents
 ==============  ===========================================================  ====================================
 
@@ -49,46 +48,46 @@ typical corner and through the supply pins of their LEF abstracts, so
 neither their internal supply network nor their current at other corners is
 analysed.
 
-1.2 Release 2.1
+1.2 Release 3.0
 ---------------
 
-Release 2.1 is a functional ECO on the routed layout of release 2.0. The
-integrator sees two changes, which the Sargasso-XCH interface specification
-gives in its register and pin tables.
+Release 3.0 has the function, pins, pad ring, die and core outline and ID
+(0x58434802) of release 2.1, rebuilt from the RTL, in which the function of
+2.1 now stands. The integrator sees the changes below.
 
-- The ID register reads 0x58434802, where 2.0 and 1.0 read 0x58434801.
-- ``status[0]`` is high while STATUS.RUN or STATUS.DRAIN is set. After a stop
-  the host can wait on the pin until the engines have drained and the
-  histograms can be read. In 2.0 the pin followed STATUS.RUN alone.
+- The netlists, the LEF abstract, the parasitics and the timing models are
+  new views of a new layout. The abstract has the same 46 pins in the same
+  places.
+- The twelve SRAM clock pins are clocked about 0.9 ns (slow corner) before
+  the registers of their engine, which takes out most hold cells and gives
+  the SRAM read paths that much more setup slack. The clock insertion delay
+  at the pins of the registers grows from 2.25 to 2.49 ns at the slow corner.
+- The layout holds 74 clusters of spare cells, every standard-cell row
+  within 150 um of one, so that the next functional change can be made in
+  the metal layers alone. ``sargasso_xch_spares.txt`` lists them
+  (section 6.1).
+- ``status[0]`` keeps the behaviour of 2.1, with the DRAIN pulses of up to
+  three core cycles (interface specification, section 3.2). Both status pins
+  must be synchronized and filtered by the reader (section 6.2).
 
-The pins, the pad ring, the die and core outline, the LEF abstract's pins and
-the clock tree are those of 2.0. The ECO adds 209 cells and removes 65 near
-the register block and along the nets that it reads, so the netlists, the
-parasitics and the timing models are new views. The arc of ``status[0]`` in
-the timing models now starts at the busy flags of the merge, the engines and
-the banks as well as at RUN, and it remains a level output under its 15 ns
-maximum delay with no hold check. The figures of section 7 are those of
-release 2.0 unless a row names release 2.1. The figures that the ECO
-changed are given in the following table, each from the ECO sign-off run
-(run record ECO of release 2.1).
+The figures of release 2.1 and release 3.0 are given in the following
+table, each from the release run of its release.
 
 =====================================  ==============  ==============
-Figure                                 Release 2.0     Release 2.1
+Figure                                 Release 2.1     Release 3.0
 =====================================  ==============  ==============
-Setup, func, slow corner               +0.647 ns       +0.647 ns
-Hold, worst (fast corner)              +0.043 ns       +0.043 ns
-Setup, shift and capture, slow corner  +4.391 ns       +1.983 ns
-Insertion delay, slow corner           2.243 ns        2.251 ns
-Sign-off power in the burst            126.8 mW        126.8 mW
-Static IR drop at peak (estimate)      0.32%           0.32%
-Current density                        52.95%          52.98%
-Idle, full load (standard cells)       1.58, 24.97 mW  1.58, 25.00 mW
-Routed standard-cell area              953,469 um2     954,763 um2
-Cells added and removed by the ECO     --              209 and 65
+Setup, func, slow corner               +0.647 ns       +0.913 ns
+Hold, worst (fast corner)              +0.043 ns       +0.048 ns
+Setup, shift and capture, slow corner  +1.983 ns       +3.139 ns
+Insertion delay, slow corner           2.251 ns        2.492 ns
+Sign-off power in the burst            126.8 mW        126.7 mW
+Static IR drop at peak (estimate)      0.32%           0.33%
+Current density                        52.98%          53.04%
+Idle, full load (standard cells)       1.58, 25.00 mW  1.57, 25.02 mW
+Standard-cell area                     954,763 um2     953,601 um2
+Hold cells (at SRAM inputs)            1,237 (1,038)   128 (8)
+Spare and tie cells                    --              592 and 222
 =====================================  ==============  ==============
-
-The shift and capture figure is set by ``status[0]``, whose decode of the busy
-flags across the core is longer than the path from RUN alone.
 
 2 Die and pad ring
 ==================
@@ -194,10 +193,10 @@ in every cycle. The figures are given in the following table, in mW.
 Window          Time in the run (ns)   Standard               SRAMs                           Pads                  Total                            Run
                                        cells
 ==============  =====================  =====================  ==============================  ====================  ===============================  ==============
-Idle            76,351 to 86,351       1.575                  0.002 (estimate)                0.111                 1.688 (estimate)                 project checks
-Full load       108,776 to 228,781     24.965                 3.276 (estimate)                0.108                 28.348 (estimate)                project checks
-Peak            653,191 to 683,196     35.542                 78.503 (estimate)               0.104                 114.149 (estimate)               project checks
-Peak            653,191 to 683,196     48.18                  78.50 (estimate)                0.10                  126.79 (estimate)                recorded
+Idle            76,351 to 86,351       1.574                  0.002 (estimate)                0.115                 1.690 (estimate)                 project checks
+Full load       108,776 to 228,781     25.024                 3.275 (estimate)                0.113                 28.412 (estimate)                project checks
+Peak            653,191 to 683,196     35.485                 78.499 (estimate)               0.110                 114.094 (estimate)               project checks
+Peak            653,191 to 683,196     48.11                  78.50 (estimate)                0.11                  126.72 (estimate)                sign-off
 ==============  =====================  =====================  ==============================  ====================  ===============================  ==============
 
 The two peak rows come from two power engines that read the same pin
@@ -235,23 +234,23 @@ Pad               Side    Slot  Current at 1.25 x peak     Busiest connection
                                 (mA)                       (% of LEF limit)
 ================  ======  ====  =========================  ======================
 ``u_pad_vdd_w0``  West    10    15.49                      3.23% (TopMetal2)
-``u_pad_vdd_e0``  East    10    15.90                      3.31% (TopMetal2)
-``u_pad_vdd_n0``  North   3     24.68                      5.14% (TopMetal2)
-``u_pad_vdd_n1``  North   13    25.08                      5.22% (TopMetal2)
-``u_pad_vdd_s0``  South   4     25.39                      5.29% (TopMetal2)
-``u_pad_vdd_s1``  South   13    25.33                      5.28% (TopMetal2)
-``u_pad_vss_w0``  West    8     16.23                      18.70% (TopVia2)
-``u_pad_vss_e0``  East    8     16.65                      18.01% (TopVia2)
-``u_pad_vss_n0``  North   4     25.36                      5.67% (TopMetal1)
-``u_pad_vss_n1``  North   14    25.01                      5.60% (TopMetal1)
-``u_pad_vss_s0``  South   5     24.96                      5.58% (TopMetal1)
-``u_pad_vss_s1``  South   12    23.64                      5.29% (TopMetal1)
-All VDD pads                    131.86
-All VSS pads                    131.85
+``u_pad_vdd_e0``  East    10    15.95                      3.32% (TopMetal2)
+``u_pad_vdd_n0``  North   3     24.71                      5.15% (TopMetal2)
+``u_pad_vdd_n1``  North   13    25.11                      5.23% (TopMetal2)
+``u_pad_vdd_s0``  South   4     25.27                      5.27% (TopMetal2)
+``u_pad_vdd_s1``  South   13    25.27                      5.27% (TopMetal2)
+``u_pad_vss_w0``  West    8     16.19                      18.65% (TopVia2)
+``u_pad_vss_e0``  East    8     16.70                      18.06% (TopVia2)
+``u_pad_vss_n0``  North   4     25.40                      5.68% (TopMetal1)
+``u_pad_vss_n1``  North   14    25.05                      5.60% (TopMetal1)
+``u_pad_vss_s0``  South   5     24.86                      5.56% (TopMetal1)
+``u_pad_vss_s1``  South   12    23.59                      5.28% (TopMetal1)
+All VDD pads                    131.80
+All VSS pads                    131.79
 ================  ======  ====  =========================  ======================
 
-For comparison, the sign-off peak power of 126.79 mW (section 3.2), divided
-by 1.2 V and scaled by 1.25, gives 132.07 mA per rail. Neither includes the current of the pad cells themselves. Because that power
+For comparison, the sign-off peak power of 126.72 mW (section 3.2), divided
+by 1.2 V and scaled by 1.25, gives 132.0 mA per rail. Neither includes the current of the pad cells themselves. Because that power
 holds the over-count of section 3.2, about 10% of these
 currents is not drawn by the cells.
 
@@ -266,8 +265,8 @@ taken as ideal at the six pads of each rail.
 =====  =================  ===============  ======================  ========================
 Rail   Drop at peak (%)   Drop (mV)        Worst location (um)     Run
 =====  =================  ===============  ======================  ========================
-VDD    0.297              3.57             (858.72, 987.07)        sign-off (estimate)
-VSS    0.318              3.81             (997.44, 1648.37)       sign-off (estimate)
+VDD    0.313              3.75             (938.84, 1032.39)       sign-off (estimate)
+VSS    0.331              3.97             (1351.92, 1346.07)      sign-off (estimate)
 =====  =================  ===============  ======================  ========================
 
 The worst current density at 1.25 times the peak is given in the following
@@ -278,11 +277,11 @@ the five worst locations of each rail.
 =====================  =================  ======================  ====================  ===================
 Item                   Worst (%)          Where                   Location (um)         Run
 =====================  =================  ======================  ====================  ===================
-Wire                   52.95              Metal1 rail, VSS        (2298.07, 1300.32)    project checks
+Wire                   53.04              Metal1 rail, VSS        (2201.21, 1315.44)    project checks
                                                                                         (estimate)
-Via                    29.02              TopVia2, VDD            (2324.11, 1529.67)    project checks
+Via                    29.10              TopVia2, VDD            (2324.11, 1529.67)    project checks
                                                                                         (estimate)
-Pad connection         18.70              u_pad_vss_w0, TopVia2   at the pad            project checks
+Pad connection         18.65              u_pad_vss_w0, TopVia2   at the pad            project checks
                                                                                         (estimate)
 =====================  =================  ======================  ====================  ===================
 
@@ -438,6 +437,8 @@ File                                   Content                                  
 ``constraints/*.sdc``                  source constraints of the three modes       func, shift, capture
 ``sargasso_xch_grid.rpt``              grid report at peak power                   typical, peak
 ``sargasso_xch_idle_power.rpt``        idle, full-load and peak power, ratios      typical
+``sargasso_xch_spares.txt``            spare cells: instance, cell, place,         --
+                                       orientation and cluster
 =====================================  ==========================================  ====================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -468,6 +469,14 @@ The views leave out the following.
   rather than by an output delay.
 - Shift and capture timing is given by the netlist, the parasitics and the
   SDC of each mode, not by a model.
+- Both status pins are asynchronous to any board clock. ``status[0]`` is a
+  decode of busy flags from across the core that reaches its pad through
+  gates alone, so besides the DRAIN pulses of up to three core cycles
+  (interface specification, section 3.2) it can glitch when those flags
+  change together. The reader must synchronize each status pin and filter
+  it, for example by taking a level only after it has held for several of
+  its own clock cycles. A registered pin is listed for a later functional
+  release.
 
 6.3 Grid report and idle figure
 -------------------------------
@@ -486,34 +495,35 @@ case failing.
 7.1 Checks run
 --------------
 
-The sign-off run of release 2.0 gave SIGNOFF PASS, and so did both sign-off
-runs of the release 2.1 run, for 2.0 and for its ECO (run record Release
-2.1). The pending list
-of the sign-off configuration holds one row (``idle_power_figures``), whose
-reason starts with ``tool:``. It records the over-count of section 3.2 as a
-fault of the command, and the idle-power check of the project stands in for
-the power figures of the command. The results that bear on integration are
-given in the following table.
+The sign-off run of release 3.0 gave SIGNOFF PASS with the release bars
+(run record Release 3.0). The pending list of the sign-off configuration
+holds one row (``idle_power_figures``), whose reason starts with ``tool:``.
+It records the over-count of section 3.2 as a fault of the command, and the
+idle-power check of the project stands in for the power figures of the
+command. The results that bear on integration are given in the following
+table.
 
 =======================  ============================================================  ==============
 Check                    Result                                                        Run
 =======================  ============================================================  ==============
-Setup, func              +0.647 ns at the slow corner, no failing endpoint             recorded
-Hold, all modes          +0.043 ns worst, fast corner                                  recorded
-Timed endpoints          69,232                                                        recorded
-DRC                      0 violations, 591 rules and density                           sign-off
-LVS                      clean, 192,435 instances, 46,425 nets, 46 ports               sign-off
-Antenna                  0 nets break a rule                                           sign-off
+Setup, func              +0.913 ns at the slow corner, no failing endpoint             sign-off
+Hold, all modes          +0.048 ns worst, fast corner                                  sign-off
+Timed endpoints          69,232                                                        sign-off
+DRC                      0 violations, the kit's rules and density                     sign-off
+LVS                      clean                                                         sign-off
+Antenna                  0 nets break a rule, worst ratio 84.8% of its limit           sign-off,
+                                                                                       project checks
 Equivalence              proved equal, netlists against the RTL with                   sign-off
                          ``scan_en`` and ``test_mode`` at 0
-Insertion delay          2.243 ns latest from the ``clk_core`` pin at the slow         recorded
+Insertion delay          2.492 ns latest from the ``clk_core`` pin at the slow         project checks
                          corner, 3.5 ns allowed
-Skew                     0.383 ns across the core gate groups, slow corner             recorded
-Hold cells               1,237 (1,038 at SRAM inputs, 59 at port capture flops,        recorded
-                         140 other)
-Scan shift               4 chains, 9,388 flops, 9,420 bits compared,                   project checks
-                         0 errors
-Four-state outputs       RTL, no control output unknown after reset                    project checks
+SRAM clock offset        0.90 to 1.14 ns before the engine's registers at the slow     project checks
+                         corner, 0.37 to 0.48 ns at the fast corner
+Hold cells               128 (8 at SRAM inputs, 54 at port capture flops, 66 other)    project checks
+Spare cells              74 clusters, every row within 150 um                          project checks
+Scan shift               4 chains, 9,388 flops, 0 errors                               project checks
+Four-state outputs       RTL and final netlist, no control output unknown after        project checks
+                         reset
 =======================  ============================================================  ==============
 
 7.2 Not run or open
@@ -528,12 +538,17 @@ The following was not run or is open.
 - The antenna check of the sign-off run could not judge the inputs of the
   bond pads and of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area. A
   stricter copy of the kit's antenna deck, in which a diode protects a gate
-  only where it joins the net below the metal that is counted, was run once
-  by hand on the closure GDS of release 1.0, with no marker in any of its 31
-  rules. It has not been run on the layout of release 2.0 and is not part of
-  ``make signoff``.
+  only where it joins the net below the metal that is counted, ran once on
+  the GDS of release 3.0 (``make check_antenna_strict``, run record Release
+  3.0). It is not part of ``make signoff``.
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.
 - The grid analyses leave out the current of the pad cells themselves, and IOVDD and IOVSS,
   which feed no core cell or SRAM, are not analysed.
+- The spare cells are on no scan chain and are not tested by scan. The ECO
+  scripts of the repository add cells in the base layers and do not yet map
+  a change onto the spare cells, so the first metal-only change will need
+  that step.
+- ``status[0]`` shows the DRAIN pulses of up to three core cycles of
+  section 1.2, which the locked testbench of 2.1 fixes for this release.

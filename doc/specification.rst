@@ -192,6 +192,13 @@ the pin from RUN alone. The ID register reads 0x58434802 to tell the
 releases apart, and release 2.0 read 0x58434801. No register is added or
 removed.
 
+Release 3.0 takes the function of 2.1 into the RTL sources (the ``status[0]``
+decode and the ID) and is rebuilt from them on the outline, pads and
+constraints of 2.0, with 33,197 cells at synthesis. It changes the clocking of
+the SRAMs (section 7.3), the hold repair (section 7.4) and adds spare cells
+(section 12). Its RTL is frozen, and no RTL change was needed by a report of
+the re-spin.
+
 2 Clocks and modes
 ==================
 
@@ -437,12 +444,12 @@ with the Timing Characteristics section of each macro's datasheet (5.22 ns and
   derate the access is 5.57 ns. After 0.2 ns of flop setup, the 225 ps
   uncertainty and about 0.2 ns of OCV on the clock branches, about 1.3 ns is
   left for the wire.
-- The hold times need delay cells on the driven input pins. The ring has 137
-  driven pins and a bank 52, 4 x 137 + 8 x 52 = 964 in all, and each takes
-  about two ``sg13g2_dlygate4sd3_1`` cells (0.6 to 0.7 ns each at this corner).
-  That is about 1,930 cells and 31,500 um2, which the standard-cell area of
-  section 5.1 includes because it is taken from a routed layout. Address and
-  data setup times are negative, and the delay cells cost no setup margin.
+- The hold times exceed the clock-to-output of any launch flop. With the SRAM
+  clock pins at the latency of the registers that launch into them, each
+  driven input pin needs delay cells, and release 2.1 had 1,038 of them at
+  SRAM inputs. The SRAM clock pins are therefore scheduled early (section
+  7.3). Address and data setup times are negative, and the offset costs
+  little setup margin.
 
 The fast-corner SRAM libraries are characterized at 1.32 V and -55 C and stand
 in for the fast corner at -40 C. There the access is 1.90 to 1.93 ns and the
@@ -651,7 +658,9 @@ The ``clk_core`` pad on the north side feeds a route through the north gap to a
 root buffer at the core centre, about 1,000 um from the pad. One further buffer
 level follows, within the fanout limit of 8. The eight core root gates (four
 engines, merge, register file and the read sides of both port FIFOs) sit next
-to it, each driving a buffer and a balanced subtree. The ungated branches
+to it, each driving a buffer and a balanced subtree of its registers. The
+SRAM clock pins are left out of these subtrees and scheduled early (section
+7.3). The ungated branches
 (FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
 detectors) hang from the same level.
 
@@ -712,6 +721,74 @@ exceeds the limit by 0.20 ns. The same estimate without a register gate gave
 so the estimate is about 1.2 ns pessimistic. The limit is held on the measured
 insertion of the release 2.0 tree, which is reported per block gate (section
 7.1).
+
+7.3 SRAM clock schedule
+-----------------------
+
+The twelve SRAM clock pins (``A_CLK`` and, on a bank, ``B_CLK``) are taken off
+their engine's gated clock net before the tree is built. Once the tree stands,
+each SRAM gets a leaf buffer (``sg13g2_buf_8``) two rows off its pin edge,
+driven from the first tree buffer below its engine's block gate, which stands
+beside the gate at the core centre. The SRAM clock then passes the root, the
+block gate, one tree buffer and the leaf buffer, while the registers of the
+same engine pass about four more tree levels and, for most of them, a register
+gate. The offset of an SRAM is the mean clock latency of its engine's
+registers less its own clock latency.
+
+The offset must cover the SRAM input hold time and the hold uncertainty less
+the clock-to-output of the fastest launch flop, at each corner. The figures of
+this arithmetic are given in the following table. The SRAM times are read from
+the Liberty libraries of both macros at each corner (the fast corner from the
+-55 C libraries, section 4.2), at 0.05 ns clock and 0.08 ns input transition,
+as the worse of rise and fall and of both macros. The clock-to-output is the
+fastest of the launch flops of the worst hold paths into the SRAMs (scan
+flops, ``sg13g2_sdfrbpq``).
+
+=============================================  ======  =======  ======
+Figure (ns)                                    Slow    Typical  Fast
+=============================================  ======  =======  ======
+``DIN``, ``BM`` hold                           1.00    0.58     0.36
+``ADDR`` hold                                  0.82    0.49     0.31
+Control hold                                   0.35    0.22     0.15
+``DIN``, ``BM`` setup                          -0.77   -0.31    -0.21
+``ADDR`` setup                                 -0.56   -0.30    -0.15
+Control setup                                  0.48    0.32     0.23
+Hold uncertainty                               0.05    0.05     0.05
+Launch flop clock to output, fastest           0.29    0.18     0.12
+Offset needed (data hold + 0.05 - clock to Q)  0.76    0.45     0.29
+Offset planned, at least                       0.80    0.45     0.30
+=============================================  ======  =======  ======
+
+The offset is spent on the paths into the SRAMs. Their address and data setup
+times are negative, so the control inputs bind, whose setup slack at the slow
+corner had about 2 ns to spare at zero offset in release 2.1. The read paths
+from the SRAMs gain the offset, because the 5.2 to 5.6 ns access starts that
+much earlier. Their setup slack at the slow corner was 0.96 to 1.27 ns in
+release 2.1. Where a launch flop sees its clock earlier than its engine's mean,
+or its data path is shorter, a delay cell still goes on that input pin.
+
+``make clock_report`` gives, for each SRAM at each corner in a session of its
+own, its clock latency, its gate group's mean, the offset, the worst hold path
+into it with its launch latency, clock-to-output and library hold time, the
+setup slack at its address, data and control pins and the setup slack of its
+read paths. It fails when an offset falls below the plan. The figures of the
+release run are in the run record of release 3.0.
+
+7.4 Hold repair
+---------------
+
+Hold is repaired at the pin of each endpoint that misses, with one
+``sg13g2_dlygate4sd1_1`` a round, so that no other load of the net and no setup
+path that shares its stem is slowed. An endpoint takes a cell only while its
+setup slack stays above 1.60 ns, well above the 100 worst setup paths (about
+1.05 ns at the slow corner). The clock tree stage aims 0.05 ns past every hold
+end and the route stage repeats the repair on the global routes. Paths from
+the input pads, whose long wires the estimates predict worst, are repaired to
+0.15 ns. What is left, an endpoint whose setup slack cannot take a cell, goes
+to the tool's repair, which keeps 0.90 ns of setup slack and pads no end that
+meets the margin. A hold ECO on the extracted routed database (``7_hold_eco``)
+then puts a cell on every endpoint still under 0.04 ns, places it with every
+other cell locked, and routes the changed nets again.
 
 8 Test
 ======
@@ -788,7 +865,8 @@ derate of section 2.1. The last column gives the plan's estimate, or the
 figure measured on the closure layout of release 1.0, with three pairs and
 without register clock gates (the whole sign-off run of commit a2331c0, run
 record Whole sign-off run of the closure layout, and the own checks of that
-layout). The figures of release 2.0 are given in the run record Release 2.0.
+layout). The figures of releases 2.0, 2.1 and 3.0 are given in their run
+records.
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
@@ -854,6 +932,15 @@ Sargasso-XCH design review.
 
 11 ECO of release 2.1
 =====================
+
+This section describes release 2.1 as it is built at its commit (c25eae3),
+where the patches in ``eco/``, the make targets and the ECO's sign-off
+configuration stand. From release 3.0 the function of 2.1 is in the sources.
+The patch finder (``flow/eco_patch.py``), the patched copy
+(``flow/eco_source.py``) and the ECO stage (``flow/eco.tcl``) stay for the
+next functional change, which brings its own patch, targets and sign-off
+configuration, and which can take its cells from the spare cells of section
+12.
 
 Release 2.1 is built as a functional ECO on the final database of release 2.0,
 the way a taped-out block takes a change. The RTL, constraints and flow
@@ -923,3 +1010,89 @@ gates (109), and none resized or moved. The patch reroutes 310 nets (the 209
 new nets, the 98 start nets and the 3 old endpoint nets), and the router may
 re-wire a neighbour beside each of them to make room, so the bound on nets
 rerouted is 620. The sign-off run counted 562.
+
+12 Spare cells
+==============
+
+Spare cells let a functional change of release 3.0 or later be made in the
+metal layers alone. They stand in clusters over the whole standard-cell area,
+in each engine's quarter and its bank channels, in the north and south gaps
+and in the central band with the merge, the port FIFOs and the register file,
+so that every point of the standard-cell rows lies within 150 um of a cluster.
+Every spare input is tied low, every output is open, and no spare is on a scan
+chain or a clock net.
+
+12.1 Cluster
+------------
+
+Each cluster holds the cells that a functional change needs most often. Each
+spare is named ``spare_<cluster>_<cell>`` and its tie cells
+``spare_<cluster>_tie_<n>``. The contents of one cluster are given in the
+following table.
+
+==================  =====  ==================  ==========
+Cell                Count  Inputs              Tie cell n
+==================  =====  ==================  ==========
+``sg13g2_nand2_1``  1      A, B                0
+``sg13g2_nor2_1``   1      A, B                0
+``sg13g2_inv_1``    1      A                   0
+``sg13g2_buf_2``    1      A                   0
+``sg13g2_mux2_1``   1      A0, A1, S           1
+``sg13g2_xor2_1``   1      A, B                1
+``sg13g2_a21oi_1``  1      A1, A2, B1          1
+``sg13g2_dfrbp_1``  1      D, RESET_B, CLK     2
+``sg13g2_tielo``    3      --                  --
+==================  =====  ==================  ==========
+
+A tie cell drives at most 8 inputs, the fanout limit of the cell library. The
+flop has a tie cell of its own, so that taking it into a change leaves the
+gates tied. With RESET_B and CLK held low, the flop stays cleared and draws no
+clock power. The gates and the tie cells are kept from timing and electrical
+repair. The flop is not, because the clock tree builder stops at a kept flop.
+A cluster takes two abutting rows about 23 um wide and 145 um2 of cells.
+
+12.2 Lattice
+------------
+
+Clusters stand on a triangular lattice, which covers the plane to a radius of
+the pitch divided by the square root of 3. The pitch is 245 um at most,
+shortened to a whole fraction of the core side (1,905.12 / 8 = 238.14 um), so
+that both core edges see the same lattice, and the rows covered to 143 um,
+the reach of 150 um less a margin of 7 um for the sample step of the plan and
+the shift of a cluster in legalization. Lattice points on an SRAM or its halo
+are left out, and the gaps that they leave, mainly the bank channels, are
+filled one cluster at a time at the row point furthest from any cluster.
+Clusters that the others make redundant are then dropped. Each bank channel is
+only 87 um high between its banks and needs three clusters of its own, so the
+plan takes 74 clusters, 592 spare cells and 222 tie cells (about 10,100 um2).
+That is 1.8% of the 33,197 cells of synthesis. At 1% (about 41 clusters) the
+reach would be about 195 um. The spares are placed after the scan stitch and
+legalized with the other cells.
+
+12.3 Using a spare flop
+-----------------------
+
+A change moves no cell. It takes the pins that it uses off their tie net and
+connects them to the nets of the change. The connections of a spare flop are
+given in the following table.
+
+=========  ======================================================================
+Pin        Connection
+=========  ======================================================================
+CLK        the nearest leaf net of the clock tree of the same gate group as the
+           logic of the change (an engine's block gate, the merge, the register
+           file, a FIFO read gate or the ungated branch), on a leaf with fewer
+           than 8 sinks, or through the cluster's spare buffer
+RESET_B    the reset net of the unit, taken from a neighbouring register of the
+           same unit
+D          the new logic, from spare gates of the same cluster
+Q, Q_N     the loads of the change
+=========  ======================================================================
+
+A leaf of another gate group must not be used, because that branch is gated
+in other cycles than the logic of the change. The new flop is on no scan
+chain, so it and its input cone lose their fault coverage. A change is
+followed by timing in every mode at both corners on extracted wires, and a
+hold miss is mended with a spare buffer in the D path. ``make check_spares``
+checks every cluster and the reach on the final layout, and the hand-off
+list gives every spare cell with its type, place and cluster.

@@ -745,3 +745,52 @@ in ``resets`` (22.5 ns at most), and all twelve runs passed in the sign-off
 command's bench check (158 s together). The stricter property, a pin that
 stays low after the drain in every case, is a listed miss of release 2.1.
 
+
+In release 3.0 the bench and model of 2.1 are locked, and the pulses stay a
+listed miss. A registered pin is a functional change for a later release.
+
+9 Property checks of the surviving mutants
+==========================================
+
+``make formal_mutants`` settles the survivors of section 5.1 by proof. Each
+check holds the unmodified unit and its mutant side by side on the same
+inputs, and asserts in every step that all outputs of the unit agree, which
+is stronger than agreement at the pins. Each mutation is a patch in
+``tests/cases/`` applied to a copy of the RTL. Invariants that tie the two
+copies' registers together are proved with the property. A cover run after
+each proof must reach a state in which the mutated register differs, so that
+no proof is vacuous. The checks run in SBY with Z3 (smtbmc) and, for one
+lemma, ABC's PDR, and no Yices run counts.
+
+The SRAM of a bank is modelled without contents, as one free word that both
+copies read, and the checks compare the SRAM pins, so the proof holds for any
+memory contents. The clock gate is a latch model of the kit cell's function.
+The bank check takes two facts from the core as assumptions: the datapath
+reset is released on a core clock edge, and the engine clock gate is open
+while that reset is low. The FIFO check assumes that its read side leaves
+reset after its write side and pops only a valid head. Each assumption has
+its reason beside it in the check file. The results of the run recorded in
+run record Release 3.0 are given in the following table.
+
+==========================  ==============  ==================  ==========  ============================
+Check                       Unit            Engine              Bound       Result
+==========================  ==============  ==================  ==========  ============================
+mutant 95                   engine          z3, k-induction     unbounded   proved, cover reached
+mutant 4                    register file   z3, k-induction     unbounded   proved, cover reached
+mutant 6, stamp order       FIFO            ABC PDR             unbounded   proved (lemma of the miter)
+mutant 6                    FIFO            z3, k-induction     unbounded   proved, cover reached
+mutant 25                   bank            z3, k-induction     unbounded   proved, cover reached
+mutant 91                   engine          z3, BMC             16 cycles   fails at step 12, as it must
+mutant 25, reset released   bank            z3, BMC             12 steps    fails at step 7, as it must
+between clock edges
+mutant 25, gate closed in   bank            z3, BMC             12 steps    fails at step 5, as it must
+reset
+==========================  ==============  ==================  ==========  ============================
+
+The search on mutant 91 holds the configuration registers at one setting,
+which narrows the inputs only. With the configuration free, Z3 had not
+finished step 11 after several minutes, and that search is not part of the
+run. The models have no delays, so metastability in the FIFO's pointer
+synchronizers is not modelled, the engine and register checks see the reset
+only at clock edges, and scan mode is not covered. A copy of the entry script
+with mutant 91's patch in place of mutant 95's exits 1.
