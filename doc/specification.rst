@@ -719,8 +719,8 @@ into about 32 fF, eight scan flops and a short wire. With it the estimate
 exceeds the limit by 0.20 ns. The same estimate without a register gate gave
 3.36 ns in release 1.0, while its closure layout measured 2.19 ns (section 9.1),
 so the estimate is about 1.2 ns pessimistic. The limit is held on the measured
-insertion of the release 2.0 tree, which is reported per block gate (section
-7.1).
+insertion of the built tree, which is reported per block gate (section 7.1),
+2.49 ns at the slow corner in release 3.0.
 
 7.3 SRAM clock schedule
 -----------------------

@@ -122,9 +122,9 @@ Step                                                        Time        Verdict
 ``make signoff SIGNOFF_FLAGS=--release``                    71 min      SIGNOFF PASS, own checks pass
 ``make handoff``                                            19 s        every view, both reports and
                                                                         the spare list
-``make check_antenna_strict``                               ANTENNA_TIME
+``make check_antenna_strict``                               39 min      no marker in 31 rules
 ``make formal_mutants`` (working checkout, same RTL)        152 s       survivors proved, 91 refuted
-``.ci/run``                                                 CI_TIME
+``.ci/run`` (clean clone of c05d633, empty environment)     16 min      5 passed, 0 failed
 ==========================================================  ==========  ===============================
 
 The release run printed the lines below.
@@ -269,7 +269,10 @@ output, scan or clock connection, every cell within 37.6 um of its cluster's
 middle and every row point within 150 um of a cluster (worst 145.1 um on the
 trial layout of the same plan). The hand-off list holds the 814 cells.
 ``make check_antenna_margin`` read 606,760 ratios and a worst of 169.7 of 200
-(84.8%). The strict antenna deck gave ANTENNA_RESULT. The property checks of
+(84.8%). The strict antenna deck on a copy of the release GDS (equal byte for byte)
+gave no marker in its 31 rules in 2,320 s, and its planted marker case
+failed as it must. Its ratio report on the release DEF gave a worst of
+169.56 of 200 (84.8%), on ``u_core.u_regs.cfg_offset[95]``. The property checks of
 the surviving mutants are given in the verification plan, section 9.
 
 8 Bad inputs
