@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# eco_source.py    Patched copy of the RTL, model and testbench
+# eco_source.py    Patched copy of the RTL, model, testbench and constraints
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -19,7 +19,7 @@ arguments = parser.parse_args()
 if os.path.exists(arguments.out):
     shutil.rmtree(arguments.out)
 os.makedirs(arguments.out)
-for folder in ("rtl", "model", "tb"):
+for folder in ("rtl", "model", "tb", "constraints"):
     shutil.copytree(folder, os.path.join(arguments.out, folder))
 
 # Patches must apply exactly, without fuzz or offsets into other lines
