@@ -14,7 +14,13 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("list_file")
     parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--taken", help="list of the spare cells that a metal-only change took")
     args = parser.parse_args()
+
+    taken = set()
+    if args.taken:
+        with open(args.taken) as handle:
+            taken = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
     with open(args.def_file, "rb") as handle:
         data = handle.read()
@@ -33,7 +39,7 @@ def main():
         if len(words) < 3 or words[0] != "-":
             continue
         match = name_pattern.match(words[1])
-        if not match:
+        if not match or words[1] in taken:
             continue
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if not placed:
@@ -47,6 +53,9 @@ def main():
     with open(args.list_file, "w") as handle:
         handle.write(f"# Spare cells of {design.group(1)}, written by flow/spare_list.py from "
                      f"{args.def_file} (sha256 {hashlib.sha256(data).hexdigest()[:16]})\n")
+        if taken:
+            handle.write(f"# The {len(taken)} cells that the metal-only change took are left out: "
+                         f"{' '.join(sorted(taken))}.\n")
         handle.write("# x and y give the lower left corner of the placed cell in um, orientation as in DEF.\n")
         handle.write(f"{'instance':<28} {'cell':<16} {'x_um':>10} {'y_um':>10} {'orient':<6} {'cluster':>7}\n")
         for cluster, y, x, name, master, orient in spares:

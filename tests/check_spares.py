@@ -168,6 +168,7 @@ def main():
     parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
                         help="files that set the spare plan, the tie cells and the scan pins")
     parser.add_argument("--report", help="file for the report, besides the standard output")
+    parser.add_argument("--taken", help="list of the spare cells that a metal-only change took")
     args = parser.parse_args()
 
     lines = []
@@ -229,6 +230,24 @@ def main():
         fail("clusters", [f"no cell is named {prefix}<cluster>_*"])
         finish()
 
+    # Cells that a metal-only change took are used logic now: they keep
+    # their place in the cluster but leave the checks of free spares.
+    taken = set()
+    if args.taken:
+        try:
+            with open(args.taken) as handle:
+                taken = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        except OSError as error:
+            fail("inputs", [str(error)])
+            finish()
+        unknown = sorted(taken - spare_names)
+        if unknown:
+            fail("taken", [f"{name} is not a spare cell of {args.def_file}" for name in unknown])
+            finish()
+        free_count = len([name for name in spare_names - taken if components[name][0] not in ties])
+        say(f"{len(taken)} cells taken by the change ({' '.join(sorted(taken))}), {free_count} spare gates "
+            "and flops free")
+
     # Pins of every instance, by net
     pin_net = {}
     for net_name, net in nets.items():
@@ -266,7 +285,7 @@ def main():
     for number, members in sorted(clusters.items()):
         for name in members:
             master_name = components[name][0]
-            if master_name in ties:
+            if master_name in ties or name in taken:
                 continue
             for pin, info in macros[master_name]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):

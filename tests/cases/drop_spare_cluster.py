@@ -15,6 +15,7 @@ def main():
     parser.add_argument("def_out")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--cluster", type=int, help="cluster number; the one nearest the core centre by default")
+    parser.add_argument("--keep", help="list of cells whose clusters stay")
     args = parser.parse_args()
 
     with open(args.def_in) as handle:
@@ -48,7 +49,14 @@ def main():
             xs, ys = zip(*places[number])
             return math.hypot(sum(xs) / len(xs) - centre_x, sum(ys) / len(ys) - centre_y)
 
-        cluster = min(places, key=distance)
+        candidates = set(places)
+        if args.keep:
+            with open(args.keep) as handle:
+                for line in handle:
+                    match = name_pattern.match(line.split()[0]) if line.strip() and not line.startswith("#") else None
+                    if match:
+                        candidates.discard(int(match.group(1)))
+        cluster = min(candidates, key=distance)
     if cluster not in places:
         sys.exit(f"{args.def_in}: no cluster {cluster}")
     prefix = f"{args.prefix}{cluster}_"
