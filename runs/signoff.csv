@@ -30,16 +30,16 @@ sargasso_xch_eco,bench_idle_start_ns,76351
 sargasso_xch_eco,bench_lost_events,0
 sargasso_xch_eco,bench_sustained_end_ns,228781
 sargasso_xch_eco,bench_sustained_start_ns,108776
-sargasso_xch_eco,cell_area_um2,954745
+sargasso_xch_eco,cell_area_um2,953601
 sargasso_xch_eco,core_area_um2,3.62948e+06
 sargasso_xch_eco,die_area_um2,7.24686e+06
-sargasso_xch_eco,excepted_endpoints,527
-sargasso_xch_eco,exceptions,23
-sargasso_xch_eco,hold_slack_ns,0.04294
-sargasso_xch_eco,max_delays_ns,72.5
+sargasso_xch_eco,excepted_endpoints,543
+sargasso_xch_eco,exceptions,25
+sargasso_xch_eco,hold_slack_ns,0.047581
+sargasso_xch_eco,max_delays_ns,84.5
 sargasso_xch_eco,period_ns,7.5
-sargasso_xch_eco,power_mw,126.817
-sargasso_xch_eco,setup_slack_ns,0.64746
-sargasso_xch_eco,synth_cells,34457
-sargasso_xch_eco,timed_endpoints,69232
-sargasso_xch_eco,wire_length_um,3.47537e+06
+sargasso_xch_eco,power_mw,126.748
+sargasso_xch_eco,setup_slack_ns,0.923948
+sargasso_xch_eco,synth_cells,34460
+sargasso_xch_eco,timed_endpoints,69240
+sargasso_xch_eco,wire_length_um,3.42778e+06

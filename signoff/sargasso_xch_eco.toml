@@ -171,11 +171,11 @@ reason = "lockup latches hold the scan data for half a cycle where a chain passe
 # Release 3.1 against release 3.0
 # ----------------------------------------------------------------------------
 
-# A metal-only change keeps the cell area of 3.0, and its setup slack must
-# stay at least that of 3.0.
+# A metal-only change keeps the cell area of 3.0 (953,601.5 um2), and its
+# setup slack must stay at least that of 3.0.
 [[goal]]
 figure = "cell_area_um2"
-max    = 953601
+max    = 953602
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
