@@ -16,8 +16,10 @@ second review of the same kind, and row S5 from the idle-power check of the
 trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
 come from a reading of the signed-off layout, its scripts and its run
 records. Rows E1 to E4 come from the reading of release 1.0, rows F1 to
-F5 from that of release 2.0, and rows G1 to G6 from that of release 2.1. A row is planned until its covering testbench run, layout run or sign-off
-run has been made and passed, and covered after that. The testbench runs
+F5 from that of release 2.0, rows G1 to G6 from that of release 2.1, and
+rows H1 to H3 from that of release 3.0. A row is planned until its covering
+testbench run, layout run or sign-off run has been made and passed, and
+covered after that. The testbench runs
 were passed by the sign-off command's bench check on the trial netlist's
 RTL, and the placed run and the first whole sign-off run are recorded in the
 run records. That sign-off run passed hold in every mode at both corners,
@@ -374,7 +376,8 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        even bank, the endpoint of one of those paths (a lockup latch of the
        SPI domain into the pin), and none on a stem that a setup path shares.
      - ``make clock_report`` (setup path report), run record Release 3.0
-     - covered, one cell at a path's own endpoint (listed)
+     - covered, one cell at a path's own endpoint (listed, no longer
+       needed after H1)
    * - G3
      - The layout has no spare cells, so any change needs new cells in the
        base layers, as the ECO of 2.1 did.
@@ -393,8 +396,9 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
      - minor
      - The integration notes state that both status pins are asynchronous
        to any board clock and must be synchronized and filtered by the
-       reader. A registered pin is listed for a later functional release.
-     - integration notes, section 1.2
+       reader. Release 3.1 drives both pins from registers (interface
+       specification, section 2), and a reader then needs no filter.
+     - integration notes, sections 1.2 and 1.3
      - covered
    * - G5
      - The worst antenna ratio of the routed 2.1 database is 199.41 of a
@@ -417,3 +421,62 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        fail (verification plan, section 9).
      - ``make formal_mutants``, run record Release 3.0
      - covered
+   * - H1
+     - The limiting functional setup path of 3.0 (+0.913 ns, slow corner)
+       is not a functional path. It runs from ``scan_lockup_2_1``, open on
+       the SPI clock in functional mode, to the scan-data pin of
+       ``u_engine[1].u_bank_even.s4_data[5]`` on the core clock, and the
+       delay cell ``hold_end16929`` was placed for that pin's functional
+       hold check. With ``scan_en`` at 0 the pin is never selected, yet the
+       two asynchronous clocks are timed there as if related, because the
+       crossing bounds cover only the functional crossings. On the 3.0
+       layout 8 such paths had no bound, of 200 endpoints reached from
+       another clock.
+     - moderate
+     - In the constraint patch of release 3.1, each path in functional mode
+       from the element before a scan-data pin (lockup latch, ``spi_miso``
+       flop or scan-in pad) to that pin where the two clocks differ, found
+       by query, gets the crossing bound of the design (7.5 ns on the data
+       path, no hold check) with its reason, in place of related-clock
+       timing (design specification, sections 3.3 and 13.6). A false path,
+       as first written, failed the sign-off command's check that every
+       crossing has a bound. No path between clocks is then left uncovered,
+       and the limiting functional path on the 3.0 layout is
+       ``delay_high[2]`` to ``relative_high[31]`` at +0.924 ns.
+       ``hold_end16929`` stays, since the base layers are frozen, and is no
+       longer needed.
+     - run record Release 3.1, sections 2 and 6
+     - covered
+   * - H2
+     - No change has been made with the spare cells. The ECO scripts of 2.1
+       place new base-layer cells, and nothing maps logic onto a spare
+       cluster, connects a spare flop to the clock tree and the reset, or
+       proves that the base layers are untouched.
+     - moderate
+     - Release 3.1 is made on the spare cells alone. A mapping script puts
+       the patched logic onto spare gates of one cluster over existing nets,
+       each network proved by an SMT solver, and the layout script joins the
+       spare flops to a named clock branch and the reset tree and checks
+       every cell's master, place and orientation (design specification,
+       sections 12.4 and 13). The ECO's sign-off configuration allows no
+       cell added, removed, moved or resized.
+     - run record Release 3.1, sections 4 and 6, and ``make check_spares``
+       with the list of cells taken
+     - covered
+   * - H3
+     - 3.0 misses its full-load power goal by 0.026 mW after one attempt,
+       and its record names the likely cause (about 0.6 pF of SRAM clock
+       branch wire) without a figure per net.
+     - minor
+     - Read from the typical power report of the 3.0 layout. The 12 SRAM
+       leaf nets carry 0.044 pF (0.023 mW), and the 4 tap nets that feed
+       the SRAM leaf buffers (``clknet_0__00824_``, ``_00827_``,
+       ``_00830_``, ``_00833_``) 0.860 pF (0.198 mW), so the SRAM branches
+       take 0.904 pF (0.221 mW). The 4 other taps of the same tree buffers
+       take 0.313 pF (0.086 mW), and the other taps at that level have a
+       median of 0.044 pF. Of the tap wire, 0.499 pF serves only the SRAM
+       leaves, 0.096 mW at the typical corner's 0.1914 mW per pF. The miss
+       stays listed with this cause, because a metal-only change cannot
+       move the tree.
+     - run record Release 3.1, section 3
+     - covered, miss listed

@@ -18,6 +18,7 @@ synthesis the netlist counts 33,197 cells (registers and logic), of which
 9,388 are registers. Every register word with a load condition is clocked
 through one of 187 register clock gates, which sit below 12 block clock
 gates, and 74 clusters of spare cells stand over the standard-cell rows.
+Release 3.1 takes two spare flops as registers, so its layout holds 9,390.
 The die connects to its package only through its bond pads.
 Functions, registers and access outcomes are defined in the Sargasso-XCH
 interface specification, and the floorplan, grid and clocking in the
@@ -27,20 +28,27 @@ Sargasso-XCH design specification.
 --------
 
 Each measured figure in these notes names the run that it comes from. The
-runs are listed in the following table, and all come from the layout of
-release 3.0 (run record Release 3.0). The sign-off run records the SHA-256
+runs are listed in the following table. Each sign-off run records the SHA-256
 sums of its DEF and GDS.
 
-==============  ===========================================================  ====================================
-Run             Content                                                      Record
-==============  ===========================================================  ====================================
-recorded        ``signoff run --record`` on the size, routing, power, grid,  Release 3.0, section 1
-                timing and exception checks of the 3.0 layout
-sign-off        whole sign-off command on the final layout of the release    Release 3.0
-                3.0 run, with the release bars
-project checks  the project's checks of the same layout, run after the       Release 3.0
-                sign-off run on its parasitics and grid currents
-==============  ===========================================================  ====================================
+==================  ===========================================================  ====================================
+Run                 Content                                                      Record
+==================  ===========================================================  ====================================
+recorded            ``signoff run --record`` on the size, routing, power, grid,  Release 3.0, section 1
+                    timing and exception checks of the 3.0 layout
+sign-off            whole sign-off command on the final layout of the release    Release 3.0
+                    3.0 run, with the release bars
+project checks      the project's checks of the same layout, run after the       Release 3.0
+                    sign-off run on its parasitics and grid currents
+sign-off 3.1        whole sign-off command with the release bars on both         Release 3.1, section 6
+                    configurations of the release 3.1 run, the 3.0 layout and
+                    the ECO layout
+project checks 3.1  the project's checks of the ECO layout of that run           Release 3.1, section 6
+==================  ===========================================================  ====================================
+
+Release 3.1 changed the wiring of 19 nets of the 3.0 layout and no cell. The
+power, grid and pad figures of section 3 are those of the 3.0 layout, and
+section 1.3 gives the figures of both releases.
 
 A figure that includes SRAM current is marked as an estimate. The SRAMs
 enter the power and grid analyses through their Liberty power tables at the
@@ -67,8 +75,8 @@ Release 3.0 has the function, pins, pad ring, die and core outline and ID
   the metal layers alone. ``sargasso_xch_spares.txt`` lists them
   (section 6.1).
 - ``status[0]`` keeps the behaviour of 2.1, with the DRAIN pulses of up to
-  three core cycles (interface specification, section 3.2). Both status pins
-  must be synchronized and filtered by the reader (section 6.2).
+  three core cycles. In release 3.0 both status pins must be synchronized
+  and filtered by the reader.
 
 The figures of release 2.1 and release 3.0 are given in the following
 table, each from the release run of its release.
@@ -88,6 +96,52 @@ Standard-cell area                     954,763 um2     953,601 um2
 Hold cells (at SRAM inputs)            1,237 (1,038)   128 (8)
 Spare and tie cells                    --              592 and 222
 =====================================  ==============  ==============
+
+1.3 Release 3.1
+---------------
+
+Release 3.1 is a metal-only ECO on the routed layout of release 3.0, made
+with its spare cells alone. The integrator sees the changes below.
+
+- ``status[0]`` is high while the acquisition runs, and after a stop until
+  the drain of that acquisition ends. Histogram reads, writes and clears
+  while stopped no longer raise it, so the pulses of 3.0 are gone.
+  ``status[1]`` keeps its meaning.
+- Both status pins are driven by registers on ``clk_core`` and follow their
+  STATUS conditions one core cycle later (interface specification, section
+  2). They change only on a core clock edge, so no decode glitch reaches a
+  pad, and they are low during ``rst_n``.
+- The ID register reads 0x58434803.
+- The pins, pin order, pad ring, die and core outline and the LEF abstract
+  are those of 3.0. The timing views change only in that the status pins
+  are now launched by core-clock registers.
+- The two status registers are spare flops on no scan chain, and the chains
+  and their shift cycles are those of 3.0. The spare list leaves out the
+  four spare cells taken, and 588 spare gates and flops stay free (section
+  6.1).
+
+The figures of release 3.0 and release 3.1 are given in the following
+table, each from the release run of its release.
+
+=====================================  ==============  =======================================================
+Figure                                 Release 3.0     Release 3.1
+=====================================  ==============  =======================================================
+ID                                     0x58434802      0x58434803
+Setup, func, slow corner               +0.913 ns       +0.924 ns
+Hold, worst (fast corner)              +0.048 ns       +0.048 ns
+Setup, shift and capture, slow corner  +3.139 ns       +4.297 ns
+Insertion delay, slow corner           2.492 ns        2.492 ns
+Sign-off power in the burst            126.7 mW        126.7 mW
+Static IR drop at peak (estimate)      0.33%           0.33%
+Current density                        53.04%          53.07%
+Idle, full load (standard cells)       1.57, 25.02 mW  1.59, 25.04 mW
+Standard-cell area                     953,601 um2     953,601 um2
+Registers, scan flops                  9,388, 9,388    9,390, 9,388
+Hold cells (at SRAM inputs)            128 (8)         128 (8)
+Spare gates and flops free             592             588
+Cells added, removed, moved, resized   --              0, 0, 0, 0
+Nets rerouted                          --              19
+=====================================  ==============  =======================================================
 
 2 Die and pad ring
 ==================
@@ -385,7 +439,9 @@ Chain 2 starts on the falling-edge flop that drives ``spi_miso``. A bit passes
 it at the falling edge and reaches the next flop at the following rising
 edge, so the chain shifts in one cycle fewer than it holds flops. Pattern
 generation must take that cycle off. The scan shift through all four chains of
-the final netlist is listed with the other checks in section 7.1.
+the final netlist is listed with the other checks in section 7.1. The two
+status registers of release 3.1 are spare flops, not scan flops, and stand
+outside the chains.
 
 5.3 Tester timing
 -----------------
@@ -403,14 +459,15 @@ Inputs                     applied by 12 ns, held at least 2 ns
 Outputs                    valid 12 ns after the clock, 5 pF load
 =========================  ==================================================
 
-The measured slack in both modes is given in the following table.
+The measured slack of release 3.1 in both modes is given in the following
+table.
 
-=======  ======================  ======================  ==========
-Mode     Setup, slow (ns)        Hold, fast (ns)         Run
-=======  ======================  ======================  ==========
-shift    +4.391                  +0.043                  sign-off
-capture  +4.391                  +0.043                  sign-off
-=======  ======================  ======================  ==========
+=======  ================  ===============  ============
+Mode     Setup, slow (ns)  Hold, fast (ns)  Run
+=======  ================  ===============  ============
+shift    +4.297            +0.048           sign-off 3.1
+capture  +4.297            +0.048           sign-off 3.1
+=======  ================  ===============  ============
 
 6 Hand-off views
 ================
@@ -437,12 +494,13 @@ File                                   Content                                  
 ``constraints/*.sdc``                  source constraints of the three modes       func, shift, capture
 ``sargasso_xch_grid.rpt``              grid report at peak power                   typical, peak
 ``sargasso_xch_idle_power.rpt``        idle, full-load and peak power, ratios      typical
-``sargasso_xch_spares.txt``            spare cells: instance, cell, place,         --
+``sargasso_xch_spares.txt``            free spare cells: instance, cell, place,    --
                                        orientation and cluster
 =====================================  ==========================================  ====================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C).
+(1.32 V, -40 C). From release 3.1 the views are written from the ECO layout,
+and the spare list leaves out the four cells that the ECO took.
 
 6.2 What the views leave out
 ----------------------------
@@ -463,20 +521,19 @@ The views leave out the following.
   ``spi_cs_n`` into its synchronizer is lost and the model shows setup and
   hold to ``clk_core`` instead. ``spi_cs_n`` must be treated as asynchronous
   to ``clk_core``.
-- The models give ``status[1:0]`` a clock-to-output arc from ``clk_core``.
-  The status pins are level outputs, held by a 15 ns maximum delay from
-  their registers with no hold check, and must be constrained that way
-  rather than by an output delay.
+- The models give ``status[1:0]`` a clock-to-output arc from ``clk_core``,
+  which from release 3.1 is that of the two status registers. The status
+  pins are level outputs, held by a 15 ns maximum delay from their
+  registers with no hold check, and must be constrained that way rather
+  than by an output delay.
 - Shift and capture timing is given by the netlist, the parasitics and the
   SDC of each mode, not by a model.
-- Both status pins are asynchronous to any board clock. ``status[0]`` is a
-  decode of busy flags from across the core that reaches its pad through
-  gates alone, so besides the DRAIN pulses of up to three core cycles
-  (interface specification, section 3.2) it can glitch when those flags
-  change together. The reader must synchronize each status pin and filter
-  it, for example by taking a level only after it has held for several of
-  its own clock cycles. A registered pin is listed for a later functional
-  release.
+- Both status pins are asynchronous to any board clock, and the reader
+  must synchronize each. From release 3.1 each pin is driven by a register
+  and changes only on a core clock edge, so it needs no filter. In releases
+  2.1 and 3.0 ``status[0]`` was a decode of busy flags from across the core
+  that reached its pad through gates alone, with the DRAIN pulses and
+  possible glitches, and had to be filtered.
 
 6.3 Grid report and idle figure
 -------------------------------
@@ -496,35 +553,46 @@ case failing.
 --------------
 
 The sign-off run of release 3.0 gave SIGNOFF PASS with the release bars
-(run record Release 3.0). The pending list of the sign-off configuration
-holds one row (``idle_power_figures``), whose reason starts with ``tool:``.
-It records the over-count of section 3.2 as a fault of the command, and the
-idle-power check of the project stands in for the power figures of the
-command. The results that bear on integration are given in the following
-table.
+(run record Release 3.0). The release run of 3.1 rebuilt the 3.0 layout from
+a clean checkout, checked its final DEF against the release sum, applied the
+ECO and ran the sign-off command on both configurations, which gave
+SIGNOFF PASS for both
+(run record Release 3.1, section 6). The pending list holds one row
+(``idle_power_figures``), whose reason starts with ``tool:``. It records the
+over-count of section 3.2 as a fault of the command, and the idle-power
+check of the project stands in for the power figures of the command. The
+results of the 3.1 layout that bear on integration are given in the
+following table.
 
-=======================  ============================================================  ==============
-Check                    Result                                                        Run
-=======================  ============================================================  ==============
-Setup, func              +0.913 ns at the slow corner, no failing endpoint             sign-off
-Hold, all modes          +0.048 ns worst, fast corner                                  sign-off
-Timed endpoints          69,232                                                        sign-off
-DRC                      0 violations, the kit's rules and density                     sign-off
-LVS                      clean                                                         sign-off
-Antenna                  0 nets break a rule, worst ratio 84.8% of its limit           sign-off,
-                                                                                       project checks
-Equivalence              proved equal, netlists against the RTL with                   sign-off
-                         ``scan_en`` and ``test_mode`` at 0
-Insertion delay          2.492 ns latest from the ``clk_core`` pin at the slow         project checks
-                         corner, 3.5 ns allowed
-SRAM clock offset        0.90 to 1.14 ns before the engine's registers at the slow     project checks
-                         corner, 0.37 to 0.48 ns at the fast corner
-Hold cells               128 (8 at SRAM inputs, 54 at port capture flops, 66 other)    project checks
-Spare cells              74 clusters, every row within 150 um                          project checks
-Scan shift               4 chains, 9,388 flops, 0 errors                               project checks
-Four-state outputs       RTL and final netlist, no control output unknown after        project checks
-                         reset
-=======================  ============================================================  ==============
+==================  ==========================================================  ==================
+Check               Result                                                      Run
+==================  ==========================================================  ==================
+Setup, func         +0.924 ns (slow), ``delay_high[2]`` to                      sign-off 3.1
+                    ``relative_high[31]`` of engine 1
+Hold, all modes     +0.048 ns (fast corner)                                     sign-off 3.1
+Status outputs      +8.034 ns (``status[0]``) and +7.522 ns (``status[1]``) to  sign-off 3.1
+                    the 15 ns bound at the slow corner, +4.297 ns or more in
+                    shift and capture
+Timed endpoints     69,240                                                      sign-off 3.1
+Frozen base layers  base layers, ports, pins, pin order, outline and clock      sign-off 3.1
+                    tree kept; 0 cells added, removed, moved or resized, 19
+                    nets rerouted
+DRC                 0 markers (863 rules and density, extra rules not run)      sign-off 3.1
+LVS                 clean, 192,121 instances and 46,401 nets                    sign-off 3.1
+Antenna             0 nets over the rule, worst ratio 84.8% of the limit        sign-off 3.1,
+                                                                                project checks 3.1
+Equivalence         every item proved (6 of 6), the layout's netlist against    sign-off 3.1
+                    the synthesized netlist of the patched RTL with
+                    ``scan_en`` and ``test_mode`` at 0
+Insertion delay     2.492 ns (slow) from the ``clk_core`` pin, 3.5 ns allowed   project checks 3.1
+SRAM clock offset   0.90 to 1.14 ns (slow), 0.37 to 0.48 ns (fast)              project checks 3.1
+Hold cells          128 (8 at SRAM inputs, 54 at port capture flops, 66 other)  project checks 3.1
+Spare cells         74 clusters, 588 spare gates and flops free, the 4 taken    project checks 3.1
+                    listed and left out of the check
+Scan shift          4 chains, 9,388 flops, 0 errors                             project checks 3.1
+Four-state outputs  no control output unknown after reset, on the patched RTL   project checks 3.1
+                    and on the final netlist
+==================  ==========================================================  ==================
 
 7.2 Not run or open
 -------------------
@@ -540,15 +608,24 @@ The following was not run or is open.
   stricter copy of the kit's antenna deck, in which a diode protects a gate
   only where it joins the net below the metal that is counted, ran once on
   the GDS of release 3.0 (``make check_antenna_strict``, run record Release
-  3.0). It is not part of ``make signoff``.
+  3.0) and once on that of release 3.1 (run record Release 3.1, section
+  6), with the result
+  no marker in its 31 rules and a worst ratio of 169.56 of 200 (84.8%).
+  It is not part of ``make signoff``.
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.
 - The grid analyses leave out the current of the pad cells themselves, and IOVDD and IOVSS,
   which feed no core cell or SRAM, are not analysed.
-- The spare cells are on no scan chain and are not tested by scan. The ECO
-  scripts of the repository add cells in the base layers and do not yet map
-  a change onto the spare cells, so the first metal-only change will need
-  that step.
-- ``status[0]`` shows the DRAIN pulses of up to three core cycles of
-  section 1.2, which the locked testbench of 2.1 fixes for this release.
+- The free spare cells, the two status registers and the spare mux before
+  the ``status[0]`` register are on no scan chain and are not tested by
+  scan.
+- The delay cell ``hold_end16929`` on the scan-data pin of
+  ``u_engine[1].u_bank_even.s4_data[5]`` stays in the base layers, although
+  the crossing bound of release 3.1 leaves it no longer needed (design
+  specification, section 13.6).
+- The full-load standard-cell power of 3.0 misses the re-spin's goal of no
+  more than 2.1 by 0.026 mW, and that of 3.1 by 0.042 mW, since the two
+  status registers take the free clock. The measured cause of the first
+  part is the clock wire of the SRAM branches (Sargasso-XCH design review,
+  H3), which a metal-only change cannot move.

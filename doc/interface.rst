@@ -45,15 +45,32 @@ Port             Dir   Clock        Function
 ``scan_en``      in    static       scan shift enable, 0 in functional use
 ``test_mode``    in    static       test mode, 0 in functional use
 ``scan_out``     out   clk_core     scan chain outputs, low in functional use
-``status``       out   level        bit 0 running or draining, bit 1 error
+``status``       out   clk_core     levels, bit 0 running or draining, bit 1 error
 ===============  ====  ===========  ==============================================
 
 The three input clocks are asynchronous to each other and to ``spi_sclk``.
 ``scan_en`` and ``test_mode`` must be held low in functional operation.
 
-``status[0]`` is high while STATUS.RUN or STATUS.DRAIN is set, and
-``status[1]`` while STATUS.ERROR is set (section 4.2). In release 2.0,
-``status[0]`` followed RUN alone.
+Each status pin is driven by a register on ``clk_core`` and shows its
+condition one core cycle (7.5 ns) after the condition changes, so that no
+decode glitch reaches a pad. The conditions are given in the following table,
+in terms of the STATUS bits of section 4.2.
+
+=============  ==============================================================
+Pin            High in the next core cycle when
+=============  ==============================================================
+``status[0]``  RUN is set, or DRAIN is set while ``status[0]`` is high
+``status[1]``  ERROR is set
+=============  ==============================================================
+
+``status[0]`` therefore rises with RUN and, after a stop, stays high until
+the drain of that acquisition ends (section 3.2). DRAIN that is set while the
+pin is already low does not raise it. Both pins are low during ``rst_n``
+(section 6).
+
+Before release 3.1 the pins had no registers of their own and followed
+STATUS without the delay. ``status[0]`` followed RUN alone in release 2.0,
+and RUN or DRAIN in releases 2.1 and 3.0.
 
 2.1 Event ports
 ---------------
@@ -115,8 +132,11 @@ Bits         Field     Meaning
 31:0         ``data``  write data, ignored by other operations
 ===========  ========  =======================================================
 
-The command is executed after ``spi_cs_n`` rises. Its response is returned in
-the next frame. The first eight bits shifted out in that frame are bits 47:40 of
+The command is executed after ``spi_cs_n`` rises. Counted in core cycles from
+the one in which ``spi_cs_n`` rises, a read takes its register's value in the
+third cycle, and a write takes effect from the sixth. A rise of ``spi_cs_n``
+on a core clock edge can move both by one cycle, because the rise passes a
+synchronizer. Its response is returned in the next frame. The first eight bits shifted out in that frame are bits 47:40 of
 the previous command, and the next 40 bits are the response: an 8-bit status
 code followed by 32 bits of data. The 40-bit response is loaded into the frame
 register after the eighth rising edge of the frame, so that the eight command
@@ -244,10 +264,12 @@ instead of polling STATUS before it reads the histograms.
 
 DRAIN is also set for up to three core cycles after each histogram read or
 write while stopped and at the end of each histogram clear, while the banks'
-busy flags run out. No STATUS read can fall in those cycles, but the pin
-shows them as pulses of at most three core cycles (22.5 ns). A host that
-waits on the pin after a stop sees none of them before the drain ends,
-because they follow its own accesses.
+busy flags run out. No STATUS read can fall in those cycles. ``status[0]``
+does not show them, and it stays low through the clear itself, so once it
+has fallen after a stop it stays low until the next start. Apart from the
+delay of section 2, the pin and STATUS.RUN or DRAIN differ exactly in those
+cycles. In releases 2.1 and 3.0 the pin showed them as pulses of at most
+three core cycles (22.5 ns).
 
 Stopping leaves the rings as they are. After a restart, starts are paired
 with the stops stored before the stop, and configuration written while stopped
@@ -285,7 +307,7 @@ register map is given in the following table.
 =================  ==========  ======  =============  ============================
 Address            Name        Access  Reset          Function
 =================  ==========  ======  =============  ============================
-0x0000             ID          R       0x58434802     identification
+0x0000             ID          R       0x58434803     identification
 0x0001             CONTROL     RW      0              bit 0 RUN
 0x0002             STATUS      R       see 4.2        state
 0x0003             COMMAND     W       --             resets and clears, 4.3
@@ -314,8 +336,8 @@ returns ``BAD_ADDR`` (section 5). This includes offsets 5 to 7 of each pair's
 group and the addresses that a pair 4 or higher would take (0x0030 to 0x003F
 and 0x2800 to 0x3FFF), which are refused in every state and change nothing.
 
-The ID value 0x58434802 identifies release 2.1. Release 2.0 returned
-0x58434801.
+The ID value 0x58434803 identifies release 3.1. Releases 2.1 and 3.0
+returned 0x58434802, and releases 1.0 and 2.0 returned 0x58434801.
 
 4.1 Counters
 ------------
@@ -335,13 +357,14 @@ The STATUS bits are given in the following table.
 =====  ==============  =========================================================
 Bit    Name            Meaning
 =====  ==============  =========================================================
-0      RUN             acquisition running (``status[0]`` pin, with DRAIN)
-1      ERROR           any ERRORS bit set (``status[1]`` pin)
+0      RUN             acquisition running (``status[0]``, section 2)
+1      ERROR           any ERRORS bit set (``status[1]``, section 2)
 2      BUSY            clear, drain or datapath reset in progress
 3      RESET_A         port A in reset (chip or soft reset, until porta_clk releases it)
 4      RESET_B         port B in reset
 5      RESET_DP        datapath in reset
-6      DRAIN           stopped, engines still working (``status[0]`` pin, with RUN)
+6      DRAIN           stopped, engines or banks still working (``status[0]``
+                       after a stop, section 2)
 =====  ==============  =========================================================
 
 4.3 COMMAND
@@ -454,7 +477,9 @@ RESET_DP        merge, engines, rings, bank    16 core cycles, then the
 synchronously in each clock domain. The SPI frame register is cleared by
 ``rst_n`` only while ``spi_cs_n`` is high, so ``rst_n`` must not be released
 during a frame. After ``rst_n`` rises, the core accepts SPI commands after four
-core cycles, and the histograms read ``BUSY`` for the 256-cycle clear.
+core cycles, and the histograms read ``BUSY`` for the 256-cycle clear. The
+status pins are core registers and fall as ``rst_n`` falls. After it they
+stay low until RUN or an ERRORS bit is set.
 
 A port reset clears both sides of the port's FIFO together, and the read side
 stays in reset until the write side has been released by the port's clock.
@@ -462,7 +487,9 @@ While a port is in reset, its receiver ignores ``*_frame``, and the merge treats
 the port as absent. A port whose forwarded clock is stopped stays in reset until
 the clock runs. A datapath reset empties every ring and queue, stops the
 acquisition and clears the histograms. Configuration, counters and port FIFOs
-are kept. The datapath reset starts a fixed number of core cycles after the
+are kept. A datapath reset that meets a drain ends it in the core cycle in
+which the reset asserts, and ``status[0]`` then falls with the delay of
+section 2. The datapath reset starts a fixed number of core cycles after the
 synchronized rise of ``spi_cs_n`` that ends its frame. Pairs with the same
 configuration take every event in the same core cycle, so a datapath reset
 cuts them at the same point of their work.

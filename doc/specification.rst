@@ -199,6 +199,13 @@ the SRAMs (section 7.3), the hold repair (section 7.4) and adds spare cells
 (section 12). Its RTL is frozen, and no RTL change was needed by a report of
 the re-spin.
 
+Release 3.1 is a metal-only ECO on the routed layout of release 3.0
+(section 13), and its RTL change is a patch on a copy of the frozen sources. Both
+status pins are driven from registers on the core clock, so that
+``status[0]`` stays high after a stop only until the drain of that
+acquisition ends and no decode glitch reaches a pad. The ID register reads
+0x58434803. The two registers are spare flops, and no cell is added.
+
 2 Clocks and modes
 ==================
 
@@ -380,11 +387,26 @@ assertion of ``rst_n`` at the reset pins is a false path, because it is
 asynchronous by design, and the release is timed from the synchronizers. The
 outputs ``status[1:0]`` are level outputs that the host polls with no clock.
 They are bounded by a 15 ns maximum delay from their registers instead of an
-output delay, and have no hold check. From release 2.1, ``status[0]`` is
-decoded from RUN, the datapath reset and clear flags and the busy flags of the
-merge, the engines and the banks, which lie across the core, and the same
-bound applies. ``test_mode`` and ``scan_en`` are fixed by case analysis in each
-mode, and ``rst_n`` is held inactive in shift. No other exception is allowed.
+output delay, and have no hold check. In releases 2.1 and 3.0, ``status[0]``
+was decoded from RUN, the datapath reset and clear flags and the busy flags of
+the merge, the engines and the banks, which lie across the core, and the same
+bound applied to that decode. From release 3.1 both pins are launched by
+registers of their own (section 13.1). ``test_mode`` and ``scan_en`` are fixed
+by case analysis in each mode, and ``rst_n`` is held inactive in shift.
+
+Release 3.1 adds a crossing in functional mode. Where a scan chain passes
+from one clock domain to the next, the element before a scan-data pin (a
+lockup latch, the falling-edge ``spi_miso`` flop or the chain's scan-in pad)
+is clocked by another clock than the flop behind the pin. ``scan_en`` is 0 in
+functional mode, so the pin is never selected, and the two clocks are
+asynchronous. The path from that element to that pin alone is therefore
+bounded like every other crossing, at 7.5 ns on the data path (12.0 ns from
+a pad, which adds its 4.5 ns input delay), with no hold check, and it is no
+longer timed as if the clocks were related. A false path would leave the
+crossing with no bound at all, which the sign-off rules do not allow. The
+constraints find each such pair by query, taking a pad by the clock of the
+registers that capture it in functional use. Shift and capture time these
+paths as before. No other exception is allowed.
 
 4 Memories
 ==========
@@ -662,7 +684,8 @@ to it, each driving a buffer and a balanced subtree of its registers. The
 SRAM clock pins are left out of these subtrees and scheduled early (section
 7.3). The ungated branches
 (FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
-detectors) hang from the same level.
+detectors, and from release 3.1 the status registers) hang from the same
+level.
 
 The register clock gates of section 2.4 hang below the block gates, in the
 core and in the port domains. The tree builder takes the clock pin of each
@@ -835,6 +858,10 @@ Chain    Scan input         Scan output      Flops        Lockups  Clock domains
 3        ``portb_data[1]``  ``scan_out[3]``  2,347        1        ``portb_clk``, ``clk_core``
 =======  =================  ===============  ===========  =======  ==============================================
 
+From release 3.1 the netlist also holds the two status registers of
+section 13.1. They are spare flops, not scan flops, and stand on no chain, so the
+chains still shift 9,388 flops of the 9,390 registers.
+
 ``spi_miso`` is held low in test mode. Its flop changes on the falling edge of
 the SPI clock, which in test mode is the scan clock, 20 ns into the 40 ns shift
 period, and it cannot meet the tester's 12 ns output strobe. The flop is
@@ -865,8 +892,8 @@ derate of section 2.1. The last column gives the plan's estimate, or the
 figure measured on the closure layout of release 1.0, with three pairs and
 without register clock gates (the whole sign-off run of commit a2331c0, run
 record Whole sign-off run of the closure layout, and the own checks of that
-layout). The figures of releases 2.0, 2.1 and 3.0 are given in their run
-records.
+layout). The figures of releases 2.0, 2.1, 3.0 and 3.1 are given in their
+run records.
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
@@ -939,8 +966,8 @@ configuration stand. From release 3.0 the function of 2.1 is in the sources.
 The patch finder (``flow/eco_patch.py``), the patched copy
 (``flow/eco_source.py``) and the ECO stage (``flow/eco.tcl``) stay for the
 next functional change, which brings its own patch, targets and sign-off
-configuration, and which can take its cells from the spare cells of section
-12.
+configuration. Release 3.1 is such a change, made on the spare cells of
+section 12 (section 13).
 
 Release 2.1 is built as a functional ECO on the final database of release 2.0,
 the way a taped-out block takes a change. The RTL, constraints and flow
@@ -1096,3 +1123,188 @@ followed by timing in every mode at both corners on extracted wires, and a
 hold miss is mended with a spare buffer in the D path. ``make check_spares``
 checks every cluster and the reach on the final layout, and the hand-off
 list gives every spare cell with its type, place and cluster.
+
+12.4 Cells taken by release 3.1
+-------------------------------
+
+Release 3.1 (section 13) takes four spare cells in two clusters. They are
+given in the following table, with the approximate middle of each cluster.
+
+====================  ==================  ================  ==================================================
+Cell                  Master              Cluster (um)      Function
+====================  ==================  ================  ==================================================
+``spare_35_mux2_1``   ``sg13g2_mux2_1``   35, (1223, 1323)  next state of ``status[0]``, RUN while the pin
+                                                            register is low and RUN or DRAIN while it is high
+``spare_35_dfrbp_1``  ``sg13g2_dfrbp_1``  35                ``status[0]`` register
+``spare_45_dfrbp_1``  ``sg13g2_dfrbp_1``  45, (1341, 1527)  ``status[1]`` register
+``spare_45_mux2_1``   ``sg13g2_mux2_1``   45                bit 0 of the read word, a 2:1 mux of two existing
+                                                            nets that sets the bit on ID reads alone
+====================  ==================  ================  ==================================================
+
+No cell is added, removed, moved or resized, and only the Metal1 to Metal5
+wiring of 19 nets changes. The status pads keep their routed output buffers,
+because each register drives the head of its pad's existing buffer chain.
+Of the 592 spare gates and flops, 588 stay free in the 74 clusters. The
+hand-off list of spare cells leaves out the four that are taken, and ``make
+check_spares`` checks the free ones as before and the taken ones against
+that list.
+
+13 ECO of release 3.1
+=====================
+
+Release 3.1 is built as a metal-only ECO on the final database of release
+3.0, the way a block takes a change after its base layers are cut. The RTL,
+constraints and flow scripts of 3.0 stay frozen, and ``make`` still rebuilds
+its final DEF exactly (its SHA-256 sum is kept in
+``eco/release_3_0_def.sha256``, and the ECO stops on any other start). The
+RTL, model, testbench and constraint changes are patches in ``eco/`` that the
+build applies to a copy under ``build/eco/src``, and the copy is synthesized
+by the project's synthesis script, unchanged. The base layers of 3.0 stay as
+they are. Every cell keeps its master, place and orientation, fill and tie
+cells included, and only the spare cells of section 12.4 take new
+connections.
+
+13.1 Status registers
+---------------------
+
+Both status pins are driven by registers of the register file
+(``xch_regs``). Their next states are given in the following table. DRAIN is
+formed as in release 3.0, from the acquisition stopped, the datapath reset
+released, no clear running and the datapath busy.
+
+=============  ==================================  =====
+Register       Next state                          Reset
+=============  ==================================  =====
+``status[0]``  RUN, or DRAIN and ``status[0]``     0
+``status[1]``  OR of the ERRORS bits               0
+=============  ==================================  =====
+
+The ``status[0]`` register holds the pin high from a stop until its drain
+ends. A drain that a histogram access or a clear starts while stopped finds
+the register low and does not raise it. A datapath reset ends a drain in the
+cycle in which it asserts, because DRAIN needs the datapath reset released.
+The STATUS word keeps its decode of release 3.0, so the pin differs from
+STATUS.RUN or DRAIN only in those short drains and by its delay (interface
+specification, sections 2 and 3.2). Both registers take the core reset, which
+``rst_n`` asserts asynchronously and the core's reset synchronizer releases,
+as for every core register, so the pins are low during the chip reset.
+
+13.2 Clock branch
+-----------------
+
+The two registers are clocked by the ungated core-clock branch of the
+register file (its ``clk_free`` input), the branch of the frame-select
+synchronizer. It is ``clk_core`` behind the test clock select and the root
+buffer, and it passes no block or register clock gate. That branch runs in
+every state in which a pin can change: run, stop, drain, clear, datapath
+reset and idle. The register file's own block gate does not open when a
+drain ends, so a register behind it could not follow the end of a drain.
+
+Each spare flop hangs on the nearest leaf of that branch and on the nearest
+net of the core reset tree that have room for one more load under the fanout
+limit of 8. The connections are given in the following table.
+
+=============  ======================  ==========================  =========
+Pin            Spare flop              Clock leaf                  Reset net
+=============  ======================  ==========================  =========
+``status[0]``  ``spare_35_dfrbp_1``    ``clknet_leaf_19__01014_``  net6364
+``status[1]``  ``spare_45_dfrbp_1``    ``clknet_leaf_13__01014_``  net6322
+=============  ======================  ==========================  =========
+
+The clock latency of both flops and the insertion delay of the layout are
+given in run record Release 3.1, section 8.
+
+13.3 Scan
+---------
+
+The spare flops are ``sg13g2_dfrbp_1``, not scan flops, so neither register
+is on a scan chain. The chains still shift 9,388 flops in four chains, while
+the netlist holds 9,390 registers. The two registers and the mux before the
+``status[0]`` register are not tested by scan.
+
+13.4 Mapping onto spare cells
+-----------------------------
+
+No tool computes a metal-only patch, so the mapping script
+(``flow/eco_spares.py``) derives it from the routed netlist of 3.0 and the
+synthesized netlist of the patched RTL, as the patch finder of section 11.1
+does. It compares both netlists, finds the endpoints whose function changed
+and the registers that are new, and maps each onto the smallest network of
+spare gates of one cluster whose inputs are existing nets of 3.0. Random
+simulation proposes the candidates, and an SMT solver proves each on the
+whole cones of both netlists before it is used. The counterexample of each
+refuted candidate is added to the simulation patterns, so that later
+candidates are tried against it. The cluster is chosen by its distance to the
+drivers and loads of the nets that the network joins, and a new register
+takes the spare flop of that cluster.
+
+13.5 Layout
+-----------
+
+The layout script (``flow/eco_spares.tcl``) reads the final database of 3.0,
+takes each spare input that the patch uses off its tie cell and connects it
+to the patch's net, and connects the spare flops to the clock branch and the
+reset tree of section 13.2. The wires of every changed net are removed, and
+the router routes those nets incrementally on Metal1 to Metal5. Every other
+net keeps its wires unless the router must move one to make room, which it
+did for one neighbour (``net4540``) in release 3.1. Bridges on the upper
+layers mend an antenna fault without a cell. Timing and hold are met by the
+choice of cluster and by the routes alone. Before and after routing, the
+script checks that every cell keeps its master, place and orientation, and
+stops otherwise.
+
+A last round (``flow/eco_spares_fix.tcl``) then reads the extracted routes
+and checks setup and hold at every endpoint of the patch's cells. A hold
+miss takes a free spare buffer of the nearest cluster in front of its
+endpoint, and the round repeats, three times at most. A setup miss stops the
+build, because spare buffers cannot mend it. In release 3.1 the round found
+no violation. The finish, fill and GDS steps of release 3.0 then run on the
+result in ``build/eco/flow``.
+
+13.6 Timing exceptions
+----------------------
+
+The crossing bound of section 3.3 on scan-data pins takes the paths given in
+the following table out of related-clock timing. They are taken from the functional
+timing reports of the 3.0 layout, with their setup slack at the slow corner.
+
+===================  =========================================  =======================  ==========
+From                 To (scan-data pin)                         Launch to capture clock  Slack (ns)
+===================  =========================================  =======================  ==========
+``scan_lockup_2_1``  ``u_engine[1].u_bank_even.s4_data[5]``     spi_sclk to clk_core     +0.913
+``scan_lockup_0_0``  ``u_engine[0].u_bank_even.acc_rdata[20]``  porta_clk to clk_core    +0.941
+``scan_lockup_3_0``  ``u_engine[1].u_bank_even.h1_data[29]``    portb_clk to clk_core    +0.985
+``scan_lockup_1_1``  ``u_regs.resp_data[9]``                    spi_sclk to clk_core     +1.482
+``scan_lockup_1_0``  ``u_spi.frame[16]``                        porta_clk to spi_sclk    +1.978
+``scan_lockup_2_0``  ``u_spi.frame[26]``                        portb_clk to spi_sclk    +2.115
+``portb_data[0]``    ``u_spi.miso_q``                           portb_clk to spi_sclk    +4.786
+``u_spi.miso_q``     ``u_fifo_b.storage[10][6]``                spi_sclk to portb_clk    +8.128
+===================  =========================================  =======================  ==========
+
+Of the 200 functional endpoints that a path from another clock reaches, the
+crossing bounds of section 3.2 covered 192, and these 8 were timed as if
+their clocks were related. With the bound, none is left uncovered. The
+first row was the limiting functional setup path of release 3.0. Without it,
+the limiting functional setup path on the 3.0 layout is
+``u_engine[1].u_scan.delay_high[2]`` to ``relative_high[31]`` at +0.924 ns
+(slow corner), and the worst hold is unchanged (+0.115 ns slow, +0.100 ns
+typical, +0.048 ns fast). The delay cell ``hold_end16929`` on the scan-data
+pin of ``s4_data[5]`` was placed for the functional hold check of the first
+row. It stays, because the base layers are frozen, and is no longer needed:
+the functional path has no hold check now, and in shift and capture the
+lockup latch launches half a scan period before the flop takes the bit.
+
+13.7 Sign-off bounds
+--------------------
+
+The ECO has its own sign-off configuration with the same limits and a
+``[frozen]`` table whose start is the final DEF of 3.0. Base layers, ports,
+pins, pin order, outline and clock tree are kept, with the two spare flops
+excepted by name, because they join the clock tree and the reset tree. Its
+goals allow no cell added, removed, resized or moved, and bound the nets
+rerouted at twice the nets that the patch touches, so that the router may
+re-wire a neighbour beside each. The standard-cell area may not exceed that
+of 3.0, and the functional setup slack at the slow corner must stay at least
++0.913 ns. The configuration names the synthesized netlist of the patched RTL
+as its synthesis netlist, so the equivalence check proves the mapped logic
+of the layout against it.

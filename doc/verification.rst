@@ -691,12 +691,22 @@ check_current_density  every supply wire, via and pad connection of     one segm
 check_idle_power       idle standard-cell power at most 15% of the      engine 0's clock gate held
                        burst's, from netlist simulation and extracted   open
                        parasitics at the typical corner
+clock_report           every SRAM clock offset at or above the plan at  a plan raised by 1 ns
+                       each corner
+check_hold_cells       at most 100 hold cells at SRAM inputs and 350    the hold-cell counts of 2.1
+                       in all
+check_antenna_margin   worst antenna ratio of the routed database at    a ratio raised to 195 of 200
+                       most 90% of its limit
+check_spares           every cluster whole, free spares tied with       one cluster taken out, and
+                       outputs open, every row within 150 um, and       from 3.1 the cells taken
+                       from 3.1 every spare with a new connection on    left off the list
+                       the list of cells taken
 =====================  ===============================================  ===============================
 
 The constraints do not limit the slew on clock paths, so there is no own
 clock-slew check. The chip is flat, so there is no timing across levels.
-Coverage has run in CI since the RTL freeze. From release 2.1 every check of
-this table reads the ECO layout, and ``xcheck`` the patched RTL.
+Coverage has run in CI since the RTL freeze. In releases 2.1 and 3.1 every
+check of this table reads the ECO layout, and ``xcheck`` the patched RTL.
 
 8 Release 2.1
 =============
@@ -747,7 +757,7 @@ stays low after the drain in every case, is a listed miss of release 2.1.
 
 
 In release 3.0 the bench and model of 2.1 are locked, and the pulses stay a
-listed miss. A registered pin is a functional change for a later release.
+listed miss. Release 3.1 registers the pin and closes the miss (section 10).
 
 9 Property checks of the surviving mutants
 ==========================================
@@ -794,3 +804,106 @@ run. The models have no delays, so metastability in the FIFO's pointer
 synchronizers is not modelled, the engine and register checks see the reset
 only at clock edges, and scan mode is not covered. A copy of the entry script
 with mutant 91's patch in place of mutant 95's exits 1.
+
+10 Release 3.1
+==============
+
+The testbench, model and constraints of release 3.1 are patches on the locked
+ones of 3.0 (``eco/testbench.patch``, ``eco/model.patch`` and
+``eco/constraints.patch``), applied with the RTL patch to a copy. The model
+gives the ID as 0x58434803, ends a drain at a datapath reset, and shows each
+status pin one core cycle behind its condition (``STATUS_PIN_DELAY``). Every
+check of the 3.0 bench is kept, except the bound on DRAIN pulses, which the
+strict check of section 10.2 replaces.
+
+10.1 Checks in every run
+------------------------
+
+The bench counts core cycles from the first rising edge of ``clk_core`` and
+samples the pins on each falling edge. For a frame whose ``spi_cs_n`` rises
+clear of a core clock edge, a read takes its register's value in the third
+core cycle after the one of the rise, and a write takes effect from the
+sixth. These counts are the command timing of the design, held in the bench
+as ``READ_CYCLE`` and ``WRITE_CYCLE``, and a rise on a core clock edge
+allows one cycle either way. The checks given in the following table run
+through every run, from the first chip reset on.
+
+========================  ====================================================================
+Check                     Fails when
+========================  ====================================================================
+pin edges                 a pin changes other than on a rising ``clk_core`` edge or as
+                          ``rst_n`` falls, or is high in a core cycle of the chip reset
+``status[0]`` rise        the pin rises in a cycle other than the one after a start takes
+                          effect, or a start from the stopped state does not raise it there
+``status[1]`` fall        the pin falls in a cycle other than the one after an ERRORS write
+                          takes effect, outside the chip reset
+STATUS read               the pins in the cycle after the one that a STATUS read returned
+                          differ from its ERROR bit and its RUN or DRAIN
+========================  ====================================================================
+
+10.2 Cases
+----------
+
+The cases that release 3.1 adds or changes are given in the following
+table. The other cases of release 2.1 (section 8) stay, and with them the ID
+is read in every state.
+
+========================  ============  ====================================================
+Case                      Run           Checks
+========================  ============  ====================================================
+``idle_stop``             ``access``    a start and a stop with idle engines, each in a
+                                        frame that ends in a chosen core cycle, and
+                                        ``status[0]`` at its exact edge
+``drain_stop``            ``access``    ``status[0]`` high through a stop with work queued
+                                        in every engine, then low in every core cycle
+``stopped_accesses``      ``access``    writes and reads of two bins of every pair, a
+                                        histogram clear, reads of the bins again and a
+                                        counter clear, all while stopped, with
+                                        ``status[0]`` low in every core cycle, then ID and
+                                        STATUS
+``drain_end_sweep``       ``access``    one drain with every engine queued, repeated six
+                                        times with a STATUS read in another core cycle
+                                        around its end. Each repeat must end the same
+                                        number of cycles after its stop, and the reads
+                                        must meet the last cycle of the drain and the one
+                                        after it.
+``drain_datapath_reset``  ``resets``    RESET_DP during a drain, ``status[0]`` falling in
+                                        the cycle after the reset asserts
+``drain_chip_reset``      ``resets``    ``rst_n`` during a drain, both pins low through it
+``error_sweep``           ``resets``    a framing error repeated four times, each met by a
+                                        STATUS read in another core cycle around the rise
+                                        of ERROR, ``status[1]`` rising at the same delay
+                                        each time, an ID read with ERRORS set, and the
+                                        ERRORS clear with ``status[1]`` at its exact edge
+========================  ============  ====================================================
+
+The bench of 2.1 and 3.0 allowed rises of ``status[0]`` of at most three
+core cycles after a drain. From release 3.1, once the pin has fallen after a
+stop, every core cycle in which it is high fails the case. That closes the
+listed miss of section 8.
+
+10.3 Runs
+---------
+
+``make ci`` applies the patches, synthesizes the copy and runs the sign-off
+command's design and bench checks on it, and the early run on its netlist.
+``make signoff`` runs the sign-off command on the ECO configuration, with its
+bench, coverage and mutant checks on the patched RTL and its gate-level runs
+on the ECO layout. The results are given in the following table.
+
+==================================  =============================================================
+Run                                 Result
+==================================  =============================================================
+Bench check, patched RTL            12 runs passed in 165 s (recording run of the ECO
+                                    configuration)
+Drain sweep                         ``status[0]`` fell 1,047 core cycles after the stop in each
+                                    of the seven repeats
+3.1 bench and model on the RTL of   all 12 runs fail; the first fault in each is the DRAIN
+3.0 (pin as RUN or DRAIN)           pulse at the end of the clear after the chip reset
+                                    ("status[0] rose in core cycle 285, before any start")
+Mutants, patched RTL                27 of 30 caught, 19 of 20 in control logic; survivors 4,
+                                    6, 25 and 95, as on 3.0
+Coverage, patched RTL               100% of lines (880), 99.7% of branches (397 of 398)
+Four-state outputs                  no control output unknown after reset, on the patched RTL
+                                    and on the final netlist
+==================================  =============================================================

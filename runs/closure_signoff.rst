@@ -67,7 +67,7 @@ Wire length (um)                       3,126,140           3,067,503
 Power, burst, command's engine (mW)    111.9               112.0
 IR drop, worst rail                    0.33% (4.0 mV)      0.33% (3.9 mV)
 Mutants, all and control               27 of 30, 20 of 20  26 of 30, 20 of 20
-Line and branch coverage               100%, 98.0%        100%, 99.5%
+Line and branch coverage               100%, 98.0%         100%, 99.5%
 =====================================  ==================  ==================
 
 The clock and port skew figures are set by the pad's falling edge at the
