@@ -38,11 +38,15 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-25  ECO B, proved       +0.08      0.00        +0.063    --        0      --                   eco_release_2_1.rst
 2026-12-25  ECO C, 20 buffers   +0.23      0.00        +0.063    --        0      --                   eco_release_2_1.rst
 2026-12-25  ECO D, FAIL         +0.65      0.00        +0.043    --        0      954,745              eco_release_2_1.rst
-2026-12-25  ECO E, fanout        +0.65      0.00        +0.043    --        0      --                   eco_release_2_1.rst
+2026-12-25  ECO E, fanout       +0.65      0.00        +0.043    --        0      --                   eco_release_2_1.rst
 2026-12-25  release 2.1         +0.65      0.00        +0.043    --        0      954,763              release_2_1.rst
 2026-12-25  trial 1, no spares  +0.73      0.00        +0.067    0         0      942,700              release_3_0.rst
 2026-12-25  sign-off FAIL       +0.73      0.00        +0.067    0         0      942,700              release_3_0.rst
 2026-12-25  trial 2, spares     +0.90      0.00        +0.069    0         0      955,918              release_3_0.rst
 2026-12-25  routed, recorded    +0.91      0.00        +0.048    0         0      953,601              release_3_0.rst
 2026-12-25  release 3.0         +0.91      0.00        +0.048    0         0      953,601              release_3_0.rst
+2026-12-25  ECO, FAIL           +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
+2026-12-25  ECO, bounded        +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
+2026-12-25  ECO, recorded       +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
+2026-12-25  release 3.1         +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
