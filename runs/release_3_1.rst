@@ -246,6 +246,7 @@ Step                                                        Time        Verdict
 ``make check_antenna_strict`` (working checkout)            51 min      no marker in 31 rules
 Property checks of the survivors on the patched RTL         163 s       survivors proved, 91 refuted
 ``.ci/run`` (clean clone of d9cd027, empty environment)     23 min      8 passed, 0 failed
+``.ci/run`` (clean clone of ac8ec7d, documents only since)  21 min      8 passed, 0 failed
 ==========================================================  ==========  ===============================
 
 The release run printed the lines below.
@@ -292,8 +293,10 @@ clusters that hold no taken cell.
 
 The strict antenna deck found no marker on the 3.1 GDS, and its planted
 marker case failed as it must. Its ratio report gave a worst of 169.56 of
-200 (84.8%) on ``u_core.u_regs.cfg_offset[95]``, as on 3.0. The CI run was
-niced beside the release run.
+200 (84.8%) on ``u_core.u_regs.cfg_offset[95]``, as on 3.0. The first CI run
+was niced beside the release run, and the second ran alone: the ECO's
+synthesis, bench and early run take the landing checks from 16 to 21
+minutes, a little over their 20-minute aim.
 
 7 Release 3.0 against release 3.1
 =================================
