@@ -242,129 +242,6 @@ $(FINAL_GDS): $(FLOW_DIR)/kit_fill.gds $(METAL_FILLS) flow/add_fill.py
 	    -rd top=$(DESIGN) -rd out_file=$@ > $(LOG_DIR)/8_add_fill.log 2>&1 || { tail -n 20 $(LOG_DIR)/8_add_fill.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Release 3.1: metal-only functional ECO on the routed database of release 3.0
-# ----------------------------------------------------------------------------
-
-# The RTL, model, testbench and constraint changes are patches on a copy,
-# which the project's synthesis script synthesizes unchanged. The ECO script
-# maps the changed logic onto the spare cells of the final database of 3.0,
-# with no cell added, removed or moved, and routes the changed nets. The GDS
-# steps above run on its result in a flow folder of its own.
-ECO_DIR         := $(BUILD_DIR)/eco
-ECO_SRC         := $(ECO_DIR)/src
-ECO_FLOW        := $(ECO_DIR)/flow
-ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/testbench.patch eco/constraints.patch
-ECO_SYNTH       := $(ECO_DIR)/synth/$(DESIGN).v
-START_DEF_SUM   := eco/release_3_0_def.sha256
-START_SPARES    := $(ECO_DIR)/start_spares.txt
-
-# Variables of every target that reads the ECO layout
-ECO_VARS         = ECO_BUILD=1 FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_DIR)/synth \
-                   RTL_LIST=$(ECO_SRC)/rtl/files.f DESIGN_JSON=$(ECO_SRC)/design.json \
-                   FUNC_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc \
-                   CAPTURE_SDC=$(ECO_SRC)/constraints/capture.sdc \
-                   SIGNOFF_OUT=$(BUILD_DIR)/signoff/$(DESIGN)_eco CHECK_DIR=$(ECO_DIR)/checks \
-                   FINAL_CHAINS=$(FLOW_DIR)/scan_chains.txt SPARES_TAKEN=$(ECO_DIR)/spares_taken.txt
-ECO_MAKE         = $(MAKE) --no-print-directory $(ECO_VARS) -o $(ECO_FLOW)/7_hold_eco.odb
-
-.PHONY: eco_source eco_synth eco_patch eco_layout check_start_def check_faults_eco
-
-ifeq ($(ECO_BUILD),)
-
-$(ECO_SRC)/source.inputs: FORCE
-	$(call stamp,$@,$(ECO_PATCHES) design.json $(RTL_FILES) $(SDC_FILES) $(wildcard model/*.sv tb/*.sv) flow/eco_source.py)
-
-$(ECO_SRC)/design.json: $(ECO_SRC)/source.inputs
-	python3 flow/eco_source.py --out $(ECO_SRC) $(ECO_PATCHES)
-
-eco_source: $(ECO_SRC)/design.json
-
-$(ECO_SYNTH): $(ECO_SRC)/design.json FORCE
-	@$(MAKE) --no-print-directory ECO_BUILD=1 SYNTH_DIR=$(ECO_DIR)/synth RTL_LIST=$(ECO_SRC)/rtl/files.f \
-	    FUNC_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc \
-	    CAPTURE_SDC=$(ECO_SRC)/constraints/capture.sdc $@
-
-eco_synth: $(ECO_SYNTH)
-
-# The start must be the released layout of 3.0, byte for byte.
-check_start_def: $(FINAL_DEF)
-	@sha256sum --check --strict $(START_DEF_SUM) || { echo "start: $(FINAL_DEF) is not the final DEF of release 3.0"; exit 1; }
-
-# Spare cells of the start, as the hand-off of 3.0 lists them
-$(START_SPARES): $(FINAL_DEF) flow/spare_list.py
-	@mkdir -p $(@D)
-	python3 flow/spare_list.py $(FINAL_DEF) $@
-
-# The patch: changed logic mapped onto spare cells, proved equal to the
-# patched netlist's
-$(ECO_DIR)/patch.inputs: $(ECO_SYNTH) $(FLOW_DIR)/final.v $(START_SPARES) FORCE
-	$(call stamp,$@,$(ECO_SYNTH) $(FLOW_DIR)/final.v $(FINAL_DEF) $(START_SPARES) flow/eco_spares.py flow/eco_patch.py,$(SLOW_LIBS))
-
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
-	python3 flow/eco_spares.py --old $(FLOW_DIR)/final.v --new $(ECO_SYNTH) --def $(FINAL_DEF) \
-	    --spares $(START_SPARES) --lib $(firstword $(SLOW_LIBS)) --inserted 'u_pad_scan_out_*' \
-	    --tcl $@ --report $(ECO_DIR)/patch_report.txt --taken $(ECO_DIR)/spares_taken.txt
-	@cat $(ECO_DIR)/patch_report.txt
-
-eco_patch: $(ECO_DIR)/patch.tcl
-
-ECO_SDC_VARS     = FUNC_SDC=$(ECO_SRC)/constraints/func.sdc SHIFT_SDC=$(ECO_SRC)/constraints/shift.sdc \
-                   CAPTURE_SDC=$(ECO_SRC)/constraints/capture.sdc
-
-$(ECO_FLOW)/7_eco.inputs: $(ECO_DIR)/patch.tcl $(FLOW_DIR)/final.odb FORCE
-	$(call stamp,$@,$(ECO_DIR)/patch.tcl $(FLOW_DIR)/8_finish.inputs $(wildcard $(ECO_SRC)/constraints/*.sdc) \
-	    flow/eco_spares.tcl flow/stage_report.tcl $(FLOW_COMMON))
-
-$(ECO_FLOW)/7_eco.odb: $(ECO_FLOW)/7_eco.inputs
-	@mkdir -p $(ECO_FLOW)/logs
-	FLOW_DIR=$(ECO_FLOW) ECO_START_DB=$(FLOW_DIR)/final.odb ECO_PATCH=$(ECO_DIR)/patch.tcl $(ECO_SDC_VARS) \
-	    $(call run_layout,flow/eco_spares.tcl,$(ECO_FLOW)/logs/7_eco.log)
-	@grep '^eco:\|^antenna' $(ECO_FLOW)/logs/7_eco.log
-	@cat $(ECO_FLOW)/reports/eco_route_scenes.rpt
-
-# The last round mends what the choice of clusters and the routes left. The
-# finish stage reads its result by the name of the stage before finish.
-$(ECO_FLOW)/7_hold_eco.inputs: $(ECO_FLOW)/7_eco.odb FORCE
-	$(call stamp,$@,$(ECO_FLOW)/7_eco.inputs flow/eco_spares_fix.tcl flow/stage_report.tcl $(FLOW_COMMON))
-
-$(ECO_FLOW)/7_hold_eco.odb: $(ECO_FLOW)/7_hold_eco.inputs
-	FLOW_DIR=$(ECO_FLOW) $(ECO_SDC_VARS) \
-	    $(call run_layout,flow/eco_spares_fix.tcl,$(ECO_FLOW)/logs/7_eco_fix.log)
-	@grep '^eco fix:\|^antenna' $(ECO_FLOW)/logs/7_eco_fix.log
-	@cat $(ECO_FLOW)/reports/eco_fix_scenes.rpt
-
-# Finish, GDS and every check of the ECO layout run in a make of their own
-# with the ECO's folders.
-eco_layout: check_start_def $(ECO_FLOW)/7_hold_eco.odb
-	@$(ECO_MAKE) $(ECO_FLOW)/final.gds
-
-# The start check and the patch copy must each stop on a bad input.
-check_faults_eco: $(FINAL_DEF)
-	@mkdir -p $(ECO_DIR)/faults
-	@cp $(FINAL_DEF) $(ECO_DIR)/faults/start.def
-	@echo "# changed" >> $(ECO_DIR)/faults/start.def
-	@if sed 's|$(FINAL_DEF)|$(ECO_DIR)/faults/start.def|' $(START_DEF_SUM) | sha256sum --check --strict --status; then \
-	    echo "changed start DEF: not caught"; exit 1; \
-	fi; \
-	echo "changed start DEF: caught"
-	@sed 's/ID_VALUE          = 32.h5843_4802;/ID_VALUE          = 32'"'"'h5843_4801;/' eco/rtl.patch > $(ECO_DIR)/faults/stale.patch
-	@if python3 flow/eco_source.py --out $(ECO_DIR)/faults/src $(ECO_DIR)/faults/stale.patch > $(ECO_DIR)/faults/stale.log 2>&1; then \
-	    echo "patch on other lines: not caught"; exit 1; \
-	fi; \
-	tail -n 1 $(ECO_DIR)/faults/stale.log
-
-# The checks, views and picture of the released layout are those of the ECO.
-RELEASE_TARGETS := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
-                   check_current_density check_idle_power clock_report check_hold_cells \
-                   check_antenna_margin check_spares check_faults_final \
-                   handoff check_faults_handoff picture check_picture check_antenna_strict
-
-$(RELEASE_TARGETS): eco_layout
-	@$(ECO_MAKE) $@
-
-endif
-
-# ----------------------------------------------------------------------------
 # Reports and picture
 # ----------------------------------------------------------------------------
 
@@ -452,13 +329,11 @@ sim:
 	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(SIM_DIR)/rtl.f
 	$(call run_simulation,$(SIM_DIR)/rtl.f,$(BENCH_TOP),$(SIM_DIR)/rtl_$(TEST).log,+test=$(TEST))
 
-ifneq ($(ECO_BUILD),)
 xcheck: $(XCHECK_BENCH)
 	@mkdir -p $(CHECK_DIR)
 	printf '%s\n' $(CELL_MODELS) $(DESIGN_FILES) $(XCHECK_BENCH) > $(CHECK_DIR)/xcheck.f
 	$(call run_simulation,$(CHECK_DIR)/xcheck.f,$(XCHECK_TOP),$(CHECK_DIR)/xcheck.log,)
 	@grep '^XCHECK' $(CHECK_DIR)/xcheck.log
-endif
 
 scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
 	@mkdir -p $(SIM_DIR)
@@ -501,7 +376,6 @@ check_faults: $(FLOW_DIR)/5_place.odb $(LOGIC_NETLIST)
 	fi; \
 	grep '^SCAN' $(CHECK_DIR)/faults/broken_link.log
 
-ifneq ($(ECO_BUILD),)
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state outputs of the final netlist
@@ -767,7 +641,6 @@ endif
 	    echo "antenna ratio near its limit: not caught"; exit 1; \
 	fi
 
-endif
 
 # ----------------------------------------------------------------------------
 # Property checks of the surviving mutants
@@ -810,21 +683,15 @@ OWN_CHECKS      := scan-sim-final xcheck xcheck-final check_utilization check_in
 # the main figures.
 SIGNOFF_FLAGS   ?=
 
-# Release 3.0 and its ECO are judged each by its own configuration, one
-# run after the other, and the own checks read the ECO layout.
-signoff: layout eco_layout
+signoff: layout
 	@status=0; \
-	echo "=== sign-off of release 3.0"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	echo "=== sign-off of the release 3.1 ECO"; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
-	    $(ECO_MAKE) $$check || status=1; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-ifneq ($(ECO_BUILD),)
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed chip
@@ -981,7 +848,6 @@ doc/layout_routed.png: $(FINAL_DEF) flow/picture.tcl flow/picture_stamp.py
 check_picture: $(FINAL_DEF)
 	@python3 flow/picture_stamp.py check doc/layout_routed.png $(FINAL_DEF)
 
-endif
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIM_DIR) $(HANDOFF_DIR)

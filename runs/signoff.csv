@@ -21,25 +21,3 @@ sargasso_xch,setup_slack_ns,0.913495
 sargasso_xch,synth_cells,34457
 sargasso_xch,timed_endpoints,69232
 sargasso_xch,wire_length_um,3.42637e+06
-sargasso_xch_eco,bench_burst_bank_duty_pct,100
-sargasso_xch_eco,bench_burst_end_ns,683196
-sargasso_xch_eco,bench_burst_start_ns,653191
-sargasso_xch_eco,bench_events_per_kcycle,499.98
-sargasso_xch_eco,bench_idle_end_ns,86351
-sargasso_xch_eco,bench_idle_start_ns,76351
-sargasso_xch_eco,bench_lost_events,0
-sargasso_xch_eco,bench_sustained_end_ns,228781
-sargasso_xch_eco,bench_sustained_start_ns,108776
-sargasso_xch_eco,cell_area_um2,953601
-sargasso_xch_eco,core_area_um2,3.62948e+06
-sargasso_xch_eco,die_area_um2,7.24686e+06
-sargasso_xch_eco,excepted_endpoints,543
-sargasso_xch_eco,exceptions,25
-sargasso_xch_eco,hold_slack_ns,0.047581
-sargasso_xch_eco,max_delays_ns,84.5
-sargasso_xch_eco,period_ns,7.5
-sargasso_xch_eco,power_mw,126.748
-sargasso_xch_eco,setup_slack_ns,0.923948
-sargasso_xch_eco,synth_cells,34460
-sargasso_xch_eco,timed_endpoints,69240
-sargasso_xch_eco,wire_length_um,3.42778e+06

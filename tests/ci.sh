@@ -49,14 +49,6 @@ check floorplan make check_floorplan
 check equiv     make equiv
 check early     signoff_only build/ci/early -j 8 --early build/flow/5_place.def
 
-# Release 3.1: its patches apply to a copy, which synthesizes, and the
-# patched bench and the constraints hold on it. The layout ECO needs the
-# routed database of 3.0, which only make signoff builds.
-check eco_synth make eco_synth
-check eco_bench signoff_only --config signoff/sargasso_xch_eco.toml build/ci/eco_function -j 12 --only design,bench
-check eco_early signoff_only --config signoff/sargasso_xch_eco.toml build/ci/eco_early -j 8 \
-  --early build/eco/synth/sargasso_xch.v
-
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
