@@ -18,6 +18,12 @@ FUNC_SDC        ?= constraints/func.sdc
 SHIFT_SDC       ?= constraints/shift.sdc
 CAPTURE_SDC     ?= constraints/capture.sdc
 SYNTH_NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+
+# Speed grade of the layout: the 150 MHz grade's core and port clock
+# periods. The 133.3 MHz grade (7.5 and 10.0 ns) is judged on the same
+# layout by its own sign-off configuration.
+CORE_PERIOD_NS  ?= 6.667
+PORT_PERIOD_NS  ?= 8.889
 FINAL_DEF       := $(FLOW_DIR)/final.def
 FINAL_GDS       := $(FLOW_DIR)/final.gds
 
@@ -64,6 +70,7 @@ CELL_MODELS     := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 include tools/tools.mk
 
+export CORE_PERIOD_NS PORT_PERIOD_NS
 export DESIGN SYNTH_DIR FLOW_DIR RTL_LIST FUNC_SDC SHIFT_SDC CAPTURE_SDC SYNTH_NETLIST
 export TECH_LEF STDCELL_LEF LEF_FILES SLOW_LIBS FAST_LIBS PLATFORM_DIR SIGNOFF_SDC_DIR THREADS
 
@@ -87,8 +94,18 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
 endef
 
+GRADE_FILE      := $(BUILD_DIR)/grade.txt
+
+# The clock periods of the grade count as an input of every stage that
+# reads the constraints.
+$(GRADE_FILE): FORCE
+	@mkdir -p $(dir $@)
+	@echo "CORE_PERIOD_NS=$(CORE_PERIOD_NS) PORT_PERIOD_NS=$(PORT_PERIOD_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
 RTL_FILES        = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FILES        = $(sort $(FUNC_SDC) $(SHIFT_SDC) $(wildcard $(dir $(FUNC_SDC))*.sdc))
+CONSTRAINTS      = $(SDC_FILES) $(GRADE_FILE)
 FLOW_COMMON     := flow/common.tcl flow/settings.tcl tools/tools.mk
 
 # ----------------------------------------------------------------------------
@@ -97,8 +114,8 @@ FLOW_COMMON     := flow/common.tcl flow/settings.tcl tools/tools.mk
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/synth.inputs: FORCE
-	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS))
+$(SYNTH_DIR)/synth.inputs: $(GRADE_FILE) FORCE
+	$(call stamp,$@,$(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SLOW_LIBS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
@@ -130,14 +147,14 @@ $(FLOW_DIR)/2_scan.inputs: $(FLOW_DIR)/1_floorplan.odb FORCE
 $(FLOW_DIR)/3_pdn.inputs: $(FLOW_DIR)/2_scan.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/2_scan.inputs flow/pdn.tcl $(FLOW_COMMON))
 
-$(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/3_pdn.inputs $(SDC_FILES) flow/global_place.tcl flow/units.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/4_global_place.inputs: $(FLOW_DIR)/3_pdn.odb $(GRADE_FILE) FORCE
+	$(call stamp,$@,$(FLOW_DIR)/3_pdn.inputs $(CONSTRAINTS) flow/global_place.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/5_place.inputs: $(FLOW_DIR)/4_global_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl $(FLOW_COMMON))
 
-$(FLOW_DIR)/6_cts.inputs: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/cts.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/6_cts.inputs: $(FLOW_DIR)/5_place.odb $(GRADE_FILE) FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(CONSTRAINTS) flow/cts.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_cts.inputs flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
@@ -247,8 +264,8 @@ $(FINAL_GDS): $(FLOW_DIR)/kit_fill.gds $(METAL_FILLS) flow/add_fill.py
 
 timing: $(FLOW_DIR)/reports/5_place_timing.done
 
-$(FLOW_DIR)/reports/5_place_timing.inputs: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/report_timing.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/reports/5_place_timing.inputs: $(FLOW_DIR)/5_place.odb $(GRADE_FILE) FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(CONSTRAINTS) flow/report_timing.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/reports/5_place_timing.done: $(FLOW_DIR)/reports/5_place_timing.inputs
 	MODE=func $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_func.log)
@@ -256,6 +273,17 @@ $(FLOW_DIR)/reports/5_place_timing.done: $(FLOW_DIR)/reports/5_place_timing.inpu
 	MODE=capture $(call run_layout,flow/report_timing.tcl,$(LOG_DIR)/5_place_timing_capture.log)
 	@cat $(FLOW_DIR)/reports/5_place_func_summary.rpt $(FLOW_DIR)/reports/5_place_shift_summary.rpt $(FLOW_DIR)/reports/5_place_capture_summary.rpt
 	@touch $@
+
+# The worst functional setup paths at the slow corner, sorted by cause, at
+# the stage that PATH_STAGE names
+PATH_STAGE      ?= 5_place
+PATH_COUNT      ?= 200
+
+.PHONY: path_classes
+path_classes: $(FLOW_DIR)/$(PATH_STAGE).odb
+	PATH_STAGE=$(PATH_STAGE) PATH_COUNT=$(PATH_COUNT) \
+	    $(call run_layout,flow/report_paths.tcl,$(LOG_DIR)/$(PATH_STAGE)_path_classes.log)
+	@sed -n 1,10p $(FLOW_DIR)/reports/$(PATH_STAGE)_path_classes.rpt
 
 # ----------------------------------------------------------------------------
 # CI flow: constraints, macros and supplies of the placed design
@@ -265,8 +293,8 @@ ci-flow: check timing
 
 check: $(FLOW_DIR)/reports/5_place_check.done
 
-$(FLOW_DIR)/reports/5_place_check.inputs: $(FLOW_DIR)/5_place.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(SDC_FILES) flow/check_constraints.tcl flow/check_layout.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/reports/5_place_check.inputs: $(FLOW_DIR)/5_place.odb $(GRADE_FILE) FORCE
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(CONSTRAINTS) flow/check_constraints.tcl flow/check_layout.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/reports/5_place_check.done: $(FLOW_DIR)/reports/5_place_check.inputs
 	CHECK_STAGE=5_place MODE=func $(call run_layout,flow/check_constraints.tcl,$(LOG_DIR)/5_place_check_func.log)

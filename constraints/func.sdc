@@ -12,10 +12,24 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Both grades read these files. The core and port clock periods come from
+# the environment: 7.5 and 10.0 ns in the 133.3 MHz grade, 6.667 and
+# 8.889 ns in the 150 MHz grade. A missing value stops the read.
+set core_period $::env(CORE_PERIOD_NS)
+set port_period $::env(PORT_PERIOD_NS)
+
+# The front-end's output window does not scale with its clock.
+set port_input_max 4.5
+set port_input_min 1.0
+
+# ----------------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk_core -period 7.5 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 
@@ -23,17 +37,17 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 # Port A and port B: forwarded clocks and source-synchronous data
 # ----------------------------------------------------------------------------
 
-create_clock -name porta_clk -period 10.0 [get_ports porta_clk]
-create_clock -name portb_clk -period 10.0 [get_ports portb_clk]
+create_clock -name porta_clk -period $port_period [get_ports porta_clk]
+create_clock -name portb_clk -period $port_period [get_ports portb_clk]
 set_clock_uncertainty -setup 0.300 [get_clocks {porta_clk portb_clk}]
 set_clock_uncertainty -hold  0.050 [get_clocks {porta_clk portb_clk}]
 
 set porta_inputs [get_ports {porta_frame porta_data[*]}]
 set portb_inputs [get_ports {portb_frame portb_data[*]}]
-set_input_delay -clock porta_clk -max 4.5 $porta_inputs
-set_input_delay -clock porta_clk -min 1.0 $porta_inputs
-set_input_delay -clock portb_clk -max 4.5 $portb_inputs
-set_input_delay -clock portb_clk -min 1.0 $portb_inputs
+set_input_delay -clock porta_clk -max $port_input_max $porta_inputs
+set_input_delay -clock porta_clk -min $port_input_min $porta_inputs
+set_input_delay -clock portb_clk -max $port_input_max $portb_inputs
+set_input_delay -clock portb_clk -min $port_input_min $portb_inputs
 
 # ----------------------------------------------------------------------------
 # Control interface
@@ -72,10 +86,12 @@ set_false_path -hold -to [get_ports {status[*]}]
 # two clocks are asynchronous in this mode. With scan_en held at 0 no flop
 # selects its scan-data pin, so such a path never carries data here, and it
 # is not timed as if the clocks were related. Like every crossing it keeps a
-# bound on its data path alone and has no hold check. A pad counts by the
-# clock of the registers that capture it in functional use, and its bound
-# adds the 4.5 ns of its input delay. Shift and capture time these paths as
-# before.
+# bound on its data path alone and has no hold check. The bound is one core
+# period, the shortest period of this mode, so that the path stays as short
+# as the other crossings. A pad counts by the clock of the registers that
+# capture it in functional use, and its bound adds the port input delay.
+# Shift and capture time these paths fully. No scan flop exists before
+# layout, so synthesis finds none of these pins.
 proc scan_data_driver {pin} {
     while {1} {
         set net [get_nets -quiet -of_objects $pin]
@@ -138,10 +154,10 @@ foreach scan_data [get_pins -quiet -hierarchical */SCD] {
     }
     if {$kind eq "pad"} {
         set driver_clocks [port_clocks $driver]
-        set bound 12.0
+        set bound [expr {$core_period + $port_input_max}]
     } else {
         set driver_clocks [register_clocks $driver]
-        set bound 7.5
+        set bound $core_period
     }
     if {[llength $driver_clocks] == 0 || $driver_clocks eq $flop_clocks} {
         continue
