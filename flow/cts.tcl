@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] units.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] spare_reach.tcl]
 
 read_libraries
 read_db $flow_dir/5_place.odb
@@ -111,6 +112,39 @@ foreach inst $root_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Spare flops on the free clock
+# ----------------------------------------------------------------------------
+
+# The free core clock reaches only the registers near the control block, so
+# each spare flop gets a leaf buffer of its own beside it, which the tree
+# builder takes as a sink of the free branch. A metal-only change can then
+# take the flop with its clock already running and balanced, and adds no
+# load to any leaf of the tree.
+set root_net [output_net [$block findInst [get_full_name $root_buffer]]]
+set spare_leaf_master [[ord::get_db] findMaster $spare_leaf_buffer]
+set spare_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    set name [$inst getName]
+    set leaf_net [odb::dbNet_create $block ${name}_clock]
+    $leaf_net setSigType CLOCK
+    set leaf [odb::dbInst_create $block $spare_leaf_master ${name}_leaf]
+    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm X] connect $leaf_net
+    $clock_pin connect $leaf_net
+    set box [$inst getBBox]
+    $leaf setLocation [$box xMax] [$box yMin]
+    $leaf setPlacementStatus PLACED
+    lappend spare_leaves $leaf
+}
+puts "spare clocks: [llength $spare_leaves] spare flops with a leaf of their own on [$root_net getName]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins off the gated nets
 # ----------------------------------------------------------------------------
 
@@ -148,9 +182,12 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 
 # Each SRAM gets a leaf buffer beside its clock pins, fed from the buffer
-# of its block gate's subtree that stands nearest at the tap depth below
-# the gate. The SRAM pins then see the clock that many stages earlier than
-# the registers of the same gate.
+# of its block gate's subtree whose net passes nearest, at the tap depth
+# below the gate or one level deeper. The SRAM pins then see the clock
+# several stages earlier than the registers of the same gate. A deeper tap
+# shares more of its wire with those registers but takes one stage of the
+# offset, so an SRAM whose offset falls below the plan there goes back to
+# the tap depth.
 proc plain_name {name} {
     regsub {^u_core\.} [string map {\\ {}} $name] {} name
     regsub {\.u_(cell|macro)$} $name {} name
@@ -189,10 +226,42 @@ proc net_loads {net} {
     return $count
 }
 
+# Wire that a new load at x y adds to a net, taken as the distance to the
+# nearest pin of the net
+proc added_wire {net x y} {
+    set shortest ""
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$shortest eq "" || $distance < $shortest} {
+            set shortest $distance
+        }
+    }
+    return $shortest
+}
+
+# Nearest tap with a free load among the nets at the given depths
+proc nearest_tap {gate_net depths x y} {
+    set best ""
+    foreach depth $depths {
+        foreach tap [subtree_buffers $gate_net $depth] {
+            if {[net_loads $tap] >= $::max_fanout} {
+                continue
+            }
+            set distance [added_wire $tap $x $y]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $tap $distance]
+            }
+        }
+    }
+    return $best
+}
+
 set sram_branch_cells {}
+set deep_leaves [dict create]
 set leaf_master [[ord::get_db] findMaster $sram_leaf_buffer]
 dict for {net_name iterms} $sram_clocks {
-    set taps [subtree_buffers [$block findNet $net_name] $sram_tap_depth]
+    set gate_net [$block findNet $net_name]
 
     set by_sram [dict create]
     foreach iterm $iterms {
@@ -220,21 +289,9 @@ dict for {net_name iterms} $sram_clocks {
             set pin_y [expr {[$sram_box yMax] + $offset}]
         }
 
-        # Nearest tap with a free load
-        set best ""
-        foreach tap $taps {
-            if {[net_loads $tap] >= $max_fanout} {
-                continue
-            }
-            set driver [[$tap getFirstOutput] getInst]
-            set box [$driver getBBox]
-            set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
-            if {$best eq "" || $distance < [lindex $best 1]} {
-                set best [list $tap $distance]
-            }
-        }
+        set best [nearest_tap $gate_net [list $sram_tap_depth [expr {$sram_tap_depth + 1}]] $pin_x $pin_y]
         if {$best eq ""} {
-            error "no tap with a free load below [$block findNet $net_name] for $sram_name"
+            error "no tap with a free load below [$gate_net getName] for $sram_name"
         }
         set tap [lindex $best 0]
 
@@ -249,20 +306,104 @@ dict for {net_name iterms} $sram_clocks {
         $leaf setLocation $pin_x $pin_y
         $leaf setPlacementStatus PLACED
         lappend sram_branch_cells $leaf
-        puts [format "sram clocks: %s from %s, %.0f um away" $sram_label [$tap getName] [microns [lindex $best 1]]]
+        if {$tap ni [subtree_buffers $gate_net $sram_tap_depth]} {
+            dict set deep_leaves $leaf [list $gate_net $pin_x $pin_y [lindex $pins 0]]
+        }
+        puts [format "sram clocks: %s from %s, %.0f um of added wire" $sram_label [$tap getName] [microns [lindex $best 1]]]
     }
 }
 detailed_placement
-foreach inst $sram_branch_cells {
-    $inst setPlacementStatus FIRM
-    set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
-}
-global_connect
 
 # Port budgets follow the tree, so every mode reads its constraints again.
 set clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# Mean clock arrival of the registers behind each block gate, latest and
+# earliest over the scenes, which are those of the slow and fast corners
+proc gate_group_arrivals {} {
+    global clock_gate_cell
+    set sums [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getName] eq $clock_gate_cell} {
+            continue
+        }
+        lassign [gate_group $iterm] branch inversions
+        set edge [expr {[[$iterm getMTerm] getName] eq "GATE_N" ? "fall" : "rise"}]
+        set shift 0.0
+        if {($edge eq "fall") != ($inversions % 2 == 1)} {
+            set shift [expr {[get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
+        }
+        if {![dict exists $sums $branch]} {
+            dict set sums $branch {0.0 0.0 0}
+        }
+        lassign [dict get $sums $branch] late early count
+        set late [expr {$late + [get_property $pin arrival_max_$edge] - $shift}]
+        set early [expr {$early + [get_property $pin arrival_min_$edge] - $shift}]
+        dict set sums $branch [list $late $early [incr count]]
+    }
+    set means [dict create]
+    dict for {branch sum} $sums {
+        lassign $sum late early count
+        dict set means $branch [list [expr {$late / $count}] [expr {$early / $count}]]
+    }
+    return $means
+}
+
+# Offsets of the SRAMs on deeper taps, against the plan of the slow corner
+# from the latest arrivals and of the fast corner from the earliest. The
+# earliest carry the early derate on both sides, which leaves the fast
+# figure about a tenth below that of a session of its own.
+set slow_plan [lindex [dict filter $sram_offset_plan key slow*] 1]
+set fast_plan [lindex [dict filter $sram_offset_plan key fast*] 1]
+set means [gate_group_arrivals]
+set below {}
+dict for {leaf entry} $deep_leaves {
+    lassign $entry gate_net pin_x pin_y sram_pin
+    lassign [dict get $means [lindex [gate_group $sram_pin] 0]] late early
+    set pin [get_pins [get_full_name [sta::db_inst_to_sta [$sram_pin getInst]]]/[[$sram_pin getMTerm] getName]]
+    set slow_offset [expr {$late - [get_property $pin arrival_max_rise]}]
+    set fast_offset [expr {$early - [get_property $pin arrival_min_rise]}]
+    set label [format "%s: offset %.3f ns slow, %.3f ns fast" [$leaf getName] $slow_offset $fast_offset]
+    if {$slow_offset >= $slow_plan && $fast_offset >= $fast_plan} {
+        puts "sram clocks: $label, kept one level deeper"
+    } else {
+        lappend below $leaf
+        puts "sram clocks: $label, below the plan"
+    }
+}
+
+# Every offset is read before any leaf moves, since a move leaves the
+# estimates of both taps stale.
+foreach leaf $below {
+    lassign [dict get $deep_leaves $leaf] gate_net pin_x pin_y
+    set best [nearest_tap $gate_net $sram_tap_depth $pin_x $pin_y]
+    if {$best eq ""} {
+        error "no tap with a free load below [$gate_net getName] for [$leaf getName]"
+    }
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect [lindex $best 0]
+    puts [format "sram clocks: %s moved to %s, %.0f um of added wire" [$leaf getName] [[lindex $best 0] getName] \
+        [microns [lindex $best 1]]]
+}
+if {[llength $below] > 0} {
+    estimate_parasitics -placement
+}
+
+if {[report_spare_reach $core_clock_pad] > 0} {
+    error "spares: a spare flop stands beyond $spare_leaf_reach um of a free leaf"
+}
+foreach inst [concat $sram_branch_cells $spare_leaves] {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
+}
+global_connect
 
 report_scenes $report_dir/6_cts_unrepaired_scenes.rpt
 report_insertion $report_dir/6_cts_unrepaired_insertion.rpt

@@ -41,6 +41,40 @@ def read_places(path):
     return places
 
 
+def free_clock_leaves(cells, functions, pad):
+    """Leaf buffers of the core clock above every clock gate: name and load
+    count of each net of buffers below the pad that clocks registers."""
+    loads = {}
+    drivers = {}
+    for name, (master, pins) in cells.items():
+        outputs = functions.get(master, (False, {}))[1]
+        for pin, nets in pins.items():
+            for net in nets:
+                if pin in outputs or pin == "p2c":
+                    drivers[net] = name
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+    start = [net for net, name in drivers.items() if name == pad]
+    if not start:
+        raise SystemExit(f"eco_spares: clock pad {pad} drives no net")
+
+    leaves = {}
+    queue = list(start)
+    while queue:
+        net = queue.pop()
+        registers = 0
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if master.startswith("sg13g2_buf"):
+                queue += pins.get("X", [])
+            elif pin == "CLK" and "GCLK" not in functions.get(master, (False, {}))[1]:
+                registers += 1
+        driver = drivers.get(net)
+        if registers and driver and cells[driver][0].startswith("sg13g2_buf"):
+            leaves[driver] = len(loads.get(net, []))
+    return leaves
+
+
 # ----------------------------------------------------------------------------
 # Networks of spare gates
 # ----------------------------------------------------------------------------
@@ -142,6 +176,8 @@ def main():
     parser.add_argument("--bits", type=int, default=4096)
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="instances whose inputs the layout rewired, such as scan output pads")
+    parser.add_argument("--clock-pad", default="u_pad_clk_core", help="pad of the core clock")
+    parser.add_argument("--max-fanout", type=int, default=8, help="most loads of a clock leaf")
     arguments = parser.parse_args()
 
     functions = base.read_functions(arguments.lib)
@@ -491,6 +527,35 @@ def main():
         points = [p for p in points if p]
         groups.append({"target": target, "names": names, "network": network, "masters": masters, "points": points})
 
+    # A group that takes a flop also pays the wire from that flop to its
+    # leaf of the free core clock: the leaf of its own that the clock tree
+    # stage gave it, or else the nearest leaf with room for one more load,
+    # so that a cluster far from that branch loses.
+    leaves = free_clock_leaves(old.cells, functions, arguments.clock_pad)
+    leaf_places = {name: places[name] for name in leaves if name in places}
+
+    def own_leaf(cell):
+        clock = old.cells.get(cell["name"], (None, {}))[1].get("CLK")
+        for name in leaf_places:
+            if clock and old.cells[name][1].get("X") == clock:
+                return name
+        return None
+
+    def leaf_distance(cell):
+        own = own_leaf(cell)
+        if own is not None:
+            lx, ly = leaf_places[own]
+            return abs(cell["x"] - lx) + abs(cell["y"] - ly), own
+        best = None
+        for name, (lx, ly) in leaf_places.items():
+            if leaves[name] < arguments.max_fanout:
+                distance = abs(cell["x"] - lx) + abs(cell["y"] - ly)
+                if best is None or distance < best[0]:
+                    best = (distance, name)
+        if best is None:
+            raise SystemExit("eco_spares: no leaf of the free core clock has room")
+        return best
+
     assignments = []
     for group in groups:
         best = None
@@ -499,12 +564,20 @@ def main():
                 continue
             x, y = cluster_place[cluster]
             cost = sum(abs(x - px) + abs(y - py) for px, py in group["points"])
+            if flop_master in group["masters"]:
+                cost += leaf_distance(cells[flop_master][0])[0]
             if best is None or cost < best[0]:
                 best = (cost, cluster)
         if best is None:
             raise SystemExit(f"eco_spares: no cluster has {group['masters']} free")
         cluster = best[1]
         cells = [free[cluster][master].pop(0) for master in group["masters"]]
+        for cell in cells:
+            if cell["master"] == flop_master:
+                distance, leaf = leaf_distance(cell)
+                cell["leaf"] = (leaf, distance)
+                if leaf != own_leaf(cell):
+                    leaves[leaf] += 1
         assignments.append((group, cluster, cells))
 
     # ------------------------------------------------------------------------
@@ -571,8 +644,9 @@ def main():
             distances = [abs(x - px) + abs(y - py) for px, py in group["points"]]
             far = max(distances) if distances else 0.0
             taken.append((cell["name"], cell["master"], cluster, far, f"{target['key'][0]}/{target['key'][1]}"))
+            leaf = f", free clock leaf {cell['leaf'][0]} {cell['leaf'][1]:.0f} um" if "leaf" in cell else ""
             report.append(f"  {cell['name']:24s} {cell['master']:16s} cluster {cluster:3d} "
-                          f"for {target['key'][0]}/{target['key'][1]}, farthest start pin {far:.0f} um")
+                          f"for {target['key'][0]}/{target['key'][1]}, farthest start pin {far:.0f} um{leaf}")
 
     lines.append("# Endpoints moved to the new registers")
     for move in moves:

@@ -247,8 +247,21 @@ proc eco_reconnect {inst_name pin net_name} {
     puts "eco: $inst_name/$pin from [$old_net getName] to $net_name"
 }
 
+# A flop that the clock tree stage gave a leaf buffer of its own on the
+# free branch keeps it, and its clock is left as it is. Only a flop whose
+# clock pin is still tied is hung on the nearest register leaf with room.
 proc eco_clock {inst_name pin} {
     set inst [spare $inst_name]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [net_driver $net] ne "" && [is_buffer [net_driver $net]]} {
+        set leaf [net_driver $net]
+        if {[load_count $net] != 1 || [$net getName] ni [lmap tree_net $::clock_nets {$tree_net getName}]} {
+            error "eco: $inst_name/$pin is on [$net getName], which is not a leaf of its own on the free core clock"
+        }
+        puts "eco: $inst_name/$pin keeps its own leaf [$leaf getName],\
+              [format %.0f [microns [distance $leaf $inst]]] um"
+        return
+    }
     set net [nearest_net $::clock_nets $inst register_leaf]
     eco_input $inst_name $pin [$net getName]
     puts "eco: $inst_name/$pin on clock leaf [$net getName] of [[net_driver $net] getName],\

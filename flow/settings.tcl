@@ -187,6 +187,14 @@ set spare_phases            4
 set spare_cells             {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_2
                              sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_dfrbp_1}
 
+# A spare flop hung on a leaf of the free core clock adds its wire and pin
+# to the leaf. Through the weakest tree buffer (sg13g2_buf_2, 2.3 kohm at
+# the slow corner) and Metal3 wire, 30 um keeps the other sinks within
+# 20 ps, a tenth of the tree's skew limit (design specification, section on
+# spare cells).
+set spare_leaf_reach        30.0
+set spare_leaf_buffer       sg13g2_buf_2
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -251,9 +259,10 @@ set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_1
 set clock_max_skew          0.20
 
 # The SRAM clock pins are scheduled early. Each SRAM's leaf buffer takes
-# the clock from the tree buffer that stands one level below its block
-# gate, about five buffer stages before the registers of that gate (see
-# the design specification, section on clock offsets).
+# the clock from the tree buffer one level below its block gate, about five
+# buffer stages before the registers of that gate, or from one two levels
+# below where that net passes nearer and the offset still holds the plan
+# (see the design specification, section on clock offsets).
 set sram_clock_pins         {A_CLK B_CLK}
 set sram_tap_depth          1
 set sram_leaf_buffer        sg13g2_buf_8

@@ -41,6 +41,9 @@ def main():
         match = name_pattern.match(words[1])
         if not match or words[1] in taken:
             continue
+        # A spare flop's own clock leaf belongs to the clock tree.
+        if words[1].endswith("_leaf"):
+            continue
         placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", statement)
         if not placed:
             sys.exit(f"{args.def_file}: {words[1]} is not placed")

@@ -16,8 +16,9 @@ foreach inst [$block getInsts] {
 # Cluster contents
 # ----------------------------------------------------------------------------
 
-# Every input is tied low. The flop then stays cleared with its clock at
-# rest, and it has a tie cell of its own, so that taking it into an ECO
+# Every input is tied low, and so is the flop's clock pin until the clock
+# tree stage gives the flop a leaf buffer of its own. The flop stays
+# cleared, and it has a tie cell of its own, so that taking it into an ECO
 # leaves the ties of the gates alone.
 set tie_master [$db findMaster $tie_low_master]
 foreach mterm [$tie_master getMTerms] {

@@ -21,7 +21,13 @@ TOLERANCE_UM    = 5.0
 SPREAD_LIMIT_UM = 50.0
 
 SETTINGS_NEEDED = ("spare_prefix", "spare_cells", "spare_reach", "max_fanout",
-                   "tie_low_master", "tie_high_master", "scan_data_pin", "scan_enable_pin")
+                   "tie_low_master", "tie_high_master", "scan_data_pin", "scan_enable_pin",
+                   "spare_leaf_reach", "spare_leaf_buffer", "core_clock_pad", "clock_buffers",
+                   "clock_gate_cell")
+
+# A spare flop's leaf buffer is named after the flop
+LEAF_SUFFIX     = "_leaf"
+CLOCK_PIN       = "CLK"
 
 
 # ----------------------------------------------------------------------------
@@ -157,13 +163,76 @@ def footprint(master, location):
     return x, y, x + width, y + height
 
 
+def centre(macros, components, name):
+    x0, y0, x1, y1 = footprint(macros[components[name][0]], components[name][1])
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+# ----------------------------------------------------------------------------
+# Free core clock
+# ----------------------------------------------------------------------------
+
+def free_clock_tree(components, nets, macros, pad, buffers, gate_cell):
+    """Nets of the core clock tree above every clock gate, and of those the
+    nets that drive register clock pins, each with its buffer and load
+    count."""
+    output_net = {}
+    for net_name, net in nets.items():
+        for inst, pin in net["pins"]:
+            if inst in components and components[inst][0] in macros \
+                    and macros[components[inst][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                output_net[inst] = net_name
+    if pad not in output_net:
+        raise ValueError(f"clock pad {pad} drives no net")
+
+    leaves = {}
+    queue = [output_net[pad]]
+    seen = set(queue)
+    while queue:
+        net_name = queue.pop()
+        driver = None
+        loads = 0
+        registers = 0
+        for inst, pin in nets[net_name]["pins"]:
+            if inst not in components:
+                continue
+            if output_net.get(inst) == net_name:
+                driver = inst
+                continue
+            loads += 1
+            master = components[inst][0]
+            if master in buffers and inst in output_net:
+                if output_net[inst] not in seen:
+                    seen.add(output_net[inst])
+                    queue.append(output_net[inst])
+            elif pin == "CLK" and master != gate_cell:
+                registers += 1
+        if registers and driver is not None and components[driver][0] in buffers \
+                and components[driver][1] is not None:
+            leaves[net_name] = {"driver": driver, "loads": loads, "registers": registers}
+    return seen, leaves
+
+
+def nearest_leaf(point, leaves, places, fanout_limit=None):
+    """Manhattan distance from a point to the nearest leaf buffer, and its net."""
+    best = (math.inf, None)
+    for net_name, leaf in leaves.items():
+        if fanout_limit is not None and leaf["loads"] >= fanout_limit:
+            continue
+        x, y = places[leaf["driver"]]
+        distance = abs(x - point[0]) + abs(y - point[1])
+        if distance < best[0]:
+            best = (distance, net_name)
+    return best
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cell clusters of a layout")
-    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the clock tree stage or later")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and SRAM LEFs")
     parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
                         help="files that set the spare plan, the tie cells and the scan pins")
@@ -216,16 +285,29 @@ def main():
         fail("inputs", [f"no LEF macro {name}" for name in unknown])
         finish()
 
-    # Spares by cluster, from names prefix, number, underscore
+    # Spares by cluster, from names prefix, number, underscore. The leaf
+    # buffer of a spare flop carries the flop's name too, but it is part of
+    # the free clock tree and no spare cell.
     name_pattern = re.compile(r"^%s(\d+)_" % re.escape(prefix))
+    named = {name for name in components if name_pattern.match(name)}
+
+    def is_flop(name):
+        master = macros.get(components[name][0])
+        return master is not None and CLOCK_PIN in master["pins"]
+
+    leaf_of = {}
+    for name in named:
+        flop = name[:-len(LEAF_SUFFIX)]
+        if name.endswith(LEAF_SUFFIX) and flop in named and is_flop(flop):
+            leaf_of[flop] = name
     clusters = defaultdict(list)
-    for name, (master, location) in components.items():
-        match = name_pattern.match(name)
-        if match:
-            clusters[int(match.group(1))].append(name)
+    for name in sorted(named - set(leaf_of.values())):
+        clusters[int(name_pattern.match(name).group(1))].append(name)
     spare_names = {name for members in clusters.values() for name in members}
+    spare_flops = {name for name in spare_names if is_flop(name)}
     say(f"Spare cells of {args.def_file}")
-    say(f"{len(clusters)} clusters, {len(spare_names)} cells named {prefix}*")
+    say(f"{len(clusters)} clusters, {len(spare_names)} cells named {prefix}*, "
+        f"{len(leaf_of)} leaf buffers of the {len(spare_flops)} spare flops (clock tree, not spare cells)")
     if not clusters:
         fail("clusters", [f"no cell is named {prefix}<cluster>_*"])
         finish()
@@ -248,12 +330,25 @@ def main():
         say(f"{len(taken)} cells taken by the change ({' '.join(sorted(taken))}), {free_count} spare gates "
             "and flops free")
 
-    # Pins of every instance, by net
+    # Pins of every spare cell and leaf buffer, by net
+    leaf_names = set(leaf_of.values())
     pin_net = {}
     for net_name, net in nets.items():
         for inst, pin in net["pins"]:
-            if inst in spare_names:
+            if inst in spare_names or inst in leaf_names:
                 pin_net[(inst, pin)] = net_name
+
+    # Free core clock: every net below the clock pad through clock buffers
+    # alone, with the leaves among them
+    leaf_master = settings["spare_leaf_buffer"]
+    buffers = settings["clock_buffers"]
+    buffers = {buffers} if isinstance(buffers, str) else set(buffers)
+    try:
+        tree_nets, leaves = free_clock_tree(components, nets, macros, settings["core_clock_pad"], buffers,
+                                            settings["clock_gate_cell"])
+    except ValueError as error:
+        fail("free_clock", [str(error)])
+        finish()
 
     # ------------------------------------------------------------------------
     # Cluster contents
@@ -282,6 +377,42 @@ def main():
     output_problems = []
     input_problems = []
     scan_clock_problems = []
+    leaf_problems = []
+
+    def check_leaf(flop, clock_net):
+        leaf = leaf_of.get(flop)
+        if leaf is None:
+            tied = [inst for inst, _pin in nets[clock_net]["pins"]
+                    if inst in components and components[inst][0] in ties] if clock_net in nets else []
+            held = f"tied by {tied[0]}" if tied else f"on net {clock_net}"
+            leaf_problems.append(f"{flop}/{CLOCK_PIN} is {held}, with no leaf buffer {flop}{LEAF_SUFFIX}")
+            return
+        master = components[leaf][0]
+        if master != leaf_master:
+            leaf_problems.append(f"{leaf} is a {master}, not a {leaf_master}")
+            if master not in macros:
+                return
+        if components[leaf][1] is None:
+            leaf_problems.append(f"{leaf} is not placed")
+        pins = macros[master]["pins"]
+        outputs = [pin for pin, info in pins.items() if info["direction"] == "OUTPUT"]
+        inputs = [pin for pin, info in pins.items()
+                  if info["direction"] == "INPUT" and info["use"] not in ("POWER", "GROUND")]
+        if len(outputs) != 1 or len(inputs) != 1:
+            leaf_problems.append(f"{leaf} is a {master}, which is no buffer")
+            return
+        leaf_net = pin_net.get((leaf, outputs[0]))
+        if leaf_net is None or leaf_net != clock_net:
+            leaf_problems.append(f"{flop}/{CLOCK_PIN} is on net {clock_net}, not on the output of {leaf}")
+        else:
+            others = [f"{inst}/{pin}" for inst, pin in nets[leaf_net]["pins"]
+                      if (inst, pin) not in ((flop, CLOCK_PIN), (leaf, outputs[0]))]
+            if others:
+                leaf_problems.append(f"{leaf} drives net {leaf_net}, which also reaches {others[0]}")
+        feed = pin_net.get((leaf, inputs[0]))
+        if feed not in tree_nets:
+            leaf_problems.append(f"{leaf}/{inputs[0]} is on net {feed}, which is not on the free core clock")
+
     for number, members in sorted(clusters.items()):
         for name in members:
             master_name = components[name][0]
@@ -296,6 +427,9 @@ def main():
                 if info["direction"] == "OUTPUT":
                     if others:
                         output_problems.append(f"{name}/{pin} drives net {net_name}")
+                    continue
+                if pin == CLOCK_PIN and name in spare_flops:
+                    check_leaf(name, net_name)
                     continue
                 if net is None:
                     input_problems.append(f"{name}/{pin} is not connected")
@@ -327,11 +461,21 @@ def main():
     if input_problems:
         fail("inputs_tied", sorted(set(input_problems)))
     else:
-        say(f"PASS inputs_tied: every spare input is on a tie net of its cluster, at most {fanout_limit} loads")
+        say(f"PASS inputs_tied: every spare input but a flop's clock pin is on a tie net of its cluster, "
+            f"at most {fanout_limit} loads")
     if scan_clock_problems:
         fail("no_scan_or_clock", scan_clock_problems)
     else:
-        say("PASS no_scan_or_clock: no spare pin is on a clock net, a scan net or a net of other cells")
+        say("PASS no_scan_or_clock: no spare pin is on a scan net or a net of other cells, and none but the "
+            "flops' clock pins on a clock net")
+    free_flops = sorted(spare_flops - taken)
+    if leaf_problems:
+        fail("own_leaf", leaf_problems)
+    elif not free_flops:
+        fail("own_leaf", ["no free spare flop"])
+    else:
+        say(f"PASS own_leaf: each of the {len(free_flops)} free spare flops is clocked by a {leaf_master} of its "
+            "own that drives nothing else, fed from the free core clock")
 
     # ------------------------------------------------------------------------
     # Coverage of the rows
@@ -405,6 +549,38 @@ def main():
         say(f"  {len(uncovered)} of {samples} samples lie over {limit:g} um from a cluster")
     else:
         say(f"PASS coverage: every row point lies within {reach:g} um (+{TOLERANCE_UM:g}) of a cluster")
+
+    # ------------------------------------------------------------------------
+    # Free spare flops near a leaf of the free core clock
+    # ------------------------------------------------------------------------
+
+    leaf_reach = float(settings["spare_leaf_reach"])
+    places = {leaf["driver"]: centre(macros, components, leaf["driver"]) for leaf in leaves.values()}
+    own_leaves = len([leaf for leaf in leaves.values() if leaf["driver"] in leaf_names])
+    distances = []
+    for name in free_flops:
+        if components[name][1] is not None:
+            distance, net_name = nearest_leaf(centre(macros, components, name), leaves, places, fanout_limit)
+            distances.append((distance, name, net_name))
+    say(f"leaf reach: {len(leaves)} leaves of the free core clock, {own_leaves} of them spare flops' own, "
+        f"{len(distances)} free spare flops")
+    if not distances:
+        fail("leaf_reach", ["no free spare flop"])
+    else:
+        largest, name, net_name = max(distances)
+        driver = leaves[net_name]["driver"] if net_name else "none"
+        say(f"leaf reach: largest distance {largest:.1f} um, {name} from {driver}")
+        other = [name for _distance, name, net_name in distances
+                 if net_name is None or leaves[net_name]["driver"] != leaf_of.get(name)]
+        if other:
+            say(f"leaf reach: {len(other)} free spare flops nearer to another leaf than their own, first {other[0]}")
+        far = sorted((item for item in distances if item[0] > leaf_reach), reverse=True)
+        if far:
+            fail("leaf_reach", [f"{name} lies {distance:.1f} um from the nearest free leaf with room, over {leaf_reach:g}"
+                                for distance, name, _net in far])
+            say(f"  {len(far)} of {len(distances)} free spare flops lie over {leaf_reach:g} um from a free leaf")
+        else:
+            say(f"PASS leaf_reach: every free spare flop lies within {leaf_reach:g} um of a free leaf with room")
 
     finish()
 
