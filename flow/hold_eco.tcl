@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 load_clocked_stage 7_route
 
@@ -21,15 +22,7 @@ report_scenes $report_dir/7_hold_eco_before_scenes.rpt
 # Endpoints that miss
 # ----------------------------------------------------------------------------
 
-set misses [dict create]
-foreach path [find_timing_paths -path_delay min -slack_max $routed_hold_margin \
-                  -group_path_count 100000 -endpoint_path_count 1] {
-    set name [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
-        dict set misses $name $slack
-    }
-}
+set misses [hold_misses $routed_hold_margin]
 puts "hold eco: [dict size $misses] endpoints under $routed_hold_margin ns on the extracted routes"
 
 if {[dict size $misses] > 0} {

@@ -2,6 +2,32 @@
 # hold_repair.tcl    Hold repair at the endpoints that miss
 # ----------------------------------------------------------------------------
 
+# Worst hold slack of each endpoint under the margin. Scan-data pins count
+# only in shift, the one mode that selects them: functional and capture
+# modes hold scan_en at 0, and the cell views check these pins in every
+# mode, so a repair there would serve no path that carries data.
+proc hold_misses {hold_margin {from {}}} {
+    set start [expr {$from eq "" ? {} : [list -from $from]}]
+    set ends [dict create]
+    foreach scene [get_scenes] {
+        set scene_name [get_name $scene]
+        set shift [string match shift* $scene_name]
+        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin {*}$start -scenes $scene_name \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {!$shift && [get_property $pin lib_pin_name] eq $::scan_data_pin} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
+                dict set ends $name $slack
+            }
+        }
+    }
+    return $ends
+}
+
 # A delay cell goes on the pin of the endpoint that misses hold, so that no
 # other load of the net, and no setup path that shares its stem, is slowed.
 # Each round times the design again and adds one cell at each endpoint that
@@ -13,17 +39,7 @@ proc repair_hold_at_endpoints {hold_margin setup_margin delay_cell rounds parasi
     set added 0
     set left {}
     for {set round 1} {$round <= $rounds} {incr round} {
-        set ends [dict create]
-        set start [expr {$from eq "" ? {} : [list -from $from]}]
-        foreach path [find_timing_paths -path_delay min -slack_max $hold_margin {*}$start \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
-            set slack [get_property $path slack]
-            if {![dict exists $ends $name] || $slack < [dict get $ends $name]} {
-                dict set ends $name $slack
-            }
-        }
+        set ends [hold_misses $hold_margin $from]
         set inserted 0
         dict for {name slack} $ends {
             set pin [get_pins -quiet $name]

@@ -327,6 +327,9 @@ proc hold_cell_class {inst} {
         }
         set name [string map {\\ {}} [$load_inst getName]]
         if {![string match {sg13g2_buf_*} [$master getName]] && ![string match {sg13g2_dlygate*} [$master getName]]} {
+            if {[[$next getMTerm] getName] eq $::scan_data_pin} {
+                return scan_data
+            }
             if {[regexp {u_rx_[ab]\.(frame_q|data_q)} $name]} {
                 return port_capture
             }
@@ -339,7 +342,7 @@ proc hold_cell_class {inst} {
 
 # Hold cells of the layout by endpoint class, counted by name prefix
 proc report_hold_cells {file} {
-    set counts [dict create sram 0 port_capture 0 other 0]
+    set counts [dict create sram 0 port_capture 0 scan_data 0 other 0]
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match hold* [$inst getName]]} {
             dict incr counts [hold_cell_class $inst]
