@@ -154,13 +154,13 @@ $(FLOW_DIR)/5_place.inputs: $(FLOW_DIR)/4_global_place.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/4_global_place.inputs flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/6_cts.inputs: $(FLOW_DIR)/5_place.odb $(GRADE_FILE) FORCE
-	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(CONSTRAINTS) flow/cts.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/5_place.inputs $(CONSTRAINTS) flow/cts.tcl flow/hold_repair.tcl flow/spare_reach.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/7_route.inputs: $(FLOW_DIR)/6_cts.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/6_cts.inputs flow/route.tcl flow/hold_repair.tcl flow/stage_report.tcl flow/units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/7_hold_eco.inputs: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,$@,$(FLOW_DIR)/7_route.inputs flow/hold_eco.tcl flow/stage_report.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FLOW_DIR)/7_route.inputs flow/hold_eco.tcl flow/hold_repair.tcl flow/stage_report.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/8_finish.inputs: $(FLOW_DIR)/7_hold_eco.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/7_hold_eco.inputs flow/finish.tcl $(FLOW_COMMON))
@@ -275,13 +275,15 @@ $(FLOW_DIR)/reports/5_place_timing.done: $(FLOW_DIR)/reports/5_place_timing.inpu
 	@touch $@
 
 # The worst functional setup paths at the slow corner, sorted by cause, at
-# the stage that PATH_STAGE names
+# the stage that PATH_STAGE names, with placement parasitics or the slow
+# corner's extracted ones in PATH_SPEF
 PATH_STAGE      ?= 5_place
 PATH_COUNT      ?= 200
+PATH_SPEF       ?=
 
 .PHONY: path_classes
 path_classes: $(FLOW_DIR)/$(PATH_STAGE).odb
-	PATH_STAGE=$(PATH_STAGE) PATH_COUNT=$(PATH_COUNT) \
+	PATH_STAGE=$(PATH_STAGE) PATH_COUNT=$(PATH_COUNT) PATH_SPEF=$(PATH_SPEF) \
 	    $(call run_layout,flow/report_paths.tcl,$(LOG_DIR)/$(PATH_STAGE)_path_classes.log)
 	@sed -n 1,10p $(FLOW_DIR)/reports/$(PATH_STAGE)_path_classes.rpt
 
@@ -519,10 +521,21 @@ check_idle_power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/sustained.vcd $(POWER_DIR)/
 GRID_CURRENTS   ?= $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
 SLOW_SPEF       ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
+# The 150 MHz grade takes the peak run's currents, whose activity is that
+# of the bench's 133.3 MHz clocks, 150 / 133.3 times higher on top.
+CURRENT_SCALE   ?= 1.25
+DENSITY_REPORT  ?= $(CHECK_DIR)/current_density.rpt
+
 check_current_density:
 	@mkdir -p $(CHECK_DIR)
 	@python3 tests/check_current_density.py --def $(FINAL_DEF) --tech-lef $(TECH_LEF) --lef $(LEF_FILES) \
-	    --current $(GRID_CURRENTS) --report $(CHECK_DIR)/current_density.rpt
+	    --current $(GRID_CURRENTS) --report $(DENSITY_REPORT) --scale $(CURRENT_SCALE)
+
+.PHONY: check_current_density_150
+check_current_density_150:
+	@$(MAKE) --no-print-directory check_current_density CURRENT_SCALE=1.40625 \
+	    GRID_CURRENTS="$(BUILD_DIR)/signoff/$(DESIGN)_150/ir/VDD.current.csv $(BUILD_DIR)/signoff/$(DESIGN)_150/ir/VSS.current.csv" \
+	    DENSITY_REPORT=$(CHECK_DIR)/current_density_150.rpt
 
 check_insertion:
 	@mkdir -p $(CHECK_DIR)
@@ -574,8 +587,8 @@ check_antenna_margin:
 	@python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/antenna_ratios.rpt \
 	    --max-percent $(MAX_ANTENNA_PCT) --report $(CHECK_DIR)/antenna_margin.rpt
 
-# Spare cells: every cluster whole, tied, outside the chains and trees, and
-# within reach of every row
+# Spare cells: every cluster whole, tied, outside the chains, within reach
+# of every row, and each spare flop on a free-clock leaf of its own
 .PHONY: check_spares
 
 check_spares:
@@ -662,6 +675,20 @@ ifneq ($(SPARES_TAKEN),)
 	fi; \
 	grep '^FAIL' $(CHECK_DIR)/faults/unlisted_taken.log
 endif
+	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/moved_spare_flop.def --lef $(LEF_FILES) \
+	    $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/moved_spare_flop.def --lef $(LEF_FILES) \
+	        $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/moved_spare_flop.log 2>&1; then \
+	    echo "spare flop far from the free clock: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL leaf_reach' $(CHECK_DIR)/faults/moved_spare_flop.log || { echo "spare flop far from the free clock: leaf_reach passed"; exit 1; }
+	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/tied_spare_clock.def --lef $(LEF_FILES) \
+	    --tie-clock $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/tied_spare_clock.def --lef $(LEF_FILES) \
+	        $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/tied_spare_clock.log 2>&1; then \
+	    echo "spare flop without a leaf of its own: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL own_leaf' $(CHECK_DIR)/faults/tied_spare_clock.log || { echo "spare flop without a leaf of its own: own_leaf passed"; exit 1; }
 	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/faults/antenna_ratios.rpt)
 	@python3 tests/cases/raise_antenna_ratio.py $(CHECK_DIR)/faults/antenna_ratios.rpt $(CHECK_DIR)/faults/raised_ratios.rpt
 	@if python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/faults/raised_ratios.rpt \
@@ -704,15 +731,19 @@ early: $(FLOW_DIR)/5_place.odb
 # The project's own checks of the final layout follow the command, and run
 # whatever its verdict, so that every miss is seen in one run.
 OWN_CHECKS      := scan-sim-final xcheck xcheck-final check_utilization check_insertion \
-                   check_current_density check_idle_power check_hold_cells check_antenna_margin \
-                   check_spares
+                   check_current_density check_current_density_150 check_idle_power check_hold_cells \
+                   check_antenna_margin check_spares
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS   ?=
 
+# Both grades judge the one layout, one run after the other.
 signoff: layout
 	@status=0; \
+	echo "=== sign-off of the 150 MHz grade"; \
+	signoff run signoff/$(DESIGN)_150.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	echo "=== sign-off of the 133.3 MHz grade"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    echo "=== $$check"; \
@@ -735,10 +766,16 @@ CORNER_LIBS_slow_1p08V_125C = $(SLOW_LIBS)
 CORNER_LIBS_typ_1p20V_25C   = $(TYPICAL_LIBS)
 CORNER_LIBS_fast_1p32V_m40C = $(FAST_LIBS)
 
+# Timing views of both grades: the 150 MHz grade that the layout is built
+# for and the 133.3 MHz grade, with their core and port clock periods
+HANDOFF_GRADES  := 150 133
+GRADE_PERIODS_150 = CORE_PERIOD_NS=6.667 PORT_PERIOD_NS=8.889
+GRADE_PERIODS_133 = CORE_PERIOD_NS=7.5 PORT_PERIOD_NS=10.0
+
 HANDOFF_LAYOUT   = $(HANDOFF_PREFIX).lef \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corner).spef) \
-                   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PREFIX)_$(mode).sdc)
-HANDOFF_MODELS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corner).lib)
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(corner).spef)
+HANDOFF_SDCS     = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PREFIX)_$(grade)_$(mode).sdc))
+HANDOFF_MODELS   = $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PREFIX)_$(grade)_$(corner).lib))
 HANDOFF_COPIES   = $(HANDOFF_PREFIX).gds $(HANDOFF_PREFIX).v $(HANDOFF_PREFIX)_pg.v \
                    $(addprefix $(HANDOFF_DIR)/constraints/,$(notdir $(SDC_FILES)))
 
@@ -766,17 +803,26 @@ $(HANDOFF_LAYOUT) &: $(FLOW_DIR)/final.odb $(SDC_FILES) flow/handoff.tcl $(FLOW_
 	HANDOFF_DIR=$(HANDOFF_DIR) $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/logs/handoff.log)
 	@grep '^abstract:' $(HANDOFF_DIR)/logs/handoff.log
 
-# Each corner's model is written in a session of its own.
-$(HANDOFF_PREFIX)_%.lib: $(HANDOFF_PREFIX)_%.spef $(FUNC_SDC) flow/handoff_model.tcl $(FLOW_COMMON)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(CORNER_LIBS_$*)" \
-	    $(call run_layout,flow/handoff_model.tcl,$(HANDOFF_DIR)/logs/model_$*.log)
+# Each grade's constraints by mode
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PREFIX)_%_$(mode).sdc) &: $(FLOW_DIR)/final.odb $(SDC_FILES) flow/handoff_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(HANDOFF_DIR)/logs
+	$(GRADE_PERIODS_$*) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_GRADE=$* \
+	    $(call run_layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/sdc_$*.log)
+
+# Each grade's model at each corner is written in a session of its own.
+define handoff_model
+$(HANDOFF_PREFIX)_$(1)_$(2).lib: $(HANDOFF_PREFIX)_$(2).spef $(FUNC_SDC) flow/handoff_model.tcl $(FLOW_COMMON)
+	$(GRADE_PERIODS_$(1)) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_GRADE=$(1) HANDOFF_CORNER=$(2) \
+	    HANDOFF_LIBS="$(CORNER_LIBS_$(2))" \
+	    $$(call run_layout,flow/handoff_model.tcl,$(HANDOFF_DIR)/logs/model_$(1)_$(2).log)
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(grade),$(corner)))))
 
 # Grid report at peak and idle figure, read from the reports of the
 # handed-off layout alone. The sign-off run must record the SHA-256 sums of
 # the final DEF and of the GDS handed off, and the own checks' reports must
 # be newer than the final DEF. A report that is missing, stale or lacks a
 # line fails the hand-off. Both are read again at every call.
-DENSITY_REPORT  ?= $(CHECK_DIR)/current_density.rpt
 IDLE_REPORT     ?= $(POWER_DIR)/idle_power.rpt
 IR_VOLTAGES     ?= $(SIGNOFF_OUT)/ir/VDD.voltage.csv $(SIGNOFF_OUT)/ir/VSS.voltage.csv
 HANDOFF_REPORTS  = $(HANDOFF_PREFIX)_grid.rpt $(HANDOFF_PREFIX)_idle_power.rpt $(HANDOFF_PREFIX)_spares.txt
@@ -848,7 +894,7 @@ check_faults_handoff: $(HANDOFF_PREFIX).gds
 
 # Every view must exist and hold data. The manifest lists each with its
 # size in bytes and its SHA-256 sum.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_MODELS) $(HANDOFF_REPORTS)
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_COPIES) $(HANDOFF_LAYOUT) $(HANDOFF_SDCS) $(HANDOFF_MODELS) $(HANDOFF_REPORTS)
 	@rm -f $@
 	@for view in $^; do \
 	    [ -s $$view ] || { echo "hand-off: $$view is missing or empty"; exit 1; }; \

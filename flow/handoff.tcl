@@ -42,17 +42,6 @@ foreach bterm [$block getBTerms] {
 puts "abstract: die $die_size um, [llength $lef_pins] pins"
 
 # ----------------------------------------------------------------------------
-# Constraints by mode
-# ----------------------------------------------------------------------------
-
-set clock_tree_built 1
-read_modes
-
-foreach mode {func shift capture} {
-    write_sdc -mode $mode $handoff_dir/${design}_$mode.sdc
-}
-
-# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 

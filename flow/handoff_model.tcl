@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
 set handoff_dir $::env(HANDOFF_DIR)
 
 # Only the views of this corner are read, because a session with several
@@ -20,8 +21,8 @@ set_propagated_clock [all_clocks]
 
 read_spef $handoff_dir/${design}_$corner.spef
 
-set model $handoff_dir/${design}_$corner.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+set model $handoff_dir/${design}_${grade}_$corner.lib
+write_timing_model -library_name ${design}_${grade}_$corner -cell_name $design $model
 
 # ----------------------------------------------------------------------------
 # Pad supply

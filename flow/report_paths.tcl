@@ -16,7 +16,11 @@ if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 set_wire_values
-estimate_parasitics -placement
+if {[info exists ::env(PATH_SPEF)] && $::env(PATH_SPEF) ne ""} {
+    read_spef $::env(PATH_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 

@@ -11,7 +11,9 @@ import sys
 from collections import defaultdict
 
 # Every supply wire, via and pad connection must stay under 70% of the LEF
-# limit with the currents of the peak run scaled by 1.25.
+# limit with the currents of the peak run scaled by 1.25. The 150 MHz grade
+# scales them by 1.25 x 150 / 133.3 more, since the peak run's activity is
+# taken at the bench's 133.3 MHz clocks (--scale).
 POWER_SCALE     = 1.25
 LIMIT_FRACTION  = 0.70
 
@@ -802,13 +804,17 @@ def run(args):
 
 
 def main():
+    global POWER_SCALE
     parser = argparse.ArgumentParser(description="Supply current density against the LEF limit")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="*", default=[], help="cell, pad and macro LEF files")
     parser.add_argument("--current", nargs="+", required=True, help="NET.current.csv files of the grid report")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--scale", type=float, default=POWER_SCALE,
+                        help="factor on the peak run's currents")
     args = parser.parse_args()
+    POWER_SCALE = args.scale
 
     try:
         lines, problems, summary = run(args)
