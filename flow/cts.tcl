@@ -117,10 +117,32 @@ foreach inst $root_cells {
 
 # The free core clock reaches only the registers near the control block, so
 # each spare flop gets a leaf buffer of its own beside it, which the tree
-# builder takes as a sink of the free branch. A metal-only change can then
-# take the flop with its clock already running and balanced, and adds no
-# load to any leaf of the tree.
+# builder takes as a sink. A metal-only change can then take the flop with
+# its clock tree already built and balanced, and adds no load to any leaf.
+# The leaves hang below a clock gate of their own beside the root, whose
+# enable and test enable are tied low until a change takes a spare flop.
 set root_net [output_net [$block findInst [get_full_name $root_buffer]]]
+set db [ord::get_db]
+set spare_gate [odb::dbInst_create $block [$db findMaster $clock_gate_cell] $spare_clock_gate]
+set spare_gate_tie [odb::dbInst_create $block [$db findMaster $tie_low_master] ${spare_clock_gate}_tie]
+set enable_net [odb::dbNet_create $block ${spare_clock_gate}_enable]
+set spare_clock_net [odb::dbNet_create $block ${spare_clock_gate}_clock]
+$spare_clock_net setSigType CLOCK
+foreach mterm [[$spare_gate_tie getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+        [$spare_gate_tie findITerm [$mterm getName]] connect $enable_net
+    }
+}
+[$spare_gate findITerm GATE] connect $enable_net
+[$spare_gate findITerm SCE] connect $enable_net
+[$spare_gate findITerm CLK] connect $root_net
+[$spare_gate findITerm GCLK] connect $spare_clock_net
+set spare_gate_y [expr {round($centre_y - 2 * [dbu $root_gate_radius])}]
+$spare_gate setLocation $centre_x $spare_gate_y
+$spare_gate setPlacementStatus PLACED
+$spare_gate_tie setLocation [expr {$centre_x + [dbu 10.0]}] $spare_gate_y
+$spare_gate_tie setPlacementStatus PLACED
+
 set spare_leaf_master [[ord::get_db] findMaster $spare_leaf_buffer]
 set spare_leaves {}
 foreach inst [$block getInsts] {
@@ -133,7 +155,7 @@ foreach inst [$block getInsts] {
     set leaf_net [odb::dbNet_create $block ${name}_clock]
     $leaf_net setSigType CLOCK
     set leaf [odb::dbInst_create $block $spare_leaf_master ${name}_leaf]
-    [$leaf findITerm A] connect $root_net
+    [$leaf findITerm A] connect $spare_clock_net
     [$leaf findITerm X] connect $leaf_net
     $clock_pin connect $leaf_net
     set box [$inst getBBox]
@@ -141,8 +163,12 @@ foreach inst [$block getInsts] {
     $leaf setPlacementStatus PLACED
     lappend spare_leaves $leaf
 }
-puts "spare clocks: [llength $spare_leaves] spare flops with a leaf of their own on [$root_net getName]"
+puts "spare clocks: [llength $spare_leaves] spare flops with a leaf of their own below $spare_clock_gate"
 detailed_placement
+foreach inst [list $spare_gate $spare_gate_tie] {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the gated nets
@@ -325,6 +351,10 @@ proc gate_group_arrivals {} {
     global clock_gate_cell
     set sums [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
+        # Spare flops below their gate, tied off, carry no clock.
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL"} {
             continue

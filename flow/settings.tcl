@@ -195,6 +195,12 @@ set spare_cells             {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_bu
 set spare_leaf_reach        30.0
 set spare_leaf_buffer       sg13g2_buf_2
 
+# The spare flops' own leaves hang below a clock gate of their own, with its
+# enable tied low, so that they draw no clock power until a change takes a
+# spare flop and ties that enable high. Always running, they took 1.7 mW of
+# idle power.
+set spare_clock_gate        clock_gate_spares
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -2,8 +2,8 @@
 # spare_reach.tcl    Distance of spare flops to the free core clock
 # ----------------------------------------------------------------------------
 
-# Leaves of the free branch: nets below the clock pad, through buffers alone,
-# that drive register clock pins
+# Leaves of the free branch: nets below the clock pad, through buffers and
+# the spare flops' own gate alone, that drive register clock pins
 proc free_clock_leaves {pad} {
     set block [ord::get_db_block]
     set queue [list [[[$block findInst $pad] findITerm p2c] getNet]]
@@ -22,6 +22,8 @@ proc free_clock_leaves {pad} {
             set master [$inst getMaster]
             if {[string match sg13g2_buf_* [$master getName]]} {
                 lappend queue [[$inst findITerm X] getNet]
+            } elseif {[$inst getName] eq $::spare_clock_gate} {
+                lappend queue [[$inst findITerm GCLK] getNet]
             } elseif {[$master isSequential] && [$master getName] ne $::clock_gate_cell} {
                 incr registers
             }

@@ -74,6 +74,10 @@ proc report_insertion {file} {
     array set earliest {}
     array set count {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
+        # Spare flops below their gate, tied off, carry no clock.
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
             continue
@@ -191,6 +195,10 @@ proc report_scan_inputs {file} {
 proc clock_group_arrivals {} {
     set groups [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
+        # Spare flops below their gate, tied off, carry no clock.
+        if {[llength [get_property $pin clocks]] == 0} {
+            continue
+        }
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
             continue

@@ -23,7 +23,7 @@ SPREAD_LIMIT_UM = 50.0
 SETTINGS_NEEDED = ("spare_prefix", "spare_cells", "spare_reach", "max_fanout",
                    "tie_low_master", "tie_high_master", "scan_data_pin", "scan_enable_pin",
                    "spare_leaf_reach", "spare_leaf_buffer", "core_clock_pad", "clock_buffers",
-                   "clock_gate_cell")
+                   "clock_gate_cell", "spare_clock_gate")
 
 # A spare flop's leaf buffer is named after the flop
 LEAF_SUFFIX     = "_leaf"
@@ -172,10 +172,10 @@ def centre(macros, components, name):
 # Free core clock
 # ----------------------------------------------------------------------------
 
-def free_clock_tree(components, nets, macros, pad, buffers, gate_cell):
-    """Nets of the core clock tree above every clock gate, and of those the
-    nets that drive register clock pins, each with its buffer and load
-    count."""
+def free_clock_tree(components, nets, macros, pad, buffers, gate_cell, spare_gate=None):
+    """Nets of the core clock tree above every clock gate but the spare
+    flops' own, and of those the nets that drive register clock pins, each
+    with its buffer and load count."""
     output_net = {}
     for net_name, net in nets.items():
         for inst, pin in net["pins"]:
@@ -201,7 +201,7 @@ def free_clock_tree(components, nets, macros, pad, buffers, gate_cell):
                 continue
             loads += 1
             master = components[inst][0]
-            if master in buffers and inst in output_net:
+            if (master in buffers or inst == spare_gate) and inst in output_net:
                 if output_net[inst] not in seen:
                     seen.add(output_net[inst])
                     queue.append(output_net[inst])
@@ -345,7 +345,7 @@ def main():
     buffers = {buffers} if isinstance(buffers, str) else set(buffers)
     try:
         tree_nets, leaves = free_clock_tree(components, nets, macros, settings["core_clock_pad"], buffers,
-                                            settings["clock_gate_cell"])
+                                            settings["clock_gate_cell"], settings["spare_clock_gate"])
     except ValueError as error:
         fail("free_clock", [str(error)])
         finish()
