@@ -73,15 +73,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
-# Power: the bright-source burst of the workload run, the peak of the grid
-# ----------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-from_ns  = "burst_start_ns"
-to_ns    = "burst_end_ns"
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -24,6 +24,15 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Power: the bright-source burst of the workload run, the peak of the grid
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "burst_start_ns"
+to_ns    = "burst_end_ns"
+
+# ----------------------------------------------------------------------------
 # Release 4.0 in the 133.3 MHz grade
 # ----------------------------------------------------------------------------
 

@@ -22,3 +22,16 @@ sdc  = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Power: the bright-source burst of the workload run, the peak of the grid
+# ----------------------------------------------------------------------------
+
+# The power check runs the workload at the grade's core clock, which the
+# bench takes as a plusarg. Its port clocks stay at 10 ns, so the core runs
+# at 150 MHz while the events arrive at the port rate of the 133.3 MHz
+# grade, and the port domains take the grade's peak a little higher.
+[power]
+workload = "test=workload +period_ns=6.667"
+from_ns  = "burst_start_ns"
+to_ns    = "burst_end_ns"
