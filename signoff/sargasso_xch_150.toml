@@ -16,6 +16,11 @@ sdc  = ["constraints/func.sdc"]
 vars = { CORE_PERIOD_NS = "6.667", PORT_PERIOD_NS = "8.889" }
 
 [[mode]]
+name = "bench"
+sdc  = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "7.5", PORT_PERIOD_NS = "10.0" }
+
+[[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
@@ -24,14 +29,37 @@ name = "capture"
 sdc  = ["constraints/capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Ports in the mode of the bench's clocks, as in the 133.3 MHz grade
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["porta_frame", "porta_data*", "portb_frame", "portb_data*"]
+modes    = ["bench"]
+input_ns = [1.0, 4.5]
+against  = "pin"
+
+[[timing.port]]
+name     = ["spi_cs_n", "spi_mosi"]
+modes    = ["bench"]
+input_ns = [40.0, 40.0]
+
+[[timing.port]]
+name      = ["spi_miso"]
+modes     = ["bench"]
+output_ns = [40.0, 40.0]
+load_ff   = 5000
+
+# ----------------------------------------------------------------------------
 # Power: the bright-source burst of the workload run, the peak of the grid
 # ----------------------------------------------------------------------------
 
-# The power check runs the workload at the grade's core clock, which the
-# bench takes as a plusarg. Its port clocks stay at 10 ns, so the core runs
-# at 150 MHz while the events arrive at the port rate of the 133.3 MHz
-# grade, and the port domains take the grade's peak a little higher.
+# The grade's limits take the workload's activity at the bench's clocks
+# (133.3 and 100 MHz), where the bench's per-cycle figures hold, and set the
+# static-drop bar at that peak. The power check takes the workload in a mode
+# whose clocks match the bench's, so this configuration times the layout in
+# that mode too, with the constraints of the 133.3 MHz grade.
 [power]
-workload = "test=workload +period_ns=6.667"
+mode     = "bench"
+workload = "test=workload"
 from_ns  = "burst_start_ns"
 to_ns    = "burst_end_ns"
