@@ -36,7 +36,6 @@ sdc  = ["constraints/capture.sdc"]
 name     = ["porta_frame", "porta_data*", "portb_frame", "portb_data*"]
 modes    = ["bench"]
 input_ns = [1.0, 4.5]
-against  = "pin"
 
 [[timing.port]]
 name     = ["spi_cs_n", "spi_mosi"]
