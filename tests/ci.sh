@@ -52,7 +52,7 @@ lane() {
 }
 
 function_lane() {
-  check function signoff_only build/ci/function -j 6 --only lock,design,bench,coverage,mutants
+  check function signoff_only build/ci/function -j 10 --only lock,design,bench,coverage,mutants
   echo "$passed $failed$failures" > build/ci/function.result
 }
 
