@@ -557,10 +557,20 @@ def main():
     leaf_reach = float(settings["spare_leaf_reach"])
     places = {leaf["driver"]: centre(macros, components, leaf["driver"]) for leaf in leaves.values()}
     own_leaves = len([leaf for leaf in leaves.values() if leaf["driver"] in leaf_names])
+    # A flop on a leaf of its own is measured to that leaf, which is where its
+    # clock comes from; another leaf nearby does not serve it.
+    net_of_driver = {leaf["driver"]: net_name for net_name, leaf in leaves.items()}
     distances = []
     for name in free_flops:
-        if components[name][1] is not None:
-            distance, net_name = nearest_leaf(centre(macros, components, name), leaves, places, fanout_limit)
+        if components[name][1] is None:
+            continue
+        point = centre(macros, components, name)
+        own = leaf_of.get(name)
+        if own in net_of_driver and components[own][1] is not None:
+            x, y = centre(macros, components, own)
+            distances.append((abs(x - point[0]) + abs(y - point[1]), name, net_of_driver[own]))
+        else:
+            distance, net_name = nearest_leaf(point, leaves, places, fanout_limit)
             distances.append((distance, name, net_name))
     say(f"leaf reach: {len(leaves)} leaves of the free core clock, {own_leaves} of them spare flops' own, "
         f"{len(distances)} free spare flops")
@@ -573,14 +583,14 @@ def main():
         other = [name for _distance, name, net_name in distances
                  if net_name is None or leaves[net_name]["driver"] != leaf_of.get(name)]
         if other:
-            say(f"leaf reach: {len(other)} free spare flops nearer to another leaf than their own, first {other[0]}")
+            say(f"leaf reach: {len(other)} free spare flops without a leaf of their own, first {other[0]}")
         far = sorted((item for item in distances if item[0] > leaf_reach), reverse=True)
         if far:
-            fail("leaf_reach", [f"{name} lies {distance:.1f} um from the nearest free leaf with room, over {leaf_reach:g}"
-                                for distance, name, _net in far])
+            fail("leaf_reach", [f"{name} lies {distance:.1f} um from its own leaf or the nearest free leaf with room, "
+                                f"over {leaf_reach:g}" for distance, name, _net in far])
             say(f"  {len(far)} of {len(distances)} free spare flops lie over {leaf_reach:g} um from a free leaf")
         else:
-            say(f"PASS leaf_reach: every free spare flop lies within {leaf_reach:g} um of a free leaf with room")
+            say(f"PASS leaf_reach: every free spare flop lies within {leaf_reach:g} um of its own leaf")
 
     finish()
 
