@@ -10,19 +10,18 @@ Sargasso-XCH integration notes
 ========
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor on IHP
-SG13G2, clocked at 133.3 MHz. It is delivered as one flat die, sealed and
-filled, with a ring of 64 pads and 64 bond pads. Inside the ring are four
-pair engines with twelve SRAMs in a stack of three in each corner of the
-core, the two event ports, the merge and the SPI register interface. At
-synthesis the netlist counts 33,197 cells (registers and logic), of which
-9,388 are registers. Every register word with a load condition is clocked
-through one of 187 register clock gates, which sit below 12 block clock
-gates, and 74 clusters of spare cells stand over the standard-cell rows.
-Release 3.1 takes two spare flops as registers, so its layout holds 9,390.
-The die connects to its package only through its bond pads.
-Functions, registers and access outcomes are defined in the Sargasso-XCH
-interface specification, and the floorplan, grid and clocking in the
-Sargasso-XCH design specification.
+SG13G2, in two speed grades with the core clock at 133.3 or 150 MHz (section
+1.4). It is delivered as one flat die, sealed and filled, with a ring of 64
+pads and 64 bond pads. Inside the ring are four pair engines with twelve SRAMs
+in a stack of three in each corner of the core, the two event ports, the merge
+and the SPI register interface. At the synthesis of release 4.0 the netlist
+counts 34,184 cells (registers and logic), of which 9,390 are registers.
+Every register word with a load condition is clocked through one of 187
+register clock gates, which sit below 12 block clock gates, and 74 clusters of
+spare cells stand over the standard-cell rows. The die connects to its package
+only through its bond pads. Functions, registers and access outcomes are
+defined in the Sargasso-XCH interface specification, and the floorplan, grid
+and clocking in the Sargasso-XCH design specification.
 
 1.1 Runs
 --------
@@ -44,11 +43,16 @@ sign-off 3.1        whole sign-off command with the release bars on both        
                     configurations of the release 3.1 run, the 3.0 layout and
                     the ECO layout
 project checks 3.1  the project's checks of the ECO layout of that run           Release 3.1, section 6
+sign-off 4.0        whole sign-off command with the release bars on the 4.0      Release 4.0, section 6
+                    layout of the release 4.0 run, in the configuration of the
+                    133.3 MHz grade and in that of the 150 MHz grade
+project checks 4.0  the project's checks of the same layout, run after both      Release 4.0, section 6
+                    sign-off runs on their parasitics and grid currents
 ==================  ===========================================================  ====================================
 
-Release 3.1 changed the wiring of 19 nets of the 3.0 layout and no cell. The
-power, grid and pad figures of section 3 are those of the 3.0 layout, and
-section 1.3 gives the figures of both releases.
+The figures of sections 3 and 7.1 are those of the 4.0 layout, from the
+sign-off 4.0 and project checks 4.0 runs. Sections 1.2 to 1.4 give the
+figures of the earlier releases.
 
 A figure that includes SRAM current is marked as an estimate. The SRAMs
 enter the power and grid analyses through their Liberty power tables at the
@@ -142,6 +146,75 @@ Spare gates and flops free             592             588
 Cells added, removed, moved, resized   --              0, 0, 0, 0
 Nets rerouted                          --              19
 =====================================  ==============  =======================================================
+
+1.4 Release 4.0
+---------------
+
+Release 4.0 is the function of release 3.1, re-spun from its RTL in the
+same outline so that one layout serves two speed grades. The 133.3 MHz
+grade is that of the earlier releases. In the 150 MHz grade ``clk_core``
+runs at 150 MHz and both forwarded port clocks at 112.5 MHz, which carry
+37.5 M events/s per port and 75 M events/s merged. The core clock is four
+times each port's event rate in both grades, so every count of core or port
+cycles in the interface specification holds for both. The integrator sees
+the changes below.
+
+- The pins, pin order, pad ring, die and core outline are those of 3.1, and
+  the LEF abstract has the same 46 pins in the same places. The netlists,
+  the parasitics and the timing views are new views of a new layout.
+- The function, the registers, the ID (0x58434803) and the behaviour of
+  both status pins are those of 3.1.
+- The port inputs change 1.0 to 4.5 ns after the rising edge of their
+  forwarded clock in both grades, because the front-end's output timing
+  does not scale with its clock. The control pins keep their 40 ns input
+  and output delay on the 10 MHz ``spi_sclk``, and scan shift runs at
+  25 MHz in both grades (sections 4.1 and 5.3).
+- The hand-off writes, for each grade, a Liberty timing model at each
+  corner and the SDC of each mode, with that grade's clock periods and
+  crossing bounds (section 6.1). A chip must take the views of the grade at
+  which it runs the block. Shift and capture are timed alike in both
+  grades.
+- Both status registers are ordinary registers on the free core clock and
+  stand on a scan chain, so the chains hold every register, 9,390 scan
+  flops in all (section 5.2), two more than in release 3.1.
+- The spare clusters are placed anew. Every spare flop has a clock leaf of
+  its own below a clock gate of the spares (``clock_gate_spares``), whose
+  enable is tied low, so the spares draw no clock power. A metal-only change
+  that takes a spare flop opens that gate by tying its enable high
+  (Sargasso-XCH design review, I1). The hand-off lists the spare cells as
+  before (section 6.1).
+
+The figures of release 3.1 and of release 4.0 in each grade are given in
+the following table, those of 3.1 from its release run and those of 4.0
+from the sign-off 4.0 and project checks 4.0 runs.
+
+=====================================  ==============  ===============  ===============
+Figure                                 Release 3.1     4.0, 133.3 MHz   4.0, 150 MHz
+=====================================  ==============  ===============  ===============
+Core clock period                      7.5 ns          7.5 ns           6.667 ns
+Setup, func, slow corner               +0.924 ns       +1.516 ns        +0.683 ns
+Hold, worst (fast corner)              +0.048 ns       +0.052 ns        +0.052 ns
+Setup, shift and capture, slow corner  +4.297 ns       +4.593 ns        +4.593 ns
+Insertion delay, slow corner           2.492 ns        2.502 ns         2.502 ns
+Sign-off power in the burst            126.7 mW        126.9 mW         126.9 mW
+Static IR drop at peak (estimate)      0.33%           0.32%            0.32%
+Current density                        53.07%          57.61%           64.82%
+Idle, full load (standard cells)       1.59, 25.04 mW  1.76, 25.29 mW   same check
+Standard-cell area                     953,601 um2     964,753 um2      964,753 um2
+Registers, scan flops                  9,390, 9,388    9,390, 9,390     9,390, 9,390
+Hold cells (at SRAM inputs)            128 (8)         105 (5)          105 (5)
+Spare gates and flops free             588             592              592
+=====================================  ==============  ===============  ===============
+
+The power, idle and grid figures of both grades come from the workload run
+at the bench's clocks (133.3 and 100 MHz), where the bench's per-cycle
+figures hold. The sign-off configuration of the 150 MHz grade times the
+layout in a mode of its own at those clocks (``bench``) for its power and
+grid checks, since the sign-off command takes the workload at the core
+period of the mode that it judges. The IR-drop limit at that peak is 1.6% in
+the 133.3 MHz grade and 1.42% in the 150 MHz grade, because the peak of the
+150 MHz grade is at most 1.125 times the bench's, and the current-density
+check of the 150 MHz grade scales the peak run's currents by 1.25 x 1.125.
 
 2 Die and pad ring
 ==================
@@ -243,15 +316,21 @@ burst). In the sustained window the merge delivers 499.98 events per 1000
 core cycles and loses none. In the burst all eight banks take an increment
 in every cycle. The figures are given in the following table, in mW.
 
-==============  =====================  =====================  ==============================  ====================  ===============================  ==============
-Window          Time in the run (ns)   Standard               SRAMs                           Pads                  Total                            Run
-                                       cells
-==============  =====================  =====================  ==============================  ====================  ===============================  ==============
-Idle            76,351 to 86,351       1.574                  0.002 (estimate)                0.115                 1.690 (estimate)                 project checks
-Full load       108,776 to 228,781     25.024                 3.275 (estimate)                0.113                 28.412 (estimate)                project checks
-Peak            653,191 to 683,196     35.485                 78.499 (estimate)               0.110                 114.094 (estimate)               project checks
-Peak            653,191 to 683,196     48.11                  78.50 (estimate)                0.11                  126.72 (estimate)                sign-off
-==============  =====================  =====================  ==============================  ====================  ===============================  ==============
+=========  ====================  ========  =================  =====  ==================  ==================
+Window     Time in the run (ns)  Standard  SRAMs              Pads   Total               Run
+                                 cells
+=========  ====================  ========  =================  =====  ==================  ==================
+Idle       76,351 to 86,351      1.760     0.002 (estimate)   0.104  1.866 (estimate)    project checks 4.0
+Full load  108,776 to 228,781    25.294    3.274 (estimate)   0.100  28.669 (estimate)   project checks 4.0
+Peak       653,191 to 683,196    35.823    78.496 (estimate)  0.097  114.416 (estimate)  project checks 4.0
+Peak       653,191 to 683,196    48.35     78.50 (estimate)   0.09   126.94 (estimate)   sign-off 4.0
+=========  ====================  ========  =================  =====  ==================  ==================
+
+The workload runs at the bench's clocks (133.3 MHz core, 100 MHz ports) in
+both grades, and the sign-off configuration of each grade takes its power
+there. The 150 MHz grade does the same work per cycle at up to 1.125 times
+the rate, so its power is at most 1.125 times these figures (28.46 mW of
+standard cells at full load).
 
 The two peak rows come from two power engines that read the same pin
 activities. They differ in the clock-pin internal power of the scan flops.
@@ -259,85 +338,94 @@ The engine of the sign-off command adds the Liberty group without a ``when``
 condition on top of the conditional group that holds, and so counts every
 clock edge of a scan flop twice (run record "Idle against full load, and two
 power engines", sections 2 and 3). Its standard-cell figure is therefore
-about 12.6 mW high, and the idle ratio is taken from the
-project checks. The grid is judged at the sign-off figure, which errs on the
-safe side.
+about 12.5 mW high, and the idle ratio is taken from the project checks. The
+grid is judged at the sign-off figure, which errs on the safe side.
 
 The idle limit is 15% of the standard-cell power at full load. The ratios
 of idle to full-load and peak standard-cell power are given in the following
-table.
+table. Both are ratios of power at the same clocks, so they hold for both
+grades.
 
-==========================  =========================  ==============
+==========================  =========================  ==================
 Ratio                       Value (%)                  Run
-==========================  =========================  ==============
-Idle against full load      6.3                        project checks
-Idle against peak           4.4                        project checks
-==========================  =========================  ==============
+==========================  =========================  ==================
+Idle against full load      7.0                        project checks 4.0
+Idle against peak           4.9                        project checks 4.0
+==========================  =========================  ==================
 
 3.3 Supply pad currents
 -----------------------
 
-The current of each core supply pad at 1.25 times the peak power is given in
-the following table, from the current-density check on the sign-off run's
-grid currents. The last column gives the busiest wire or via of the pad's
+The current of each core supply pad at 1.25 times the peak of each grade is
+given in the following table. The figures of the 133.3 MHz grade are those
+of the grid report of the hand-off, and those of the 150 MHz grade come from
+its current-density check, which scales the same peak currents by 1.25 x
+1.125. The last two columns give the busiest wire or via of the pad's
 connection to the ring, against its LEF limit, where 70% is allowed. All
-figures are estimates and come from the project checks.
+figures are estimates and come from the project checks 4.0 run.
 
-================  ======  ====  =========================  ======================
-Pad               Side    Slot  Current at 1.25 x peak     Busiest connection
-                                (mA)                       (% of LEF limit)
-================  ======  ====  =========================  ======================
-``u_pad_vdd_w0``  West    10    15.49                      3.23% (TopMetal2)
-``u_pad_vdd_e0``  East    10    15.95                      3.32% (TopMetal2)
-``u_pad_vdd_n0``  North   3     24.71                      5.15% (TopMetal2)
-``u_pad_vdd_n1``  North   13    25.11                      5.23% (TopMetal2)
-``u_pad_vdd_s0``  South   4     25.27                      5.27% (TopMetal2)
-``u_pad_vdd_s1``  South   13    25.27                      5.27% (TopMetal2)
-``u_pad_vss_w0``  West    8     16.19                      18.65% (TopVia2)
-``u_pad_vss_e0``  East    8     16.70                      18.06% (TopVia2)
-``u_pad_vss_n0``  North   4     25.40                      5.68% (TopMetal1)
-``u_pad_vss_n1``  North   14    25.05                      5.60% (TopMetal1)
-``u_pad_vss_s0``  South   5     24.86                      5.56% (TopMetal1)
-``u_pad_vss_s1``  South   12    23.59                      5.28% (TopMetal1)
-All VDD pads                    131.80
-All VSS pads                    131.79
-================  ======  ====  =========================  ======================
+================  =====  ====  =========  =========  =================  =================
+Pad               Side   Slot  133.3 MHz  150 MHz    Busiest            Busiest
+                               (mA)       (mA)       connection,        connection,
+                                                     133.3 MHz          150 MHz
+================  =====  ====  =========  =========  =================  =================
+``u_pad_vdd_w0``  West   10    15.47      17.41      3.22% (TopMetal2)  3.63% (TopMetal2)
+``u_pad_vdd_e0``  East   10    15.96      17.96      3.33% (TopMetal2)  3.74% (TopMetal2)
+``u_pad_vdd_n0``  North  3     24.70      27.79      5.15% (TopMetal2)  5.79% (TopMetal2)
+``u_pad_vdd_n1``  North  13    25.23      28.38      5.26% (TopMetal2)  5.91% (TopMetal2)
+``u_pad_vdd_s0``  South  4     25.31      28.48      5.27% (TopMetal2)  5.93% (TopMetal2)
+``u_pad_vdd_s1``  South  13    25.35      28.52      5.28% (TopMetal2)  5.94% (TopMetal2)
+``u_pad_vss_w0``  West   8     16.16      18.18      18.62% (TopVia2)   20.95% (TopVia2)
+``u_pad_vss_e0``  East   8     16.76      18.86      18.14% (TopVia2)   20.40% (TopVia2)
+``u_pad_vss_n0``  North  4     25.40      28.57      5.68% (TopMetal1)  6.39% (TopMetal1)
+``u_pad_vss_n1``  North  14    25.16      28.31      5.63% (TopMetal1)  6.33% (TopMetal1)
+``u_pad_vss_s0``  South  5     24.90      28.01      5.57% (TopMetal1)  6.27% (TopMetal1)
+``u_pad_vss_s1``  South  12    23.65      26.61      5.29% (TopMetal1)  5.95% (TopMetal1)
+All VDD pads                   132.03     148.53
+All VSS pads                   132.04     148.54
+================  =====  ====  =========  =========  =================  =================
 
-For comparison, the sign-off peak power of 126.72 mW (section 3.2), divided
-by 1.2 V and scaled by 1.25, gives 132.0 mA per rail. Neither includes the current of the pad cells themselves. Because that power
-holds the over-count of section 3.2, about 10% of these
-currents is not drawn by the cells.
+For comparison, the sign-off peak power of 126.94 mW (section 3.2), divided
+by 1.2 V and scaled by 1.25, gives 132.2 mA per rail. Neither includes the
+current of the pad cells themselves. Because that power holds the
+over-count of section 3.2, about 10% of these currents is not drawn by the
+cells.
 
 3.4 IR drop and current density
 -------------------------------
 
 The static IR drop of each rail at the peak power is given in the following
-table. The limit is 2% at 1.25 times the peak, which is 1.6% at the peak
-itself, because a static drop is linear in the current. The supplies are
-taken as ideal at the six pads of each rail.
+table. The limit is 2% at 1.25 times the peak of the grade. A static drop is
+linear in the current, so the limit at the bench's peak is 1.6% in the
+133.3 MHz grade and 1.42% in the 150 MHz grade, whose peak is at most 1.125
+times the bench's. The supplies are taken as ideal at the six pads of each
+rail. Both sign-off configurations measured the same drop.
 
-=====  =================  ===============  ======================  ========================
-Rail   Drop at peak (%)   Drop (mV)        Worst location (um)     Run
-=====  =================  ===============  ======================  ========================
-VDD    0.313              3.75             (938.84, 1032.39)       sign-off (estimate)
-VSS    0.331              3.97             (1351.92, 1346.07)      sign-off (estimate)
-=====  =================  ===============  ======================  ========================
+=====  ================  =========  ===================  =========================
+Rail   Drop at peak (%)  Drop (mV)  Worst location (um)  Run
+=====  ================  =========  ===================  =========================
+VDD    0.310             3.72       (1351.92, 1349.97)   sign-off 4.0 (estimate)
+VSS    0.322             3.87       (1335.98, 1353.52)   sign-off 4.0 (estimate)
+=====  ================  =========  ===================  =========================
 
-The worst current density at 1.25 times the peak is given in the following
-table. The limit is 70% of the LEF's ``DCCURRENTDENSITY``. The grid report of
-the hand-off lists every supply layer and via layer, each pad connection and
-the five worst locations of each rail.
+The worst current density is given in the following table for each grade,
+at 1.25 times the bench's peak in the 133.3 MHz grade and at 1.25 x 1.125
+(1.40625) times it in the 150 MHz grade. The limit is 70% of the LEF's
+``DCCURRENTDENSITY``. The grid report of the hand-off lists every supply
+layer and via layer, each pad connection and the five worst locations of
+each rail, in the 133.3 MHz grade.
 
-=====================  =================  ======================  ====================  ===================
-Item                   Worst (%)          Where                   Location (um)         Run
-=====================  =================  ======================  ====================  ===================
-Wire                   53.04              Metal1 rail, VSS        (2201.21, 1315.44)    project checks
-                                                                                        (estimate)
-Via                    29.10              TopVia2, VDD            (2324.11, 1529.67)    project checks
-                                                                                        (estimate)
-Pad connection         18.65              u_pad_vss_w0, TopVia2   at the pad            project checks
-                                                                                        (estimate)
-=====================  =================  ======================  ====================  ===================
+==============  =========  =========  =====================  ==================  =========================
+Item            133.3 MHz  150 MHz    Where                  Location (um)       Run
+                (%)        (%)
+==============  =========  =========  =====================  ==================  =========================
+Wire            57.61      64.82      Metal1 rail, VSS       (2218.39, 1307.88)  project checks 4.0
+                                                                                 (estimate)
+Via             29.16      32.81      TopVia2, VDD           (2324.11, 1529.67)  project checks 4.0
+                                                                                 (estimate)
+Pad connection  18.62      20.95      u_pad_vss_w0, TopVia2  at the pad          project checks 4.0
+                                                                                 (estimate)
+==============  =========  =========  =====================  ==================  =========================
 
 4 Clocks and resets
 ===================
@@ -346,17 +434,18 @@ Pad connection         18.65              u_pad_vss_w0, TopVia2   at the pad    
 ----------
 
 The four functional clocks are asynchronous to each other. They are given in
-the following table.
+the following table, with the frequency of each grade.
 
-=============  ============  =========  ==========================================
-Clock          Pad           Frequency  Clocks
-=============  ============  =========  ==========================================
-``clk_core``   North, 9      133.3 MHz  merge, engines, banks, registers, FIFO
-                                        read sides
-``porta_clk``  West, 9       100 MHz    port A receiver and FIFO write side
-``portb_clk``  East, 9       100 MHz    port B receiver and FIFO write side
-``spi_sclk``   North, 7      10 MHz     SPI frame register, runs only in frames
-=============  ============  =========  ==========================================
+=============  ============  ==========  ==========  ==========================================
+Clock          Pad           133.3 MHz   150 MHz     Clocks
+                             grade       grade
+=============  ============  ==========  ==========  ==========================================
+``clk_core``   North, 9      133.3 MHz   150 MHz     merge, engines, banks, registers, FIFO
+                                                     read sides
+``porta_clk``  West, 9       100 MHz     112.5 MHz   port A receiver and FIFO write side
+``portb_clk``  East, 9       100 MHz     112.5 MHz   port B receiver and FIFO write side
+``spi_sclk``   North, 7      10 MHz      10 MHz      SPI frame register, runs only in frames
+=============  ============  ==========  ==========  ==========================================
 
 With ``test_mode`` high, a clock select at the root of each port domain and
 of the SPI domain takes ``clk_core`` instead, and all flops run from the
@@ -378,11 +467,12 @@ RESET_A         port A receiver and FIFO        32 core cycles, then until ``por
                                                 released it
 RESET_B         port B receiver and FIFO        as RESET_A, with ``portb_clk``
 RESET_DP        merge, engines, rings, banks    16 core cycles, then the 256-cycle histogram
-                                                clear (1.92 us)
+                                                clear (1.92 us at 133.3 MHz, 1.71 us at 150 MHz)
 ==============  ==============================  =================================================
 
-100 ns of ``rst_n`` covers ten core cycles and ten port cycles, and the SPI
-logic needs no clock to clear. The chip is brought up in this order:
+100 ns of ``rst_n`` covers at least ten core cycles and ten port cycles in
+either grade, and the SPI logic needs no clock to clear. The chip is brought
+up in this order:
 
 1. Supplies up, ``spi_cs_n`` high, ``rst_n`` low.
 2. ``clk_core`` running and ``rst_n`` held low for at least 100 ns. The
@@ -414,34 +504,39 @@ Pin              Function when high
                  ``spi_miso`` is held low
 ``scan_en``      scan flops shift and all 199 clock gates (12 block and 187
                  register gates) are held open. It has a separate buffer tree
-                 from the south pad.
+                 from the south pad. The clock gate of the spares stays
+                 closed.
 ===============  ====================================================================
 
 5.2 Chains
 ----------
 
-There are four chains, balanced to within one flop, with 9,388 scan flops in
-all. Their scan inputs share the lowest data pads of both ports. A lockup
-latch sits between the rising-edge flops of two clock domains and takes no
-shift cycle. The chains of the final netlist are given in the following
-table.
+There are four chains, balanced to within one flop, with 9,390 scan flops in
+all, every register of the design. Their scan inputs share the lowest data
+pads of both ports. A lockup latch sits between the rising-edge flops of two
+clock domains and takes no shift cycle. The chains of the final netlist are
+given in the following table.
 
 =====  =================  ===============  =====  =======  ============
 Chain  Scan input         Scan output      Flops  Lockups  Shift cycles
 =====  =================  ===============  =====  =======  ============
-0      ``porta_data[0]``  ``scan_out[0]``  2,347  1        2,347
-1      ``porta_data[1]``  ``scan_out[1]``  2,347  2        2,347
-2      ``portb_data[0]``  ``scan_out[2]``  2,347  2        2,346
+0      ``porta_data[0]``  ``scan_out[0]``  2,348  1        2,348
+1      ``porta_data[1]``  ``scan_out[1]``  2,348  2        2,347
+2      ``portb_data[0]``  ``scan_out[2]``  2,347  2        2,347
 3      ``portb_data[1]``  ``scan_out[3]``  2,347  1        2,347
 =====  =================  ===============  =====  =======  ============
 
-Chain 2 starts on the falling-edge flop that drives ``spi_miso``. A bit passes
+Chain 1 starts on the falling-edge flop that drives ``spi_miso``. A bit passes
 it at the falling edge and reaches the next flop at the following rising
 edge, so the chain shifts in one cycle fewer than it holds flops. Pattern
-generation must take that cycle off. The scan shift through all four chains of
-the final netlist is listed with the other checks in section 7.1. The two
-status registers of release 3.1 are spare flops, not scan flops, and stand
-outside the chains.
+generation must take that cycle off. The two status registers stand on
+chain 1 (``status[0]``) and chain 2 (``status[1]``). The spare cells are on
+no chain. The scan shift through all four chains of the final netlist is
+listed with the other checks in section 7.1.
+
+In release 3.1 the chains held 9,388 flops, 2,347 on each chain, with the
+falling-edge flop at the start of chain 2, and the two status registers were
+spare flops outside the chains.
 
 5.3 Tester timing
 -----------------
@@ -459,14 +554,15 @@ Inputs                     applied by 12 ns, held at least 2 ns
 Outputs                    valid 12 ns after the clock, 5 pF load
 =========================  ==================================================
 
-The measured slack of release 3.1 in both modes is given in the following
-table.
+The measured slack of release 4.0 in both modes is given in the following
+table. Shift and capture have the same constraints in both grades, and both
+sign-off configurations measured the same slack.
 
 =======  ================  ===============  ============
 Mode     Setup, slow (ns)  Hold, fast (ns)  Run
 =======  ================  ===============  ============
-shift    +4.297            +0.048           sign-off 3.1
-capture  +4.297            +0.048           sign-off 3.1
+shift    +4.593            +0.052           sign-off 4.0
+capture  +4.593            +0.052           sign-off 4.0
 =======  ================  ===============  ============
 
 6 Hand-off views
@@ -476,31 +572,42 @@ capture  +4.297            +0.048           sign-off 3.1
 ---------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``
-and lists each in ``manifest.txt`` with its size and SHA-256 sum. The views
-are given in the following table.
+and lists each in ``manifest.txt`` with its size and SHA-256 sum. The timing
+views are written for each grade, where ``<grade>`` is ``150`` or ``133``,
+with that grade's clock periods and crossing bounds. The other views serve
+both grades. The views are given in the following table.
 
-=====================================  ==========================================  ====================
-File                                   Content                                     Corner or mode
-=====================================  ==========================================  ====================
-``sargasso_xch.gds``                   sealed, filled layout of the whole die      --
-``sargasso_xch.v``                     routed netlist without supplies             --
-``sargasso_xch_pg.v``                  routed netlist with VDD, VSS, IOVDD, IOVSS  --
-``sargasso_xch.lef``                   abstract of the die, 46 pins                --
-``sargasso_xch_<corner>.spef``         parasitics of the routed nets               slow, typical, fast
-``sargasso_xch_<corner>.lib``          timing model of the chip                    slow, typical, fast,
-                                                                                   func mode
-``sargasso_xch_<mode>.sdc``            constraints written from the database,      func, shift, capture
-                                       clocks propagated
-``constraints/*.sdc``                  source constraints of the three modes       func, shift, capture
-``sargasso_xch_grid.rpt``              grid report at peak power                   typical, peak
-``sargasso_xch_idle_power.rpt``        idle, full-load and peak power, ratios      typical
-``sargasso_xch_spares.txt``            free spare cells: instance, cell, place,    --
-                                       orientation and cluster
-=====================================  ==========================================  ====================
+========================================  ==========================================  ====================
+File                                      Content                                     Corner or mode
+========================================  ==========================================  ====================
+``sargasso_xch.gds``                      sealed, filled layout of the whole die      --
+``sargasso_xch.v``                        routed netlist without supplies             --
+``sargasso_xch_pg.v``                     routed netlist with VDD, VSS, IOVDD, IOVSS  --
+``sargasso_xch.lef``                      abstract of the die, 46 pins                --
+``sargasso_xch_<corner>.spef``            parasitics of the routed nets               slow, typical, fast
+``sargasso_xch_<grade>_<corner>.lib``     timing model of the chip in one grade       slow, typical, fast,
+                                                                                      func mode
+``sargasso_xch_<grade>_<mode>.sdc``       constraints of one grade written from the   func, shift, capture
+                                          database, clocks propagated
+``constraints/*.sdc``                     source constraints of the three modes,      func, shift, capture
+                                          with the clock periods as variables
+``sargasso_xch_grid.rpt``                 grid report at peak power                   typical, peak
+``sargasso_xch_idle_power.rpt``           idle, full-load and peak power, ratios      typical
+``sargasso_xch_spares.txt``               free spare cells: instance, cell, place,    --
+                                          orientation and cluster
+========================================  ==========================================  ====================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). From release 3.1 the views are written from the ECO layout,
-and the spare list leaves out the four cells that the ECO took.
+(1.32 V, -40 C), named ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C`` in the file names, so the hand-off holds three SPEF
+files, six Liberty models and six SDC files. The source constraints read
+the core and port clock periods from ``CORE_PERIOD_NS`` and
+``PORT_PERIOD_NS`` (6.667 and 8.889 ns in the 150 MHz grade, 7.5 and 10.0 ns
+in the 133.3 MHz grade). The grid report and the idle figure are those of
+the workload at the bench's clocks (section 3). In release 3.1 the views
+were written from the ECO layout for the 133.3 MHz design alone, with one
+model per corner and one SDC per mode, and the spare list left out the four
+cells that the ECO took.
 
 6.2 What the views leave out
 ----------------------------
@@ -516,9 +623,9 @@ The views leave out the following.
 - The typical parasitics are extracted with the kit's nominal rules. The slow
   and fast files scale all capacitances by 1.12 and 0.88 and keep the
   nominal resistance, as the sign-off timing does.
-- The timing models cover the functional mode at one corner each. They leave
-  out the path exceptions that end at a pin, so the maximum delay of
-  ``spi_cs_n`` into its synchronizer is lost and the model shows setup and
+- The timing models cover the functional mode at one corner and grade each.
+  They leave out the path exceptions that end at a pin, so the maximum delay
+  of ``spi_cs_n`` into its synchronizer is lost and the model shows setup and
   hold to ``clk_core`` instead. ``spi_cs_n`` must be treated as asynchronous
   to ``clk_core``.
 - The models give ``status[1:0]`` a clock-to-output arc from ``clk_core``,
@@ -552,80 +659,86 @@ case failing.
 7.1 Checks run
 --------------
 
-The sign-off run of release 3.0 gave SIGNOFF PASS with the release bars
-(run record Release 3.0). The release run of 3.1 rebuilt the 3.0 layout from
-a clean checkout, checked its final DEF against the release sum, applied the
-ECO and ran the sign-off command on both configurations, which gave
-SIGNOFF PASS for both
-(run record Release 3.1, section 6). The pending list holds one row
-(``idle_power_figures``), whose reason starts with ``tool:``. It records the
-over-count of section 3.2 as a fault of the command, and the idle-power
-check of the project stands in for the power figures of the command. The
-results of the 3.1 layout that bear on integration are given in the
-following table.
+The release run of 4.0 built the layout from a clean checkout with an empty
+build folder and ran the sign-off command with the release bars in the
+configuration of each grade, then the project's checks (run record Release
+4.0, section 6). Its final DEF is identical to that of the last development
+run of 4.0 (SHA-256 beginning ee95ef2f1cc281e4). Both configurations gave SIGNOFF PASS with 30
+checks passed, ``sargasso_xch_150`` for the 150 MHz grade and
+``sargasso_xch`` for the 133.3 MHz grade, and every project check passed.
+The release runs of 3.0 and 3.1 had given SIGNOFF PASS as well (run records
+Release 3.0, and Release 3.1, section 6). The results of the 4.0 layout that bear on
+integration are given in the following table. Where one figure is given,
+both grades measured it.
 
 ==================  ==========================================================  ==================
 Check               Result                                                      Run
 ==================  ==========================================================  ==================
-Setup, func         +0.924 ns (slow), ``delay_high[2]`` to                      sign-off 3.1
-                    ``relative_high[31]`` of engine 1
-Hold, all modes     +0.048 ns (fast corner)                                     sign-off 3.1
-Status outputs      +8.034 ns (``status[0]``) and +7.522 ns (``status[1]``) to  sign-off 3.1
-                    the 15 ns bound at the slow corner, +4.297 ns or more in
+Setup, func         +1.516 ns at 7.5 ns in the 133.3 MHz grade, +0.683 ns at    sign-off 4.0
+                    6.667 ns in the 150 MHz grade (slow corner), both on
+                    ``fifo_read_ptr[0]`` to ``front_bound[29]`` of engine 0
+Hold, all modes     +0.052 ns (fast corner)                                     sign-off 4.0
+Status outputs      +8.192 ns (``status[0]``) and +8.392 ns (``status[1]``) to  sign-off 4.0
+                    the 15 ns bound at the slow corner, +4.967 ns or more in
                     shift and capture
-Timed endpoints     69,240                                                      sign-off 3.1
-Frozen base layers  base layers, ports, pins, pin order, outline and clock      sign-off 3.1
-                    tree kept; 0 cells added, removed, moved or resized, 19
-                    nets rerouted
-DRC                 0 markers (863 rules and density, extra rules not run)      sign-off 3.1
-LVS                 clean, 192,121 instances and 46,401 nets                    sign-off 3.1
-Antenna             0 nets over the rule, worst ratio 84.8% of the limit        sign-off 3.1,
-                                                                                project checks 3.1
-Equivalence         every item proved (6 of 6), the layout's netlist against    sign-off 3.1
-                    the synthesized netlist of the patched RTL with
+Timed endpoints     69,246 in the 133.3 MHz grade, 98,594 in the 150 MHz        sign-off 4.0
+                    grade, which also times its ``bench`` mode
+DRC                 0 markers (591 rules and density, extra rules not run)      sign-off 4.0
+LVS                 clean, 193,666 instances and 48,348 nets                    sign-off 4.0
+Antenna             0 nets over the rule, worst ratio 84.6% of the limit        sign-off 4.0,
+                                                                                project checks 4.0
+Equivalence         every item proved (6 of 6), the layout's netlist against    sign-off 4.0
+                    the synthesized netlist and against the RTL, with
                     ``scan_en`` and ``test_mode`` at 0
-Insertion delay     2.492 ns (slow) from the ``clk_core`` pin, 3.5 ns allowed   project checks 3.1
-SRAM clock offset   0.90 to 1.14 ns (slow), 0.37 to 0.48 ns (fast)              project checks 3.1
-Hold cells          128 (8 at SRAM inputs, 54 at port capture flops, 66 other)  project checks 3.1
-Spare cells         74 clusters, 588 spare gates and flops free, the 4 taken    project checks 3.1
-                    listed and left out of the check
-Scan shift          4 chains, 9,388 flops, 0 errors                             project checks 3.1
-Four-state outputs  no control output unknown after reset, on the patched RTL   project checks 3.1
-                    and on the final netlist
+Insertion delay     2.502 ns (slow) from the ``clk_core`` pin, 3.5 ns allowed   project checks 4.0
+SRAM clock offset   0.913 to 1.133 ns (slow), 0.381 to 0.461 ns (fast)          project checks 4.0
+Hold cells          105 (5 at SRAM inputs, 64 at port capture flops, 35 at      project checks 4.0
+                    scan-data pins for shift, 1 other)
+Spare cells         74 clusters, 592 spare gates and flops free, each flop on   project checks 4.0
+                    a leaf of its own (at most 14.4 um away) below the closed
+                    gate of the spares
+Scan shift          4 chains, 9,390 flops, 0 errors                             project checks 4.0
+Four-state outputs  no control output unknown after reset, on the RTL and on    project checks 4.0
+                    the final netlist
 ==================  ==========================================================  ==================
 
 7.2 Not run or open
 -------------------
 
-The following was not run or is open.
+The following was not run or is open in release 4.0.
 
 - LVS and DRC take the SRAMs, the pad cells, the corner and filler cells of
   the pad ring and the bond pads as black boxes and do not check inside
-  them. DRC also leaves out 808 markers inside those boxes
-  where a bond pad meets its pad cell.
+  them. DRC also leaves out 808 markers inside those boxes where a bond pad
+  meets its pad cell, and the kit's extra DRC rules were not run, which the
+  sign-off command leaves out for a design of over 10,000 cells.
 - The antenna check of the sign-off run could not judge the inputs of the
   bond pads and of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area. A
   stricter copy of the kit's antenna deck, in which a diode protects a gate
   only where it joins the net below the metal that is counted, ran once on
-  the GDS of release 3.0 (``make check_antenna_strict``, run record Release
-  3.0) and once on that of release 3.1 (run record Release 3.1, section
-  6), with the result
-  no marker in its 31 rules and a worst ratio of 169.56 of 200 (84.8%).
-  It is not part of ``make signoff``.
+  the GDS of release 4.0 (``make check_antenna_strict``, run record Release
+  4.0) with no marker in its 31 rules and a worst ratio of 169.19 of 200
+  (84.6%). It is not part of ``make signoff``. On the GDS of release 3.1 it
+  had given no marker and 169.56 of 200 (84.8%).
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.
-- The grid analyses leave out the current of the pad cells themselves, and IOVDD and IOVSS,
-  which feed no core cell or SRAM, are not analysed.
-- The free spare cells, the two status registers and the spare mux before
-  the ``status[0]`` register are on no scan chain and are not tested by
-  scan.
-- The delay cell ``hold_end16929`` on the scan-data pin of
-  ``u_engine[1].u_bank_even.s4_data[5]`` stays in the base layers, although
-  the crossing bound of release 3.1 leaves it no longer needed (design
-  specification, section 13.6).
-- The full-load standard-cell power of 3.0 misses the re-spin's goal of no
-  more than 2.1 by 0.026 mW, and that of 3.1 by 0.042 mW, since the two
-  status registers take the free clock. The measured cause of the first
-  part is the clock wire of the SRAM branches (Sargasso-XCH design review,
-  H3), which a metal-only change cannot move.
+- The grid analyses leave out the current of the pad cells themselves, and
+  IOVDD and IOVSS, which feed no core cell or SRAM, are not analysed.
+- The spare flops and the logic that a change would build around them are
+  on no scan chain and are not tested by scan.
+- The clock branch of the spare flops is closed until a change ties the
+  enable of its gate high. The ECO scripts do not yet make that connection,
+  so the next metal-only change that takes a spare flop must add it. While
+  the gate is closed the sign-off command does not time that branch.
+- The testbench runs its port clocks at 10 ns, so the throughput of the
+  150 MHz grade rests on the per-cycle figures of the bench (499.98 events
+  per 1000 core cycles, none lost) and on the cycle ratios, which the grade
+  keeps. The workload was not simulated at 150 and 112.5 MHz.
+- The pending list of the sign-off command holds one row
+  (``idle_power_figures``), whose reason starts with ``tool:``. It records
+  the over-count of section 3.2 as a fault of the command, and the idle-power
+  check of the project stands in for the power figures of the command.
+- The delay cell ``hold_end16929`` of release 3.1, on a scan-data pin that
+  functional mode does not select, is gone. Hold repair of 4.0 takes
+  scan-data pins from the shift mode alone.

@@ -16,6 +16,32 @@ each histogram the delays from a start channel to a stop channel into 512 bins
 of 32 bits. A host configures the chip and reads the histograms over an SPI
 register interface that can be daisy-chained.
 
+Release 4.0 comes in two speed grades, which differ only in the core and
+port clocks. In both, the core clock runs at four times each port's event
+rate, so every count of core or port cycles in this document holds for both.
+The grades are given in the following table. Times are at the pads.
+
+===============================  ==============================  ==============================
+Item                             133.3 MHz grade                 150 MHz grade
+===============================  ==============================  ==============================
+Core clock ``clk_core``          133.3 MHz (7.5 ns)              150 MHz (6.667 ns)
+Port clocks, A and B             100 MHz (10 ns)                 112.5 MHz (8.889 ns)
+Control clock ``spi_sclk``       10 MHz (100 ns)                 10 MHz (100 ns)
+Events per port, full rate       33.3 M events/s                 37.5 M events/s
+Events merged, full rate         66.7 M events/s                 75 M events/s
+Port inputs                      change 1.0 to 4.5 ns after the  change 1.0 to 4.5 ns after the
+                                 forwarded clock's rising edge   forwarded clock's rising edge
+Control pins                     40 ns input and output delay    40 ns input and output delay
+                                 against ``spi_sclk``            against ``spi_sclk``
+Scan shift                       25 MHz (40 ns) on ``clk_core``  25 MHz (40 ns) on ``clk_core``
+Core, die                        1,905.12 um and 2,692 um        1,905.12 um and 2,692 um
+                                 square                          square
+Pads                             64: 42 signal, 22 supply        64: 42 signal, 22 supply
+===============================  ==============================  ==============================
+
+The function, registers, ID (0x58434803), pins and pad order of both grades
+are those of release 3.1.
+
 This document defines everything that can be observed at the pins: the ports,
 the event and frame formats, the register map, the counters, the outcome of
 every access in every state, and the behaviour of each reset. A testbench that
@@ -30,13 +56,14 @@ at the pads.
 ===============  ====  ===========  ==============================================
 Port             Dir   Clock        Function
 ===============  ====  ===========  ==============================================
-``porta_clk``    in    own          port A forwarded clock, 100 MHz
+``porta_clk``    in    own          port A forwarded clock, 100 or 112.5 MHz
 ``porta_frame``  in    porta_clk    high on beat 0 of an event
 ``porta_data``   in    porta_clk    12-bit beat data, bits 1:0 are scan_in[1:0]
-``portb_clk``    in    own          port B forwarded clock, 100 MHz
+``portb_clk``    in    own          port B forwarded clock, 100 or 112.5 MHz
 ``portb_frame``  in    portb_clk    as port A
 ``portb_data``   in    portb_clk    as port A, bits 1:0 are scan_in[3:2]
-``clk_core``     in    own          core clock, 133.3 MHz; scan clock in test
+``clk_core``     in    own          core clock, 133.3 or 150 MHz; scan clock
+                                     in test
 ``rst_n``        in    async        chip reset, active low
 ``spi_sclk``     in    own          SPI clock, 10 MHz, runs only during frames
 ``spi_cs_n``     in    spi_sclk     frame select, active low
@@ -52,9 +79,9 @@ The three input clocks are asynchronous to each other and to ``spi_sclk``.
 ``scan_en`` and ``test_mode`` must be held low in functional operation.
 
 Each status pin is driven by a register on ``clk_core`` and shows its
-condition one core cycle (7.5 ns) after the condition changes, so that no
-decode glitch reaches a pad. The conditions are given in the following table,
-in terms of the STATUS bits of section 4.2.
+condition one core cycle (7.5 ns at 133.3 MHz, 6.667 ns at 150 MHz) after the
+condition changes, so that no decode glitch reaches a pad. The conditions are
+given in the following table, in terms of the STATUS bits of section 4.2.
 
 =============  ==============================================================
 Pin            High in the next core cycle when
@@ -227,13 +254,14 @@ waited ``MERGE_WAIT`` core cycles from its arrival in the FIFO, so that a lone
 port is not held up by a silent one. A port in reset is not waited for.
 
 While its events wait, a lone port holds 17 of them, as while the merge is
-stalled (section 2.1). At full rate a port delivers one event every 30 ns, four
-core cycles at 133.3 MHz, and fills those 17 places in 68 core cycles. With a
-longer ``MERGE_WAIT``, a burst whose last event arrives less than
-``MERGE_WAIT`` core cycles after its first keeps exactly its first 17 events,
-and every later event of the burst is dropped and counted in ``DROPPED_*``. In
-a longer burst the port drops events whenever its FIFO is full, and the count
-then depends on the clock crossing.
+stalled (section 2.1). At full rate a port delivers one event every three port
+cycles (30 ns at 100 MHz, 26.7 ns at 112.5 MHz), four core cycles in either
+grade, and fills those 17 places in 68 core cycles. With a longer
+``MERGE_WAIT``, a burst whose last event arrives less than ``MERGE_WAIT`` core
+cycles after its first keeps exactly its first 17 events, and every later
+event of the burst is dropped and counted in ``DROPPED_*``. In a longer burst
+the port drops events whenever its FIFO is full, and the count then depends on
+the clock crossing.
 
 The merge can order only the events that have reached it. A start that reaches
 an engine before newer stops is still paired with every older stop, because
@@ -247,10 +275,11 @@ Histogram counters saturate at 2^32 - 1. An increment of a saturated counter
 sets the bank's saturation flag. Increments of one bin from any number of
 delays in any cycles are all counted.
 
-The chip is lossless at full rate on both ports (66.7 M events/s merged) when
-no start has more than four stops between its timestamp and the far end of its
-window. Beyond that the engines stall the merge, the port FIFOs fill, and
-events are dropped and counted.
+The chip is lossless at full rate on both ports (66.7 M events/s merged in the
+133.3 MHz grade, 75 M events/s in the 150 MHz grade) when no start has more
+than four stops between its timestamp and the far end of its window. Beyond
+that the engines stall the merge, the port FIFOs fill, and events are dropped
+and counted.
 
 3.2 Stopping and histogram access
 ---------------------------------
@@ -286,8 +315,8 @@ running expires as loaded, even after a write of 0. A datapath reset stops the
 count.
 
 The histogram clear (``COMMAND.CLEAR_HIST``) writes 0 to all 2,048 counters in
-256 core cycles (1.92 us). It also runs after every chip reset and datapath
-reset.
+256 core cycles (1.92 us at 133.3 MHz, 1.71 us at 150 MHz). It also runs after
+every chip reset and datapath reset.
 
 3.3 Clocks in test
 ------------------
@@ -336,8 +365,9 @@ returns ``BAD_ADDR`` (section 5). This includes offsets 5 to 7 of each pair's
 group and the addresses that a pair 4 or higher would take (0x0030 to 0x003F
 and 0x2800 to 0x3FFF), which are refused in every state and change nothing.
 
-The ID value 0x58434803 identifies release 3.1. Releases 2.1 and 3.0
-returned 0x58434802, and releases 1.0 and 2.0 returned 0x58434801.
+The ID value 0x58434803 identifies the function of release 3.1, which
+release 4.0 keeps in both grades. Releases 2.1 and 3.0 returned 0x58434802,
+and releases 1.0 and 2.0 returned 0x58434801.
 
 4.1 Counters
 ------------
@@ -495,8 +525,8 @@ configuration take every event in the same core cycle, so a datapath reset
 cuts them at the same point of their work.
 
 The minimum lengths cover the slowest clock that each reset must clear. 100 ns
-of ``rst_n`` is ten core cycles and ten port cycles, and the SPI logic needs
-no clock to clear.
+of ``rst_n`` is at least ten core cycles and ten port cycles in either grade,
+and the SPI logic needs no clock to clear.
 
 ``test_mode`` may fall in the same instant as ``rst_n`` rises, while
 ``clk_core`` is high so that no clock gains an edge as it switches back. The

@@ -10,15 +10,45 @@ Sargasso-XCH design specification
 ========
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor for
-IHP SG13G2, clocked at 133.3 MHz. Two four-channel TDC front-ends send 36-bit
-events over 12-bit, 100 MHz SDR buses with forwarded clocks. A receiver per port
-assembles the events and writes them into an asynchronous FIFO. A merge unit
-issues both streams in timestamp order onto one event bus, which feeds four
-pair engines. Each engine keeps its recent stops in a ring SRAM. On each start
-it scans the ring from the newest entry, turns each start-to-stop delay into a
-9-bit bin, and increments that bin in one of two histogram SRAMs (even and odd
-bins). A daisy-chained SPI slave on its own clock loads the configuration and
-reads and clears the histograms between acquisitions.
+IHP SG13G2. Two four-channel TDC front-ends send 36-bit events over 12-bit SDR
+buses with forwarded clocks. A receiver per port assembles the events and
+writes them into an asynchronous FIFO. A merge unit issues both streams in
+timestamp order onto one event bus, which feeds four pair engines. Each engine
+keeps its recent stops in a ring SRAM. On each start it scans the ring from
+the newest entry, turns each start-to-stop delay into a 9-bit bin, and
+increments that bin in one of two histogram SRAMs (even and odd bins). A
+daisy-chained SPI slave on its own clock loads the configuration and reads and
+clears the histograms between acquisitions.
+
+Release 4.0 is one layout in two speed grades, which differ only in the core
+and port clocks. The core clock is four times each port's event rate in both,
+so every cycle ratio of the design is the same. The grades are given in the
+following table.
+
+===============================  ==============================  ==============================
+Item                             133.3 MHz grade                 150 MHz grade
+===============================  ==============================  ==============================
+Core clock ``clk_core``          133.3 MHz (7.5 ns)              150 MHz (6.667 ns)
+Port clocks, A and B             100 MHz (10 ns)                 112.5 MHz (8.889 ns)
+Control clock ``spi_sclk``       10 MHz (100 ns)                 10 MHz (100 ns)
+Events per port                  33.3 M events/s                 37.5 M events/s
+Events merged                    66.7 M events/s                 75 M events/s
+Core cycles per port event       4                               4
+Port input window                1.0 to 4.5 ns after the         1.0 to 4.5 ns after the
+                                 forwarded clock                 forwarded clock
+Control pins                     40 ns input and output delay    40 ns input and output delay
+Scan shift                       25 MHz (40 ns) on ``clk_core``  25 MHz (40 ns) on ``clk_core``
+Core                             1,905.12 um square, 53%         1,905.12 um square, 53%
+Die                              2,692 um square                 2,692 um square
+Pads                             64: 42 signal, 22 supply        64: 42 signal, 22 supply
+Sign-off configuration           ``sargasso_xch``                ``sargasso_xch_150``
+===============================  ==============================  ==============================
+
+The front-end's output timing does not scale with its clock, so the port
+input window is the same in both grades. The function, registers, ID
+(0x58434803), pins and pad order of both grades are those of release 3.1.
+The layout is built at the clocks of the 150 MHz grade and signed off
+against the limits of each grade.
 
 What is observable at the pins (ports, event and frame formats, registers,
 access outcomes and resets) is defined in the Sargasso-XCH interface
@@ -135,7 +165,7 @@ compares are made a cycle early against the S2 address. The one-cycle loop then
 holds only the S4 match, a 9-bit compare, a 32-bit saturating increment and a
 select. Readout, clear and bin writes use the same ports, and only while the
 acquisition is stopped and drained. The clear writes all banks in parallel in
-256 cycles (1.92 us).
+256 cycles (1.92 us at 133.3 MHz, 1.71 us at 150 MHz).
 
 1.4 Event bus and flow control
 ------------------------------
@@ -164,12 +194,13 @@ command bits just received.
 --------------
 
 A port delivers one event per three beats, and the merged stream is at most
-66.7 M events/s, one event every two core cycles. The worst case for one engine
-is a start channel on one port and a stop channel on the other, both at full
-rate, which gives one start and one stop every four cycles. The mirror register
-holds the two newest entries. With four stops between a start and the far end
-of its window (stops below the offset included), the start needs two SRAM reads
-and the stop one write, three of four ring port cycles. The start's four bins
+one event every two core cycles, 66.7 M events/s in the 133.3 MHz grade and 75
+M events/s in the 150 MHz grade. The worst case for one engine is a start
+channel on one port and a stop channel on the other, both at full rate, which
+gives one start and one stop every four cycles. The mirror register holds the
+two newest entries. With four stops between a start and the far end of its
+window (stops below the offset included), the start needs two SRAM reads and
+the stop one write, three of four ring port cycles. The start's four bins
 reach the banks at no more than one per cycle per bank. The goal is 500 merged
 events per 1000 core cycles with no loss.
 
@@ -206,24 +237,44 @@ status pins are driven from registers on the core clock, so that
 acquisition ends and no decode glitch reaches a pad. The ID register reads
 0x58434803. The two registers are spare flops, and no cell is added.
 
+Release 4.0 takes the function of 3.1 into the RTL sources, with both
+status registers as ordinary registers of ``xch_regs`` on the free core
+clock, and is re-spun from them in the outline, pad ring and pins of 3.1 at
+the clocks of the 150 MHz grade. Synthesis at those clocks gives 34,184 cells
+(9,390 registers and 24,794 logic cells, without buffers, ties and pads).
+The RTL was frozen at the first placement with no change, because the
+functional setup slack at the slow corner was +0.499 ns with ideal clocks,
+7.5% of the 6.667 ns period (section 9.2). The changes of release 4.0 are in
+the layout: the SRAM clock taps (section 7.3), the hold repair at scan-data
+pins (section 7.4) and a clock leaf of its own for each spare flop (section
+12.1).
+
 2 Clocks and modes
 ==================
 
 2.1 Clocks
 ----------
 
-The clocks are defined in the following table. The four functional clocks are
-asynchronous to each other.
+The clocks are defined in the following table, with the period of each
+grade. The four functional clocks are asynchronous to each other.
 
-=============  ==============  =======  ===========  ==========  ================
-Clock (SDC)    Source port     Period   Setup unc.   Hold unc.   Modes
-=============  ==============  =======  ===========  ==========  ================
-``clk_core``   ``clk_core``    7.5 ns   225 ps       50 ps       func
-``porta_clk``  ``porta_clk``   10 ns    300 ps       50 ps       func
-``portb_clk``  ``portb_clk``   10 ns    300 ps       50 ps       func
-``spi_sclk``   ``spi_sclk``    100 ns   300 ps       50 ps       func
-``clk_scan``   ``clk_core``    40 ns    225 ps       50 ps       shift, capture
-=============  ==============  =======  ===========  ==========  ================
+=============  ==============  ==========  ==========  ===========  ==========  ================
+Clock (SDC)    Source port     Period,     Period,     Setup unc.   Hold unc.   Modes
+                               133.3 MHz   150 MHz
+=============  ==============  ==========  ==========  ===========  ==========  ================
+``clk_core``   ``clk_core``    7.5 ns      6.667 ns    225 ps       50 ps       func
+``porta_clk``  ``porta_clk``   10 ns       8.889 ns    300 ps       50 ps       func
+``portb_clk``  ``portb_clk``   10 ns       8.889 ns    300 ps       50 ps       func
+``spi_sclk``   ``spi_sclk``    100 ns      100 ns      300 ps       50 ps       func
+``clk_scan``   ``clk_core``    40 ns       40 ns       225 ps       50 ps       shift, capture
+=============  ==============  ==========  ==========  ===========  ==========  ================
+
+One set of constraint files serves both grades. The functional constraints
+read the core and port clock periods from the variables ``CORE_PERIOD_NS``
+and ``PORT_PERIOD_NS``, which the sign-off configuration of each grade sets
+for its functional mode and the flow sets to the values of the 150 MHz
+grade. Every bound that follows from a clock period is written from these
+variables (section 3.4).
 
 Timing holds at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also at
 the fast corner.
@@ -250,7 +301,7 @@ the scan clock through their short local trees, while the core tree is up to
 3.5 ns long. Paths between domains, asynchronous in func, are then timed as
 synchronous paths at 40 ns. Setup has ample room, and hold across the unequal
 trees is repaired like any other hold path. A repair on a crossing must stay
-within the crossing's maximum delay of section 3.2.
+within the crossing's maximum delay of section 3.4.
 
 2.3 Clock gating and idle
 -------------------------
@@ -280,9 +331,11 @@ gates, the 576 storage flops of each FIFO with their port-clock branches and the
 idle-power check of the trial layout.
 
 In idle only the capture flops, the FIFO pointers and their synchronizers, the
-activity detectors and the clock trunk up to the block gates still toggle. Each
-SRAM holds ``MEN`` low when not accessed, and its clock then draws no internal
-power.
+activity detectors and the clock trunk up to the block gates still toggle.
+The spare flops of release 4.0 and their own leaf buffers stand below a
+clock gate of their own that stays closed (section 12.1), so they draw no
+clock power until a change takes a spare flop. Each SRAM holds ``MEN`` low when not
+accessed, and its clock then draws no internal power.
 
 2.4 Register clock gates
 ------------------------
@@ -350,19 +403,19 @@ held clear while ``spi_cs_n`` is high, and its frame register is cleared by
 ``spi_sclk`` is stopped.
 
 The soft resets are register bits in the core. A port reset is stretched to 32
-core cycles (240 ns, 24 port cycles) and then held until the port's reset
-synchronizer has released, which covers the two stages of that synchronizer and
-the two of each FIFO pointer. In test mode each asynchronous reset is taken from
-the ``rst_n`` pad directly, past the synchronizers, and the test patterns
-control the resets.
+core cycles (24 port cycles, 240 ns at 133.3 MHz and 213 ns at 150 MHz) and
+then held until the port's reset synchronizer has released, which covers the
+two stages of that synchronizer and the two of each FIFO pointer. In test mode
+each asynchronous reset is taken from the ``rst_n`` pad directly, past the
+synchronizers, and the test patterns control the resets.
 
 3.2 Crossings
 -------------
 
 The clock-domain crossings are listed in the following table. Each crossing
-path is constrained as a data-path-only maximum delay of one core period
-(7.5 ns). That bounds the skew between Gray-code bits and keeps the qualified
-buses well inside their stable window.
+path is constrained as a data-path-only maximum delay written from the core
+period (section 3.4). That bounds the skew between Gray-code bits and keeps
+the qualified buses well inside their stable window.
 
 ==============================  ==============  ============================================
 Signal                          From, to        Method
@@ -394,19 +447,57 @@ bound applied to that decode. From release 3.1 both pins are launched by
 registers of their own (section 13.1). ``test_mode`` and ``scan_en`` are fixed
 by case analysis in each mode, and ``rst_n`` is held inactive in shift.
 
-Release 3.1 adds a crossing in functional mode. Where a scan chain passes
-from one clock domain to the next, the element before a scan-data pin (a
-lockup latch, the falling-edge ``spi_miso`` flop or the chain's scan-in pad)
-is clocked by another clock than the flop behind the pin. ``scan_en`` is 0 in
+Release 3.1 adds a crossing in functional mode. Where a scan chain passes from
+one clock domain to the next, the element before a scan-data pin (a lockup
+latch, the falling-edge ``spi_miso`` flop or the chain's scan-in pad) is
+clocked by another clock than the flop behind the pin. ``scan_en`` is 0 in
 functional mode, so the pin is never selected, and the two clocks are
 asynchronous. The path from that element to that pin alone is therefore
-bounded like every other crossing, at 7.5 ns on the data path (12.0 ns from
-a pad, which adds its 4.5 ns input delay), with no hold check, and it is no
-longer timed as if the clocks were related. A false path would leave the
-crossing with no bound at all, which the sign-off rules do not allow. The
-constraints find each such pair by query, taking a pad by the clock of the
-registers that capture it in functional use. Shift and capture time these
-paths as before. No other exception is allowed.
+bounded like every other crossing, at one core period on the data path (one
+core period and the 4.5 ns input delay from a pad, section 3.4), with no hold
+check, and it is no longer timed as if the clocks were related. A false path
+would leave the crossing with no bound at all, which the sign-off rules do not
+allow. The constraints find each such pair by query, taking a pad by the clock
+of the registers that capture it in functional use. Shift and capture time
+these paths as before. No other exception is allowed.
+
+3.4 Crossing bounds
+-------------------
+
+Every crossing bound is a maximum delay on the data path alone, with no
+hold check. Each is written in the constraints from the core period, the
+shortest period of functional mode, and its reason names the quantity that
+it protects. Both grades therefore read the same files, and each bound
+follows its grade's core clock. The bounds are given in the following table,
+in ns for each grade.
+
+=================================  ================================  ====================================  =========  =======
+Crossing                           Bound                             Quantity protected                    133.3 MHz  150 MHz
+=================================  ================================  ====================================  =========  =======
+FIFO words, port to core           one core period                   period of the core clock that reads   7.5        6.667
+                                                                     them
+Frame register, SPI to core        one core period                   period of the core clock that takes   7.5        6.667
+                                                                     it
+Response word, core to SPI         one core period                   period of the core clock that writes  7.5        6.667
+                                                                     it
+Port soft resets, core to port     one core period                   period of the core clock that writes  7.5        6.667
+                                                                     them
+``rst_n``, pad to every domain     one core period                   shortest period of the domains that   7.5        6.667
+                                                                     it reaches
+Synchronizer first stages          two thirds of a core period       Gray pointer bits, which must not     5.0        4.444
+                                                                     skew by a core cycle
+``spi_cs_n`` to core synchronizer  40 ns and two thirds of a core    its 40 ns input delay and the         45.0       44.444
+                                   period                            synchronizer bound
+Scan data from another domain      one core period                   shortest period of functional mode    7.5        6.667
+Scan data from a scan-in pad       one core period and 4.5 ns        the same, and the pad's 4.5 ns port   12.0       11.167
+                                                                     input delay
+=================================  ================================  ====================================  =========  =======
+
+The scan-data bounds of section 3.3 stand in the functional constraints
+from synthesis on and take effect once the scan flops are in (section 8.1).
+In release 3.1 every bound was a fixed figure of the 133.3 MHz grade. At
+150 MHz those figures would bound each crossing by a period 12.5% longer
+than that of the clock that it serves (design review, I2).
 
 4 Memories
 ==========
@@ -461,11 +552,13 @@ Control means ``MEN``, ``WEN`` and ``REN``. The clock-to-output figures agree
 with the Timing Characteristics section of each macro's datasheet (5.22 ns and
 5.32 ns at the worst-case corner). Two rules follow from the table.
 
-- The access leaves about 2 ns of the 7.5 ns period, and each SRAM output is
-  registered by flops placed at its pins, with no logic in between. With 5%
-  derate the access is 5.57 ns. After 0.2 ns of flop setup, the 225 ps
-  uncertainty and about 0.2 ns of OCV on the clock branches, about 1.3 ns is
-  left for the wire.
+- The access leaves about 2 ns of the 7.5 ns period of the 133.3 MHz grade
+  and about 1.1 ns of the 6.667 ns period of the 150 MHz grade, and each
+  SRAM output is registered by flops placed at its pins, with no logic in
+  between. With 5% derate the access is 5.57 ns. After 0.2 ns of flop
+  setup, the 225 ps uncertainty and about 0.2 ns of OCV on the clock
+  branches, about 1.3 ns is left for the wire at 133.3 MHz and 0.47 ns at
+  150 MHz, to which the early SRAM clock of section 7.3 adds its offset.
 - The hold times exceed the clock-to-output of any launch flop. With the SRAM
   clock pins at the latency of the registers that launch into them, each
   driven input pin needs delay cells, and release 2.1 had 1,038 of them at
@@ -633,11 +726,11 @@ the bright-source burst of the workload run, with both ports at full rate and
 each bank taking an increment in each cycle.
 
 The peak current is known only from that activity. The SRAM share, from the
-Liberty access energies at the slow corner, is about 75 mW. Eight banks with a
-read of 22 pJ and a write of 28 pJ in each cycle take 53 mW, and four rings
-with at most one access of 33 to 42 pJ in each cycle take 22 mW. The grid is
-sized for 200 mA per rail at 1.25 times the peak, a peak of 160 mA (estimate),
-which leaves about 117 mW for the standard cells.
+Liberty access energies at the slow corner, is about 75 mW at 133.3 MHz. Eight
+banks with a read of 22 pJ and a write of 28 pJ in each cycle take 53 mW, and
+four rings with at most one access of 33 to 42 pJ in each cycle take 22 mW.
+The grid is sized for 200 mA per rail at 1.25 times the peak, a peak of 160 mA
+(estimate), which leaves about 117 mW for the standard cells.
 
 A first-order estimate of the top straps takes half of the 160 mA on each layer,
 spread evenly and fed from the ring at both ends of each strap. The drop at the
@@ -645,13 +738,21 @@ middle is then Rs x I x pitch / (8 x width), 0.021 x 0.08 x 37.8 / 32 = 2.0 mV
 on TopMetal1 and 2.7 mV on TopMetal2. That leaves about 16 mV for the ring, the
 pad links, the via stacks and the rails, which the grid report checks.
 
+The workload's peak is measured at the clocks of the 133.3 MHz grade
+(section 10). The peak of the 150 MHz grade is at most 150 / 133.3 = 1.125
+times that, so its limit at the bench's peak is 2% / (1.25 x 1.125) = 1.42%
+per rail.
+
 6.3 Current density
 -------------------
 
 The DC current in each supply wire, via and pad connection must stay under 70%
-of the LEF's ``DCCURRENTDENSITY`` at 1.25 times the peak power, which is 56% at
-the peak power itself. The limits of the IHP SG13G2 technology LEF are given in
-the following table, in mA per um of width for wires and mA per cut for vias.
+of the LEF's ``DCCURRENTDENSITY`` at 1.25 times the peak power, which is 56%
+at the peak power itself. In the 150 MHz grade the check takes 1.25 times the
+grade's peak, which is at most 1.125 times the bench's, and the limit at the
+bench's peak is then 49.8%. The limits of the IHP SG13G2 technology LEF are
+given in the following table, in mA per um of width for wires and mA per cut
+for vias.
 
 =================  ===========  =================  =============
 Layer              LEF limit    70% at 1.25 peak   56% at peak
@@ -685,7 +786,10 @@ SRAM clock pins are left out of these subtrees and scheduled early (section
 7.3). The ungated branches
 (FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
 detectors, and from release 3.1 the status registers) hang from the same
-level.
+level. From release 4.0 each spare flop has a leaf buffer of its own,
+placed beside the flop before the tree is built and fed from a clock gate
+of the spares beside the root buffer, and the tree builder takes these
+buffers as the sinks of that gate's branch (section 12.1).
 
 The register clock gates of section 2.4 hang below the block gates, in the
 core and in the port domains. The tree builder takes the clock pin of each
@@ -706,8 +810,9 @@ select. The 13 capture flops of a port sit next to the pads and must see the
 clock within 0.9 ns of the clock pad's output at the slow corner. That is the
 hold limit against the 1.0 ns minimum input delay, since the data and clock
 pads are the same cell and their rising delays cancel. Setup then keeps more
-than 4 ns of slack. The SPI clock has a small tree beside the SPI logic in the
-north gap.
+than 4 ns of slack at the 10 ns port period and more than 2.9 ns at 8.889 ns,
+because the input window is the same in both grades. The SPI clock has a small
+tree beside the SPI logic in the north gap.
 
 7.2 Insertion budget
 --------------------
@@ -750,13 +855,15 @@ insertion of the built tree, which is reported per block gate (section 7.1),
 
 The twelve SRAM clock pins (``A_CLK`` and, on a bank, ``B_CLK``) are taken off
 their engine's gated clock net before the tree is built. Once the tree stands,
-each SRAM gets a leaf buffer (``sg13g2_buf_8``) two rows off its pin edge,
-driven from the first tree buffer below its engine's block gate, which stands
+each SRAM gets a leaf buffer (``sg13g2_buf_8``) two rows off its pin edge. The
+leaf takes the clock from the nearer of the nets one and two levels below its
+engine's block gate, measured as the distance from the leaf to the net's
+nearest pin, on a net with a free load. The buffer one level below stands
 beside the gate at the core centre. The SRAM clock then passes the root, the
-block gate, one tree buffer and the leaf buffer, while the registers of the
-same engine pass about four more tree levels and, for most of them, a register
-gate. The offset of an SRAM is the mean clock latency of its engine's
-registers less its own clock latency.
+block gate, one or two tree buffers and the leaf buffer, while the registers
+of the same engine pass about three or four more tree levels and, for most of
+them, a register gate. The offset of an SRAM is the mean clock latency of its
+engine's registers less its own clock latency.
 
 The offset must cover the SRAM input hold time and the hold uncertainty less
 the clock-to-output of the fastest launch flop, at each corner. The figures of
@@ -787,15 +894,45 @@ times are negative, so the control inputs bind, whose setup slack at the slow
 corner had about 2 ns to spare at zero offset in release 2.1. The read paths
 from the SRAMs gain the offset, because the 5.2 to 5.6 ns access starts that
 much earlier. Their setup slack at the slow corner was 0.96 to 1.27 ns in
-release 2.1. Where a launch flop sees its clock earlier than its engine's mean,
-or its data path is shorter, a delay cell still goes on that input pin.
+release 2.1, and the worst of them had +0.942 ns at 150 MHz at the clock tree
+stage of release 4.0 (section 9.2). Where a launch flop sees its clock
+earlier than its engine's mean, or its data path is shorter, a delay cell
+still goes on that input pin.
+
+Up to release 3.0 every SRAM leaf took the net one level below its gate. A
+net one level deeper shares more of its wire with the registers, so the SRAM
+branch needs less wire of its own, but it takes one buffer stage of the
+offset. The clock tree stage therefore reads the offset of every SRAM on the
+deeper net, from placement estimates, against the plan of the slow and fast
+corners (0.80 and 0.30 ns), and an SRAM below the plan at either corner goes
+back to the net one level below its gate. The fast figure of that session
+carries the early derate on both sides and reads about a tenth below that of
+a session of its own, so the check errs on the safe side. On the release
+layout 9 of the 12 SRAMs keep the deeper net. The ring of engine 1 takes the
+net one level below its gate, which passes nearer, and the two banks of
+engine 1 went back to it, because their offset on the deeper net was
+0.695 ns at the slow corner.
+
+The rule was first measured at the clock tree stage on the placement of
+release 3.0, with wires estimated from placement. The figures are given in
+the following table, the offsets with the rule in place.
+
+=============================================  =====================
+Figure                                         Release 3.0 placement
+=============================================  =====================
+SRAM branch wire, every leaf one level below   0.622 pF
+SRAM branch wire, rule of release 4.0          0.493 pF
+SRAM clock offsets, slow corner                0.832 to 1.029 ns
+SRAM clock offsets, typical corner             0.525 to 0.661 ns
+SRAM clock offsets, fast corner                0.343 to 0.449 ns
+=============================================  =====================
 
 ``make clock_report`` gives, for each SRAM at each corner in a session of its
 own, its clock latency, its gate group's mean, the offset, the worst hold path
 into it with its launch latency, clock-to-output and library hold time, the
 setup slack at its address, data and control pins and the setup slack of its
 read paths. It fails when an offset falls below the plan. The figures of the
-release run are in the run record of release 3.0.
+release layout are in the run record of release 4.0.
 
 7.4 Hold repair
 ---------------
@@ -812,6 +949,30 @@ to the tool's repair, which keeps 0.90 ns of setup slack and pads no end that
 meets the margin. A hold ECO on the extracted routed database (``7_hold_eco``)
 then puts a cell on every endpoint still under 0.04 ns, places it with every
 other cell locked, and routes the changed nets again.
+
+From release 4.0 the endpoint repair of both stages and the hold ECO take a
+scan-data pin (``SCD``) only from the scenes of shift mode, the one mode that
+selects it. Functional and capture modes hold ``scan_en`` at 0, but the cell
+views check hold at ``SCD`` in every mode, and a cell placed there for those
+modes would serve no path that carries data. The hold report counts the
+cells on scan-data pins as a class of their own. The hold cells that the
+flow added to the release layout are given in the following table, by stage
+and, for the clock tree stage, by endpoint class.
+
+=====================================  ==========
+Stage and endpoint class               Hold cells
+=====================================  ==========
+Clock tree stage, SRAM inputs          5
+Clock tree stage, port capture flops   64
+Clock tree stage, scan-data pins       35
+Clock tree stage, other                1
+Route stage                            0
+Routed hold ECO                        0
+=====================================  ==========
+
+The limits are 100 cells at SRAM inputs and 350 in all. ``make
+clock_report`` counts the same 105 cells on the final layout (5 at SRAM
+inputs), and none on the 100 worst setup paths.
 
 8 Test
 ======
@@ -840,32 +1001,35 @@ Each chain end reaches its scan output pad through an AND gate with
 Every clock gate, block and register gates alike, takes ``scan_en`` as its test
 enable and is held open by it in shift, so every flop shifts on each scan clock
 edge. ``scan_en`` has its own buffer tree from the south pad to the test enable
-pins of all gates, 199 in the frozen netlist (12 block and 187 register
-gates), beside the 9,388 scan flops. In capture, with ``scan_en`` low, each gate
-follows its functional enable, and a word whose load condition is false keeps
-its value.
+pins of all gates (12 block and 187 register gates in release 2.0). In
+capture, with ``scan_en`` low, each gate follows its functional enable, and a
+word whose load condition is false keeps its value.
 
-The chains of the frozen release 2.0 netlist, 9,388 scan flops in all, are
-given in the following table.
+The chains of release 4.0, 9,390 scan flops in all, are given in the
+following table, from the chain list that the flow writes after placement.
+The flop count of chain 1 includes its falling-edge flop.
 
 =======  =================  ===============  ===========  =======  ==============================================
 Chain    Scan input         Scan output      Flops        Lockups  Clock domains in chain order
 =======  =================  ===============  ===========  =======  ==============================================
-0        ``porta_data[0]``  ``scan_out[0]``  2,347        1        ``porta_clk``, ``clk_core``
-1        ``porta_data[1]``  ``scan_out[1]``  2,347        2        ``porta_clk``, ``spi_sclk``, ``clk_core``
-2        ``portb_data[0]``  ``scan_out[2]``  2,347        2        ``spi_miso`` flop (falling edge),
-                                                                   ``portb_clk``, ``spi_sclk``, ``clk_core``
+0        ``porta_data[0]``  ``scan_out[0]``  2,348        1        ``porta_clk``, ``clk_core``
+1        ``porta_data[1]``  ``scan_out[1]``  2,348        2        ``spi_miso`` flop (falling edge),
+                                                                   ``porta_clk``, ``spi_sclk``, ``clk_core``
+2        ``portb_data[0]``  ``scan_out[2]``  2,347        2        ``portb_clk``, ``spi_sclk``, ``clk_core``
 3        ``portb_data[1]``  ``scan_out[3]``  2,347        1        ``portb_clk``, ``clk_core``
 =======  =================  ===============  ===========  =======  ==============================================
 
-From release 3.1 the netlist also holds the two status registers of
-section 13.1. They are spare flops, not scan flops, and stand on no chain, so the
-chains still shift 9,388 flops of the 9,390 registers.
+In release 3.1 the two status registers were spare flops off the chains
+(section 13.3), and the chains shifted 9,388 of the 9,390 registers. From
+release 4.0 both are ordinary registers of ``xch_regs`` and scan flops like
+every other, ``status[0]`` on chain 1 and ``status[1]`` on chain 2, so the
+chains shift every register. The chains of release 2.0 had 2,347 flops each,
+with the falling-edge flop on chain 2.
 
 ``spi_miso`` is held low in test mode. Its flop changes on the falling edge of
 the SPI clock, which in test mode is the scan clock, 20 ns into the 40 ns shift
 period, and it cannot meet the tester's 12 ns output strobe. The flop is
-observed through chain 2 instead.
+observed through the chain that it leads instead, chain 1 in release 4.0.
 
 8.2 Shift timing
 ----------------
@@ -892,14 +1056,17 @@ derate of section 2.1. The last column gives the plan's estimate, or the
 figure measured on the closure layout of release 1.0, with three pairs and
 without register clock gates (the whole sign-off run of commit a2331c0, run
 record Whole sign-off run of the closure layout, and the own checks of that
-layout). The figures of releases 2.0, 2.1, 3.0 and 3.1 are given in their
-run records.
+layout). The figures of releases 2.0, 2.1, 3.0, 3.1 and 4.0 are given in
+their run records.
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
 =====================  ================================================  ==============================
-Core period            7.5 ns, 225 ps setup uncertainty                  +0.70 ns slack (measured)
-SRAM read to register  5.57 ns access with derate                        1.3 ns left for wire
+Core period            7.5 ns (133.3 MHz) or 6.667 ns (150 MHz), 225 ps  +0.70 ns slack at 7.5 ns
+                       setup uncertainty                                 (measured)
+SRAM read to register  5.57 ns access with derate                        1.3 ns (7.5 ns) or 0.47 ns
+                                                                         (6.667 ns) left for wire,
+                                                                         before the SRAM clock offset
 Port inputs            1.0 to 4.5 ns after the forwarded clock at the    capture clock within 0.9 ns
                        pin, 300 ps uncertainty                           of the clock pad
 Control pins           40 ns input and output delay on ``spi_sclk``      ``spi_miso`` about 4 ns slack
@@ -907,8 +1074,10 @@ Scan shift             40 ns, outputs valid 12 ns after the clock,       +4.89 n
                        inputs held 2 ns
 Insertion delay        3.5 ns from the ``clk_core`` pin                  2.19 ns (measured)
 Utilization            53%, square core                                  53.2% (measured)
-Static IR drop         1.6% per rail at peak power                       0.33% (measured)
-Current density        70% of the LEF limit at 1.25 times peak power     44.9%, Metal1 rail (measured)
+Static IR drop         1.6% (133.3 MHz) or 1.42% (150 MHz) per rail at   0.33% (measured)
+                       the bench's peak power
+Current density        70% of the LEF limit at 1.25 times the grade's    44.9%, Metal1 rail (measured)
+                       peak power
 Idle power             15% of full-load standard-cell power              5.6% (measured)
 Throughput             500 merged events per 1000 core cycles, no        499.98, none lost (measured)
                        loss, up to four stops per window
@@ -922,10 +1091,51 @@ the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
 9.2 Timing at placement
 -----------------------
 
-Timing at placement was measured on the frozen release 2.0 netlist and its
-fixed outline by the CI flow's timing reports (commit d7f8c6c). Clocks are
-ideal, parasitics are estimated from placement, and the derates and
-uncertainties of the constraints apply. The results are given in the
+Release 4.0 was first synthesized and placed at the clocks of the 150 MHz
+grade, with scan flops, clock gates, OCV and the setup uncertainty in. With
+ideal clocks and parasitics estimated from placement, the functional setup
+slack at the slow corner was +0.499 ns, 7.5% of the 6.667 ns period, and the
+RTL was frozen there (section 1.7).
+
+``make path_classes`` sorts the 200 worst functional setup paths at the slow
+corner, one per endpoint, by cause. Each path counts in the first of the
+following classes that it meets:
+
+- port (a pad or port at either end),
+- sram (an SRAM pin at either end),
+- skew (the capture clock more than 150 ps before the launch clock),
+- distance (more than 600 um of wire, a third of the core side),
+- depth (every other path).
+
+The classes at three stages of the flow are given in the following table, as
+the number of paths and the worst slack in ns.
+
+==========  ===================  ======================  ======================
+Class       First placement,     Clock tree stage,       Clock tree stage,
+            ideal clocks         first 150 MHz run       release layout
+==========  ===================  ======================  ======================
+port        0                    0                       0
+sram        200, +0.499          8, +0.991               4, +0.942
+skew        0                    22, +0.824              15, +0.873
+distance    0                    126, +0.807             129, +0.822
+depth       0                    44, +0.774              52, +0.791
+==========  ===================  ======================  ======================
+
+At the first placement all 200 paths are SRAM reads, from the ``A_DOUT``
+pins of a ring or bank to the first register, because ideal clocks leave out
+the early SRAM clocks of section 7.3 that give these paths their offset. Once
+the tree is built they gain the offset, and most of them leave the 200
+worst. The first 150 MHz run was made before the SRAM taps and the spare
+leaves of release 4.0 (sections 7.3 and 12.1). Every class meets 6.667 ns by
+more than 0.77 ns at the clock tree stage, so no class called for a fix, and
+no RTL, floorplan or schedule change was made for timing. The changes of
+release 4.0 serve power (the SRAM taps), the spare plan (the own leaves) and
+hold (the scan-data pins).
+
+The placement of the frozen release 2.0 netlist on its fixed outline was
+timed by the CI flow's reports (commit d7f8c6c) at the clocks of the 133.3
+MHz grade, with ideal clocks, parasitics estimated from placement, and the
+derates and uncertainties of the constraints. The results are given in the
 following table.
 
 =======  ======  ======  ================  ==========
@@ -943,19 +1153,41 @@ Every failing hold end is an SRAM input pin. Hold repair comes with the clock
 tree, and these figures are from before it. Skew and insertion delay are not
 timed at this stage.
 
+9.3 Timing after routing
+------------------------
+
+The route stage of the release layout, at the clocks of the 150 MHz grade,
+reports the timing given in the following table. These are the flow's own
+estimates and not sign-off figures. The sign-off figures of both grades are
+given in the run record of release 4.0 (setup +0.683 ns at 6.667 ns and
++1.516 ns at 7.5 ns, hold +0.052 ns).
+
+=======  ======  ======  ================
+Mode     Check   Corner  Worst slack (ns)
+=======  ======  ======  ================
+func     setup   slow    +0.746
+func     hold    slow    +0.141
+func     hold    fast    +0.072
+shift    setup   slow    +4.383
+shift    hold    slow    +0.163
+shift    hold    fast    +0.072
+=======  ======  ======  ================
+
 10 Verification
 ===============
 
 The self-checking testbench drives only the chip's ports and checks each
-histogram against the reference model, on the RTL and on both netlists. Its runs
-are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
+histogram against the reference model, on the RTL and on both netlists. Its
+runs are ``test=workload``, ``test=regs``, ``test=access``, ``test=binning``,
 ``test=ring``, ``test=backpressure``, ``test=samebin``, ``test=resets``,
 ``test=random``, ``test=flush``, ``test=limits`` and ``test=lockstep``. The
 workload run holds an idle window, a sustained window at full rate with four
 stops per window, and the bright-source burst, and prints the figures
 ``events_per_kcycle`` and ``lost_events`` from the sustained window. The
-findings of the design review, with the run that covers each, are kept in the
-Sargasso-XCH design review.
+testbench runs at the clocks of the 133.3 MHz grade for both grades. Its
+figures are counted in cycles, and the cycle ratios of both grades are the
+same. The findings of the design review, with the run that covers each, are
+kept in the Sargasso-XCH design review.
 
 11 ECO of release 2.1
 =====================
@@ -1046,8 +1278,10 @@ metal layers alone. They stand in clusters over the whole standard-cell area,
 in each engine's quarter and its bank channels, in the north and south gaps
 and in the central band with the merge, the port FIFOs and the register file,
 so that every point of the standard-cell rows lies within 150 um of a cluster.
-Every spare input is tied low, every output is open, and no spare is on a scan
-chain or a clock net.
+Every spare input but a flop's clock pin is tied low, every output is open,
+and no spare is on a scan chain. From release 4.0 each spare flop has a
+clock leaf buffer of its own, below a clock gate that is closed until a
+change takes a spare flop (section 12.1).
 
 12.1 Cluster
 ------------
@@ -1067,16 +1301,54 @@ Cell                Count  Inputs              Tie cell n
 ``sg13g2_mux2_1``   1      A0, A1, S           1
 ``sg13g2_xor2_1``   1      A, B                1
 ``sg13g2_a21oi_1``  1      A1, A2, B1          1
-``sg13g2_dfrbp_1``  1      D, RESET_B, CLK     2
+``sg13g2_dfrbp_1``  1      D, RESET_B          2
 ``sg13g2_tielo``    3      --                  --
 ==================  =====  ==================  ==========
 
 A tie cell drives at most 8 inputs, the fanout limit of the cell library. The
 flop has a tie cell of its own, so that taking it into a change leaves the
-gates tied. With RESET_B and CLK held low, the flop stays cleared and draws no
-clock power. The gates and the tie cells are kept from timing and electrical
-repair. The flop is not, because the clock tree builder stops at a kept flop.
-A cluster takes two abutting rows about 23 um wide and 145 um2 of cells.
+gates tied. With RESET_B held low, the flop stays cleared. The gates and the
+tie cells are kept from timing and electrical repair. The flop is not,
+because the clock tree builder stops at a kept flop. A cluster takes two
+abutting rows about 23 um wide and 145 um2 of cells.
+
+The flop's clock pin is tied low until the clock tree stage. That stage,
+before the tree is built, places a clock gate of the spares
+(``clock_gate_spares``, ``sg13g2_slgcp_1``) beside the root buffer, with its
+enable and test enable on a tie cell of its own (``clock_gate_spares_tie``),
+and gives each spare flop a leaf buffer of its own (``sg13g2_buf_2``, named
+``<flop>_leaf``, driving the net ``<flop>_clock``), placed beside the flop and
+fed from the gate's output. The tree builder takes these buffers as the sinks
+of that gate's branch and balances it with the others. While the gate is
+closed the flops, their leaves and the 43 tree buffers between them draw no
+clock power. A first version left the branch running in every state, and the
+idle standard-cell power of the own check rose from 1.59 to 3.29 mW and the
+full load from 25.04 to 26.56 mW, over the bar of 26.29 mW of this release.
+A change that takes a spare flop opens the gate by tying its enable high,
+after which the branch runs in every state (section 12.3).
+
+The free branch alone cannot serve the spare plan, because its leaves stand
+near the control block. On release 3.0 it had 12 leaves with 37 free loads
+between them for 74 spare flops, which stood a median 517 um and at most
+1,548 um from the nearest of them. A flop hung on a leaf adds its clock pin
+(2.6 fF) and its wire (0.183 fF/um on Metal3) to that leaf. Through the
+weakest tree buffer (``sg13g2_buf_2``, about 2.3 kohm at the slow corner), a
+wire of L um delays the other sinks by about 2.3 x (2.6 + 0.183 L) ps.
+Keeping this within 20 ps, a tenth of the tree's 200 ps skew limit, gives an
+L of at most 33 um, so every spare flop must stand within 30 um of a
+free-branch leaf with room for one more load. On the 3.0 layout a flop hung
+30 um from a ``sg13g2_buf_2`` leaf delayed the leaf's four registers by 17 ps
+and raised the leaf's slew from 75 to 96 ps. A flop hung 183 um away gave
+40 ps and 117 ps, against the 42 to 46 ps and 119 ps measured for the
+``status[1]`` flop on the routed 3.1 layout (design review, I1).
+
+The clock tree stage stops when a spare flop stands more than 30 um from a
+leaf with room on the free branch or below the gate of the spares, and
+``make check_spares`` checks the own leaf and the same bound on the final
+layout. On the layout of release 4.0 every spare flop stands within 14.4 um
+of its own leaf. The branch of the spares holds the gate, 43 tree buffers and
+the 74 leaves, with about 1.7 pF of wire (measured on a layout of the
+first version, run record of release 4.0, section 4.2).
 
 12.2 Lattice
 ------------
@@ -1092,9 +1364,10 @@ filled one cluster at a time at the row point furthest from any cluster.
 Clusters that the others make redundant are then dropped. Each bank channel is
 only 87 um high between its banks and needs three clusters of its own, so the
 plan takes 74 clusters, 592 spare cells and 222 tie cells (about 10,100 um2).
-That is 1.8% of the 33,197 cells of synthesis. At 1% (about 41 clusters) the
-reach would be about 195 um. The spares are placed after the scan stitch and
-legalized with the other cells.
+That is 1.8% of the 33,197 cells of synthesis of release 3.0, and 1.7% of
+the 34,184 of release 4.0. At 1% (about 41 clusters) the reach would be about
+195 um. The spares are placed after the scan stitch and legalized with the
+other cells, and the flops' own leaves follow at the clock tree stage.
 
 12.3 Using a spare flop
 -----------------------
@@ -1106,23 +1379,30 @@ given in the following table.
 =========  ======================================================================
 Pin        Connection
 =========  ======================================================================
-CLK        the nearest leaf net of the clock tree of the same gate group as the
-           logic of the change (an engine's block gate, the merge, the register
-           file, a FIFO read gate or the ungated branch), on a leaf with fewer
-           than 8 sinks, or through the cluster's spare buffer
+CLK        stays on the flop's own leaf; the change ties the enable
+           (``GATE``) of ``clock_gate_spares`` high, for example from the
+           output of a cluster's spare inverter, whose input is tied low
 RESET_B    the reset net of the unit, taken from a neighbouring register of the
            same unit
 D          the new logic, from spare gates of the same cluster
 Q, Q_N     the loads of the change
 =========  ======================================================================
 
-A leaf of another gate group must not be used, because that branch is gated
-in other cycles than the logic of the change. The new flop is on no scan
-chain, so it and its input cone lose their fault coverage. A change is
-followed by timing in every mode at both corners on extracted wires, and a
-hold miss is mended with a spare buffer in the D path. ``make check_spares``
-checks every cluster and the reach on the final layout, and the hand-off
-list gives every spare cell with its type, place and cluster.
+Once its gate is open, the branch of the spares runs in every state, like
+the free branch. A flop that serves the logic of a gated
+unit must therefore take that unit's gate enable into its D logic, so that it
+holds its value while the gate is closed, or its clock is moved to a leaf of
+that gate group with fewer than 8 sinks, as release 3.1 allowed. A leaf of
+another gate group must never be used, because that branch is gated in other
+cycles than the logic of the change. The mapping script (section 13.4) adds
+the distance from a cluster's spare flop to its leaf to the cost of the
+cluster. The new flop is on no scan chain, so it and its input cone lose
+their fault coverage.
+A change is followed by timing in every mode at both corners on extracted
+wires, and a hold miss is mended with a spare buffer in the D path. ``make
+check_spares`` checks every cluster, the reach and the own leaf of every free
+spare flop on the final layout, and the hand-off list gives every spare cell
+with its type, place and cluster.
 
 12.4 Cells taken by release 3.1
 -------------------------------
@@ -1147,10 +1427,17 @@ because each register drives the head of its pad's existing buffer chain.
 Of the 592 spare gates and flops, 588 stay free in the 74 clusters. The
 hand-off list of spare cells leaves out the four that are taken, and ``make
 check_spares`` checks the free ones as before and the taken ones against
-that list.
+that list. Release 4.0 re-spins the base layers from sources that hold both
+registers and takes no spare cell, so all 592 spare cells of its layout are
+free.
 
 13 ECO of release 3.1
 =====================
+
+This section describes release 3.1 as it is built at its commit (d9cd027).
+Release 4.0 takes its function into the RTL sources (section 1.7), and the
+mapping and layout scripts of this section stay for the next metal-only
+change.
 
 Release 3.1 is built as a metal-only ECO on the final database of release
 3.0, the way a block takes a change after its base layers are cut. The RTL,

@@ -697,10 +697,12 @@ check_hold_cells       at most 100 hold cells at SRAM inputs and 350    the hold
                        in all
 check_antenna_margin   worst antenna ratio of the routed database at    a ratio raised to 195 of 200
                        most 90% of its limit
-check_spares           every cluster whole, free spares tied with       one cluster taken out, and
-                       outputs open, every row within 150 um, and       from 3.1 the cells taken
-                       from 3.1 every spare with a new connection on    left off the list
-                       the list of cells taken
+check_spares           every cluster whole, free spares tied with       one cluster taken out, from
+                       outputs open, every row within 150 um, from      3.1 the cells taken left off
+                       3.1 every spare with a new connection on the     the list, and from 4.0 a spare
+                       list of cells taken, and from 4.0 every free     flop moved from its leaf and
+                       spare flop clocked by a leaf of its own, within  one with its clock tied
+                       30 um of a free leaf with room
 =====================  ===============================================  ===============================
 
 The constraints do not limit the slew on clock paths, so there is no own

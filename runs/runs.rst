@@ -49,4 +49,11 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-25  ECO, bounded        +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
 2026-12-25  ECO, recorded       +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
 2026-12-25  release 3.1         +0.92      0.00        +0.048    --        0      953,601              release_3_1.rst
+2026-12-25  placed, 150 MHz     +0.50      0.00        --        --        --     --                   release_4_0.rst
+2026-12-25  routed, 150 MHz     +0.83      0.00        +0.059    0         --     --                   release_4_0.rst
+2026-12-25  routed, own leaves  +0.68      0.00        +0.068    0         --     961,308              release_4_0.rst
+2026-12-25  sign-off FAIL       +0.61      0.00        +0.061    0         0      968,950              release_4_0.rst
+2026-12-25  routed, spare gate  +0.75      0.00        +0.072    0         --     964,753              release_4_0.rst
+2026-12-25  recorded, 2 grades  +0.68      0.00        +0.052    0         --     964,753              release_4_0.rst
+2026-12-25  release 4.0          +0.68      0.00        +0.052    0         0      964,753              release_4_0.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
