@@ -10,20 +10,21 @@ Sargasso-XCH design review
 ==========
 
 The plan was reviewed before design work by working concrete cases through it,
-and the findings below were fixed in the design specification and the interface
-specification. Rows R1 to R14 come from that review, rows S1 to S4 from a
-second review of the same kind, and row S5 from the idle-power check of the
-trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
-come from a reading of the signed-off layout, its scripts and its run
-records. Rows E1 to E4 come from the reading of release 1.0, rows F1 to
-F5 from that of release 2.0, rows G1 to G6 from that of release 2.1, and
-rows H1 to H3 from that of release 3.0. A row is planned until its covering
-testbench run, layout run or sign-off run has been made and passed, and
-covered after that. The testbench runs
-were passed by the sign-off command's bench check on the trial netlist's
-RTL, and the placed run and the first whole sign-off run are recorded in the
-run records. That sign-off run passed hold in every mode at both corners,
-the grid and IR drop checks on every SRAM, and capture-mode timing. The findings are given in the following table.
+and the findings below were fixed in the design specification and the
+interface specification. Rows R1 to R14 come from that review, rows S1 to S4
+from a second review of the same kind, and row S5 from the idle-power check of
+the trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
+come from a reading of the signed-off layout, its scripts and its run records.
+Rows E1 to E4 come from the reading of release 1.0, rows F1 to F5 from that of
+release 2.0, rows G1 to G6 from that of release 2.1, rows H1 to H3 from that
+of release 3.0, and rows I1 to I4 from that of release 3.1. A row is planned
+until its covering testbench run, layout run or sign-off run has been made and
+passed, and covered after that. The testbench runs were passed by the sign-off
+command's bench check on the trial netlist's RTL, and the placed run and the
+first whole sign-off run are recorded in the run records. That sign-off run
+passed hold in every mode at both corners, the grid and IR drop checks on
+every SRAM, and capture-mode timing. The findings are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -480,3 +481,82 @@ the grid and IR drop checks on every SRAM, and capture-mode timing. The findings
        move the tree.
      - run record Release 3.1, section 3
      - covered, miss listed
+   * - I1
+     - The spare plan places flops by their distance to the data alone. In
+       release 3.1, ``spare_45_dfrbp_1`` (the ``status[1]`` register) hung
+       on the free-branch leaf ``clknet_leaf_13__01014_`` 188 um from its
+       buffer. The leaf's other sinks arrived 42 to 46 ps later at the slow
+       corner, and the flop's clock pin had the design's worst clock slew
+       (74.9 ps typical, 119 ps slow).
+     - moderate
+     - Each spare flop has a clock leaf of its own (bound 30 um, worst
+       14.4 um). The clock tree stage places a ``sg13g2_buf_2`` beside every
+       spare flop before the tree is built and feeds it from a clock gate of
+       the spares beside the root buffer, whose enable is tied low, so that
+       the branch draws no power until a change opens it by tying the enable
+       high, after which it runs in every state. The tree builder balances
+       that branch with the others, so a change needs no clock connection
+       and adds no load to a leaf. The bound is derived from the leaf's slew
+       and skew budget (design specification, section 12.1), and the stage
+       stops on a flop beyond it. The free branch itself could not serve:
+       its 12 leaves stand near the control block, a median 517 um from the
+       spare flops of 3.0. A first version with the branch running in every
+       state raised the idle power of the own check from 1.59 to 3.29 mW and
+       the full load over its bar, so the gate was added. The mapping script
+       adds the distance from a spare flop to its leaf to the cost of its
+       cluster.
+     - ``make check_spares`` (own leaf and leaf reach of every free spare
+       flop), ``make check_faults_final`` (a spare flop moved from its leaf,
+       and one with its clock tied again), run record Release 4.0 (largest
+       spare-flop-to-leaf distance 14.4 um, at which the opened branch gives
+       the flop's clock pin 37.1 ps of slew at the slow corner)
+     - covered
+   * - I2
+     - The crossing bounds of 3.1 are figures of the 133.3 MHz design:
+       7.5 ns on FIFO words, the SPI frame, the response, the port soft
+       resets and ``rst_n``, 5.0 ns into synchronizer inputs, 45.0 ns from
+       ``spi_cs_n``, and 7.5 and 12.0 ns on scan data (H1). At 150 MHz each would bound its crossing by a
+       period 12.5% longer than that of the clock that it serves.
+     - moderate
+     - Each bound is written from the period of the clock whose timing it
+       protects, and its reason names that quantity: one core period, two
+       thirds of it into a synchronizer, 40 ns more from ``spi_cs_n`` and
+       the 4.5 ns input delay more from a scan-in pad (design
+       specification, section 3.4). Both configurations read the same
+       constraint files, with the clock periods as variables of their
+       functional mode, and the scan-data bounds of H1 stand in the
+       constraints from synthesis on.
+     - early sign-off run of both configurations in CI, which lists the
+       bounds as read (25 exceptions on 543 endpoints and 84.5 ns of maximum
+       delay at 133.3 MHz; 25 on 1,086 endpoints of two functional modes and
+       151.2 ns at 150 MHz), and the constraints
+     - covered
+   * - I3
+     - CI took 21 minutes at ac8ec7d against its 20-minute aim, after the
+       synthesis, bench and early run of the 3.1 ECO joined the landing
+       checks.
+     - minor
+     - CI of 4.0 holds the aim. The ECO's checks left CI with the ECO, and
+       the rebuild of older releases from their commits is not part of CI.
+     - CI run of 116833e, the last code commit of 4.0, alone on the
+       machine: 6 passed, 0 failed in 13.3 min
+     - covered
+   * - I4
+     - The 3.1 layout carries ``hold_end16929``, a delay cell on the
+       scan-data pin of ``u_engine[1].u_bank_even.s4_data[5]`` that serves
+       no functional check since H1. The two status registers are spare
+       flops outside the scan chains, so they and the mux before
+       ``status[0]`` are not tested by scan.
+     - minor
+     - In 4.0 the status registers are ordinary registers of ``xch_regs``
+       on the free core clock, ``status[0]`` on chain 1 and ``status[1]`` on
+       chain 2, and the chains shift all 9,390 registers. Hold repair takes
+       a scan-data pin only from the shift scenes, the one mode that selects
+       it (design specification, section 7.4). ``hold_end16929`` is gone
+       with the 3.1 layout, and so is the cell that the routed hold ECO of a
+       first 150 MHz run put on ``u_rx_b.push_data[1]/SCD`` for a functional
+       check.
+     - ``make scan-sim-final``, ``make check_hold_cells``, run record
+       Release 4.0 (9,390 scan flops of 9,390 registers, 35 hold cells on
+       scan-data pins of the final layout, all placed for shift)
+     - covered

@@ -46,7 +46,8 @@ From a clean checkout with an empty build folder, `make signoff
 SIGNOFF_FLAGS=--release` built the 4.0 layout and ran the sign-off command
 with the release bars in both grades and every own check, in 114
 minutes: SIGNOFF PASS for the 150 MHz grade and for the 133.3 MHz grade (30 checks each), and every own check passed. `make handoff` then wrote every view of the 4.0
-layout ([runs/release_4_0.rst](runs/release_4_0.rst), commit 71e6bb7).
+layout ([runs/release_4_0.rst](runs/release_4_0.rst), commit 71e6bb7). The
+landing checks of 116833e passed 6 of 6 in 13.3 minutes.
 
 Open: the branch of the spare flops stays closed until a change ties the
 enable of its gate high, which the ECO scripts do not yet write; the locked
