@@ -512,6 +512,36 @@ check_idle_power: $(POWER_DIR)/idle.vcd $(POWER_DIR)/sustained.vcd $(POWER_DIR)/
 	    $(call run_layout_check,tests/check_idle_power.tcl,$(POWER_DIR)/idle_power.log); \
 	    status=$$?; grep -E '^(PASS|FAIL)' $(POWER_DIR)/idle_power.log | tail -n 1; exit $$status
 
+# The same check on the placed stage, with wires estimated from the
+# placement. The placed netlist and database are found, never made, so
+# that this check does not start the flow.
+PLACED_POWER_DIR ?= $(CHECK_DIR)/power_placed
+PLACED_NETLIST   ?= $(FLOW_DIR)/5_place.v
+PLACED_LAYOUT    ?= $(FLOW_DIR)/5_place.odb
+
+.PHONY: check_power_placed
+
+$(PLACED_POWER_DIR)/netlist.f: tests/power_dump.sv $(BENCH_FILES) $(wildcard $(PLACED_NETLIST))
+	@test -f $(PLACED_NETLIST) || { echo "FAIL idle_power: no placed netlist $(PLACED_NETLIST)"; exit 1; }
+	@mkdir -p $(PLACED_POWER_DIR)
+	@printf '%s\n' $(CELL_MODELS) $(PLACED_NETLIST) $(BENCH_FILES) tests/power_dump.sv > $@
+
+$(PLACED_POWER_DIR)/workload.log: $(PLACED_POWER_DIR)/netlist.f
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(PLACED_POWER_DIR)/workload_sim.log,+test=workload)
+	grep '^FIGURE' $(PLACED_POWER_DIR)/workload_sim.log > $@
+
+$(PLACED_POWER_DIR)/%.vcd: $(PLACED_POWER_DIR)/netlist.f $(PLACED_POWER_DIR)/workload.log
+	$(call run_netlist_simulation,$<,$(BENCH_TOP),$(PLACED_POWER_DIR)/$*_sim.log,+test=workload +power_dump=$@ \
+	    +power_from_ns=$(call workload_figure,$(PLACED_POWER_DIR)/workload.log,$*_start_ns) \
+	    +power_to_ns=$(call workload_figure,$(PLACED_POWER_DIR)/workload.log,$*_end_ns))
+
+check_power_placed: $(PLACED_POWER_DIR)/idle.vcd $(PLACED_POWER_DIR)/sustained.vcd $(PLACED_POWER_DIR)/burst.vcd
+	@POWER_LIBS="$(TYPICAL_LIBS)" POWER_LAYOUT=$(PLACED_LAYOUT) POWER_SPEF= \
+	    POWER_IDLE_VCD=$(PLACED_POWER_DIR)/idle.vcd POWER_SUSTAINED_VCD=$(PLACED_POWER_DIR)/sustained.vcd \
+	    POWER_BURST_VCD=$(PLACED_POWER_DIR)/burst.vcd POWER_REPORT=$(PLACED_POWER_DIR)/placed_power.rpt \
+	    $(call run_layout_check,tests/check_idle_power.tcl,$(PLACED_POWER_DIR)/placed_power.log); \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(PLACED_POWER_DIR)/placed_power.log | tail -n 1; exit $$status
+
 # ----------------------------------------------------------------------------
 # Supply current density, insertion delay and utilization of the final layout
 # ----------------------------------------------------------------------------

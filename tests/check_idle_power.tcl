@@ -52,19 +52,31 @@ proc read_file {path} {
     return $text
 }
 
+source [file join [file dirname [info script]] power_units.tcl]
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
 
 set windows {idle sustained burst}
 
-foreach name {POWER_LIBS POWER_LAYOUT POWER_SPEF POWER_IDLE_VCD POWER_SUSTAINED_VCD POWER_BURST_VCD
+foreach name {POWER_LIBS POWER_LAYOUT POWER_IDLE_VCD POWER_SUSTAINED_VCD POWER_BURST_VCD
         FUNC_SDC POWER_REPORT} {
     if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         fail "$name is not set"
     }
 }
-set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(POWER_SPEF) $::env(FUNC_SDC)]]
+
+# Without a SPEF the layout is a placed stage, whose wires are estimated.
+set placed [expr {![info exists ::env(POWER_SPEF)] || [string trim $::env(POWER_SPEF)] eq ""}]
+if {$placed && (![info exists ::env(PLATFORM_DIR)] || $::env(PLATFORM_DIR) eq "")} {
+    fail "PLATFORM_DIR is not set, and a placed layout needs its wire values"
+}
+if {$placed} {
+    set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(FUNC_SDC) $::env(PLATFORM_DIR)/setRC.tcl]]
+} else {
+    set inputs [concat $::env(POWER_LIBS) [list $::env(POWER_LAYOUT) $::env(POWER_SPEF) $::env(FUNC_SDC)]]
+}
 foreach window $windows {
     lappend inputs $::env(POWER_[string toupper $window]_VCD)
 }
@@ -81,9 +93,13 @@ if {[info exists ::env(POWER_SCOPE)] && $::env(POWER_SCOPE) ne ""} {
 set work_dir [file dirname $::env(POWER_REPORT)]
 file mkdir $work_dir
 
-note "Idle power of the routed chip at the typical corner (1.20 V, 25 C)"
+note "Idle power of the [expr {$placed ? "placed" : "routed"}] chip at the typical corner (1.20 V, 25 C)"
 note [format "%-16s%s" layout $::env(POWER_LAYOUT)]
-note [format "%-16s%s" parasitics $::env(POWER_SPEF)]
+if {$placed} {
+    note [format "%-16s%s" parasitics "estimated from the placement, ideal clocks"]
+} else {
+    note [format "%-16s%s" parasitics $::env(POWER_SPEF)]
+}
 
 # ----------------------------------------------------------------------------
 # Design at the typical corner
@@ -106,20 +122,32 @@ step layout {
     }
 }
 
-step parasitics {
-    read_spef $::env(POWER_SPEF)
-    report_parasitic_annotation > $work_dir/parasitics.txt
-}
-if {[regexp {Found (\d+) unannotated drivers} [read_file $work_dir/parasitics.txt] -> missing]} {
-    note [format "%-16s%s" unextracted "$missing drivers"]
+if {!$placed} {
+    step parasitics {
+        read_spef $::env(POWER_SPEF)
+        report_parasitic_annotation > $work_dir/parasitics.txt
+    }
+    if {[regexp {Found (\d+) unannotated drivers} [read_file $work_dir/parasitics.txt] -> missing]} {
+        note [format "%-16s%s" unextracted "$missing drivers"]
+    }
 }
 
-# The layout has its clock tree, so the clocks are propagated as in the
-# flow behind the tree.
-set clock_tree_built 1
+# A routed layout has its clock tree, so the clocks are propagated as in
+# the flow behind the tree. A placed one keeps them ideal.
+set clock_tree_built [expr {!$placed}]
 step constraints {
     read_sdc $::env(FUNC_SDC)
-    set_propagated_clock [all_clocks]
+    if {$clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Wire values as in the flow's stages, after the clocks are known
+if {$placed} {
+    step parasitics {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -157,6 +185,13 @@ note [format "%-16s%d standard, %d macros, %d pads, %d other" cells \
     [llength [dict get $classes standard]] [llength [dict get $classes macro]] \
     [llength [dict get $classes pad]] [llength [dict get $classes other]]]
 
+step units {
+    prepare_breakdown
+}
+note [format "%-16s%d cells" "clock tree" [dict size $tree_parents]]
+note [format "%-16s%d flops and latches" registers [llength $registers]]
+note [format "%-16s%d logic cells" "without a unit" $unassigned_cells]
+
 # ----------------------------------------------------------------------------
 # Power of one window
 # ----------------------------------------------------------------------------
@@ -186,12 +221,19 @@ proc class_power {cells file} {
     return [list $sum $rows]
 }
 
+# The design total, and the leakage of the macros and of the whole design
 proc design_total {file} {
     report_power -format json -digits 6 > $file
     set text [read_file $file]
     file delete $file
     if {![regexp {"Total": \{[^\}]*"total": ([-+0-9.eE]+)} $text -> total]} {
         error "no design total in the power report"
+    }
+    foreach group {Macro Total} {
+        if {![regexp "\"$group\": \\{\[^\\}\]*\"leakage\": (\[-+0-9.eE\]+)" $text -> leakage]} {
+            error "no $group leakage in the power report"
+        }
+        set ::leakage($group) $leakage
     }
     return $total
 }
@@ -251,6 +293,12 @@ foreach window $windows {
     if {$annotated($window) == 0} {
         fail "no pin of $scope is named in $dump"
     }
+
+    # Register pins held still for the last window's clock power count as
+    # annotated, so every one of them must have been read again.
+    if {[regexp -line {^\s*user\s+(\d+)\s*$} [read_file $work_dir/annotation.txt] -> held]} {
+        fail "$held pins keep the activity set for the previous window, since $dump does not name them"
+    }
     set share [expr {100.0 * $unannotated($window) / ($annotated($window) + $unannotated($window))}]
     if {$share > $unannotated_limit_pct} {
         fail [format "%d pins (%.1f%%) have no activity from %s" $unannotated($window) $share $dump]
@@ -258,6 +306,8 @@ foreach window $windows {
 
     step "$window power" {
         set total($window) [design_total $work_dir/design_power.json]
+        set macro_leakage($window) $leakage(Macro)
+        set total_leakage($window) $leakage(Total)
         set sum($window) 0.0
         foreach class {standard macro pad other} {
             lassign [class_power [dict get $classes $class] $work_dir/${class}_power.json] \
@@ -271,6 +321,17 @@ foreach window $windows {
     if {abs($sum($window) - $total($window)) > 1e-3 * $total($window)} {
         fail [format "%s: cells sum to %.4f mW against a design total of %.4f mW" \
             $window [expr {1e3 * $sum($window)}] [expr {1e3 * $total($window)}]]
+    }
+
+    step "$window breakdown" {
+        window_breakdown $window
+    }
+    foreach {part_kinds class} [list $standard_kinds standard $kinds ""] {
+        set part [kind_sum $window $part_kinds]
+        set whole [expr {$class eq "" ? $sum($window) : $power($window,$class)}]
+        if {abs($part - $whole) > 1e-6 * $whole} {
+            fail [format "%s: kinds sum to %.6f mW against %.6f mW" $window [expr {1e3 * $part}] [expr {1e3 * $whole}]]
+        }
     }
 }
 
@@ -297,6 +358,9 @@ foreach row [lrange [lsort -real -decreasing -index 1 $standard_rows(idle)] 0 9]
 }
 note ""
 
+report_method $windows
+report_breakdown $windows
+
 foreach window {sustained burst} {
     if {$power($window,standard) <= 0.0} {
         fail "no standard-cell power in the $window window"
@@ -309,7 +373,65 @@ set ratio          [expr {100.0 * $idle_mw / $sustained_mw}]
 set burst_ratio    [expr {100.0 * $idle_mw / $burst_mw}]
 set figures [format "idle %.3f mW, full load %.3f mW, ratio %.1f%% (limit %.0f%%), burst %.3f mW, ratio %.1f%%" \
     $idle_mw $sustained_mw $ratio $limit_pct $burst_mw $burst_ratio]
-if {$ratio <= $limit_pct} {
-    finish "PASS idle_power: $figures" 0
+
+# ----------------------------------------------------------------------------
+# Power targets against release 4.0
+# ----------------------------------------------------------------------------
+
+# Figures of this check on the release 4.0 layout (run record of release
+# 5.0, section 2), standard cells and standard cells with SRAMs
+set baseline(idle)            1.7603
+set baseline(sustained)       25.2943
+set baseline(sustained_total) 28.5686
+set baseline(burst)           35.8230
+set baseline(burst_total)     114.3186
+
+set full_load_share  0.85
+set total_share      0.90
+
+set sram_kinds {ring_sram bank_sram}
+set sustained_total_mw [expr {$sustained_mw + 1e3 * [kind_sum sustained $sram_kinds]}]
+set burst_total_mw     [expr {$burst_mw + 1e3 * [kind_sum burst $sram_kinds]}]
+
+set targets [list \
+    "full load"               $sustained_mw       [expr {$full_load_share * $baseline(sustained)}] \
+    "full load with SRAMs"    $sustained_total_mw [expr {$total_share * $baseline(sustained_total)}] \
+    "idle"                    $idle_mw            $baseline(idle) \
+    "burst"                   $burst_mw           $baseline(burst) \
+    "burst with SRAMs"        $burst_total_mw     $baseline(burst_total)]
+
+note ""
+note "Leakage, in mW, which does not scale with the clock:"
+note ""
+note [format "%-10s %12s %12s" window "all but SRAMs" SRAMs]
+foreach window $windows {
+    note [format "%-10s %12.4f %12.4f" $window \
+        [expr {1e3 * ($total_leakage($window) - $macro_leakage($window))}] [expr {1e3 * $macro_leakage($window)}]]
 }
-finish "FAIL idle_power: $figures" 1
+
+note ""
+note "Targets against release 4.0, in mW:"
+note ""
+note [format "%-24s %10s %10s %10s  %s" target figure limit "4.0" verdict]
+set missed {}
+foreach {name figure limit} $targets {
+    set key [dict get {"full load" sustained "full load with SRAMs" sustained_total idle idle
+                       burst burst "burst with SRAMs" burst_total} $name]
+    # Compared as printed, to the microwatt
+    set over [expr {round(1e3 * $figure) > round(1e3 * $limit)}]
+    set verdict [expr {$over ? "missed" : "met"}]
+    if {$placed} {
+        set verdict "not judged, placed stage"
+    } elseif {$over} {
+        lappend missed [format "%s %.3f mW over %.3f mW" $name $figure $limit]
+    }
+    note [format "%-24s %10.3f %10.3f %10.3f  %s" $name $figure $limit $baseline($key) $verdict]
+}
+
+if {$ratio > $limit_pct} {
+    finish "FAIL idle_power: $figures" 1
+}
+if {[llength $missed] > 0} {
+    finish "FAIL idle_power: $figures; [join $missed {, }]" 1
+}
+finish "PASS idle_power: $figures" 0
