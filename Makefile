@@ -371,6 +371,42 @@ scan-sim: $(SCAN_BENCH) $(LOGIC_NETLIST)
 	$(call run_netlist_simulation,$(SIM_DIR)/scan.f,$(SCAN_TOP),$(SIM_DIR)/scan.log,+chains=$(SCAN_CHAINS))
 
 # ----------------------------------------------------------------------------
+# Bench of the 150 MHz grade at its clocks
+# ----------------------------------------------------------------------------
+
+# bench_fast_grade streams both ports at full rate with 8.889 ns port clocks
+# into the core at 6.667 ns, then compares every counter and histogram bin
+# with the model. check_faults_fast_grade runs it with the core at 7.5 ns,
+# slower than four core cycles per port event, and passes only when the
+# bench fails on events that the ports dropped.
+FAST_GRADE_DIR   := $(BUILD_DIR)/fast_grade
+FAST_GRADE_BENCH ?= tests/fast_grade_tb.sv
+FAST_GRADE_TOP   ?= $(basename $(notdir $(FAST_GRADE_BENCH)))
+FAST_GRADE_MODEL := $(call design_entry,[d["model"]])
+FAST_GRADE_FILES  = $(CELL_MODELS) $(DESIGN_FILES) $(FAST_GRADE_MODEL) $(FAST_GRADE_BENCH)
+
+.PHONY: bench_fast_grade check_faults_fast_grade
+
+bench_fast_grade: $(FAST_GRADE_BENCH)
+	@mkdir -p $(FAST_GRADE_DIR)
+	@printf '%s\n' $(FAST_GRADE_FILES) > $(FAST_GRADE_DIR)/rtl.f
+	@$(call run_simulation,$(FAST_GRADE_DIR)/rtl.f,$(FAST_GRADE_TOP),$(FAST_GRADE_DIR)/bench.log,\
+	    +core_period_ns=6.667 +port_period_ns=8.889 +seed=$(SEED))
+	@grep -E '^(ERROR|FIGURE|BENCH)' $(FAST_GRADE_DIR)/bench.log
+	@grep -q '^BENCH PASS' $(FAST_GRADE_DIR)/bench.log
+
+check_faults_fast_grade: $(FAST_GRADE_BENCH)
+	@mkdir -p $(FAST_GRADE_DIR)
+	@printf '%s\n' $(FAST_GRADE_FILES) > $(FAST_GRADE_DIR)/rtl.f
+	@if $(call simulate,$(FAST_GRADE_DIR)/rtl.f,$(FAST_GRADE_TOP),$(FAST_GRADE_DIR)/slow_core.log,\
+	        +core_period_ns=7.5 +port_period_ns=8.889 +seed=$(SEED)); then \
+	    echo "core at 7.5 ns: not caught"; exit 1; \
+	fi; \
+	grep -E '^(ERROR|FIGURE|BENCH)' $(FAST_GRADE_DIR)/slow_core.log; \
+	grep -q '^ERROR .*DROPPED_[AB], events dropped' $(FAST_GRADE_DIR)/slow_core.log \
+	    || { echo "core at 7.5 ns: failed for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
 # ----------------------------------------------------------------------------
 

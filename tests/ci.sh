@@ -53,6 +53,7 @@ lane() {
 
 function_lane() {
   check function signoff_only build/ci/function -j 10 --only lock,design,bench,coverage,mutants
+  check fast_grade make bench_fast_grade
   echo "$passed $failed$failures" > build/ci/function.result
 }
 
