@@ -72,12 +72,25 @@ module xch_engine (
 
   // The configuration is written while stopped, when the gate may be closed.
   // The sum then loads on the edge that takes the first event, a cycle
-  // before its first use.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // before its first use. Its own gate opens only while the sum differs from
+  // the register, so the word is not clocked while the configuration holds.
+  logic [31:0] range_end_next;
+  logic        clk_range_end;
+
+  assign range_end_next = offset_raised | (cfg_offset & ~span_mask);
+
+  xch_clock_gate u_gate_range_end (
+    .clk         (clk),
+    .enable      (range_end_next != range_end),
+    .test_enable (test_enable),
+    .gated_clk   (clk_range_end)
+  );
+
+  always_ff @(posedge clk_range_end or negedge rst_n) begin
     if (!rst_n) begin
       range_end <= '0;
     end else begin
-      range_end <= offset_raised | (cfg_offset & ~span_mask);
+      range_end <= range_end_next;
     end
   end
 
@@ -253,24 +266,41 @@ module xch_engine (
     end
   end
 
-  // The front keeps its hold, since front_take comes out of the whole event
-  // control and settles too late for a gate. So do current_stamp and
-  // newest_effective.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_valid   <= 1'b0;
-      front         <= '0;
-      front_bound   <= '0;
-      front_borrow  <= 1'b0;
       flush_pending <= 1'b0;
     end else begin
       front_valid   <= front_load | (front_valid & ~front_take);
       flush_pending <= flush_req | (flush_pending & ~event_push);
-      if (front_load) begin
-        front        <= front_source;
-        front_bound  <= source_bound;
-        front_borrow <= source_borrow;
-      end
+    end
+  end
+
+  // The front keeps its hold, since front_take comes out of the whole event
+  // control and settles too late for a gate. Its gate opens in every cycle
+  // that can load it: an event in the input register, a flush request or a
+  // queued entry.
+  logic front_enable;
+  logic clk_front;
+
+  assign front_enable = in_valid | flush_pending | ~fifo_empty;
+
+  xch_clock_gate u_gate_front (
+    .clk         (clk),
+    .enable      (front_enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_front)
+  );
+
+  always_ff @(posedge clk_front or negedge rst_n) begin
+    if (!rst_n) begin
+      front        <= '0;
+      front_bound  <= '0;
+      front_borrow <= 1'b0;
+    end else if (front_load) begin
+      front        <= front_source;
+      front_bound  <= source_bound;
+      front_borrow <= source_borrow;
     end
   end
 
@@ -402,26 +432,56 @@ module xch_engine (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      current_flush    <= 1'b0;
-      current_scan     <= 1'b0;
-      current_read     <= 1'b0;
-      current_write    <= 1'b0;
-      current_stamp    <= '0;
-      newest_effective <= '0;
+      current_flush <= 1'b0;
+      current_scan  <= 1'b0;
+      current_read  <= 1'b0;
+      current_write <= 1'b0;
     end else if (front_take) begin
       current_flush <= front_flush;
       current_scan  <= front.start & ~front_mirror & ~front_skip;
       current_read  <= front_mirror & mirror_reads;
       current_write <= front.stop;
-      current_stamp <= front.stamp;
-      if (front.stop) begin
-        newest_effective <= front.stamp;
-      end
     end else begin
       current_flush <= flush_next;
       current_scan  <= scan_next;
       current_read  <= read_next;
       current_write <= write_next;
+    end
+  end
+
+  // current_stamp and newest_effective keep their holds, because front_take
+  // settles too late for a gate. Their gates open whenever a front is
+  // waiting, and for the newest stop only when that front is a stop.
+  logic clk_current_stamp;
+  logic clk_newest_effective;
+
+  xch_clock_gate u_gate_current_stamp (
+    .clk         (clk),
+    .enable      (front_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_current_stamp)
+  );
+
+  xch_clock_gate u_gate_newest_effective (
+    .clk         (clk),
+    .enable      (front_valid & front.stop),
+    .test_enable (test_enable),
+    .gated_clk   (clk_newest_effective)
+  );
+
+  always_ff @(posedge clk_current_stamp or negedge rst_n) begin
+    if (!rst_n) begin
+      current_stamp <= '0;
+    end else if (front_take) begin
+      current_stamp <= front.stamp;
+    end
+  end
+
+  always_ff @(posedge clk_newest_effective or negedge rst_n) begin
+    if (!rst_n) begin
+      newest_effective <= '0;
+    end else if (front_take) begin
+      newest_effective <= front.stamp;
     end
   end
 
@@ -573,7 +633,8 @@ module xch_engine (
   assign slot_issue = mirror_issue | read_now;
 
   // A mirror issue never falls in a read phase, so the phase tells the two
-  // kinds of slot apart. Slot fields load in every cycle and count only under
+  // kinds of slot apart. Slot fields load in every cycle of a scan, a read or
+  // a waiting front, which holds every issue cycle, and count only under
   // slot_a_valid. The span is the distance of the high entry below the head
   // and grows with each write while the slot is in flight. An unwritten high
   // half of the mirror word lies at the head itself.
@@ -589,16 +650,47 @@ module xch_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_a_valid <= 1'b0;
-      slot_a       <= '0;
-      slot_a_stamp <= '0;
       slot_b_valid <= 1'b0;
-      ring_data    <= '0;
     end else begin
       slot_a_valid <= slot_issue;
+      slot_b_valid <= slot_a_valid;
+    end
+  end
+
+  logic clk_slot_a;
+  logic clk_ring_data;
+
+  xch_clock_gate u_gate_slot_a (
+    .clk         (clk),
+    .enable      (current_scan | current_read | front_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_slot_a)
+  );
+
+  always_ff @(posedge clk_slot_a or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_a       <= '0;
+      slot_a_stamp <= '0;
+    end else begin
       slot_a       <= slot_next;
       slot_a_stamp <= mirror_stamp;
-      slot_b_valid <= slot_a_valid;
-      ring_data    <= ring_dout;
+    end
+  end
+
+  // The ring word is taken only behind a read slot, since a mirror slot
+  // takes its stops from the mirror registers.
+  xch_clock_gate u_gate_ring_data (
+    .clk         (clk),
+    .enable      (slot_a_valid & ~slot_a.first),
+    .test_enable (test_enable),
+    .gated_clk   (clk_ring_data)
+  );
+
+  always_ff @(posedge clk_ring_data or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_data <= '0;
+    end else begin
+      ring_data <= ring_dout;
     end
   end
 
@@ -759,8 +851,9 @@ module xch_engine (
   end
 
   // The previous delay keeps its hold, since its live tests run through the
-  // ring age subtraction and settle too late for a gate.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ring age subtraction and settle too late for a gate of their own. It
+  // shares the gate of the relative delays, which opens with slot C.
+  always_ff @(posedge clk_relative or negedge rst_n) begin
     if (!rst_n) begin
       previous_delay <= '0;
       previous_valid <= 1'b0;
@@ -834,22 +927,39 @@ module xch_engine (
     assign count_next = count + {3'd0, push_high} + {3'd0, push_low} - {3'd0, pop};
 
     // The entries keep their holds, since the bin parity comes through the
-    // width shifter and settles too late for a gate.
+    // width shifter and settles too late for a gate. Each entry's gate opens
+    // only when a bin is due and the write pointer stands on it or one below.
+    for (genvar index = 0; index < 8; index++) begin : g_entry
+      logic entry_enable;
+      logic clk_entry;
+
+      assign entry_enable = (bin_high_valid | bin_low_valid)
+                          & ((write_ptr == 3'(index)) | (write_ptr + 3'd1 == 3'(index)));
+
+      xch_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (test_enable),
+        .gated_clk   (clk_entry)
+      );
+
+      always_ff @(posedge clk_entry or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[index] <= '0;
+        end else if ((push_high | push_low) & (write_ptr == 3'(index))) begin
+          entry[index] <= push_high ? bin_high[8:1] : bin_low[8:1];
+        end else if (push_high & push_low & (write_ptr + 3'd1 == 3'(index))) begin
+          entry[index] <= bin_low[8:1];
+        end
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int index = 0; index < 8; index++) begin
-          entry[index] <= '0;
-        end
         write_ptr <= '0;
         read_ptr  <= '0;
         count     <= '0;
       end else begin
-        if (push_high | push_low) begin
-          entry[write_ptr] <= push_high ? bin_high[8:1] : bin_low[8:1];
-        end
-        if (push_high & push_low) begin
-          entry[write_ptr + 3'd1] <= bin_low[8:1];
-        end
         write_ptr <= write_ptr + {2'd0, push_high} + {2'd0, push_low};
         if (pop) begin
           read_ptr <= read_ptr + 3'd1;

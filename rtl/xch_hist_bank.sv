@@ -54,13 +54,11 @@ module xch_hist_bank (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_inc    <= 1'b0;
-      s2_read   <= 1'b0;
-      sram_data <= '0;
+      s2_inc  <= 1'b0;
+      s2_read <= 1'b0;
     end else begin
-      s2_inc    <= inc_valid;
-      s2_read   <= acc_read;
-      sram_data <= read_data;
+      s2_inc  <= inc_valid;
+      s2_read <= acc_read;
     end
   end
 
@@ -116,15 +114,18 @@ module xch_hist_bank (
     .gated_clk   (clk_s3)
   );
 
+  // The SRAM word is taken on the same gate, since it is read only in S3
   always_ff @(posedge clk_s3 or negedge rst_n) begin
     if (!rst_n) begin
       s3_addr         <= '0;
       s3_forward      <= 1'b0;
       s3_forward_data <= '0;
+      sram_data       <= '0;
     end else begin
       s3_addr         <= s2_addr;
       s3_forward      <= match_s4 | match_h1;
       s3_forward_data <= match_s4 ? s4_data : h1_data;
+      sram_data       <= read_data;
     end
   end
 
