@@ -175,17 +175,23 @@ module xch_async_fifo #(
     .gated_clk   (read_clk)
   );
 
-  // The stamps keep their load multiplexers, because the write decode runs
-  // through the pointer conversion and subtractor and is too deep for a
-  // gate enable.
-  always_ff @(posedge read_clk or negedge rd_rst_n) begin
-    if (!rd_rst_n) begin
-      stamp <= '{default: '0};
-    end else begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (stamp_write[entry]) begin
-          stamp[entry] <= rd_now;
-        end
+  // Each stamp has its own gate on the write decode, which settles within
+  // the pointer conversion and subtractor, well inside a core cycle.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_stamp
+    logic clk_stamp;
+
+    xch_clock_gate u_gate (
+      .clk         (read_clk),
+      .enable      (stamp_write[entry] | ~rd_rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (clk_stamp)
+    );
+
+    always_ff @(posedge clk_stamp or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        stamp[entry] <= '0;
+      end else begin
+        stamp[entry] <= rd_now;
       end
     end
   end
