@@ -86,6 +86,8 @@ module xch_core #(
   logic [NUM_PAIRS-1:0][4:0]     cfg_width;
   logic [NUM_PAIRS-1:0]          engine_ready;
   logic [NUM_PAIRS-1:0]          engine_busy;
+  logic [NUM_PAIRS-1:0]          engine_live;
+  logic [NUM_PAIRS-1:0]          engine_event;
   logic [NUM_PAIRS-1:0]          start_pulse;
   logic [NUM_PAIRS-1:0]          overflow_pulse;
   logic [2*NUM_PAIRS-1:0]        bank_busy;
@@ -423,8 +425,13 @@ module xch_core #(
     logic        odd_valid;
     logic [7:0]  odd_addr;
 
-    // The engine's and the banks' own busy flags cover their counter pulses
-    assign engine_gate_enable[p] = bus_valid | flush_req | ~dp_rst_n | engine_busy[p]
+    // An idle engine takes the clock for an event of its own channels, or
+    // for any event while its ring holds stops. The engine's and the banks'
+    // own busy flags cover their counter pulses.
+    assign engine_event[p] = bus_valid & cfg_enable[p]
+                           & ((bus_channel == cfg_start_ch[p]) | (bus_channel == cfg_stop_ch[p]) | engine_live[p]);
+
+    assign engine_gate_enable[p] = engine_event[p] | flush_req | ~dp_rst_n | engine_busy[p]
                                    | bank_busy[2*p] | bank_busy[2*p+1] | access_active[p];
 
     xch_clock_gate u_gate (
@@ -460,6 +467,7 @@ module xch_core #(
       .odd_valid      (odd_valid),
       .odd_addr       (odd_addr),
       .busy           (engine_busy[p]),
+      .ring_live      (engine_live[p]),
       .start_pulse    (start_pulse[p]),
       .overflow_pulse (overflow_pulse[p])
     );

@@ -28,6 +28,7 @@ module xch_engine (
   output logic        odd_valid,
   output logic [7:0]  odd_addr,
   output logic        busy,
+  output logic        ring_live,
   output logic        start_pulse,
   output logic        overflow_pulse
 );
@@ -1010,6 +1011,10 @@ module xch_engine (
   assign committed = {1'b0, fifo_count} + {4'd0, event_push} + {4'd0, bus_match} + {4'd0, bus_ready};
 
   assign engine_idle = fifo_empty & ~front_valid & ~current_busy & lanes_empty;
+
+  // An event of neither channel matters only to a ring that holds stops or
+  // to a flush that waits, so the core opens the engine's gate for it only then
+  assign ring_live = ~ring_empty | flush_pending;
 
   // Busy is a cycle late, so a stage that feeds nothing later needs no term
   assign activity = bus_valid | flush_req | in_valid | ~fifo_empty | front_valid | current_busy
