@@ -287,6 +287,14 @@ path_classes: $(FLOW_DIR)/$(PATH_STAGE).odb
 	    $(call run_layout,flow/report_paths.tcl,$(LOG_DIR)/$(PATH_STAGE)_path_classes.log)
 	@sed -n 1,10p $(FLOW_DIR)/reports/$(PATH_STAGE)_path_classes.rpt
 
+# Extent and wire of each unit at the stage that UNIT_STAGE names
+UNIT_STAGE      ?= 5_place
+
+.PHONY: unit_report
+unit_report: $(FLOW_DIR)/$(UNIT_STAGE).odb
+	UNIT_STAGE=$(UNIT_STAGE) $(call run_layout,flow/report_units.tcl,$(LOG_DIR)/$(UNIT_STAGE)_units.log)
+	@cat $(FLOW_DIR)/reports/$(UNIT_STAGE)_units.rpt
+
 # ----------------------------------------------------------------------------
 # CI flow: constraints, macros and supplies of the placed design
 # ----------------------------------------------------------------------------

@@ -80,6 +80,14 @@ guide_unit receiver_b [dict get $boxes receiver_b]
 # and then to the mouth of the north gap.
 guide_unit spi [dict get $boxes spi]
 
+# The merge drives one bus to the input registers of all four engines,
+# which stand at the inner edges of the four stacks, so it stands at the
+# core centre. Left alone, a few of its cells strayed 1,300 um. The gather
+# of the readout feeds the response register beside the SPI block, while
+# each pair's part of the readout joins its banks.
+guide_unit merge [dict get $boxes merge]
+guide_unit readout [dict get $boxes readout]
+
 # Each bank registers its read data at the SRAM pins, which spread over
 # the full length of the channel on both banks. The placer crowded the
 # pipelines at the channel mouth and into the gap between the stacks.

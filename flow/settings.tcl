@@ -159,7 +159,9 @@ set unit_pattern(receiver_a) {^u_core\.(u_rx_a\.|u_fifo_a\.(storage|wr_ptr|wr_gr
 set unit_pattern(receiver_b) {^u_core\.(u_rx_b\.|u_fifo_b\.(storage|wr_ptr|wr_gray|g_rd_gray_sync|g_entry))}
 set unit_pattern(spi)        {^u_core\.u_spi\.}
 set unit_pattern(scan)       {^u_core\.u_engine\[ENGINE\]\.u_scan\.}
-set unit_pattern(banks)      {^u_core\.u_engine\[ENGINE\]\.u_bank_(even|odd)\.}
+set unit_pattern(banks)      {^u_core\.(u_engine\[ENGINE\]\.u_bank_(even|odd)|u_readout\.u_pair\[ENGINE\])\.}
+set unit_pattern(merge)      {^u_core\.u_merge\.}
+set unit_pattern(readout)    {^u_core\.u_readout\.(?!u_pair)}
 
 # Depth of the receiver strips from the west and east core edges, of the
 # band of scan logic from the ring's pin edge, and of the SPI box from the
@@ -167,6 +169,13 @@ set unit_pattern(banks)      {^u_core\.u_engine\[ENGINE\]\.u_bank_(even|odd)\.}
 set receiver_depth          250.0
 set scan_depth              250.0
 set spi_depth               150.0
+
+# Each pair's readout request and select stand with its banks. The gather
+# of the four pairs and its read register stand below the SPI box, and the
+# merge at the core centre, from where its bus runs to all four engines.
+set readout_depth           60.0
+set merge_width             250.0
+set merge_height            150.0
 
 # ----------------------------------------------------------------------------
 # Placement: spare cells

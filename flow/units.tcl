@@ -43,7 +43,7 @@ proc stack_outline {engine} {
 
 # Target box of every unit, as a dict of name to {x0 y0 x1 y1} in DBU
 proc unit_boxes {} {
-    global stack_corner receiver_depth scan_depth spi_depth
+    global stack_corner receiver_depth scan_depth spi_depth readout_depth merge_width merge_height
     set core [[ord::get_db_block] getCoreArea]
     set core_x0 [$core xMin]
     set core_y0 [$core yMin]
@@ -92,7 +92,16 @@ proc unit_boxes {} {
     set depth [dbu $receiver_depth]
     dict set boxes receiver_a [list $core_x0 [lindex $band(west) 0] [expr {$core_x0 + $depth}] [lindex $band(west) 1]]
     dict set boxes receiver_b [list [expr {$core_x1 - $depth}] [lindex $band(east) 0] $core_x1 [lindex $band(east) 1]]
-    dict set boxes spi [list $gap_x0 [expr {max($north_y0, $core_y1 - [dbu $spi_depth])}] $gap_x1 $core_y1]
+    set spi_y0 [expr {max($north_y0, $core_y1 - [dbu $spi_depth])}]
+    dict set boxes spi [list $gap_x0 $spi_y0 $gap_x1 $core_y1]
+    dict set boxes readout [list $gap_x0 [expr {$spi_y0 - [dbu $readout_depth]}] $gap_x1 $spi_y0]
+
+    set centre_x [expr {($core_x0 + $core_x1) / 2}]
+    set centre_y [expr {($core_y0 + $core_y1) / 2}]
+    set half_width [expr {[dbu $merge_width] / 2}]
+    set half_height [expr {[dbu $merge_height] / 2}]
+    dict set boxes merge [list [expr {$centre_x - $half_width}] [expr {$centre_y - $half_height}] \
+                               [expr {$centre_x + $half_width}] [expr {$centre_y + $half_height}]]
     return $boxes
 }
 
