@@ -662,13 +662,44 @@ check_antenna_margin:
 	    --max-percent $(MAX_ANTENNA_PCT) --report $(CHECK_DIR)/antenna_margin.rpt
 
 # Spare cells: every cluster whole, tied, outside the chains, within reach
-# of every row, and each spare flop on a free-clock leaf of its own
-.PHONY: check_spares
+# of every row, and each spare flop on a leaf of its own, tied low until a
+# change takes the flop
+.PHONY: check_spares check_faults_spares
 
 check_spares:
 	@mkdir -p $(CHECK_DIR)
 	@python3 tests/check_spares.py --def $(FINAL_DEF) --lef $(LEF_FILES) --report $(CHECK_DIR)/spares.rpt \
 	    $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))
+
+# Each bad input of the spare check must fail it, in the check it names.
+# $(call spare_fault,NAME,CHECK,WHAT)
+spare_fault      = if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/$(1).def --lef $(LEF_FILES) \
+                           $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/$(1).log 2>&1; then \
+                       echo "$(3): not caught"; exit 1; \
+                   fi; \
+                   grep '^FAIL $(2)' $(CHECK_DIR)/faults/$(1).log || { echo "$(3): $(2) passed"; exit 1; }
+
+check_faults_spares:
+	@mkdir -p $(CHECK_DIR)/faults
+	@python3 tests/cases/drop_spare_cluster.py $(FINAL_DEF) $(CHECK_DIR)/faults/dropped_cluster.def \
+	    $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@$(call spare_fault,dropped_cluster,coverage,spare cluster taken out)
+ifneq ($(SPARES_TAKEN),)
+	@if python3 tests/check_spares.py --def $(FINAL_DEF) --lef $(LEF_FILES) \
+	        > $(CHECK_DIR)/faults/unlisted_taken.log 2>&1; then \
+	    echo "spare cells taken but not listed: not caught"; exit 1; \
+	fi; \
+	grep '^FAIL' $(CHECK_DIR)/faults/unlisted_taken.log
+endif
+	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/moved_spare_flop.def --lef $(LEF_FILES) \
+	    $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@$(call spare_fault,moved_spare_flop,leaf_reach,spare flop far from its leaf)
+	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/tied_spare_clock.def --lef $(LEF_FILES) \
+	    --tie-clock $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@$(call spare_fault,tied_spare_clock,own_leaf,spare flop without a leaf of its own)
+	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/started_spare_clock.def --lef $(LEF_FILES) \
+	    --start-clock $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
+	@$(call spare_fault,started_spare_clock,leaf_tied,free spare flop with a running clock)
 
 check_utilization:
 	@mkdir -p $(CHECK_DIR)
@@ -735,34 +766,7 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 	        --max-sram $(MAX_SRAM_HOLD_CELLS) --max-total $(MAX_HOLD_CELLS); then \
 	    echo "hold cells of release 2.1: not caught"; exit 1; \
 	fi
-	@python3 tests/cases/drop_spare_cluster.py $(FINAL_DEF) $(CHECK_DIR)/faults/dropped_cluster.def \
-	    $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
-	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/dropped_cluster.def --lef $(LEF_FILES) \
-	        $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/dropped_cluster.log 2>&1; then \
-	    echo "spare cluster taken out: not caught"; exit 1; \
-	fi; \
-	grep '^FAIL' $(CHECK_DIR)/faults/dropped_cluster.log
-ifneq ($(SPARES_TAKEN),)
-	@if python3 tests/check_spares.py --def $(FINAL_DEF) --lef $(LEF_FILES) \
-	        > $(CHECK_DIR)/faults/unlisted_taken.log 2>&1; then \
-	    echo "spare cells taken but not listed: not caught"; exit 1; \
-	fi; \
-	grep '^FAIL' $(CHECK_DIR)/faults/unlisted_taken.log
-endif
-	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/moved_spare_flop.def --lef $(LEF_FILES) \
-	    $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
-	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/moved_spare_flop.def --lef $(LEF_FILES) \
-	        $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/moved_spare_flop.log 2>&1; then \
-	    echo "spare flop far from the free clock: not caught"; exit 1; \
-	fi; \
-	grep '^FAIL leaf_reach' $(CHECK_DIR)/faults/moved_spare_flop.log || { echo "spare flop far from the free clock: leaf_reach passed"; exit 1; }
-	@python3 tests/cases/move_spare_flop.py $(FINAL_DEF) $(CHECK_DIR)/faults/tied_spare_clock.def --lef $(LEF_FILES) \
-	    --tie-clock $(if $(SPARES_TAKEN),--keep $(SPARES_TAKEN))
-	@if python3 tests/check_spares.py --def $(CHECK_DIR)/faults/tied_spare_clock.def --lef $(LEF_FILES) \
-	        $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) > $(CHECK_DIR)/faults/tied_spare_clock.log 2>&1; then \
-	    echo "spare flop without a leaf of its own: not caught"; exit 1; \
-	fi; \
-	grep '^FAIL own_leaf' $(CHECK_DIR)/faults/tied_spare_clock.log || { echo "spare flop without a leaf of its own: own_leaf passed"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_faults_spares
 	@$(call antenna_ratios,$(FINAL_DEF),$(CHECK_DIR)/faults/antenna_ratios.rpt)
 	@python3 tests/cases/raise_antenna_ratio.py $(CHECK_DIR)/faults/antenna_ratios.rpt $(CHECK_DIR)/faults/raised_ratios.rpt
 	@if python3 tests/check_antenna_margin.py --ratios $(CHECK_DIR)/faults/raised_ratios.rpt \
@@ -825,6 +829,62 @@ signoff: layout
 	done; \
 	exit $$status
 
+
+# ----------------------------------------------------------------------------
+# Metal-only trial on one spare flop
+# ----------------------------------------------------------------------------
+
+# A copy of the routed release layout, in a folder that is never released,
+# where one spare flop's leaf leaves its tie net for a tap of the clock
+# tree, as a change that takes the flop connects it. The ECO stages and
+# the finish stage run on the copy, and the frozen check compares it with
+# the release DEF. TRIAL_FLOP names the flop (by default the one nearest
+# the core centre), and TRIAL_CLOCK a register pattern whose clock it
+# takes (by default the register nearest its leaf).
+TRIAL_DIR       := $(BUILD_DIR)/eco_trial
+TRIAL_FLOP      ?=
+TRIAL_CLOCK     ?=
+TRIAL_VARS       = FLOW_DIR=$(TRIAL_DIR) TRIAL_FLOP='$(TRIAL_FLOP)' TRIAL_CLOCK='$(TRIAL_CLOCK)'
+TRIAL_SIGNOFF   := $(TRIAL_DIR)/signoff
+
+# $(call trial_name,KEY)
+trial_name       = $$(awk '$$1 == "$(1)" {print $$2}' $(TRIAL_DIR)/eco_trial.txt)
+
+.PHONY: eco_spare_trial eco_spare_trial_power
+
+eco_spare_trial: $(FLOW_DIR)/final.odb $(FINAL_DEF)
+	rm -rf $(TRIAL_DIR)
+	@mkdir -p $(TRIAL_DIR)/logs
+	cp $(FLOW_DIR)/final.odb $(TRIAL_DIR)/start.odb
+	$(TRIAL_VARS) ECO_START_DB=$(TRIAL_DIR)/start.odb ECO_PATCH=flow/eco_spare_trial.tcl \
+	    $(call run_layout,flow/eco_spares.tcl,$(TRIAL_DIR)/logs/7_eco.log)
+	@grep '^eco\|^antenna' $(TRIAL_DIR)/logs/7_eco.log
+	$(TRIAL_VARS) $(call run_layout,flow/eco_spares_fix.tcl,$(TRIAL_DIR)/logs/7_eco_fix.log)
+	@grep '^eco fix:\|^antenna' $(TRIAL_DIR)/logs/7_eco_fix.log
+	$(TRIAL_VARS) $(call run_layout,flow/finish.tcl,$(TRIAL_DIR)/logs/8_finish.log)
+	@python3 tests/check_spares.py --def $(TRIAL_DIR)/final.def --lef $(LEF_FILES) \
+	    --taken $(TRIAL_DIR)/spares_taken.txt --report $(TRIAL_DIR)/spares.rpt > $(TRIAL_DIR)/spares.log; \
+	    status=$$?; grep '^PASS\|^FAIL\|^taken' $(TRIAL_DIR)/spares.log; exit $$status
+	signoff run signoff/$(DESIGN)_trial.toml -j $(THREADS) --only frozen,parasitics \
+	    -D build=$(BUILD_DIR) -D trial_flop=$(call trial_name,flop) --out $(TRIAL_SIGNOFF)
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["checks"]["frozen"]["figures"]; \
+	    print("frozen figures:", ", ".join(name + " " + str(figure["value"]) for name, figure in figures.items()))' \
+	    $(TRIAL_SIGNOFF)/report.json
+	@for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_LAYOUT=$(TRIAL_DIR)/final.def CLOCK_SPEF=$(TRIAL_SIGNOFF)/parasitics/$$corner.spef \
+	    CLOCK_CORNER=$$corner TRIAL_INFO=$(TRIAL_DIR)/eco_trial.txt CLOCK_REPORT=$(TRIAL_DIR)/clock_$$corner.rpt \
+	    CLOCK_LIBS="$$(case $$corner in slow*) echo $(SLOW_LIBS);; typ*) echo $(TYPICAL_LIBS);; *) echo $(FAST_LIBS);; esac)" \
+	    $(call run_layout_check,flow/eco_spare_clock.tcl,$(TRIAL_DIR)/clock_$$corner.log) \
+	        || { grep '^FAIL\|^Error' $(TRIAL_DIR)/clock_$$corner.log; exit 1; }; \
+	    cat $(TRIAL_DIR)/clock_$$corner.rpt; \
+	done
+
+# Idle and full-load power with the trial's flop clocked, from the trial's
+# netlist, layout and typical parasitics
+eco_spare_trial_power:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check_idle_power \
+	    -o $(TRIAL_DIR)/final.v -o $(TRIAL_DIR)/final.def -o $(TRIAL_DIR)/final.odb \
+	    FLOW_DIR=$(TRIAL_DIR) SIGNOFF_OUT=$(TRIAL_SIGNOFF) POWER_DIR=$(TRIAL_DIR)/idle_power
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed chip

@@ -112,60 +112,81 @@ foreach inst $root_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Spare flops on the free clock
+# Spare flops on leaves of their own, tied low
 # ----------------------------------------------------------------------------
 
-# The free core clock reaches only the registers near the control block, so
-# each spare flop gets a leaf buffer of its own beside it, which the tree
-# builder takes as a sink. A metal-only change can then take the flop with
-# its clock tree already built and balanced, and adds no load to any leaf.
-# The leaves hang below a clock gate of their own beside the root, whose
-# enable and test enable are tied low until a change takes a spare flop.
-set root_net [output_net [$block findInst [get_full_name $root_buffer]]]
+# Each spare flop gets a leaf buffer of its own beside it, whose input is
+# tied low, so that neither draws clock power. A metal-only change that
+# takes the flop moves that input to a tap of the clock tree it needs, and
+# only that flop's clock starts. The leaves are no sinks of the tree build.
 set db [ord::get_db]
-set spare_gate [odb::dbInst_create $block [$db findMaster $clock_gate_cell] $spare_clock_gate]
-set spare_gate_tie [odb::dbInst_create $block [$db findMaster $tie_low_master] ${spare_clock_gate}_tie]
-set enable_net [odb::dbNet_create $block ${spare_clock_gate}_enable]
-set spare_clock_net [odb::dbNet_create $block ${spare_clock_gate}_clock]
-$spare_clock_net setSigType CLOCK
-foreach mterm [[$spare_gate_tie getMaster] getMTerms] {
+set spare_leaf_master [$db findMaster $spare_leaf_buffer]
+set spare_tie_master [$db findMaster $tie_low_master]
+foreach mterm [$spare_tie_master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT"} {
-        [$spare_gate_tie findITerm [$mterm getName]] connect $enable_net
+        set spare_tie_pin [$mterm getName]
     }
 }
-[$spare_gate findITerm GATE] connect $enable_net
-[$spare_gate findITerm SCE] connect $enable_net
-[$spare_gate findITerm CLK] connect $root_net
-[$spare_gate findITerm GCLK] connect $spare_clock_net
-set spare_gate_y [expr {round($centre_y - 2 * [dbu $root_gate_radius])}]
-$spare_gate setLocation $centre_x $spare_gate_y
-$spare_gate setPlacementStatus PLACED
-$spare_gate_tie setLocation [expr {$centre_x + [dbu 10.0]}] $spare_gate_y
-$spare_gate_tie setPlacementStatus PLACED
 
-set spare_leaf_master [[ord::get_db] findMaster $spare_leaf_buffer]
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# The flop's clock pin leaves the tie net of its cluster, and the leaf's
+# input takes its place there. A tie net without room, or one that is no
+# tie-low net of the cluster, gives way to a new tie cell beside the leaf.
 set spare_leaves {}
+set spare_new_ties {}
 foreach inst [$block getInsts] {
     if {![string match $spare_prefix* [$inst getName]] || ![[$inst getMaster] isSequential]} {
         continue
     }
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
     set name [$inst getName]
+    regexp "^${spare_prefix}(\[0-9\]+)_" $name -> cluster
+    set clock_pin [$inst findITerm CLK]
+    set tie_net [$clock_pin getNet]
+    $clock_pin disconnect
+
     set leaf_net [odb::dbNet_create $block ${name}_clock]
     $leaf_net setSigType CLOCK
     set leaf [odb::dbInst_create $block $spare_leaf_master ${name}_leaf]
-    [$leaf findITerm A] connect $spare_clock_net
     [$leaf findITerm X] connect $leaf_net
     $clock_pin connect $leaf_net
     set box [$inst getBBox]
     $leaf setLocation [$box xMax] [$box yMin]
     $leaf setPlacementStatus PLACED
     lappend spare_leaves $leaf
+
+    set tie ""
+    if {$tie_net ne "NULL"} {
+        set driver [$tie_net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set tie [$driver getInst]
+        }
+    }
+    if {$tie eq "" || [[$tie getMaster] getName] ne $tie_low_master
+            || ![string match ${spare_prefix}${cluster}_tie_* [$tie getName]]
+            || [input_loads $tie_net] >= $max_fanout} {
+        set tie [odb::dbInst_create $block $spare_tie_master ${name}_leaf_tie]
+        set tie_net [odb::dbNet_create $block ${name}_leaf_low]
+        [$tie findITerm $spare_tie_pin] connect $tie_net
+        $tie setLocation [expr {[$box xMax] + [$spare_leaf_master getWidth]}] [$box yMin]
+        $tie setPlacementStatus PLACED
+        lappend spare_new_ties $tie
+    }
+    [$leaf findITerm A] connect $tie_net
 }
-puts "spare clocks: [llength $spare_leaves] spare flops with a leaf of their own below $spare_clock_gate"
+puts "spare clocks: [llength $spare_leaves] spare flops on leaves of their own, inputs tied low,\
+      [expr {[llength $spare_leaves] - [llength $spare_new_ties]}] on a tie cell of their cluster and\
+      [llength $spare_new_ties] on a new tie cell"
 detailed_placement
-foreach inst [list $spare_gate $spare_gate_tie] {
+foreach inst [concat $spare_leaves $spare_new_ties] {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [get_full_name [sta::db_inst_to_sta $inst]]]
 }
@@ -351,7 +372,7 @@ proc gate_group_arrivals {} {
     global clock_gate_cell
     set sums [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
-        # Spare flops below their gate, tied off, carry no clock.
+        # Spare flops on their tied leaves carry no clock.
         if {[llength [get_property $pin clocks]] == 0} {
             continue
         }
@@ -427,7 +448,7 @@ if {[llength $below] > 0} {
 }
 
 if {[report_spare_reach $core_clock_pad] > 0} {
-    error "spares: a spare flop stands beyond $spare_leaf_reach um of a free leaf"
+    error "spares: a spare flop stands beyond $spare_leaf_reach um of its own leaf, or its leaf is not tied low"
 }
 foreach inst [concat $sram_branch_cells $spare_leaves] {
     $inst setPlacementStatus FIRM

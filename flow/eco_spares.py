@@ -41,9 +41,10 @@ def read_places(path):
     return places
 
 
-def free_clock_leaves(cells, functions, pad):
-    """Leaf buffers of the core clock above every clock gate: name and load
-    count of each net of buffers below the pad that clocks registers."""
+def free_clock_taps(cells, functions, pad):
+    """Taps of the core clock above every clock gate: the nets of buffers
+    below the pad that drive a leaf buffer, one whose net clocks registers.
+    Each comes with its load count and the cells on it."""
     loads = {}
     drivers = {}
     for name, (master, pins) in cells.items():
@@ -58,21 +59,24 @@ def free_clock_leaves(cells, functions, pad):
     if not start:
         raise SystemExit(f"eco_spares: clock pad {pad} drives no net")
 
-    leaves = {}
+    def clocks_registers(net):
+        return any(pin == "CLK" and "GCLK" not in functions.get(cells[name][0], (False, {}))[1]
+                   for name, pin in loads.get(net, []))
+
+    taps = {}
     queue = list(start)
     while queue:
         net = queue.pop()
-        registers = 0
-        for name, pin in loads.get(net, []):
+        leaf_buffers = 0
+        for name, _pin in loads.get(net, []):
             master, pins = cells[name]
             if master.startswith("sg13g2_buf"):
                 queue += pins.get("X", [])
-            elif pin == "CLK" and "GCLK" not in functions.get(master, (False, {}))[1]:
-                registers += 1
-        driver = drivers.get(net)
-        if registers and driver and cells[driver][0].startswith("sg13g2_buf"):
-            leaves[driver] = len(loads.get(net, []))
-    return leaves
+                leaf_buffers += any(clocks_registers(output) for output in pins.get("X", []))
+        if leaf_buffers:
+            members = [name for name, _pin in loads.get(net, [])] + [drivers[net]]
+            taps[net] = [len(loads.get(net, [])), members]
+    return taps
 
 
 # ----------------------------------------------------------------------------
@@ -177,7 +181,7 @@ def main():
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="instances whose inputs the layout rewired, such as scan output pads")
     parser.add_argument("--clock-pad", default="u_pad_clk_core", help="pad of the core clock")
-    parser.add_argument("--max-fanout", type=int, default=8, help="most loads of a clock leaf")
+    parser.add_argument("--max-fanout", type=int, default=8, help="most loads of a clock tap")
     arguments = parser.parse_args()
 
     functions = base.read_functions(arguments.lib)
@@ -527,33 +531,25 @@ def main():
         points = [p for p in points if p]
         groups.append({"target": target, "names": names, "network": network, "masters": masters, "points": points})
 
-    # A group that takes a flop also pays the wire from that flop to its
-    # leaf of the free core clock: the leaf of its own that the clock tree
-    # stage gave it, or else the nearest leaf with room for one more load,
-    # so that a cluster far from that branch loses.
-    leaves = free_clock_leaves(old.cells, functions, arguments.clock_pad)
-    leaf_places = {name: places[name] for name in leaves if name in places}
+    # A group that takes a flop also pays the wire from that flop's own
+    # leaf buffer to the nearest tap of the free core clock with a free
+    # load, where eco_spares.tcl connects the leaf, so that a cluster far
+    # from that clock loses.
+    taps = free_clock_taps(old.cells, functions, arguments.clock_pad)
 
-    def own_leaf(cell):
-        clock = old.cells.get(cell["name"], (None, {}))[1].get("CLK")
-        for name in leaf_places:
-            if clock and old.cells[name][1].get("X") == clock:
-                return name
-        return None
-
-    def leaf_distance(cell):
-        own = own_leaf(cell)
-        if own is not None:
-            lx, ly = leaf_places[own]
-            return abs(cell["x"] - lx) + abs(cell["y"] - ly), own
+    def tap_distance(cell):
+        lx, ly = places.get(cell["name"] + "_leaf", (cell["x"], cell["y"]))
         best = None
-        for name, (lx, ly) in leaf_places.items():
-            if leaves[name] < arguments.max_fanout:
-                distance = abs(cell["x"] - lx) + abs(cell["y"] - ly)
-                if best is None or distance < best[0]:
-                    best = (distance, name)
+        for net, (loads, members) in taps.items():
+            if loads >= arguments.max_fanout:
+                continue
+            for member in members:
+                if member in places:
+                    distance = abs(places[member][0] - lx) + abs(places[member][1] - ly)
+                    if best is None or distance < best[0]:
+                        best = (distance, net)
         if best is None:
-            raise SystemExit("eco_spares: no leaf of the free core clock has room")
+            raise SystemExit("eco_spares: no tap of the free core clock has a free load")
         return best
 
     assignments = []
@@ -565,7 +561,7 @@ def main():
             x, y = cluster_place[cluster]
             cost = sum(abs(x - px) + abs(y - py) for px, py in group["points"])
             if flop_master in group["masters"]:
-                cost += leaf_distance(cells[flop_master][0])[0]
+                cost += tap_distance(cells[flop_master][0])[0]
             if best is None or cost < best[0]:
                 best = (cost, cluster)
         if best is None:
@@ -574,10 +570,9 @@ def main():
         cells = [free[cluster][master].pop(0) for master in group["masters"]]
         for cell in cells:
             if cell["master"] == flop_master:
-                distance, leaf = leaf_distance(cell)
-                cell["leaf"] = (leaf, distance)
-                if leaf != own_leaf(cell):
-                    leaves[leaf] += 1
+                distance, tap = tap_distance(cell)
+                cell["tap"] = (tap, distance)
+                taps[tap][0] += 1
         assignments.append((group, cluster, cells))
 
     # ------------------------------------------------------------------------
@@ -634,7 +629,7 @@ def main():
         if target["kind"] == "register":
             flop = cells[-1]["name"]
             lines.append(f"eco_input {flop} D {base.tcl_name(output_net)}")
-            lines.append(f"eco_clock {flop} CLK")
+            lines.append(f"eco_clock {flop}")
             lines.append(f"eco_reset {flop} RESET_B")
         else:
             lines.append(f"eco_reconnect {base.tcl_name(target['key'][0])} {target['key'][1]} {base.tcl_name(output_net)}")
@@ -644,9 +639,9 @@ def main():
             distances = [abs(x - px) + abs(y - py) for px, py in group["points"]]
             far = max(distances) if distances else 0.0
             taken.append((cell["name"], cell["master"], cluster, far, f"{target['key'][0]}/{target['key'][1]}"))
-            leaf = f", free clock leaf {cell['leaf'][0]} {cell['leaf'][1]:.0f} um" if "leaf" in cell else ""
+            tap = f", free clock tap {cell['tap'][0]} {cell['tap'][1]:.0f} um" if "tap" in cell else ""
             report.append(f"  {cell['name']:24s} {cell['master']:16s} cluster {cluster:3d} "
-                          f"for {target['key'][0]}/{target['key'][1]}, farthest start pin {far:.0f} um{leaf}")
+                          f"for {target['key'][0]}/{target['key'][1]}, farthest start pin {far:.0f} um{tap}")
 
     lines.append("# Endpoints moved to the new registers")
     for move in moves:

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_spares.tcl    Metal-only ECO on spare cells of release 3.0
+# eco_spares.tcl    Metal-only ECO on the spare cells of a release
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -17,11 +17,23 @@ set block [ord::get_db_block]
 # Settings
 # ----------------------------------------------------------------------------
 
-# The new registers hang on the free core clock and take the chip reset,
-# as the register of the synchronized frame select does.
+# The new registers take the clock and reset of the register of the
+# synchronized frame select, unless the patch names another register.
 set clock_reference         {u_core.u_regs.cs_n_last*}
 set reset_reference         {u_core.u_regs.cs_n_last*}
 set max_fanout              8
+
+# A taken spare flop's leaf joins a tap: a net of the needed clock's tree
+# that drives leaf buffers. Its added wire and the leaf's input (2.45 fF)
+# must keep the tap's other loads within 20 ps at the slow corner, a tenth
+# of the tree's skew limit. With the slow corner's delay per fF of each
+# driver and 0.183 fF per um of Metal3, that bounds the wire by the driver.
+set tap_reach [dict create \
+    sg13g2_buf_2     30.0 \
+    sg13g2_buf_4     70.0 \
+    sg13g2_buf_8    160.0 \
+    sg13g2_buf_16   330.0 \
+    sg13g2_slgcp_1    9.0]
 
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach layer $signal_layers {
@@ -171,8 +183,71 @@ proc any_net {net} {
     return 1
 }
 
-set clock_inst [find_inst $clock_reference]
-set clock_nets [tree_nets [tree_root [[$clock_inst findITerm CLK] getNet]]]
+# A tap drives at least one leaf buffer.
+proc drives_leaves {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_buffer $inst]} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [register_leaf $output]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Wire that a new load at a pin adds to a net, taken as the distance to
+# the nearest pin of the net, in um
+proc added_wire {net iterm} {
+    set here [$iterm getBBox]
+    set shortest ""
+    foreach other [$net getITerms] {
+        set box [$other getBBox]
+        set distance [expr {abs([$box xCenter] - [$here xCenter]) + abs([$box yCenter] - [$here yCenter])}]
+        if {$shortest eq "" || $distance < $shortest} {
+            set shortest $distance
+        }
+    }
+    return [microns $shortest]
+}
+
+# Nearest tap of a tree, from a pin, with a free load and within the reach
+# of its driver
+proc nearest_tap {nets iterm} {
+    set best ""
+    set nearest ""
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq "" || [load_count $net] >= $::max_fanout || ![drives_leaves $net]} {
+            continue
+        }
+        set wire [added_wire $net $iterm]
+        set master [[$driver getMaster] getName]
+        if {$nearest eq "" || $wire < [lindex $nearest 1]} {
+            set nearest [list $net $wire $master]
+        }
+        if {![dict exists $::tap_reach $master] || $wire > [dict get $::tap_reach $master]} {
+            continue
+        }
+        if {$best eq "" || $wire < [lindex $best 1]} {
+            set best [list $net $wire $master]
+        }
+    }
+    if {$best eq ""} {
+        set where [expr {$nearest eq "" ? "none has a free load" : [format "the nearest, %s of a %s, is %.0f um away" \
+            [[lindex $nearest 0] getName] [lindex $nearest 2] [lindex $nearest 1]]}]
+        error "eco: no tap within reach of [[$iterm getInst] getName], $where"
+    }
+    return $best
+}
+
+proc clock_tree_of {reference} {
+    set inst [find_inst $reference]
+    return [tree_nets [tree_root [[$inst findITerm CLK] getNet]]]
+}
+
+set clock_nets [clock_tree_of $clock_reference]
 set reset_inst [find_inst $reset_reference]
 set reset_nets [tree_nets [tree_root [[$reset_inst findITerm RESET_B] getNet]]]
 puts "eco: clock branch [[lindex $clock_nets 0] getName] with [llength $clock_nets] nets,\
@@ -247,25 +322,35 @@ proc eco_reconnect {inst_name pin net_name} {
     puts "eco: $inst_name/$pin from [$old_net getName] to $net_name"
 }
 
-# A flop that the clock tree stage gave a leaf buffer of its own on the
-# free branch keeps it, and its clock is left as it is. Only a flop whose
-# clock pin is still tied is hung on the nearest register leaf with room.
-proc eco_clock {inst_name pin} {
+# A spare flop keeps its own leaf buffer, whose input leaves its tie net
+# for the nearest tap in the clock tree of the reference register, so that
+# the flop gets the depth of the registers around it. Only that flop's
+# clock starts.
+proc eco_clock {inst_name {reference ""}} {
     set inst [spare $inst_name]
-    set net [[$inst findITerm $pin] getNet]
-    if {$net ne "NULL" && [net_driver $net] ne "" && [is_buffer [net_driver $net]]} {
-        set leaf [net_driver $net]
-        if {[load_count $net] != 1 || [$net getName] ni [lmap tree_net $::clock_nets {$tree_net getName}]} {
-            error "eco: $inst_name/$pin is on [$net getName], which is not a leaf of its own on the free core clock"
-        }
-        puts "eco: $inst_name/$pin keeps its own leaf [$leaf getName],\
-              [format %.0f [microns [distance $leaf $inst]]] um"
-        return
+    set leaf [$::block findInst ${inst_name}_leaf]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$leaf eq "NULL" || $clock_net eq "NULL" || [[$leaf findITerm X] getNet] ne $clock_net
+            || [load_count $clock_net] != 1} {
+        error "eco: $inst_name is not clocked by a leaf ${inst_name}_leaf of its own"
     }
-    set net [nearest_net $::clock_nets $inst register_leaf]
-    eco_input $inst_name $pin [$net getName]
-    puts "eco: $inst_name/$pin on clock leaf [$net getName] of [[net_driver $net] getName],\
-          [format %.0f [microns [distance [net_driver $net] $inst]]] um"
+    set input [$leaf findITerm A]
+    set tie_net [$input getNet]
+    set tie [expr {$tie_net eq "NULL" ? "" : [net_driver $tie_net]}]
+    if {$tie eq "" || ![string match sg13g2_tielo* [[$tie getMaster] getName]]} {
+        error "eco: ${inst_name}_leaf/A is not tied low, so the flop is in use already"
+    }
+
+    set nets [expr {$reference eq "" ? $::clock_nets : [clock_tree_of $reference]}]
+    lassign [nearest_tap $nets $input] tap wire master
+    $leaf setDoNotTouch 0
+    $input disconnect
+    $input connect $tap
+    $leaf setDoNotTouch 1
+    lappend ::touched_nets [$tie_net getName] [$tap getName]
+    puts [format "eco: %s on tap %s of %s (%s, %d loads), %.1f um of added wire, reach %.0f um" \
+        [$leaf getName] [$tap getName] [[net_driver $tap] getName] $master [load_count $tap] $wire \
+        [dict get $::tap_reach $master]]
 }
 
 proc eco_reset {inst_name pin} {

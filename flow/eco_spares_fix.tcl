@@ -39,19 +39,32 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A net is tied when a tie cell drives it, or a spare flop's own leaf
+# buffer whose input is tied.
+proc tie_driven {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        return 1
+    }
+    if {[string match $::spare_pattern [$inst getName]] && [string match *_leaf [$inst getName]]} {
+        set input [[$inst findITerm A] getNet]
+        return [expr {$input ne "NULL" && [tie_driven $input]}]
+    }
+    return 0
+}
+
 proc tied_off {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL"} {
             return 0
         }
-        if {[$iterm isInputSignal] && $net ne "NULL"} {
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]
-                        && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
-                    return 0
-                }
-            }
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![tie_driven $net]} {
+            return 0
         }
     }
     return 1
@@ -61,7 +74,7 @@ proc tied_off {inst} {
 set used_spares {}
 set free_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match $spare_pattern [$inst getName]]
+    if {![string match $spare_pattern [$inst getName]] || [string match *_leaf [$inst getName]]
             || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
         continue
     }

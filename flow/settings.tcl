@@ -196,19 +196,13 @@ set spare_phases            4
 set spare_cells             {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_buf_2
                              sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_a21oi_1 sg13g2_dfrbp_1}
 
-# A spare flop hung on a leaf of the free core clock adds its wire and pin
-# to the leaf. Through the weakest tree buffer (sg13g2_buf_2, 2.3 kohm at
-# the slow corner) and Metal3 wire, 30 um keeps the other sinks within
-# 20 ps, a tenth of the tree's skew limit (design specification, section on
-# spare cells).
+# A spare flop's own leaf buffer stands beside it, so that the leaf's
+# place stands for the flop's when a change picks a tap for it. Its net
+# then stays local: 30 um of Metal3 and the flop's clock pin load the
+# sg13g2_buf_2 with about 8 fF, 20 ps at the slow corner, a tenth of the
+# tree's skew limit.
 set spare_leaf_reach        30.0
 set spare_leaf_buffer       sg13g2_buf_2
-
-# The spare flops' own leaves hang below a clock gate of their own, with its
-# enable tied low, so that they draw no clock power until a change takes a
-# spare flop and ties that enable high. Always running, they took 1.7 mW of
-# idle power.
-set spare_clock_gate        clock_gate_spares
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -74,7 +74,7 @@ proc report_insertion {file} {
     array set earliest {}
     array set count {}
     foreach pin [all_registers -clock clk_core -clock_pins] {
-        # Spare flops below their gate, tied off, carry no clock.
+        # Spare flops on their tied leaves carry no clock.
         if {[llength [get_property $pin clocks]] == 0} {
             continue
         }
@@ -195,7 +195,7 @@ proc report_scan_inputs {file} {
 proc clock_group_arrivals {} {
     set groups [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
-        # Spare flops below their gate, tied off, carry no clock.
+        # Spare flops on their tied leaves carry no clock.
         if {[llength [get_property $pin clocks]] == 0} {
             continue
         }

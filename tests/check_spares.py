@@ -22,11 +22,12 @@ SPREAD_LIMIT_UM = 50.0
 
 SETTINGS_NEEDED = ("spare_prefix", "spare_cells", "spare_reach", "max_fanout",
                    "tie_low_master", "tie_high_master", "scan_data_pin", "scan_enable_pin",
-                   "spare_leaf_reach", "spare_leaf_buffer", "core_clock_pad", "clock_buffers",
-                   "clock_gate_cell", "spare_clock_gate")
+                   "spare_leaf_reach", "spare_leaf_buffer", "clock_buffers", "clock_gate_cell")
 
-# A spare flop's leaf buffer is named after the flop
+# A spare flop's leaf buffer is named after the flop, and so is the tie
+# cell of a leaf that found no room on a tie net of its cluster.
 LEAF_SUFFIX     = "_leaf"
+LEAF_TIE_SUFFIX = "_leaf_tie"
 CLOCK_PIN       = "CLK"
 
 
@@ -169,61 +170,18 @@ def centre(macros, components, name):
 
 
 # ----------------------------------------------------------------------------
-# Free core clock
+# Drivers
 # ----------------------------------------------------------------------------
 
-def free_clock_tree(components, nets, macros, pad, buffers, gate_cell, spare_gate=None):
-    """Nets of the core clock tree above every clock gate but the spare
-    flops' own, and of those the nets that drive register clock pins, each
-    with its buffer and load count."""
-    output_net = {}
+def net_drivers(components, nets, macros):
+    """The instance that drives each net, from the LEF pin directions."""
+    drivers = {}
     for net_name, net in nets.items():
         for inst, pin in net["pins"]:
             if inst in components and components[inst][0] in macros \
                     and macros[components[inst][0]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
-                output_net[inst] = net_name
-    if pad not in output_net:
-        raise ValueError(f"clock pad {pad} drives no net")
-
-    leaves = {}
-    queue = [output_net[pad]]
-    seen = set(queue)
-    while queue:
-        net_name = queue.pop()
-        driver = None
-        loads = 0
-        registers = 0
-        for inst, pin in nets[net_name]["pins"]:
-            if inst not in components:
-                continue
-            if output_net.get(inst) == net_name:
-                driver = inst
-                continue
-            loads += 1
-            master = components[inst][0]
-            if (master in buffers or inst == spare_gate) and inst in output_net:
-                if output_net[inst] not in seen:
-                    seen.add(output_net[inst])
-                    queue.append(output_net[inst])
-            elif pin == "CLK" and master != gate_cell:
-                registers += 1
-        if registers and driver is not None and components[driver][0] in buffers \
-                and components[driver][1] is not None:
-            leaves[net_name] = {"driver": driver, "loads": loads, "registers": registers}
-    return seen, leaves
-
-
-def nearest_leaf(point, leaves, places, fanout_limit=None):
-    """Manhattan distance from a point to the nearest leaf buffer, and its net."""
-    best = (math.inf, None)
-    for net_name, leaf in leaves.items():
-        if fanout_limit is not None and leaf["loads"] >= fanout_limit:
-            continue
-        x, y = places[leaf["driver"]]
-        distance = abs(x - point[0]) + abs(y - point[1])
-        if distance < best[0]:
-            best = (distance, net_name)
-    return best
+                drivers[net_name] = inst
+    return drivers
 
 
 # ----------------------------------------------------------------------------
@@ -286,8 +244,8 @@ def main():
         finish()
 
     # Spares by cluster, from names prefix, number, underscore. The leaf
-    # buffer of a spare flop carries the flop's name too, but it is part of
-    # the free clock tree and no spare cell.
+    # buffer of a spare flop, and a tie cell of that leaf, carry the flop's
+    # name too, but they are its clock and no spare cells.
     name_pattern = re.compile(r"^%s(\d+)_" % re.escape(prefix))
     named = {name for name in components if name_pattern.match(name)}
 
@@ -296,18 +254,24 @@ def main():
         return master is not None and CLOCK_PIN in master["pins"]
 
     leaf_of = {}
+    leaf_ties = set()
     for name in named:
-        flop = name[:-len(LEAF_SUFFIX)]
-        if name.endswith(LEAF_SUFFIX) and flop in named and is_flop(flop):
-            leaf_of[flop] = name
+        for suffix in (LEAF_SUFFIX, LEAF_TIE_SUFFIX):
+            flop = name[:-len(suffix)]
+            if name.endswith(suffix) and flop in named and is_flop(flop):
+                if suffix == LEAF_SUFFIX:
+                    leaf_of[flop] = name
+                else:
+                    leaf_ties.add(name)
     clusters = defaultdict(list)
-    for name in sorted(named - set(leaf_of.values())):
+    for name in sorted(named - set(leaf_of.values()) - leaf_ties):
         clusters[int(name_pattern.match(name).group(1))].append(name)
     spare_names = {name for members in clusters.values() for name in members}
     spare_flops = {name for name in spare_names if is_flop(name)}
     say(f"Spare cells of {args.def_file}")
     say(f"{len(clusters)} clusters, {len(spare_names)} cells named {prefix}*, "
-        f"{len(leaf_of)} leaf buffers of the {len(spare_flops)} spare flops (clock tree, not spare cells)")
+        f"{len(leaf_of)} leaf buffers of the {len(spare_flops)} spare flops and {len(leaf_ties)} tie cells "
+        "of such leaves (their clocks, not spare cells)")
     if not clusters:
         fail("clusters", [f"no cell is named {prefix}<cluster>_*"])
         finish()
@@ -337,18 +301,10 @@ def main():
         for inst, pin in net["pins"]:
             if inst in spare_names or inst in leaf_names:
                 pin_net[(inst, pin)] = net_name
-
-    # Free core clock: every net below the clock pad through clock buffers
-    # alone, with the leaves among them
+    driver_of = net_drivers(components, nets, macros)
     leaf_master = settings["spare_leaf_buffer"]
     buffers = settings["clock_buffers"]
     buffers = {buffers} if isinstance(buffers, str) else set(buffers)
-    try:
-        tree_nets, leaves = free_clock_tree(components, nets, macros, settings["core_clock_pad"], buffers,
-                                            settings["clock_gate_cell"], settings["spare_clock_gate"])
-    except ValueError as error:
-        fail("free_clock", [str(error)])
-        finish()
 
     # ------------------------------------------------------------------------
     # Cluster contents
@@ -378,6 +334,7 @@ def main():
     input_problems = []
     scan_clock_problems = []
     leaf_problems = []
+    leaf_inputs = {}
 
     def check_leaf(flop, clock_net):
         leaf = leaf_of.get(flop)
@@ -409,13 +366,14 @@ def main():
                       if (inst, pin) not in ((flop, CLOCK_PIN), (leaf, outputs[0]))]
             if others:
                 leaf_problems.append(f"{leaf} drives net {leaf_net}, which also reaches {others[0]}")
-        feed = pin_net.get((leaf, inputs[0]))
-        if feed not in tree_nets:
-            leaf_problems.append(f"{leaf}/{inputs[0]} is on net {feed}, which is not on the free core clock")
+        leaf_inputs[flop] = (leaf, inputs[0], pin_net.get((leaf, inputs[0])))
 
     for number, members in sorted(clusters.items()):
         for name in members:
             master_name = components[name][0]
+            if name in taken and name in spare_flops:
+                check_leaf(name, pin_net.get((name, CLOCK_PIN)))
+                continue
             if master_name in ties or name in taken:
                 continue
             for pin, info in macros[master_name]["pins"].items():
@@ -474,8 +432,51 @@ def main():
     elif not free_flops:
         fail("own_leaf", ["no free spare flop"])
     else:
-        say(f"PASS own_leaf: each of the {len(free_flops)} free spare flops is clocked by a {leaf_master} of its "
-            "own that drives nothing else, fed from the free core clock")
+        say(f"PASS own_leaf: each of the {len(spare_flops)} spare flops is clocked by a {leaf_master} of its "
+            "own that drives nothing else")
+
+    # ------------------------------------------------------------------------
+    # Leaves of free flops tied low, leaves of taken flops on a clock tap
+    # ------------------------------------------------------------------------
+
+    # A free flop's leaf input is on a tie-low net of its cluster, either a
+    # tie cell of the cluster or the leaf's own. A change that takes the
+    # flop moves that input onto a clock net of the tree.
+    tied_problems = []
+    started = []
+    for flop, (leaf, pin, feed) in sorted(leaf_inputs.items()):
+        driver = driver_of.get(feed)
+        master = components[driver][0] if driver else None
+        if flop in taken:
+            if feed is None or master not in buffers | {settings["clock_gate_cell"]} \
+                    or nets[feed]["use"] != "CLOCK":
+                tied_problems.append(f"{leaf}/{pin} of taken flop {flop} is on net {feed}, driven by "
+                                     f"{driver or 'nothing'}, not on a clock net of the tree")
+            else:
+                started.append(f"{flop} from {feed} of {driver}")
+            continue
+        cluster = name_pattern.match(flop).group(1)
+        own_tie = re.compile(r"^%s%s_tie_\d+$" % (re.escape(prefix), cluster))
+        if feed is None or driver is None:
+            tied_problems.append(f"{leaf}/{pin} is on net {feed}, which nothing drives")
+        elif master != settings["tie_low_master"]:
+            tied_problems.append(f"{leaf}/{pin} is on net {feed}, driven by {driver} ({master}), not tied low")
+        elif not own_tie.match(driver) and driver != flop + LEAF_TIE_SUFFIX:
+            tied_problems.append(f"{leaf}/{pin} is tied by {driver}, neither a tie cell of cluster {cluster} "
+                                 f"nor {flop}{LEAF_TIE_SUFFIX}")
+        else:
+            loads = [p for p in nets[feed]["pins"] if p[0] in components and p[0] != driver]
+            if len(loads) > fanout_limit:
+                tied_problems.append(f"tie net {feed} of {leaf} has {len(loads)} loads, over {fanout_limit}")
+    if started:
+        say(f"taken flops clocked: {'; '.join(started)}")
+    if tied_problems:
+        fail("leaf_tied", tied_problems)
+    elif not leaf_inputs:
+        fail("leaf_tied", ["no spare flop has a leaf of its own"])
+    else:
+        say(f"PASS leaf_tied: the leaves of the {len(free_flops)} free spare flops are tied low in their clusters, "
+            f"and those of the {len(spare_flops & taken)} taken flops are on clock nets")
 
     # ------------------------------------------------------------------------
     # Coverage of the rows
@@ -551,46 +552,35 @@ def main():
         say(f"PASS coverage: every row point lies within {reach:g} um (+{TOLERANCE_UM:g}) of a cluster")
 
     # ------------------------------------------------------------------------
-    # Free spare flops near a leaf of the free core clock
+    # Spare flops near their own leaves
     # ------------------------------------------------------------------------
 
     leaf_reach = float(settings["spare_leaf_reach"])
-    places = {leaf["driver"]: centre(macros, components, leaf["driver"]) for leaf in leaves.values()}
-    own_leaves = len([leaf for leaf in leaves.values() if leaf["driver"] in leaf_names])
-    # A flop on a leaf of its own is measured to that leaf, which is where its
-    # clock comes from; another leaf nearby does not serve it.
-    net_of_driver = {leaf["driver"]: net_name for net_name, leaf in leaves.items()}
     distances = []
-    for name in free_flops:
-        if components[name][1] is None:
+    missing = []
+    for name in sorted(spare_flops):
+        leaf = leaf_of.get(name)
+        if components[name][1] is None or leaf is None or components[leaf][1] is None:
+            missing.append(name)
             continue
-        point = centre(macros, components, name)
-        own = leaf_of.get(name)
-        if own in net_of_driver and components[own][1] is not None:
-            x, y = centre(macros, components, own)
-            distances.append((abs(x - point[0]) + abs(y - point[1]), name, net_of_driver[own]))
-        else:
-            distance, net_name = nearest_leaf(point, leaves, places, fanout_limit)
-            distances.append((distance, name, net_name))
-    say(f"leaf reach: {len(leaves)} leaves of the free core clock, {own_leaves} of them spare flops' own, "
-        f"{len(distances)} free spare flops")
-    if not distances:
-        fail("leaf_reach", ["no free spare flop"])
+        fx, fy = centre(macros, components, name)
+        lx, ly = centre(macros, components, leaf)
+        distances.append((abs(lx - fx) + abs(ly - fy), name))
+    if distances:
+        largest, name = max(distances)
+        say(f"leaf reach: {len(distances)} spare flops with a placed leaf of their own, largest distance "
+            f"{largest:.1f} um, {name}")
+    far = sorted((item for item in distances if item[0] > leaf_reach), reverse=True)
+    problems = [f"{name} has no placed leaf of its own" for name in missing]
+    problems += [f"{name} lies {distance:.1f} um from its own leaf, over {leaf_reach:g}" for distance, name in far]
+    if problems:
+        fail("leaf_reach", problems)
+        say(f"  {len(far)} of {len(distances)} spare flops lie over {leaf_reach:g} um from their own leaf, "
+            f"{len(missing)} have none")
+    elif not distances:
+        fail("leaf_reach", ["no spare flop"])
     else:
-        largest, name, net_name = max(distances)
-        driver = leaves[net_name]["driver"] if net_name else "none"
-        say(f"leaf reach: largest distance {largest:.1f} um, {name} from {driver}")
-        other = [name for _distance, name, net_name in distances
-                 if net_name is None or leaves[net_name]["driver"] != leaf_of.get(name)]
-        if other:
-            say(f"leaf reach: {len(other)} free spare flops without a leaf of their own, first {other[0]}")
-        far = sorted((item for item in distances if item[0] > leaf_reach), reverse=True)
-        if far:
-            fail("leaf_reach", [f"{name} lies {distance:.1f} um from its own leaf or the nearest free leaf with room, "
-                                f"over {leaf_reach:g}" for distance, name, _net in far])
-            say(f"  {len(far)} of {len(distances)} free spare flops lie over {leaf_reach:g} um from a free leaf")
-        else:
-            say(f"PASS leaf_reach: every free spare flop lies within {leaf_reach:g} um of its own leaf")
+        say(f"PASS leaf_reach: every spare flop lies within {leaf_reach:g} um of its own leaf")
 
     finish()
 
