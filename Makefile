@@ -780,8 +780,8 @@ check_faults_final: $(FINAL_NETLIST) $(POWER_WINDOWS)
 # ----------------------------------------------------------------------------
 
 # Each survivor of the sign-off command's mutant draw is proved equal to the
-# unmodified unit at the unit's outputs, and mutant 91, which reaches a pin,
-# must show a difference. Not part of make signoff or CI.
+# unmodified unit at the unit's outputs, and two bank reset models that the
+# core never gives must show a difference. Not part of make signoff or CI.
 FORMAL_DIR      ?= $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/formal
 
 .PHONY: formal_mutants

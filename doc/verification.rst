@@ -369,7 +369,8 @@ An event of other channels issued between the  Either outcome is allowed there, 
 shortest and longest work of an engine         the work is not visible at the pins.
 Scan, and test mode apart from its exit with   Outside functional use, left to the scan shift
 a reset release                                simulation.
-Mutants 4, 6, 25 and 95 of the four-pair draw  Their changes never reach a pin (section 5.1).
+Mutants 4, 28, 91 and 98 of the release 5.0    Their changes never reach a pin (section 5.2).
+draw
 =============================================  =================================================
 
 The testbench tells the model whether an engine is idle when an event of other
@@ -399,12 +400,13 @@ test-mode exit case                        27 of 30      20 of 20
 four pairs                                 24 of 30      17 of 20
 four pairs, cases of section 5.1           27 of 30      18 of 20
 four pairs, ring cases of section 5.1      27 of 30      19 of 20
+release 5.0 clock gates                    28 of 30      18 of 20
 needed                                     26 of 30      14 of 20
 =========================================  ============  =============
 
 The twelve-run figures on the frozen draw are those of the whole sign-off run
-recorded in the run table. The last row is counted from the sign-off command's
-four-pair verdicts and the runs by hand of section 6. The mutants that
+recorded in the run table. The row of the ring cases is counted from the
+sign-off command's four-pair verdicts and the runs by hand of section 6. The mutants that
 ``test=lockstep`` and the test-mode exit case catch, and those that the cases
 added before them catch in the earlier draws, are listed in the following
 table.
@@ -553,6 +555,44 @@ Number  Change                                              Reason
 Mutant 4 and mutant 6 are the same changes as mutants 4 and 5 of the frozen
 draw. That draw's third listed miss, the histogram write data loaded on the
 inverted condition, is not in the four-pair draw.
+
+5.2 Release 5.0 draw
+--------------------
+
+The clock gates that release 5.0 adds to the engine, bank and FIFO words, and
+the narrower engine gate enable, give a new draw. The sign-off command's
+mutant check on that RTL caught 28 of 30 over all modules and 18 of 20 in
+control logic. Mutants 4 and 28 are the same changes as mutants 4 and 25 of
+the four-pair draw, and mutant 98 is the same change as mutant 95. Mutant 6
+of the four-pair draw is no longer drawn, and number 91 now stands for
+another change. None of the four survivors reaches a pin in functional
+operation, and each is proved in section 9. The testbench and model are
+locked, so they stay listed misses, with the reasons given in the following
+table.
+
+======  ==================================================  ==================================================
+Number  Change                                              Reason
+======  ==================================================  ==================================================
+4       SPI status code register never reset                Only the execute step reads it, and that step is
+        (``status_code`` in ``xch_regs``)                   reached only through the decode step, which always
+                                                            loads it.
+28      increment flag of the third stage of pair 3's       The flag loads ``s2_inc`` on every edge of the
+        even bank never reset (``s3_inc`` in                engine clock, whose gate is open while the
+        ``xch_hist_bank``)                                  datapath reset is low. That reset rises on a core
+                                                            clock edge, which also clocks the bank while
+                                                            ``s2_inc`` is still clear, so the flag is clear
+                                                            before the write stage leaves reset.
+91      entry 1 of engine 2's even bin queue loads the low  The extra load lands in a queued entry only when
+        bin whenever its gate opens with the write pointer  the queue holds 8 bins and a bin is due. A slot
+        at 0 (``push_high & push_low`` stuck at 1 in        issues only while ``even_committed`` is at most
+        ``g_queue[0]``, control logic)                      11, which leaves no bin due while the queue holds
+                                                            8. Both copies write the entry alike before it is
+                                                            queued again.
+98      mirror high word of engine 3 loaded in every cycle  The extra loads fall only while a stop waits to be
+        of its half (``mirror_pending`` stuck at 1 in the   written into the high half of the newest word.
+        enable of ``u_gate_mirror_high``, control logic)    Every mirror slot that uses that half reads it
+                                                            after the write.
+======  ==================================================  ==================================================
 
 6 Runs made
 ===========
@@ -764,48 +804,58 @@ listed miss. Release 3.1 registers the pin and closes the miss (section 10).
 9 Property checks of the surviving mutants
 ==========================================
 
-``make formal_mutants`` settles the survivors of section 5.1 by proof. Each
+``make formal_mutants`` settles the survivors of section 5.2 by proof. Each
 check holds the unmodified unit and its mutant side by side on the same
 inputs, and asserts in every step that all outputs of the unit agree, which
 is stronger than agreement at the pins. Each mutation is a patch in
 ``tests/cases/`` applied to a copy of the RTL. Invariants that tie the two
-copies' registers together are proved with the property. A cover run after
-each proof must reach a state in which the mutated register differs, so that
-no proof is vacuous. The checks run in SBY with Z3 (smtbmc) and, for one
-lemma, ABC's PDR, and no Yices run counts.
+copies' registers together are proved with the property by k-induction in
+SBY with Z3 (smtbmc), and no Yices run counts. A cover run after each proof
+must reach a state in which the mutated register differs, so that no proof is
+vacuous.
+
+The engine check leaves every input free in every cycle, including the
+configuration, the flush request and the ring read data, so no configuration
+is assumed to hold while running. It compares a bin address only while its
+queue is not empty, because the bank takes ``inc_addr`` only with
+``inc_valid``. The proof of mutant 91 also proves that the queue count is at
+most 8 and matches the pointers, that ``even_committed`` is at most 12 and is
+12 only with slot A valid, and that no bin is due while the queue holds 8.
 
 The SRAM of a bank is modelled without contents, as one free word that both
 copies read, and the checks compare the SRAM pins, so the proof holds for any
 memory contents. The clock gate is a latch model of the kit cell's function.
-The bank check takes two facts from the core as assumptions: the datapath
-reset is released on a core clock edge, and the engine clock gate is open
-while that reset is low. The FIFO check assumes that its read side leaves
-reset after its write side and pops only a valid head. Each assumption has
-its reason beside it in the check file. The results of the run recorded in
-run record Release 3.0 are given in the following table.
+The bank check takes two facts from the core as assumptions. The datapath
+reset rises on a core clock edge, because ``dp_rst_n`` is a register of
+``xch_regs``, and the engine clock gate is open while that reset is low,
+because ``engine_gate_enable`` in ``xch_core`` contains ``~dp_rst_n``. No
+minimum reset length is assumed in any check. The results of a run on the
+release 5.0 RTL, two checks at a time, are given in the following table.
 
-==========================  ==============  ==================  ==========  ============================
-Check                       Unit            Engine              Bound       Result
-==========================  ==============  ==================  ==========  ============================
-mutant 95                   engine          z3, k-induction     unbounded   proved, cover reached
-mutant 4                    register file   z3, k-induction     unbounded   proved, cover reached
-mutant 6, stamp order       FIFO            ABC PDR             unbounded   proved (lemma of the miter)
-mutant 6                    FIFO            z3, k-induction     unbounded   proved, cover reached
-mutant 25                   bank            z3, k-induction     unbounded   proved, cover reached
-mutant 91                   engine          z3, BMC             16 cycles   fails at step 12, as it must
-mutant 25, reset released   bank            z3, BMC             12 steps    fails at step 7, as it must
+==========================  ==============  ==================  ==========  ===========================  =======
+Check                       Unit            Engine              Bound       Result                       Time
+==========================  ==============  ==================  ==========  ===========================  =======
+mutant 98                   engine          z3, k-induction     unbounded   proved, cover reached        29 s
+mutant 91                   engine          z3, k-induction     unbounded   proved, cover reached        9 s
+mutant 4                    register file   z3, k-induction     unbounded   proved, cover reached        3 s
+mutant 28                   bank            z3, k-induction     unbounded   proved, cover reached        2 s
+mutant 28, reset released   bank            z3, BMC             12 steps    fails at step 7, as it must  0 s
 between clock edges
-mutant 25, gate closed in   bank            z3, BMC             12 steps    fails at step 5, as it must
+mutant 28, gate closed in   bank            z3, BMC             12 steps    fails at step 5, as it must  1 s
 reset
-==========================  ==============  ==================  ==========  ============================
+==========================  ==============  ==================  ==========  ===========================  =======
 
-The search on mutant 91 holds the configuration registers at one setting,
-which narrows the inputs only. With the configuration free, Z3 had not
-finished step 11 after several minutes, and that search is not part of the
-run. The models have no delays, so metastability in the FIFO's pointer
-synchronizers is not modelled, the engine and register checks see the reset
-only at clock edges, and scan mode is not covered. A copy of the entry script
-with mutant 91's patch in place of mutant 95's exits 1.
+The whole run took 29 s. The script exits 1 when a check misses its expected
+result, and this was seen on three bad inputs. The patch of mutant 92 (the
+low-entry wrap compare inverted, which ``test=ring`` catches) in place of
+mutant 91's or mutant 98's patch leaves the induction unproved. With the queue
+room raised to 12 in both copies, the proof of mutant 91 fails on the bound of
+``even_committed``. A row that expected a failure from the bank search with
+the datapath reset released on clock edges, which finds no difference, failed
+the run.
+
+The models have no delays, the engine and register checks see the reset only
+at clock edges, and scan mode is not covered.
 
 10 Release 3.1
 ==============

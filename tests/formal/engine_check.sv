@@ -11,7 +11,7 @@
 // content of it.
 module engine_check #(
   parameter bit MIRROR_INVARIANTS = 1'b0,
-  parameter bit HOLD_CONFIG = 1'b0
+  parameter bit QUEUE_INVARIANTS = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +44,7 @@ module engine_check #(
     logic        odd_valid;
     logic [7:0]  odd_addr;
     logic        busy;
+    logic        ring_live;
     logic        start_pulse;
     logic        overflow_pulse;
   } outputs_t;
@@ -78,6 +79,7 @@ module engine_check #(
     .odd_valid      (gold.odd_valid),
     .odd_addr       (gold.odd_addr),
     .busy           (gold.busy),
+    .ring_live      (gold.ring_live),
     .start_pulse    (gold.start_pulse),
     .overflow_pulse (gold.overflow_pulse)
   );
@@ -108,6 +110,7 @@ module engine_check #(
     .odd_valid      (mutant.odd_valid),
     .odd_addr       (mutant.odd_addr),
     .busy           (mutant.busy),
+    .ring_live      (mutant.ring_live),
     .start_pulse    (mutant.start_pulse),
     .overflow_pulse (mutant.overflow_pulse)
   );
@@ -129,28 +132,11 @@ module engine_check #(
   end
 
   // ==========================================================================
-  // Held configuration
-  // ==========================================================================
-
-  // A search for a difference may hold the configuration at one value from
-  // the first cycle on. That only narrows the inputs, so a trace it finds is
-  // also a trace of the full check.
-  logic [43:0] config_last;
-
-  always_ff @(posedge clk) begin
-    config_last <= {cfg_enable, cfg_start_ch, cfg_stop_ch, cfg_offset, cfg_width};
-  end
-
-  always_comb begin
-    if (HOLD_CONFIG && started) begin
-      assume ({cfg_enable, cfg_start_ch, cfg_stop_ch, cfg_offset, cfg_width} == config_last);
-    end
-  end
-
-  // ==========================================================================
   // Outputs agree
   // ==========================================================================
 
+  // A bin address is compared only while its queue is not empty, since the
+  // bank takes inc_addr only with inc_valid.
   always_comb begin
     assert (gold.bus_ready == mutant.bus_ready);
     assert (gold.ring_men == mutant.ring_men);
@@ -160,34 +146,26 @@ module engine_check #(
     assert (gold.ring_din == mutant.ring_din);
     assert (gold.ring_bm == mutant.ring_bm);
     assert (gold.even_valid == mutant.even_valid);
-    assert (gold.even_addr == mutant.even_addr);
+    if (gold.even_valid) begin
+      assert (gold.even_addr == mutant.even_addr);
+    end
     assert (gold.odd_valid == mutant.odd_valid);
-    assert (gold.odd_addr == mutant.odd_addr);
+    if (gold.odd_valid) begin
+      assert (gold.odd_addr == mutant.odd_addr);
+    end
     assert (gold.busy == mutant.busy);
+    assert (gold.ring_live == mutant.ring_live);
     assert (gold.start_pulse == mutant.start_pulse);
     assert (gold.overflow_pulse == mutant.overflow_pulse);
   end
 
   // ==========================================================================
-  // Mirror invariants
+  // Registers that stay equal
   // ==========================================================================
 
-  // These make the mirror proof inductive, and are proved with it. Only the
-  // high mirror word and the high delay and bin that come from it may
-  // differ. They differ only while a stop waits to be written into the high
-  // half, or in the cycle after that write, and no slot that uses the high
-  // half reads the mirror in that time.
-  if (MIRROR_INVARIANTS) begin : g_mirror
-    logic mirror_differs;
-    logic delay_differs;
-    logic relative_differs;
-
-    assign mirror_differs   = u_gold.mirror_high != u_mutant.mirror_high;
-    assign delay_differs    = u_gold.delay_high != u_mutant.delay_high;
-    assign relative_differs = u_gold.relative_high != u_mutant.relative_high;
-
+  // Each mutant's own registers are left to its block below
+  if (MIRROR_INVARIANTS || QUEUE_INVARIANTS) begin : g_equal
     always_comb begin
-      // Registers that stay equal
       assert (u_gold.range_end == u_mutant.range_end);
       assert (u_gold.in_valid == u_mutant.in_valid);
       assert (u_gold.in_start == u_mutant.in_start);
@@ -236,7 +214,6 @@ module engine_check #(
       assert (u_gold.bin_high_valid == u_mutant.bin_high_valid);
       assert (u_gold.bin_low_valid == u_mutant.bin_low_valid);
       assert (u_gold.relative_low == u_mutant.relative_low);
-      assert (u_gold.g_queue[0].entry == u_mutant.g_queue[0].entry);
       assert (u_gold.g_queue[0].write_ptr == u_mutant.g_queue[0].write_ptr);
       assert (u_gold.g_queue[0].read_ptr == u_mutant.g_queue[0].read_ptr);
       assert (u_gold.g_queue[0].count == u_mutant.g_queue[0].count);
@@ -244,6 +221,29 @@ module engine_check #(
       assert (u_gold.g_queue[1].write_ptr == u_mutant.g_queue[1].write_ptr);
       assert (u_gold.g_queue[1].read_ptr == u_mutant.g_queue[1].read_ptr);
       assert (u_gold.g_queue[1].count == u_mutant.g_queue[1].count);
+    end
+  end
+
+  // ==========================================================================
+  // Mirror invariants
+  // ==========================================================================
+
+  // These make the mirror proof inductive, and are proved with it. Only the
+  // high mirror word and the high delay and bin that come from it may
+  // differ. They differ only while a stop waits to be written into the high
+  // half, or in the cycle after that write, and no slot that uses the high
+  // half reads the mirror in that time.
+  if (MIRROR_INVARIANTS) begin : g_mirror
+    logic mirror_differs;
+    logic delay_differs;
+    logic relative_differs;
+
+    assign mirror_differs   = u_gold.mirror_high != u_mutant.mirror_high;
+    assign delay_differs    = u_gold.delay_high != u_mutant.delay_high;
+    assign relative_differs = u_gold.relative_high != u_mutant.relative_high;
+
+    always_comb begin
+      assert (u_gold.g_queue[0].entry == u_mutant.g_queue[0].entry);
 
       // High mirror word
       if (mirror_differs) begin
@@ -268,6 +268,61 @@ module engine_check #(
     // The mutant's high mirror word does differ in some cycle
     always_comb begin
       cover (started & mirror_differs);
+    end
+  end
+
+  // ==========================================================================
+  // Even queue invariants
+  // ==========================================================================
+
+  // These make the queue proof inductive, and are proved with it. Only entry
+  // 1 of the even queue may differ, and only while it holds no queued bin.
+  // The mutant writes it when the write pointer stands at 0 and a bin is due
+  // that is not a pair of even bins. The entry is then queued only if the
+  // queue holds 8, and the queue room never lets a bin be due while it does.
+  // The room sum (even_committed) is at most 12, and 12 only in the cycle
+  // after an issue.
+  if (QUEUE_INVARIANTS) begin : g_even_queue
+    logic [2:0] entry_distance;
+    logic       entry_queued;
+    logic       entry_differs;
+    logic       bin_due;
+
+    assign entry_distance = 3'd1 - u_gold.g_queue[0].read_ptr;
+    assign entry_queued   = {1'b0, entry_distance} < u_gold.g_queue[0].count;
+    assign entry_differs  = u_gold.g_queue[0].entry[1] != u_mutant.g_queue[0].entry[1];
+    assign bin_due        = u_gold.bin_high_valid | u_gold.bin_low_valid;
+
+    always_comb begin
+      assert (u_gold.mirror_high == u_mutant.mirror_high);
+      assert (u_gold.delay_high == u_mutant.delay_high);
+      assert (u_gold.relative_high == u_mutant.relative_high);
+      for (int index = 0; index < 8; index++) begin
+        if (index != 1) begin
+          assert (u_gold.g_queue[0].entry[index] == u_mutant.g_queue[0].entry[index]);
+        end
+      end
+
+      // Entry 1
+      if (entry_differs) begin
+        assert (!entry_queued);
+      end
+
+      // Queue pointers and room
+      assert (u_gold.g_queue[0].count <= 4'd8);
+      assert (u_gold.g_queue[0].write_ptr == u_gold.g_queue[0].read_ptr + u_gold.g_queue[0].count[2:0]);
+      assert (u_gold.even_committed <= 5'd12);
+      if (u_gold.even_committed == 5'd12) begin
+        assert (u_gold.slot_a_valid);
+      end
+      if (u_gold.g_queue[0].count == 4'd8) begin
+        assert (!bin_due);
+      end
+    end
+
+    // The entries do differ in some cycle
+    always_comb begin
+      cover (started & entry_differs);
     end
   end
 

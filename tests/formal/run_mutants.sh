@@ -35,23 +35,18 @@ limit=600
 # Each check applies one patch to a copy of the RTL and compares the unit with
 # its mutant. A proof must pass, and its cover run must reach a state in
 # which the mutated register differs, so the proof is not vacuous. A search
-# on a change that reaches a pin must fail. mutant_25_async_release releases
-# the datapath reset between clock edges and mutant_25_gate_closed keeps the
+# on a change that reaches a pin must fail. mutant_28_async_release releases
+# the datapath reset between clock edges and mutant_28_gate_closed keeps the
 # bank clock gate closed in reset. The core does neither, and both must fail.
-# mutant_6_order proves on the unmodified FIFO the property that mutant_6
-# assumes, that the head takes only stamps written since the read side left
-# reset.
 #
 # name                     patch      unit            check         parameters           clocking  mode   engine  depth  cover  expected
 checks=(
-  "mutant_95                mutant_95  xch_engine      engine_check  MIRROR_INVARIANTS=1  single    prove  z3      4      12     pass"
-  "mutant_91                mutant_91  xch_engine      engine_check  HOLD_CONFIG=1        single    bmc    z3      16     -      fail"
+  "mutant_98                mutant_98  xch_engine      engine_check  MIRROR_INVARIANTS=1  single    prove  z3      4      12     pass"
+  "mutant_91                mutant_91  xch_engine      engine_check  QUEUE_INVARIANTS=1   single    prove  z3      4      16     pass"
   "mutant_4                 mutant_4   xch_regs        regs_check    STATUS_INVARIANTS=1  multi     prove  z3      6      8      pass"
-  "mutant_6_order           mutant_6   xch_async_fifo  fifo_check    STAMP_ORDER=1        multi     prove  pdr     -      -      pass"
-  "mutant_6                 mutant_6   xch_async_fifo  fifo_check    STAMP_INVARIANTS=1   multi     prove  z3      4      12     pass"
-  "mutant_25                mutant_25  xch_hist_bank   bank_check    RESET_INVARIANTS=1   multi     prove  z3      8      8      pass"
-  "mutant_25_async_release  mutant_25  xch_hist_bank   bank_check    SYNC_RELEASE=0       multi     bmc    z3      12     -      fail"
-  "mutant_25_gate_closed    mutant_25  xch_hist_bank   bank_check    GATE_IN_RESET=0      multi     bmc    z3      12     -      fail"
+  "mutant_28                mutant_28  xch_hist_bank   bank_check    RESET_INVARIANTS=1   multi     prove  z3      8      8      pass"
+  "mutant_28_async_release  mutant_28  xch_hist_bank   bank_check    SYNC_RELEASE=0       multi     bmc    z3      12     -      fail"
+  "mutant_28_gate_closed    mutant_28  xch_hist_bank   bank_check    GATE_IN_RESET=0      multi     bmc    z3      12     -      fail"
 )
 
 # Modules each unit instantiates
@@ -59,7 +54,6 @@ submodules() {
   case $1 in
     xch_engine)     echo "xch_clock_gate.sv" ;;
     xch_regs)       echo "xch_sync.sv xch_clock_gate.sv" ;;
-    xch_async_fifo) echo "xch_sync.sv xch_clock_gate.sv" ;;
     xch_hist_bank)  echo "xch_clock_gate.sv xch_sram_bank.sv" ;;
   esac
 }
@@ -212,4 +206,4 @@ if [ $failures -ne 0 ]; then
   echo "FAIL: $failures check(s) without the expected outcome"
   exit 1
 fi
-echo "PASS: survivors proved, mutant 91 and the bad resets refuted"
+echo "PASS: survivors proved, bad resets refuted"
