@@ -52,8 +52,7 @@ lane() {
 }
 
 function_lane() {
-  check function signoff_only build/ci/function -j 10 --only lock,design,bench,coverage,mutants
-  check fast_grade make bench_fast_grade
+  check function signoff_only build/ci/function -j 13 --only lock,design,bench,coverage,mutants
   echo "$passed $failed$failures" > build/ci/function.result
 }
 
@@ -61,6 +60,7 @@ flow_lane() {
   check flow      make ci-flow
   check floorplan make check_floorplan
   check equiv     make equiv
+  check fast_grade make bench_fast_grade
   check early     signoff_only build/ci/early -j 8 --early build/flow/5_place.def
   check early_150 signoff_only --config signoff/sargasso_xch_150.toml build/ci/early_150 -j 8 \
     --early build/flow/5_place.def
