@@ -200,15 +200,18 @@ note [format "%-16s%d logic cells" "without a unit" $unassigned_cells]
 # would hide cells.
 proc class_power {cells file} {
     if {[llength $cells] == 0} {
-        return [list 0.0 {}]
+        return [list 0.0 {} 0.0]
     }
     report_power -instances $cells -format json -digits 6 > $file
     set name ""
     set sum 0.0
+    set leakage 0.0
     set rows {}
     foreach line [split [read_file $file] \n] {
         if {[regexp {"name": "(.*)",$} $line -> found]} {
             set name [string map {\\\\ \\} $found]
+        } elseif {[regexp {"leakage": ([-+0-9.eE]+)} $line -> value]} {
+            set leakage [expr {$leakage + $value}]
         } elseif {[regexp {"total": ([-+0-9.eE]+)} $line -> value]} {
             set sum [expr {$sum + $value}]
             lappend rows [list $name $value]
@@ -218,7 +221,7 @@ proc class_power {cells file} {
     if {[llength $rows] != [llength $cells]} {
         error "power report of [llength $cells] cells has [llength $rows] rows"
     }
-    return [list $sum $rows]
+    return [list $sum $rows $leakage]
 }
 
 # The design total, and the leakage of the macros and of the whole design
@@ -311,7 +314,7 @@ foreach window $windows {
         set sum($window) 0.0
         foreach class {standard macro pad other} {
             lassign [class_power [dict get $classes $class] $work_dir/${class}_power.json] \
-                power($window,$class) rows
+                power($window,$class) rows class_leakage($window,$class)
             set sum($window) [expr {$sum($window) + $power($window,$class)}]
             if {$class eq "standard"} {
                 set standard_rows($window) $rows
@@ -403,10 +406,11 @@ set targets [list \
 note ""
 note "Leakage, in mW, which does not scale with the clock:"
 note ""
-note [format "%-10s %12s %12s" window "all but SRAMs" SRAMs]
+note [format "%-10s %12s %12s %12s %12s" window standard SRAMs pads design]
 foreach window $windows {
-    note [format "%-10s %12.4f %12.4f" $window \
-        [expr {1e3 * ($total_leakage($window) - $macro_leakage($window))}] [expr {1e3 * $macro_leakage($window)}]]
+    note [format "%-10s %12.4f %12.4f %12.4f %12.4f" $window [expr {1e3 * $class_leakage($window,standard)}] \
+        [expr {1e3 * $class_leakage($window,macro)}] [expr {1e3 * $class_leakage($window,pad)}] \
+        [expr {1e3 * $total_leakage($window)}]]
 }
 
 note ""
