@@ -335,7 +335,10 @@ def read_idle(path):
                 result["layout"] = words[1]
             elif words[0] == "window" and result["columns"] is None:
                 result["columns"] = words
-            elif result["columns"] is not None and words[0] in WINDOWS and len(words) == len(result["columns"]):
+            elif (result["columns"] is not None and words[0] in WINDOWS and words[0] not in result["rows"]
+                  and len(words) == len(result["columns"])):
+                # The window table comes first; later tables and the target
+                # lines ("burst with SRAMs ...") can start with a window name.
                 result["rows"][words[0]] = dict(zip(result["columns"], words))
             elif re.match(r"^(PASS|FAIL) idle_power", line):
                 result["verdict"] = line.strip()
