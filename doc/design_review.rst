@@ -17,7 +17,8 @@ the trial layout, which changed the clocking of the port FIFOs. Rows C1 to C5
 come from a reading of the signed-off layout, its scripts and its run records.
 Rows E1 to E4 come from the reading of release 1.0, rows F1 to F5 from that of
 release 2.0, rows G1 to G6 from that of release 2.1, rows H1 to H3 from that
-of release 3.0, and rows I1 to I4 from that of release 3.1. A row is planned
+of release 3.0, rows I1 to I4 from that of release 3.1, and rows J1 to J4
+from that of release 4.0. A row is planned
 until its covering testbench run, layout run or sign-off run has been made and
 passed, and covered after that. The testbench runs were passed by the sign-off
 command's bench check on the trial netlist's RTL, and the placed run and the
@@ -559,4 +560,67 @@ table.
      - ``make scan-sim-final``, ``make check_hold_cells``, run record
        Release 4.0 (9,390 scan flops of 9,390 registers, 35 hold cells on
        scan-data pins of the final layout, all placed for shift)
+     - covered
+   * - J1
+     - A change that takes one spare flop of 4.0 must open the one clock gate
+       of all spares, which starts 74 leaves and 43 buffers (0.83 mW in the
+       branch and 0.53 mW in the spare flops' clock pins on the first 4.0
+       layout, full load 26.556 mW), and the ECO scripts do not write that
+       connection, so no spare flop of 4.0 can be used by a metal-only
+       change as documented.
+     - moderate
+     - The gate of the spares and its branch are gone. Each spare flop keeps
+       a leaf buffer of its own within 30 um, whose input is on a tie cell
+       of its cluster. A change moves that input to the nearest tap of the
+       clock tree that it needs, a net that drives leaf buffers, within the
+       reach of the tap's driver (30 um for ``sg13g2_buf_2`` up to 330 um for
+       ``sg13g2_buf_16``), so only that flop's clock starts and it arrives
+       with its neighbours. ``flow/eco_spares.tcl`` writes the connection
+       (design specification, section 12.3).
+     - ``make eco_spare_trial`` and ``make eco_spare_trial_power`` on a copy
+       of the 5.0 routed layout (run record Release 5.0, section 6);
+       ``make check_spares`` (leaf tied low) and ``make check_faults_final``
+       (a free spare flop with a running clock)
+     - covered
+   * - J2
+     - Nothing simulates the 150 MHz grade at its clocks. The locked bench
+       runs its port clocks at 10 ns, so the port FIFOs were never run with
+       112.5 MHz ports against a 150 MHz core.
+     - moderate
+     - An own bench beside the locked one streams both ports at full rate
+       with 8.889 ns port clocks into the core at 6.667 ns and compares every
+       counter and histogram bin with the model. It checks that no event is
+       dropped or lost and sees order through same-slot pairs of both ports
+       (verification plan, section 11).
+     - ``make bench_fast_grade`` in CI (499.95 events per 1,000 core cycles,
+       7,000 events, 0 dropped, 0 of 2,048 bins differ);
+       ``make check_faults_fast_grade`` (the core at 7.5 ns drops 97 and 105
+       events and the bench fails)
+     - covered
+   * - J3
+     - The limiting 150 MHz path of 4.0, ``u_engine[0].u_scan.fifo_read_ptr[0]``
+       to ``front_bound[29]``, runs 823 um of wire inside one unit, so the
+       scan unit of engine 0 is spread over a large part of the core, which
+       costs switching power on every cycle that it runs.
+     - minor
+     - ``make unit_report`` gives each unit's box, inner box and wire at a
+       stage. The scan units stand in their regions along the ring's pin
+       edge, because the ring's data pins span its 784 um width, and their
+       clocks now stop with their words (section 3 of the run record). The
+       merge stands at the core centre, from where its bus runs to all four
+       engines, the readout's gather and read register below the SPI block,
+       and each pair's readout part with its banks.
+     - unit reports of the 4.0 and 5.0 layouts (run record Release 5.0,
+       section 7)
+     - covered
+   * - J4
+     - The 150 MHz grade's full-load power of 4.0 (28.5 mW) is the bench
+       figure scaled with all of it taken as switching power, and the
+       integration notes give no power by mode.
+     - minor
+     - The integration notes give idle, full load and burst, standard cells
+       and SRAMs apart, at the bench's clocks from the own power check, and
+       the 150 MHz figures scaled by 150 / 133.3 with leakage left unscaled.
+     - own power check of the release layout (run record Release 5.0,
+       section 5); integration notes, section 3.2
      - covered

@@ -11,14 +11,15 @@ Sargasso-XCH integration notes
 
 Sargasso-XCH is an eight-channel time-correlation histogram processor on IHP
 SG13G2, in two speed grades with the core clock at 133.3 or 150 MHz (section
-1.4). It is delivered as one flat die, sealed and filled, with a ring of 64
-pads and 64 bond pads. Inside the ring are four pair engines with twelve SRAMs
-in a stack of three in each corner of the core, the two event ports, the merge
-and the SPI register interface. At the synthesis of release 4.0 the netlist
-counts 34,184 cells (registers and logic), of which 9,390 are registers.
-Every register word with a load condition is clocked through one of 187
-register clock gates, which sit below 12 block clock gates, and 74 clusters of
-spare cells stand over the standard-cell rows. The die connects to its package
+1.4), at the power of release 5.0 (section 1.5). It is delivered as one flat
+die, sealed and filled, with a ring of 64 pads and 64 bond pads. Inside the
+ring are four pair engines with twelve SRAMs in a stack of three in each
+corner of the core, the two event ports, the merge and the SPI register
+interface. At the synthesis of release 5.0 the netlist counts 33,588 cells
+(registers and logic), of which 9,390 are registers. Of these, 8,579 are
+clocked through one of 305 register clock gates, which sit below 14 gates on
+the clock root, and 74 clusters of spare cells stand over the standard-cell
+rows. The die connects to its package
 only through its bond pads. Functions, registers and access outcomes are
 defined in the Sargasso-XCH interface specification, and the floorplan, grid
 and clocking in the Sargasso-XCH design specification.
@@ -48,10 +49,15 @@ sign-off 4.0        whole sign-off command with the release bars on the 4.0     
                     133.3 MHz grade and in that of the 150 MHz grade
 project checks 4.0  the project's checks of the same layout, run after both      Release 4.0, section 6
                     sign-off runs on their parasitics and grid currents
+sign-off 5.0        whole sign-off command with the release bars on the 5.0      Release 5.0, section 10
+                    layout of the release 5.0 run, in the configuration of the
+                    133.3 MHz grade and in that of the 150 MHz grade
+project checks 5.0  the project's checks of the same layout, run after both      Release 5.0, section 10
+                    sign-off runs on their parasitics and grid currents
 ==================  ===========================================================  ====================================
 
-The figures of sections 3 and 7.1 are those of the 4.0 layout, from the
-sign-off 4.0 and project checks 4.0 runs. Sections 1.2 to 1.4 give the
+The figures of sections 3, 5.3 and 7.1 are those of the 5.0 layout, from the
+sign-off 5.0 and project checks 5.0 runs. Sections 1.2 to 1.5 give the
 figures of the earlier releases.
 
 A figure that includes SRAM current is marked as an estimate. The SRAMs
@@ -216,6 +222,55 @@ the 133.3 MHz grade and 1.42% in the 150 MHz grade, because the peak of the
 150 MHz grade is at most 1.125 times the bench's, and the current-density
 check of the 150 MHz grade scales the peak run's currents by 1.25 x 1.125.
 
+1.5 Release 5.0
+---------------
+
+Release 5.0 is the function of release 4.0 with its power lowered, re-spun
+from RTL in the same outline, and is signed off in both grades of 4.0. The
+integrator sees the changes below.
+
+- The pins, pin order, pad ring, die and core outline, the function, the
+  registers, the ID (0x58434803) and both grades are those of 4.0. The
+  netlists, the parasitics and the timing views are new views of a new
+  layout.
+- More register words have a clock gate of their own, and an idle engine
+  takes the clock only for events of its own channels or while its ring
+  holds stops. Nothing of this is seen at a pin: every latency and every
+  count of the interface specification holds.
+- Standard-cell power at full load falls by 44%, and the idle and peak
+  power fall too (section 3.2).
+- The spare flops keep their own clock leaves, now with the leaf input tied
+  low in the cluster. A metal-only change that takes a spare flop moves its
+  leaf's input to the nearest tap of the clock that it needs, which starts
+  that flop alone, and ``flow/eco_spares.tcl`` writes the connection. There
+  is no clock gate of the spares any more.
+
+The figures of release 4.0 and of release 5.0 in each grade are given in
+the following table, those of 4.0 from the sign-off 4.0 and project checks
+4.0 runs and those of 5.0 from the sign-off 5.0 and project checks 5.0 runs.
+Power is taken at the bench's clocks in both grades (section 3.2).
+
+=====================================  ==============  ===============  ===============
+Figure                                 4.0 (both)      5.0, 133.3 MHz   5.0, 150 MHz
+=====================================  ==============  ===============  ===============
+Setup, func, slow corner               +1.516 ns,      +1.575 ns        +0.742 ns
+                                       +0.683 ns
+Hold, worst (fast corner)              +0.052 ns       +0.042 ns        +0.042 ns
+Setup, shift and capture, slow corner  +4.593 ns       +4.633 ns        +4.633 ns
+Insertion delay, slow corner           2.502 ns        2.707 ns         2.707 ns
+Idle, full load (standard cells)       1.760,          1.714,           same check
+                                       25.294 mW       14.302 mW
+Full load with SRAMs                   28.569 mW       17.431 mW        same check
+Burst (standard cells, with SRAMs)     35.823,         31.914,          same check
+                                       114.319 mW      110.409 mW
+Sign-off power in the burst            126.9 mW        120.3 mW         120.3 mW
+Static IR drop at peak (estimate)      0.32%           0.30%            0.30%
+Current density                        57.61%,         45.31%           50.98%
+                                       64.82%
+Standard-cell area                     964,753 um2     967,190 um2      967,190 um2
+Hold cells (at SRAM inputs)            105 (5)         221 (14)         221 (14)
+=====================================  ==============  ===============  ===============
+
 2 Die and pad ring
 ==================
 
@@ -314,44 +369,49 @@ workload run in three windows: idle (armed, no events), full load (the
 sustained window, both ports at full rate) and peak (the bright-source
 burst). In the sustained window the merge delivers 499.98 events per 1000
 core cycles and loses none. In the burst all eight banks take an increment
-in every cycle. The figures are given in the following table, in mW.
+in every cycle. The workload runs at the bench's clocks (133.3 MHz core,
+100 MHz ports). The figures of release 5.0 at those clocks, from the project
+checks of the release layout, are given in the following table, in mW.
 
-=========  ====================  ========  =================  =====  ==================  ==================
-Window     Time in the run (ns)  Standard  SRAMs              Pads   Total               Run
+=========  ====================  ========  ======  =====  =======
+Window     Time in the run (ns)  Standard  SRAMs   Pads   Total
                                  cells
-=========  ====================  ========  =================  =====  ==================  ==================
-Idle       76,351 to 86,351      1.760     0.002 (estimate)   0.104  1.866 (estimate)    project checks 4.0
-Full load  108,776 to 228,781    25.294    3.274 (estimate)   0.100  28.669 (estimate)   project checks 4.0
-Peak       653,191 to 683,196    35.823    78.496 (estimate)  0.097  114.416 (estimate)  project checks 4.0
-Peak       653,191 to 683,196    48.35     78.50 (estimate)   0.09   126.94 (estimate)   sign-off 4.0
-=========  ====================  ========  =================  =====  ==================  ==================
+=========  ====================  ========  ======  =====  =======
+Idle       76,351 to 86,351      1.714     0.002   0.097  1.813
+Full load  108,776 to 228,781    14.302    3.129   0.094  17.525
+Peak       653,191 to 683,196    31.914    78.496  0.092  110.501
+=========  ====================  ========  ======  =====  =======
 
-The workload runs at the bench's clocks (133.3 MHz core, 100 MHz ports) in
-both grades, and the sign-off configuration of each grade takes its power
-there. The 150 MHz grade does the same work per cycle at up to 1.125 times
-the rate, so its power is at most 1.125 times these figures (28.46 mW of
-standard cells at full load).
+The 150 MHz grade does the same work in each cycle at 150 / 133.3 = 1.125
+times the rate, with its ports at 112.5 MHz. Its figures below are those of
+the table above with everything but leakage multiplied by 1.125. Leakage is
+0.107 mW in the standard cells and 0.0015 mW in the SRAMs, and the pads have
+none. The figures are given in the following table, in mW.
 
-The two peak rows come from two power engines that read the same pin
-activities. They differ in the clock-pin internal power of the scan flops.
-The engine of the sign-off command adds the Liberty group without a ``when``
-condition on top of the conditional group that holds, and so counts every
-clock edge of a scan flop twice (run record "Idle against full load, and two
-power engines", sections 2 and 3). Its standard-cell figure is therefore
-about 12.5 mW high, and the idle ratio is taken from the project checks. The
-grid is judged at the sign-off figure, which errs on the safe side.
+=========  ========  ======  =====  =======
+Window     Standard  SRAMs   Pads   Total
+           cells
+=========  ========  ======  =====  =======
+Idle       1.915     0.002   0.109  2.026
+Full load  16.076    3.520   0.106  19.702
+Peak       35.889    88.307  0.103  124.299
+=========  ========  ======  =====  =======
 
-The idle limit is 15% of the standard-cell power at full load. The ratios
-of idle to full-load and peak standard-cell power are given in the following
-table. Both are ratios of power at the same clocks, so they hold for both
-grades.
+Release 4.0 drew 1.760, 25.294 and 35.823 mW of standard-cell power in the
+three windows at the bench's clocks, and 28.669 and 114.416 mW in all at
+full load and peak. The SRAM figures come from the SRAMs' typical Liberty
+tables and are estimates. The idle limit is 15% of the standard-cell power at
+full load. Idle takes 12.0% of full load and 5.4% of peak, ratios of power at
+the same clocks, which hold for both grades.
 
-==========================  =========================  ==================
-Ratio                       Value (%)                  Run
-==========================  =========================  ==================
-Idle against full load      7.0                        project checks 4.0
-Idle against peak           4.9                        project checks 4.0
-==========================  =========================  ==================
+The sign-off command reads 120.3 mW in the burst of the same layout
+(4.0: 126.9 mW). Its engine adds the Liberty group of the scan flops'
+clock-pin power without a ``when`` condition on top of the conditional group
+that holds, and so counts every clock edge of a scan flop twice (run record
+"Idle against full load, and two power engines", sections 2 and 3). Its
+standard-cell figure is therefore high, and the idle ratio is taken from the
+project checks. The grid is judged at the sign-off figure, which errs on the
+safe side.
 
 3.3 Supply pad currents
 -----------------------
@@ -362,33 +422,33 @@ of the grid report of the hand-off, and those of the 150 MHz grade come from
 its current-density check, which scales the same peak currents by 1.25 x
 1.125. The last two columns give the busiest wire or via of the pad's
 connection to the ring, against its LEF limit, where 70% is allowed. All
-figures are estimates and come from the project checks 4.0 run.
+figures are estimates and come from the project checks 5.0 run.
 
 ================  =====  ====  =========  =========  =================  =================
 Pad               Side   Slot  133.3 MHz  150 MHz    Busiest            Busiest
                                (mA)       (mA)       connection,        connection,
                                                      133.3 MHz          150 MHz
 ================  =====  ====  =========  =========  =================  =================
-``u_pad_vdd_w0``  West   10    15.47      17.41      3.22% (TopMetal2)  3.63% (TopMetal2)
-``u_pad_vdd_e0``  East   10    15.96      17.96      3.33% (TopMetal2)  3.74% (TopMetal2)
-``u_pad_vdd_n0``  North  3     24.70      27.79      5.15% (TopMetal2)  5.79% (TopMetal2)
-``u_pad_vdd_n1``  North  13    25.23      28.38      5.26% (TopMetal2)  5.91% (TopMetal2)
-``u_pad_vdd_s0``  South  4     25.31      28.48      5.27% (TopMetal2)  5.93% (TopMetal2)
-``u_pad_vdd_s1``  South  13    25.35      28.52      5.28% (TopMetal2)  5.94% (TopMetal2)
-``u_pad_vss_w0``  West   8     16.16      18.18      18.62% (TopVia2)   20.95% (TopVia2)
-``u_pad_vss_e0``  East   8     16.76      18.86      18.14% (TopVia2)   20.40% (TopVia2)
-``u_pad_vss_n0``  North  4     25.40      28.57      5.68% (TopMetal1)  6.39% (TopMetal1)
-``u_pad_vss_n1``  North  14    25.16      28.31      5.63% (TopMetal1)  6.33% (TopMetal1)
-``u_pad_vss_s0``  South  5     24.90      28.01      5.57% (TopMetal1)  6.27% (TopMetal1)
-``u_pad_vss_s1``  South  12    23.65      26.61      5.29% (TopMetal1)  5.95% (TopMetal1)
-All VDD pads                   132.03     148.53
-All VSS pads                   132.04     148.54
+``u_pad_vdd_w0``  West   10    14.48      16.28      3.02% (TopMetal2)  3.39% (TopMetal2)
+``u_pad_vdd_e0``  East   10    14.84      16.69      3.09% (TopMetal2)  3.48% (TopMetal2)
+``u_pad_vdd_n0``  North  3     23.68      26.64      4.93% (TopMetal2)  5.55% (TopMetal2)
+``u_pad_vdd_n1``  North  13    24.00      27.00      5.00% (TopMetal2)  5.62% (TopMetal2)
+``u_pad_vdd_s0``  South  4     24.11      27.13      5.02% (TopMetal2)  5.65% (TopMetal2)
+``u_pad_vdd_s1``  South  13    24.05      27.06      5.01% (TopMetal2)  5.64% (TopMetal2)
+``u_pad_vss_w0``  West   8     15.18      17.08      17.49% (TopVia2)   19.67% (TopVia2)
+``u_pad_vss_e0``  East   8     15.59      17.54      16.86% (TopVia2)   18.97% (TopVia2)
+``u_pad_vss_n0``  North  4     24.29      27.32      5.43% (TopMetal1)  6.11% (TopMetal1)
+``u_pad_vss_n1``  North  14    23.90      26.89      5.35% (TopMetal1)  6.02% (TopMetal1)
+``u_pad_vss_s0``  South  5     23.74      26.70      5.31% (TopMetal1)  5.97% (TopMetal1)
+``u_pad_vss_s1``  South  12    22.46      25.27      5.03% (TopMetal1)  5.65% (TopMetal1)
+All VDD pads                   125.15     140.80
+All VSS pads                   125.16     140.80
 ================  =====  ====  =========  =========  =================  =================
 
-For comparison, the sign-off peak power of 126.94 mW (section 3.2), divided
-by 1.2 V and scaled by 1.25, gives 132.2 mA per rail. Neither includes the
+For comparison, the sign-off peak power of 120.32 mW (section 3.2), divided
+by 1.2 V and scaled by 1.25, gives 125.3 mA per rail. Neither includes the
 current of the pad cells themselves. Because that power holds the
-over-count of section 3.2, about 10% of these currents is not drawn by the
+over-count of section 3.2, about 8% of these currents is not drawn by the
 cells.
 
 3.4 IR drop and current density
@@ -404,8 +464,8 @@ rail. Both sign-off configurations measured the same drop.
 =====  ================  =========  ===================  =========================
 Rail   Drop at peak (%)  Drop (mV)  Worst location (um)  Run
 =====  ================  =========  ===================  =========================
-VDD    0.310             3.72       (1351.92, 1349.97)   sign-off 4.0 (estimate)
-VSS    0.322             3.87       (1335.98, 1353.52)   sign-off 4.0 (estimate)
+VDD    0.282             3.39       (893.24, 1802.61)    sign-off 5.0 (estimate)
+VSS    0.301             3.61       (1888.07, 1693.70)   sign-off 5.0 (estimate)
 =====  ================  =========  ===================  =========================
 
 The worst current density is given in the following table for each grade,
@@ -419,11 +479,11 @@ each rail, in the 133.3 MHz grade.
 Item            133.3 MHz  150 MHz    Where                  Location (um)       Run
                 (%)        (%)
 ==============  =========  =========  =====================  ==================  =========================
-Wire            57.61      64.82      Metal1 rail, VSS       (2218.39, 1307.88)  project checks 4.0
+Wire            45.31      50.98      Metal1 rail, VSS       (2297.35, 1300.32)  project checks 5.0
                                                                                  (estimate)
-Via             29.16      32.81      TopVia2, VDD           (2324.11, 1529.67)  project checks 4.0
+Via             27.06      30.45      TopVia2, VDD           (2324.11, 1529.67)  project checks 5.0
                                                                                  (estimate)
-Pad connection  18.62      20.95      u_pad_vss_w0, TopVia2  at the pad          project checks 4.0
+Pad connection  17.49      19.67      u_pad_vss_w0, TopVia2  at the pad          project checks 5.0
                                                                                  (estimate)
 ==============  =========  =========  =====================  ==================  =========================
 
@@ -554,15 +614,15 @@ Inputs                     applied by 12 ns, held at least 2 ns
 Outputs                    valid 12 ns after the clock, 5 pF load
 =========================  ==================================================
 
-The measured slack of release 4.0 in both modes is given in the following
+The measured slack of release 5.0 in both modes is given in the following
 table. Shift and capture have the same constraints in both grades, and both
 sign-off configurations measured the same slack.
 
 =======  ================  ===============  ============
 Mode     Setup, slow (ns)  Hold, fast (ns)  Run
 =======  ================  ===============  ============
-shift    +4.593            +0.052           sign-off 4.0
-capture  +4.593            +0.052           sign-off 4.0
+shift    +4.633            +0.042           sign-off 5.0
+capture  +4.633            +0.042           sign-off 5.0
 =======  ================  ===============  ============
 
 6 Hand-off views
@@ -659,53 +719,49 @@ case failing.
 7.1 Checks run
 --------------
 
-The release run of 4.0 built the layout from a clean checkout with an empty
+The release run of 5.0 built the layout from a clean checkout with an empty
 build folder and ran the sign-off command with the release bars in the
 configuration of each grade, then the project's checks (run record Release
-4.0, section 6). Its final DEF is identical to that of the last development
-run of 4.0 (SHA-256 beginning ee95ef2f1cc281e4). Both configurations gave SIGNOFF PASS with 30
-checks passed, ``sargasso_xch_150`` for the 150 MHz grade and
+5.0, section 10). Its final DEF is identical to that of the recording runs of
+5.0 (SHA-256 beginning 45f9a2246728c420). Both configurations gave SIGNOFF
+PASS with 30 checks passed, ``sargasso_xch_150`` for the 150 MHz grade and
 ``sargasso_xch`` for the 133.3 MHz grade, and every project check passed.
-The release runs of 3.0 and 3.1 had given SIGNOFF PASS as well (run records
-Release 3.0, and Release 3.1, section 6). The results of the 4.0 layout that bear on
-integration are given in the following table. Where one figure is given,
-both grades measured it.
+The release runs of 3.0, 3.1 and 4.0 had given SIGNOFF PASS as well. The
+results of the 5.0 layout that bear on integration are given in the
+following table. Where one figure is given, both grades measured it.
 
 ==================  ==========================================================  ==================
 Check               Result                                                      Run
 ==================  ==========================================================  ==================
-Setup, func         +1.516 ns at 7.5 ns in the 133.3 MHz grade, +0.683 ns at    sign-off 4.0
+Setup, func         +1.575 ns at 7.5 ns in the 133.3 MHz grade, +0.742 ns at    sign-off 5.0
                     6.667 ns in the 150 MHz grade (slow corner), both on
-                    ``fifo_read_ptr[0]`` to ``front_bound[29]`` of engine 0
-Hold, all modes     +0.052 ns (fast corner)                                     sign-off 4.0
-Status outputs      +8.192 ns (``status[0]``) and +8.392 ns (``status[1]``) to  sign-off 4.0
-                    the 15 ns bound at the slow corner, +4.967 ns or more in
-                    shift and capture
-Timed endpoints     69,246 in the 133.3 MHz grade, 98,594 in the 150 MHz        sign-off 4.0
+                    ``front[1]`` to ``slot_a_valid`` of engine 0
+Hold, all modes     +0.042 ns (fast corner)                                     sign-off 5.0
+Timed endpoints     69,606 in the 133.3 MHz grade, 99,074 in the 150 MHz        sign-off 5.0
                     grade, which also times its ``bench`` mode
-DRC                 0 markers (591 rules and density, extra rules not run)      sign-off 4.0
-LVS                 clean, 193,666 instances and 48,348 nets                    sign-off 4.0
-Antenna             0 nets over the rule, worst ratio 84.6% of the limit        sign-off 4.0,
-                                                                                project checks 4.0
-Equivalence         every item proved (6 of 6), the layout's netlist against    sign-off 4.0
+DRC                 0 markers (591 rules and density, extra rules not run)      sign-off 5.0
+LVS                 clean, 189,818 instances and 47,432 nets                    sign-off 5.0
+Antenna             0 nets over the rule, worst ratio 84.8% of the limit        sign-off 5.0,
+                                                                                project checks 5.0
+Equivalence         every item proved (6 of 6), the layout's netlist against    sign-off 5.0
                     the synthesized netlist and against the RTL, with
                     ``scan_en`` and ``test_mode`` at 0
-Insertion delay     2.502 ns (slow) from the ``clk_core`` pin, 3.5 ns allowed   project checks 4.0
-SRAM clock offset   0.913 to 1.133 ns (slow), 0.381 to 0.461 ns (fast)          project checks 4.0
-Hold cells          105 (5 at SRAM inputs, 64 at port capture flops, 35 at      project checks 4.0
-                    scan-data pins for shift, 1 other)
-Spare cells         74 clusters, 592 spare gates and flops free, each flop on   project checks 4.0
-                    a leaf of its own (at most 14.4 um away) below the closed
-                    gate of the spares
-Scan shift          4 chains, 9,390 flops, 0 errors                             project checks 4.0
-Four-state outputs  no control output unknown after reset, on the RTL and on    project checks 4.0
+Insertion delay     2.707 ns (slow) from the ``clk_core`` pin, 3.5 ns allowed   project checks 5.0
+Power, own check    idle 1.714, full load 14.302, burst 31.914 mW of standard   project checks 5.0
+                    cells at the bench's clocks; every target of 5.0 met
+Hold cells          221 (14 at SRAM inputs, 101 at port capture flops, 41 at    project checks 5.0
+                    scan-data pins for shift, 65 other)
+Spare cells         74 clusters, 592 spare gates and flops free, each flop on   project checks 5.0
+                    a leaf of its own (at most 15.8 um away), tied low
+Scan shift          4 chains, 9,390 flops, 0 errors                             project checks 5.0
+Four-state outputs  no control output unknown after reset, on the RTL and on    project checks 5.0
                     the final netlist
 ==================  ==========================================================  ==================
 
 7.2 Not run or open
 -------------------
 
-The following was not run or is open in release 4.0.
+The following was not run or is open in release 5.0.
 
 - LVS and DRC take the SRAMs, the pad cells, the corner and filler cells of
   the pad ring and the bond pads as black boxes and do not check inside
@@ -716,29 +772,25 @@ The following was not run or is open in release 4.0.
   bond pads and of ``sg13g2_IOPadOut16mA``, whose LEF has no gate area. A
   stricter copy of the kit's antenna deck, in which a diode protects a gate
   only where it joins the net below the metal that is counted, ran once on
-  the GDS of release 4.0 (``make check_antenna_strict``, run record Release
-  4.0) with no marker in its 31 rules and a worst ratio of 169.19 of 200
-  (84.6%). It is not part of ``make signoff``. On the GDS of release 3.1 it
-  had given no marker and 169.56 of 200 (84.8%).
+  the GDS of release 5.0 (``make check_antenna_strict``, run record Release
+  5.0) with no marker in its 31 rules and a worst ratio of 169.67 of 200
+  (84.8%). It is not part of ``make signoff``.
 - The equivalence check compares the functional mode alone and leaves out
   ``scan_out``. Test mode is covered by the scan shift simulation, which
   shifts without a capture cycle.
 - The grid analyses leave out the current of the pad cells themselves, and
   IOVDD and IOVSS, which feed no core cell or SRAM, are not analysed.
 - The spare flops and the logic that a change would build around them are
-  on no scan chain and are not tested by scan.
-- The clock branch of the spare flops is closed until a change ties the
-  enable of its gate high. The ECO scripts do not yet make that connection,
-  so the next metal-only change that takes a spare flop must add it. While
-  the gate is closed the sign-off command does not time that branch.
-- The testbench runs its port clocks at 10 ns, so the throughput of the
-  150 MHz grade rests on the per-cycle figures of the bench (499.98 events
-  per 1000 core cycles, none lost) and on the cycle ratios, which the grade
-  keeps. The workload was not simulated at 150 and 112.5 MHz.
+  on no scan chain and are not tested by scan. The ungated core clock has
+  taps near the control block alone, so only two spare clusters can take it
+  within the reach of its drivers.
+- The locked testbench runs its port clocks at 10 ns. The 150 MHz grade is
+  run at its own clocks by a bench of its own, on the RTL, which leaves
+  resets, framing errors, saturation, the flush and a silent port to the
+  locked bench. The power of the 150 MHz grade in section 3.2 is scaled, not
+  simulated.
 - The pending list of the sign-off command holds one row
   (``idle_power_figures``), whose reason starts with ``tool:``. It records
-  the over-count of section 3.2 as a fault of the command, and the idle-power
-  check of the project stands in for the power figures of the command.
-- The delay cell ``hold_end16929`` of release 3.1, on a scan-data pin that
-  functional mode does not select, is gone. Hold repair of 4.0 takes
-  scan-data pins from the shift mode alone.
+  the over-count of section 3.2 as a fault of the command, and the
+  idle-power check of the project stands in for the power figures of the
+  command.

@@ -249,6 +249,17 @@ the layout: the SRAM clock taps (section 7.3), the hold repair at scan-data
 pins (section 7.4) and a clock leaf of its own for each spare flop (section
 12.1).
 
+Release 5.0 keeps the function, registers, ID, pins, outline and both grades
+of 4.0 and lowers its power. Its RTL adds clock gates to the words that held
+under the engine gates and to the FIFO arrival stamps, and opens an idle
+engine's gate only for events that concern it (sections 2.3 and 2.4).
+Synthesis gives 33,588 cells (9,390 registers and 24,198 logic cells) and
+319 clock gates, against 199 in 4.0. The RTL was frozen at its first
+placement, on 2026-12-26, where the own power check read 8.84 mW of
+standard-cell power at full load against 15.94 mW for the placement of 4.0,
+and the functional setup slack at the slow corner was +0.484 ns with ideal
+clocks at 6.667 ns.
+
 2 Clocks and modes
 ==================
 
@@ -320,7 +331,11 @@ each receiver's deframer in the port domains. Each block gate drives one buffer
 and a balanced subtree. It takes its enable from the stage before the logic
 that it clocks (the FIFO not-empty flag for the merge, the merge output
 register for the engines, the captured frame bit for a deframer), and opens one
-cycle before its first event.
+cycle before its first event. From release 5.0 an idle engine's gate opens
+for an event on the merged bus only when the event is on the engine's start
+or stop channel, or while its ring holds stops or a flush waits, because an
+event of another channel changes nothing in an engine with an empty ring.
+Its busy flag keeps the gate open while the engine or its banks work.
 
 Each port FIFO has two more block gates. The storage gate in the port domain is
 open only in a cycle that writes an entry. The read gate in the core opens while
@@ -332,9 +347,9 @@ idle-power check of the trial layout.
 
 In idle only the capture flops, the FIFO pointers and their synchronizers, the
 activity detectors and the clock trunk up to the block gates still toggle.
-The spare flops of release 4.0 and their own leaf buffers stand below a
-clock gate of their own that stays closed (section 12.1), so they draw no
-clock power until a change takes a spare flop. Each SRAM holds ``MEN`` low when not
+The spare flops and their own leaf buffers have their clock tied low
+(section 12.1), so they draw no clock power until a change takes a spare
+flop. Each SRAM holds ``MEN`` low when not
 accessed, and its clock then draws no internal power.
 
 2.4 Register clock gates
@@ -342,22 +357,57 @@ accessed, and its clock then draws no internal power.
 
 Below the block gates, every register word of 8 bits or more that has a load
 condition has a clock gate of its own, and so does each entry of a register
-array written by address (FIFO words and queue entries). Words that share a load
-condition share one gate. Each gate is an ``xch_clock_gate``
-(``sg13g2_slgcp_1``) on the unit's clock, below the unit's block gate. Its
-enable is the load condition, and its test enable is ``scan_en``, so that scan
-shift clocks every flop. The word behind it loads on every edge of the gated
-clock and has no hold path. Where a word has several load conditions or a
-synchronous clear, the enable is their OR, and the data is selected among the
-loads. Fields of fewer than 8 bits keep their load multiplexer, and so do a few
-wider words whose load condition settles too late in the cycle for a gate (the
-scan front, the current and newest stamps, the read pointer words and the bin
-queue entries of each engine, the arrival stamps of each FIFO and the status
-code).
+array written by address (FIFO words, arrival stamps and queue entries). Words
+that share a load condition share one gate. Each gate is an
+``xch_clock_gate`` (``sg13g2_slgcp_1``) on the unit's clock, below the unit's
+block gate. Its enable is the load condition, and its test enable is
+``scan_en``, so that scan shift clocks every flop. The word behind it loads on
+every edge of the gated clock and has no hold path. Where a word has several
+load conditions or a synchronous clear, the enable is their OR, and the data
+is selected among the loads.
 
-The register gates of the frozen release 2.0 RTL are listed by unit in the
-following table, from its synthesis. Engine and bank rows give the sum over the
-four pairs. The 12 block gates of section 2.3 come on top.
+Some wider words have a load condition that settles too late in the cycle for
+a gate: the scan front and its bound, the current and newest stamps, slot A
+and the bin queue entries of each engine. From release 5.0 these keep their
+load multiplexer behind a gate whose enable is an early condition that holds
+in every cycle that can load them, taken from registers: an event in the input
+register, a waiting flush or a queued entry for the front, a waiting front
+for the current stamp, a waiting stop for the newest stamp, a scan, read or
+waiting front for slot A, and a bin due with the write pointer at or one below
+the entry for a queue entry. The ring word behind a read slot, the previous
+delay with slot C and each bank's SRAM word with S3 take the gates of the
+stages that read them. The range end of each engine is recomputed from the
+configuration in every cycle, and its gate opens only while the sum differs
+from the register. Fields of fewer than 8 bits, the read pointer words of each
+engine and the status code keep their load multiplexer on the block gate.
+
+The register gates of the release 5.0 RTL are listed by unit in the following
+table, from its synthesis. Engine and bank rows give the sum over the four
+pairs. The 14 gates above them (the block gates of section 2.3 and those of
+the flush timer and the cycle counter) come on top.
+
+=========================  =========  ========  =============  =============
+Unit                       Registers  Gates     Flops behind   Flops on the
+                                                gates          block gate
+=========================  =========  ========  =============  =============
+Engines (scan logic)       4,476      152       4,128          348
+Even banks                 804        20        772            32
+Odd banks                  804        20        772            32
+Port FIFOs (both)          1,734      68        1,662          72
+Receivers (both)           108        6         72             36
+Merge                      138        3         127            11
+Register file              841        27        726            115
+Readout                    365        9         320            45
+Core glue, synchronizers   65         0         0              65
+SPI                        55         0         0              55
+Total                      9,390      305       8,579          811
+=========================  =========  ========  =============  =============
+
+Release 4.0 had 185 register gates with 6,203 flops behind them, and 612
+flops of each engine took every edge of its block gate. In the own power
+check of the 4.0 layout the engines' gated trees drew 9.1 mW and the
+register clock pins 9.0 mW of the 25.3 mW of standard-cell power at full
+load (run record of release 5.0, section 2).
 
 =====================  =========  ========  =============  ==================
 Unit                   Registers  Gates     Flops behind   Flops with a load
@@ -697,6 +747,16 @@ paths from eight banks. No signal route crosses a stack. Partial placement
 blockages (50% density, 30 um deep) keep the placer from crowding the mouths of
 the four channels and of both gaps.
 
+Regions steer global placement of each unit's registers and the logic that
+feeds them alone: the receivers in their strips, the SPI logic at the top of
+the north gap, each engine's banks in their channel and its scan logic in a
+band 250 um deep along its ring's pin edge, which spans the ring's 784 um of
+data, mask and output pins. From release 5.0 the merge has a region of 250 x
+150 um at the core centre, from where its bus runs to the input registers of
+all four engines, the readout's gather and read register one 60 um deep
+below the SPI box, and each pair's part of the readout joins its banks'
+region. ``make unit_report`` gives each unit's extent and wire at a stage.
+
 6 Power grid
 ============
 
@@ -786,10 +846,9 @@ SRAM clock pins are left out of these subtrees and scheduled early (section
 7.3). The ungated branches
 (FIFO pointers and synchronizers, ``spi_cs_n`` synchronizer and activity
 detectors, and from release 3.1 the status registers) hang from the same
-level. From release 4.0 each spare flop has a leaf buffer of its own,
-placed beside the flop before the tree is built and fed from a clock gate
-of the spares beside the root buffer, and the tree builder takes these
-buffers as the sinks of that gate's branch (section 12.1).
+level. Each spare flop has a leaf buffer of its own, placed beside the flop
+before the tree is built, with its input tied low, so the tree builder does
+not see it (section 12.1).
 
 The register clock gates of section 2.4 hang below the block gates, in the
 core and in the port domains. The tree builder takes the clock pin of each
@@ -1056,8 +1115,8 @@ derate of section 2.1. The last column gives the plan's estimate, or the
 figure measured on the closure layout of release 1.0, with three pairs and
 without register clock gates (the whole sign-off run of commit a2331c0, run
 record Whole sign-off run of the closure layout, and the own checks of that
-layout). The figures of releases 2.0, 2.1, 3.0, 3.1 and 4.0 are given in
-their run records.
+layout). The figures of releases 2.0, 2.1, 3.0, 3.1, 4.0 and 5.0 are given
+in their run records.
 
 =====================  ================================================  ==============================
 Item                   Budget                                            Estimate or measured
@@ -1079,6 +1138,9 @@ Static IR drop         1.6% (133.3 MHz) or 1.42% (150 MHz) per rail at   0.33% (
 Current density        70% of the LEF limit at 1.25 times the grade's    44.9%, Metal1 rail (measured)
                        peak power
 Idle power             15% of full-load standard-cell power              5.6% (measured)
+Power of release 5.0   full-load standard cells 85% of 4.0, with SRAMs   56.5%, 61.0%, 1.714 mW,
+                       90%; idle and burst not above 4.0, at the         31.91 mW (measured, release
+                       bench's clocks                                    5.0)
 Throughput             500 merged events per 1000 core cycles, no        499.98, none lost (measured)
                        loss, up to four stops per window
 =====================  ================================================  ==============================
@@ -1090,6 +1152,13 @@ the output pad about 3.4 ns. Board loads are 5 pF on each output pad.
 
 9.2 Timing at placement
 -----------------------
+
+Release 5.0 was placed from its RTL at the clocks of the 150 MHz
+grade. With ideal clocks the functional setup slack at the slow corner was
++0.484 ns (4.0: +0.499 ns), and the own power check on the placed netlist
+read 8.84 mW of standard cells at full load against 15.94 mW for the
+placement of 4.0, so the RTL was frozen there. The paragraphs below give
+the placement of 4.0.
 
 Release 4.0 was first synthesized and placed at the clocks of the 150 MHz
 grade, with scan flops, clock gates, OCV and the setup uncertainty in. With
@@ -1279,9 +1348,9 @@ in each engine's quarter and its bank channels, in the north and south gaps
 and in the central band with the merge, the port FIFOs and the register file,
 so that every point of the standard-cell rows lies within 150 um of a cluster.
 Every spare input but a flop's clock pin is tied low, every output is open,
-and no spare is on a scan chain. From release 4.0 each spare flop has a
-clock leaf buffer of its own, below a clock gate that is closed until a
-change takes a spare flop (section 12.1).
+and no spare is on a scan chain. Each spare flop has a clock leaf buffer of
+its own, whose input is tied low until a change takes the flop (section
+12.1).
 
 12.1 Cluster
 ------------
@@ -1312,20 +1381,22 @@ tie cells are kept from timing and electrical repair. The flop is not,
 because the clock tree builder stops at a kept flop. A cluster takes two
 abutting rows about 23 um wide and 145 um2 of cells.
 
-The flop's clock pin is tied low until the clock tree stage. That stage,
-before the tree is built, places a clock gate of the spares
-(``clock_gate_spares``, ``sg13g2_slgcp_1``) beside the root buffer, with its
-enable and test enable on a tie cell of its own (``clock_gate_spares_tie``),
-and gives each spare flop a leaf buffer of its own (``sg13g2_buf_2``, named
-``<flop>_leaf``, driving the net ``<flop>_clock``), placed beside the flop and
-fed from the gate's output. The tree builder takes these buffers as the sinks
-of that gate's branch and balances it with the others. While the gate is
-closed the flops, their leaves and the 43 tree buffers between them draw no
-clock power. A first version left the branch running in every state, and the
-idle standard-cell power of the own check rose from 1.59 to 3.29 mW and the
-full load from 25.04 to 26.56 mW, over the bar of 26.29 mW of this release.
-A change that takes a spare flop opens the gate by tying its enable high,
-after which the branch runs in every state (section 12.3).
+The flop's clock pin is tied low until the clock tree stage. That stage
+gives each spare flop a leaf buffer of its own (``sg13g2_buf_2``, named
+``<flop>_leaf``, driving the net ``<flop>_clock``), placed beside the flop,
+and puts the leaf's input on the cluster's tie cell ``spare_<cluster>_tie_2``
+(a new tie cell ``<flop>_leaf_tie`` where that one has no room). The tree
+builder does not see these leaves, and the flops and leaves draw no clock
+power. A change that takes a spare flop moves its leaf's input to a tap of
+the clock tree that the change needs, which starts that flop's clock alone
+(section 12.3).
+
+Release 4.0 hung the 74 leaves below one clock gate of the spares beside the
+root buffer, with a branch of 43 tree buffers, which stayed closed until a
+change tied its enable high. Opening it for one flop would have started all
+74 leaves and the branch, 1.36 mW at full load (design review, J1), and the
+ECO scripts of 4.0 did not write that connection. Release 5.0 has no such
+gate.
 
 The free branch alone cannot serve the spare plan, because its leaves stand
 near the control block. On release 3.0 it had 12 leaves with 37 free loads
@@ -1342,13 +1413,10 @@ and raised the leaf's slew from 75 to 96 ps. A flop hung 183 um away gave
 40 ps and 117 ps, against the 42 to 46 ps and 119 ps measured for the
 ``status[1]`` flop on the routed 3.1 layout (design review, I1).
 
-The clock tree stage stops when a spare flop stands more than 30 um from a
-leaf with room on the free branch or below the gate of the spares, and
-``make check_spares`` checks the own leaf and the same bound on the final
-layout. On the layout of release 4.0 every spare flop stands within 14.4 um
-of its own leaf. The branch of the spares holds the gate, 43 tree buffers and
-the 74 leaves, with about 1.7 pF of wire (measured on a layout of the
-first version, run record of release 4.0, section 4.2).
+The clock tree stage stops when a spare flop stands more than 30 um from its
+own leaf or the leaf's input is not tied low, and ``make check_spares``
+checks the same on the final layout. On the layout of release 5.0 every
+spare flop stands within 15.8 um of its own leaf.
 
 12.2 Lattice
 ------------
@@ -1379,29 +1447,35 @@ given in the following table.
 =========  ======================================================================
 Pin        Connection
 =========  ======================================================================
-CLK        stays on the flop's own leaf; the change ties the enable
-           (``GATE``) of ``clock_gate_spares`` high, for example from the
-           output of a cluster's spare inverter, whose input is tied low
+CLK        stays on the flop's own leaf; the change moves the leaf's input
+           from its tie net to the nearest tap of the clock that it needs
 RESET_B    the reset net of the unit, taken from a neighbouring register of the
            same unit
 D          the new logic, from spare gates of the same cluster
 Q, Q_N     the loads of the change
 =========  ======================================================================
 
-Once its gate is open, the branch of the spares runs in every state, like
-the free branch. A flop that serves the logic of a gated
-unit must therefore take that unit's gate enable into its D logic, so that it
-holds its value while the gate is closed, or its clock is moved to a leaf of
-that gate group with fewer than 8 sinks, as release 3.1 allowed. A leaf of
-another gate group must never be used, because that branch is gated in other
-cycles than the logic of the change. The mapping script (section 13.4) adds
-the distance from a cluster's spare flop to its leaf to the cost of the
-cluster. The new flop is on no scan chain, so it and its input cone lose
-their fault coverage.
+A tap is a net of the clock tree of a register that the change names,
+usually a register of the unit whose logic it changes, that drives leaf
+buffers and has fewer than 8 loads. The flop then has as many stages as the
+registers around it and runs in the same cycles, gated or not. The tap
+nearest the leaf's input is taken, and the added wire must stay within the
+reach of the tap's driver: 30 um for ``sg13g2_buf_2``, 70 um for
+``sg13g2_buf_4``, 160 um for ``sg13g2_buf_8``, 330 um for ``sg13g2_buf_16``
+and 9 um for a clock gate. Through each driver that keeps the tap's other
+sinks within 20 ps at the slow corner, with 2.45 fF for the leaf's input and
+0.183 fF/um of Metal3. ``flow/eco_spares.tcl`` writes the connection and
+stops when no tap is within reach. Every spare flop has a tap of some
+branch within reach (a median 28 um, at most 233 um), but the ungated core
+clock has only five taps, near the control block, so only two clusters can
+take that clock. The mapping script (section 13.4) adds the distance from a
+cluster's spare flop to the nearest tap to the cost of the cluster. The new
+flop is on no scan chain, so it and its input cone lose their fault
+coverage.
 A change is followed by timing in every mode at both corners on extracted
 wires, and a hold miss is mended with a spare buffer in the D path. ``make
-check_spares`` checks every cluster, the reach and the own leaf of every free
-spare flop on the final layout, and the hand-off list gives every spare cell
+check_spares`` checks every cluster, the reach, the own leaf and the tied
+input of every free spare flop on the final layout, and the hand-off list gives every spare cell
 with its type, place and cluster.
 
 12.4 Cells taken by release 3.1

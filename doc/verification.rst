@@ -728,9 +728,11 @@ check_insertion        clk_core at every register and SRAM clock pin    a clock 
 check_current_density  every supply wire, via and pad connection of     one segment scaled, one
                        the grid report at 1.25 times the burst power    outside the grid
                        under 70% of the LEF limit
-check_idle_power       idle standard-cell power at most 15% of the      engine 0's clock gate held
-                       burst's, from netlist simulation and extracted   open
-                       parasitics at the typical corner
+check_idle_power       idle standard-cell power at most 15% of full     engine 0's clock gate held
+                       load, from netlist simulation and extracted      open; for the 5.0 targets the
+                       parasitics at the typical corner, and from 5.0   4.0 layout, run once outside
+                       the power targets against 4.0                    make (both full-load targets
+                                                                        missed)
 clock_report           every SRAM clock offset at or above the plan at  a plan raised by 1 ns
                        each corner
 check_hold_cells       at most 100 hold cells at SRAM inputs and 350    the hold-cell counts of 2.1
@@ -739,10 +741,11 @@ check_antenna_margin   worst antenna ratio of the routed database at    a ratio 
                        most 90% of its limit
 check_spares           every cluster whole, free spares tied with       one cluster taken out, from
                        outputs open, every row within 150 um, from      3.1 the cells taken left off
-                       3.1 every spare with a new connection on the     the list, and from 4.0 a spare
-                       list of cells taken, and from 4.0 every free     flop moved from its leaf and
-                       spare flop clocked by a leaf of its own, within  one with its clock tied
-                       30 um of a free leaf with room
+                       3.1 every spare with a new connection on the     the list, from 4.0 a spare
+                       list of cells taken, from 4.0 every free spare   flop moved from its leaf and
+                       flop clocked by a leaf of its own within 30 um,  one with its clock tied, and
+                       and from 5.0 that leaf tied low                  from 5.0 a free spare flop
+                                                                        with a running clock
 =====================  ===============================================  ===============================
 
 The constraints do not limit the slew on clock paths, so there is no own
@@ -959,3 +962,44 @@ Coverage, patched RTL               100% of lines (880), 99.7% of branches (397 
 Four-state outputs                  no control output unknown after reset, on the patched RTL
                                     and on the final netlist
 ==================================  =============================================================
+
+11 Bench of the 150 MHz grade
+=============================
+
+The locked bench runs the port clocks at 10 ns whatever the core period, so
+the 150 MHz grade's port FIFOs are checked at their own clocks by a bench of
+their own, ``tests/fast_grade_tb.sv``. It stands beside the locked bench and
+uses the same reference model. Both ports send events back to back, one
+event in three beats, with forwarded clocks of 8.889 ns into a core clock of
+6.667 ns, so the merge runs at its full rate of one event every two cycles.
+
+The traffic has three sections. In the first 1,000 slots pairs 0 and 2 see
+four stops in each start's window, every delay in the even bank, and the
+timestamps wrap through 2^32. The next 1,000 slots load pairs 1 and 3 the
+same way, and the last 1,500 slots mix random channels and offsets with
+about one event in 32 flagged. Pairs 0 and 1 take channel 0 as start and 4
+as stop, pairs 2 and 3 channel 5 and 1, with different offsets and widths.
+Same-slot pairs of both ports at delays of 0 to 15 units show the merge
+order in the histograms in both directions.
+
+After the traffic the bench reads every counter and all 2,048 bins over SPI
+and compares them with the model. It also requires that no event was
+dropped, no ring overflowed, ``ERRORS`` is clear, ``EVENTS`` equals the
+events sent and every pair's histogram holds counts. The port clocks stop
+during the readout to keep the run short. The results are given in the
+following table.
+
+================================  ============================================================
+Run                               Result
+================================  ============================================================
+``make bench_fast_grade``         7,000 events sent and taken, 0 dropped, 0 of 2,048 bins
+                                  differ, 499.95 events per 1,000 core cycles; 19 s
+``make check_faults_fast_grade``  with the core at 7.5 ns the ports drop 97 and 105 events,
+                                  74 bins differ and the bench fails, as it must
+================================  ============================================================
+
+The bench does not cover resets, framing errors, saturation, the flush, a
+silent port or more than four stops per window, which the locked bench runs
+at its own clocks, and it runs on the RTL only. Order is seen only through
+the histograms, so a reorder of events that never share a window would pass.
+CI runs ``make bench_fast_grade``.
