@@ -56,4 +56,9 @@ Date        Stage reached       WNS (ns)   TNS (ns)    Hold      Overflow  DRC  
 2026-12-25  routed, spare gate  +0.75      0.00        +0.072    0         --     964,753              release_4_0.rst
 2026-12-25  recorded, 2 grades  +0.68      0.00        +0.052    0         --     964,753              release_4_0.rst
 2026-12-25  release 4.0          +0.68      0.00        +0.052    0         0      964,753              release_4_0.rst
+2026-12-25  placed, power RTL    +0.47      0.00        --        --        --     --                   release_5_0.rst
+2026-12-25  placed, 5.0 frozen   +0.48      0.00        --        --        --     --                   release_5_0.rst
+2026-12-25  routed, 5.0 first    +0.81      0.00        +0.042    0         0      --                   release_5_0.rst
+2026-12-26  recorded, 2 grades   +0.74      0.00        +0.042    0         0      967,190              release_5_0.rst
+2026-12-26  release 5.0          +0.74      0.00        +0.042    0         0      967,190              release_5_0.rst
 ==========  ==================  =========  ==========  ========  ========  =====  ===================  ======================
