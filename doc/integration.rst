@@ -562,10 +562,10 @@ Pin              Function when high
 ``test_mode``    clock selects take ``clk_core``, asynchronous resets come from
                  ``rst_n``, ``scan_out`` pads are enabled (they are 0 while low),
                  ``spi_miso`` is held low
-``scan_en``      scan flops shift and all 199 clock gates (12 block and 187
-                 register gates) are held open. It has a separate buffer tree
-                 from the south pad. The clock gate of the spares stays
-                 closed.
+``scan_en``      scan flops shift and all 319 clock gates (14 on the clock root and
+                 305 register gates) are held open. It has a separate buffer
+                 tree from the south pad. The spare flops' leaves stay tied
+                 low.
 ===============  ====================================================================
 
 5.2 Chains

@@ -1060,12 +1060,13 @@ Each chain end reaches its scan output pad through an AND gate with
 Every clock gate, block and register gates alike, takes ``scan_en`` as its test
 enable and is held open by it in shift, so every flop shifts on each scan clock
 edge. ``scan_en`` has its own buffer tree from the south pad to the test enable
-pins of all gates (12 block and 187 register gates in release 2.0). In
+pins of all gates (14 on the clock root and 305 register gates in release 5.0). In
 capture, with ``scan_en`` low, each gate follows its functional enable, and a
 word whose load condition is false keeps its value.
 
-The chains of release 4.0, 9,390 scan flops in all, are given in the
-following table, from the chain list that the flow writes after placement.
+The chains of release 5.0, 9,390 scan flops in all and the same counts as in
+release 4.0, are given in the following table, from the chain list that the
+flow writes after placement.
 The flop count of chain 1 includes its falling-edge flop.
 
 =======  =================  ===============  ===========  =======  ==============================================
