@@ -419,8 +419,9 @@ of 814 spare cells, and its picture check passed.
 caught every bad input, the new free spare flop with a running clock among
 them (``leaf_tied``).
 
-The landing checks (``.ci/run``, empty ``HOME``, clean clone of 292258e,
-niced beside the release run) passed 7 of 7 in 16.3 minutes.
+The landing checks (``.ci/run``, empty ``HOME``, clean clone) passed 7 of 7
+at 292258e in 16.3 minutes, niced beside the release run, and at a88c414 in
+16.2 minutes alone on the machine.
 
 11 Not run or open
 ==================

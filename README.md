@@ -55,7 +55,8 @@ checks each), and every own check passed (commit 3dbd189). `make handoff`
 there stopped on the idle report, whose reader took a new target line for a
 window; with that reader mended (commit 37cfb39) it wrote every view of the
 same layout ([runs/release_5_0.rst](runs/release_5_0.rst)). The landing
-checks of 292258e passed 7 of 7 in 16.3 minutes, beside the release run.
+checks passed 7 of 7 at 292258e in 16.3 minutes beside the release run, and
+at a88c414 in 16.2 minutes alone.
 
 Open: the sign-off power figures, a fault of the command listed in
 `signoff/pending`; SRAMs, pads and bond pads are black boxes in DRC and
