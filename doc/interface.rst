@@ -128,8 +128,9 @@ The receiver checks the framing as follows.
 
 - ``*_frame`` high on beat 1 or beat 2 abandons the partial event, counts one
   framing error and starts a new event with that beat as beat 0.
-- An event with either flag bit set is received, counted in ``FLAGGED_*`` and
-  discarded at the merge. It takes no part in ordering or histogramming.
+- An event with either flag bit set is received and counted in ``FLAGGED_*``
+  when the merge takes it from the FIFO, where it is discarded. It takes no
+  part in ordering or histogramming.
 - An event that arrives while the port's 16-entry FIFO is full is dropped and
   counted in ``DROPPED_*``. While the merge is stalled, a port holds 17 events:
   16 in its FIFO and one waiting at the merge.
@@ -194,7 +195,10 @@ The frame timing must meet the following rules.
   later accesses until it ends.
 - ``spi_cs_n`` falls at least 50 ns before the first rising edge of
   ``spi_sclk`` and rises at least 50 ns after the last falling edge.
-- A frame has at least 8 bits. Commands are taken from the last 48 bits.
+- A frame has at least 8 bits. A frame carries 48 bits for each chip in the
+  chain. A frame of 8 to 47 bits executes the frame register as it stands,
+  that is, the low bits of the response loaded at the eighth edge followed by
+  the bits received.
 
 3 Operation
 ===========
@@ -249,14 +253,17 @@ start whose scan reads k entries  k/2 core cycles  k + 16 core cycles
 ================================  ===============  ==================
 
 When both port FIFOs hold an event, the older one is issued first, and port A's
-on equal timestamps. When only one holds an event, it is issued once it has
-waited ``MERGE_WAIT`` core cycles from its arrival in the FIFO, so that a lone
-port is not held up by a silent one. A port in reset is not waited for.
+on equal timestamps, and port B's when they differ by exactly 2^31. When only
+one holds an event, it is issued once it has waited ``MERGE_WAIT`` core cycles
+from its arrival in the FIFO, so that a lone port is not held up by a silent
+one. A port in reset is not waited for.
 
 While its events wait, a lone port holds 17 of them, as while the merge is
 stalled (section 2.1). At full rate a port delivers one event every three port
 cycles (30 ns at 100 MHz, 26.7 ns at 112.5 MHz), four core cycles in either
-grade, and fills those 17 places in 68 core cycles. With a longer
+grade, and fills those 17 places in 68 core cycles. The pointer crossings
+keep each entry about eight core cycles beyond its wait, so a lone port at
+full rate loses no event while ``MERGE_WAIT`` is at most 60. With a longer
 ``MERGE_WAIT``, a burst whose last event arrives less than ``MERGE_WAIT`` core
 cycles after its first keeps exactly its first 17 events, and every later
 event of the burst is dropped and counted in ``DROPPED_*``. In a longer burst
@@ -285,11 +292,12 @@ and counted.
 ---------------------------------
 
 Clearing ``CONTROL.RUN`` stops the acquisition. Events still arriving are
-received, counted and discarded at the merge. The engines finish the events
-they hold, which is the drain shown in ``STATUS.DRAIN``. Histogram reads and
-writes and the histogram clear need the acquisition stopped and drained.
-``status[0]`` stays high until the drain ends, so the host can wait on the pin
-instead of polling STATUS before it reads the histograms.
+received, counted and discarded at the merge as they arrive, without
+``MERGE_WAIT``. The engines finish the events they hold, which is the drain
+shown in ``STATUS.DRAIN``. Histogram reads and writes and the histogram clear
+need the acquisition stopped and drained. ``status[0]`` stays high until the
+drain ends, so the host can wait on the pin instead of polling STATUS before it
+reads the histograms.
 
 DRAIN is also set for up to three core cycles after each histogram read or
 write while stopped and at the end of each histogram clear, while the banks'
@@ -411,7 +419,7 @@ Bit    Name            Action
 1      RESET_B         reset port B's receiver and FIFO
 2      RESET_DP        reset the datapath, stop the acquisition, then clear
 4      CLEAR_HIST      clear every histogram counter (stopped only)
-5      CLEAR_COUNT     clear every counter in 4.1
+5      CLEAR_COUNT     clear every counter in 4.1 (stopped only)
 =====  ==============  =========================================================
 
 4.4 ERRORS
@@ -450,22 +458,24 @@ following table. Running means ``RUN`` set. Busy means a histogram clear, a
 drain or a datapath reset in progress. The ID, STATUS and ERRORS reads, and the
 no-operation, are executed in every state.
 
-==========================  ==============  ==============  ==============
+==========================  ==============  ==============  ===============
 Access                      Running         Busy            Stopped
-==========================  ==============  ==============  ==============
+==========================  ==============  ==============  ===============
 read ID, STATUS, ERRORS     OK              OK              OK
 read other registers        OK              OK              OK
 read or write HIST          RUNNING         BUSY            OK
 write CONTROL               OK              BUSY            OK
-write configuration         RUNNING         BUSY            OK
+write configuration         RUNNING         BUSY            OK or BAD_VALUE
 write ERRORS                OK              OK              OK
 write COMMAND resets        OK              OK              OK
 write COMMAND clears        RUNNING         BUSY            OK
 write read-only register    BAD_ADDR        BAD_ADDR        BAD_ADDR
 reserved op, unmapped       BAD_ADDR        BAD_ADDR        BAD_ADDR
-==========================  ==============  ==============  ==============
+==========================  ==============  ==============  ===============
 
-A write that is refused changes nothing. A frame that ends while the core is in
+The state is checked before the value. A write that is refused changes
+nothing. A COMMAND write with a clear bit has the outcome of a clear, and when
+it is refused its reset bits do not act. A frame that ends while the core is in
 reset is not executed, and the next frame returns ``NO_RESPONSE``.
 
 Where two requests meet on one resource, the outcome is defined as follows.
@@ -512,17 +522,17 @@ status pins are core registers and fall as ``rst_n`` falls. After it they
 stay low until RUN or an ERRORS bit is set.
 
 A port reset clears both sides of the port's FIFO together, and the read side
-stays in reset until the write side has been released by the port's clock.
-While a port is in reset, its receiver ignores ``*_frame``, and the merge treats
-the port as absent. A port whose forwarded clock is stopped stays in reset until
-the clock runs. A datapath reset empties every ring and queue, stops the
-acquisition and clears the histograms. Configuration, counters and port FIFOs
-are kept. A datapath reset that meets a drain ends it in the core cycle in
-which the reset asserts, and ``status[0]`` then falls with the delay of
-section 2. The datapath reset starts a fixed number of core cycles after the
-synchronized rise of ``spi_cs_n`` that ends its frame. Pairs with the same
-configuration take every event in the same core cycle, so a datapath reset
-cuts them at the same point of their work.
+stays in reset until the write side has been released by the port's clock. While
+a port is in reset, its receiver ignores ``*_frame``, and the merge treats the
+port as absent. An event that has already left the FIFO for the merge is issued.
+A port whose forwarded clock is stopped stays in reset until the clock runs. A
+datapath reset empties every ring and queue, stops the acquisition and clears
+the histograms. Configuration, counters and port FIFOs are kept. A datapath
+reset that meets a drain ends it in the core cycle in which the reset asserts,
+and ``status[0]`` then falls with the delay of section 2. The datapath reset
+starts a fixed number of core cycles after the synchronized rise of ``spi_cs_n``
+that ends its frame. Pairs with the same configuration take every event in the
+same core cycle, so a datapath reset cuts them at the same point of their work.
 
 The minimum lengths cover the slowest clock that each reset must clear. 100 ns
 of ``rst_n`` is at least ten core cycles and ten port cycles in either grade,

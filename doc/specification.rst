@@ -473,7 +473,7 @@ Signal                          From, to        Method
 FIFO write pointer              port, core      Gray code, two-stage synchronizer
 FIFO read pointer               core, port      Gray code, two-stage synchronizer
 FIFO entries                    port, core      read only behind the synchronized pointer
-Framing, drop and flag pulses   port, core      toggle and two-stage synchronizer
+Framing and drop pulses         port, core      toggle and two-stage synchronizer
 Port soft reset                 core, port      reset synchronizer, release sent back
 Port in reset                   port, core      two-stage synchronizer
 ``spi_cs_n``                    pad, core       two-stage synchronizer and edge detect
